@@ -1,0 +1,493 @@
+.. ============================================================================
+.. spec.rst: Narberth-GCE design specification
+.. ============================================================================
+
+==================================
+Narberth-GCE design specification
+==================================
+
+1 Design
+========
+
+Narberth-GCE (``gce``) is the geometric correction engine of a laser-template
+projector controller. Once per frame the display list is streamed in from
+DDR2 as source vertices. Every segment between two vertices is corrected
+through a keystone transform, a radial pre-distortion and a bicubic offset
+grid, and drawn segments are subdivided until every corrected midpoint lies
+within the programmed tolerance of its chord. Corrected galvo points leave in
+path order.
+
+The block is one flat level in IHP SG13G2 with 18 SRAM macros, clocked at
+133 MHz. The ECO revision ``gce_eco`` is described in section 11. Ports and
+registers are specified in the interface specification (doc/interface.rst);
+this document covers function, arithmetic, timing and implementation.
+
+The lane count ``LANES`` (1, 2 or 4) is the one build parameter. A build
+with ``LANES`` lanes corrects ``LANES``/4 points per cycle.
+
+2 Normal operation
+==================
+
+Software programs a coefficient set (keystone matrix, radial terms,
+tolerance) into the staging registers and commits it. It loads the 64 by 64
+offset grid inside a grid load window. The DMA engine then streams each
+frame's vertices on the source stream, the last with ``src_tlast``. Each
+vertex opens a segment from the previous vertex of the same frame. The first
+vertex of a frame opens no segment and is emitted as a move with the laser
+off. A vertex whose draw flag is clear ends a jump segment, which is
+corrected but not subdivided and emitted with the laser off.
+
+A drawn segment is corrected at its end vertex and then tested at midpoints,
+depth first. Each test corrects the midpoint of a sub-segment and compares
+it with the chord between the corrected end points of that sub-segment. A
+test that fails splits the sub-segment in two, and a test that passes
+accepts it. A sub-segment at depth 8 is accepted without a test. The points
+of the frame leave in path order on the point stream, the last with
+``pt_tlast``.
+
+Frames may follow each other without a gap and may overlap inside the
+engine. Each frame uses one coefficient set and one grid content from its
+first correction to its last.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+============  ==========================================  =========  ==========================================
+Clock         Source                                      Period     Loads
+============  ==========================================  =========  ==========================================
+``clk``       port ``clk``, the DDR2-266 memory clock     7.5 ns     every register and macro of the core
+``ctl_clk``   clock gate on ``clk``, enable ``ctl_phase``  15.0 ns    AXI4-Lite slave and control registers
+``clk``       port ``clk`` in shift mode                  40 ns      every scan flip-flop
+============  ==========================================  =========  ==========================================
+
+``ctl_phase`` is high in the ``clk`` cycle before each control clock edge.
+It drives the enable of one clock gate (``sg13g2_slgcp_1``), so ``ctl_clk``
+is a generated clock of ``clk`` with edges 1, 2 and 5, on the same tree. All
+paths between the domains are single-cycle paths at 7.5 ns. Signals from the
+control domain to the core that mean an event (commit, grid word) are carried
+as toggles, and the core acts once per change. Core events for the
+interrupt status are held for two ``clk`` cycles, so one control clock edge
+samples each of them.
+
+Input and output budgets of ``ctl_phase`` are 3.75 ns. The scan ports have
+budgets of 10 ns at the 40 ns shift period.
+
+3.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``ctl_rst_n`` the control domain. Both
+are active low and both are synchronized to their own clock for assertion
+and release, so no flip-flop or macro input changes between clock edges. The
+sequence in each domain is as follows.
+
+1. Two synchronizer stages sample the reset port.
+2. One cycle later the domain is blocked: its ports stop accepting
+   transfers, its macros are disabled, and the other domain ignores its
+   strobes.
+3. One cycle after that, every flip-flop of the domain is cleared.
+4. On release the clear ends first and the block one cycle later.
+
+The clock of the domain must run throughout. In scan mode (``scan_mode`` =
+1) the clear follows the port directly and the synchronizers are bypassed.
+
+The minimum reset lengths are given in the following table. Each covers
+the two synchronizer stages, the block cycle, one clear cycle and one sample
+of the block by the other domain.
+
+=============  ==========================  ===========================================
+Reset          Minimum length              Reason
+=============  ==========================  ===========================================
+``rst_n``      6 ``clk`` cycles (45 ns)    2 sync, 1 block, 1 clear, 2 for one control edge
+``ctl_rst_n``  6 ``ctl_clk`` cycles (90 ns)  2 sync, 1 block, 1 clear, 2 margin
+=============  ==========================  ===========================================
+
+What each reset does alone is given in the following table.
+
+=====================  =================================================================
+Reset                  Effect
+=====================  =================================================================
+``rst_n`` alone        Contexts, pipeline, vertex buffer pointers, reorder window and
+                       both committed coefficient sets are cleared. Committed sets
+                       return to the reset values of the staging registers. The grid
+                       banks keep their contents. Frames in flight are lost, and
+                       ``src_tready`` and ``pt_tvalid`` are low. The control domain
+                       keeps running. Writes to CTRL, COMMIT and GRID_DATA get SLVERR
+                       while the core is blocked. Other registers answer as usual.
+``ctl_rst_n`` alone    The staging set, CTRL, IRQ_ENABLE, IRQ_STATUS and GRID_INDEX
+                       return to their reset values, ``irq`` is low and the AXI4-Lite
+                       ports accept nothing. The core ignores control strobes, keeps
+                       both committed sets and finishes its frames. A window request
+                       is taken as withdrawn.
+both together          Both of the above.
+=====================  =================================================================
+
+3.3 Modes
+---------
+
+============  =============  ===========  ===================================
+Mode          ``scan_mode``  ``scan_en``  Use
+============  =============  ===========  ===================================
+``func``      0              0            normal operation, scan capture
+``shift``     1              1            scan shift through 16 chains
+============  =============  ===========  ===================================
+
+While ``scan_en`` is high, every macro is disabled and every clock gate is
+open.
+
+4 Number formats
+================
+
+All arithmetic is on two's complement integers. ``>>`` is an arithmetic
+shift right, so it rounds toward minus infinity. ``clamp(v, lo, hi)`` limits
+``v`` to the range. ``sat18(v)`` is ``clamp(v, -131072, 131071)``.
+Intermediate values are exact, and every register that holds one is wide
+enough for its range.
+
+=====================  ===============  =========================================
+Quantity               Format           Meaning
+=====================  ===============  =========================================
+Source X, Y            signed 24 bits   source units
+Normalized u, v        signed 18 bits   16 fraction bits, range [-2, 2)
+Galvo code X, Y        unsigned 16 bits 0 to 65535 across the scan field
+Grid offset X, Y       signed 16 bits   quarter galvo codes
+Matrix a00 to a22      signed 24 bits   integer, scaled as in section 5.1
+cx, cy                 signed 18 bits   as u, v
+k1, k2                 signed 18 bits   16 fraction bits
+Tolerance              unsigned 12 bits galvo codes
+Subdivision position   9 bits           0 to 256 along the segment
+=====================  ===============  =========================================
+
+5 Correction
+============
+
+A correction maps a source point (X, Y) to a galvo point with the
+coefficient set of its frame. The reference model (model/gce_model.py)
+computes exactly the steps below.
+
+5.1 Keystone
+------------
+
+.. code-block:: text
+
+   nx = (a00*X + a01*Y + a02*2^16) >> 8
+   ny = (a10*X + a11*Y + a12*2^16) >> 8
+   w  = (a20*X + a21*Y + a22*2^16) >> 8
+   wc = clamp(w, 1, 2^40 - 1)                 denominator fault if w < 1
+   e  = floor(log2(wc))                       0 to 39
+   m  = (wc << (39 - e)) >> 23                2^16 to 2^17 - 1
+   i  = (m >> 9) & 127
+   r0 = floor(2^25 / (257 + 2*i))             seed table, 128 entries
+   t  = (m * r0) >> 16
+   r1 = (r0 * (2^18 - t)) >> 17               one Newton step
+   u  = sat18((nx * r1) >> (e + 1))
+   v  = sat18((ny * r1) >> (e + 1))
+
+``r1`` is an estimate of 2^33 / m, so ``u`` is nx / w with 16 fraction
+bits. The identity setting is a00 = a11 = 256, a22 = 65536 and the rest 0,
+which gives u = X / 256 (in units of 2^-16).
+
+5.2 Radial
+----------
+
+.. code-block:: text
+
+   dx = u - cx
+   dy = v - cy
+   r2 = min((dx*dx + dy*dy) >> 16, 2^18 - 1)
+   r4 = (r2 * r2) >> 16
+   s  = clamp(2^16 + ((k1*r2) >> 16) + ((k2*r4) >> 16), 0, 2^18 - 1)
+   u2 = sat18(cx + ((dx*s) >> 16))
+   v2 = sat18(cy + ((dy*s) >> 16))
+
+5.3 Bicubic offset
+------------------
+
+The grid has 64 by 64 nodes. Node (row, col) holds the X and Y offsets
+``gx[row][col]`` and ``gy[row][col]``. Columns follow u2 and rows follow v2.
+
+.. code-block:: text
+
+   qc = clamp(((u2 + 2^16) * 63) >> 9, 0, 16128)
+   qr = clamp(((v2 + 2^16) * 63) >> 9, 0, 16128)
+   ic = qc >> 8,  fc = qc & 255                cell and fraction, columns
+   ir = qr >> 8,  fr = qr & 255                cell and fraction, rows
+
+The Catmull-Rom weights of a fraction f, with 12 fraction bits, are:
+
+.. code-block:: text
+
+   W0 = (-f^3 +  512*f^2 - 65536*f) >> 13
+   W1 = (3*f^3 - 1280*f^2 + 2^25) >> 13
+   W2 = (-3*f^3 + 1024*f^2 + 65536*f) >> 13
+   W3 = (f^3 - 256*f^2) >> 13
+
+The window of cell i has origin o = i - 1 and covers o to o + 3. Where it
+would leave the grid, its origin is clamped to oc = clamp(o, 0, 60) and the
+weights are shifted by the same amount. The weight of a row or column
+outside the grid is added to the edge row or column (edge replication):
+
+.. code-block:: text
+
+   E[j] = sum of W[k] over k = 0..3 with clamp(o + k, 0, 63) - oc == j
+
+For cell 0 this gives E = (W0 + W1, W2, W3, 0), and for cell 63
+E = (0, 0, W0, W1 + W2 + W3). With Ec, occ from the columns and Er, ocr from
+the rows:
+
+.. code-block:: text
+
+   Hx[k] = sum over j of Ec[j] * gx[ocr + k][occ + j]      k = 0..3, exact
+   Hy[k] = sum over j of Ec[j] * gy[ocr + k][occ + j]
+   offx  = (sum over k of Er[k] * (Hx[k] >> 8)) >> 16
+   offy  = (sum over k of Er[k] * (Hy[k] >> 8)) >> 16
+
+5.4 Galvo code
+--------------
+
+.. code-block:: text
+
+   X = clamp(((u2 + 2^16) >> 1) + (offx >> 2), 0, 65535)
+   Y = clamp(((v2 + 2^16) >> 1) + (offy >> 2), 0, 65535)
+
+6 Subdivision
+=============
+
+6.1 Positions and midpoints
+---------------------------
+
+A segment runs from source vertex S0 (position 0) to S1 (position 256). A
+sub-segment runs between two positions pL < pR, its depth is
+8 - log2(pR - pL), and its midpoint is pM = (pL + pR) / 2. The source point
+at position p is
+
+.. code-block:: text
+
+   S(p) = S0 + (((S1 - S0) * p) >> 8)        for X and Y alike
+
+so S(0) = S0 and S(256) = S1.
+
+6.2 Chord test
+--------------
+
+With L and R the corrected end points of the sub-segment, M its corrected
+midpoint and ``tol`` the tolerance of the frame's coefficient set:
+
+.. code-block:: text
+
+   dx = XR - XL,  dy = YR - YL,  ex = XM - XL,  ey = YM - YL
+   c  = dx*ey - dy*ex
+   n  = dx*dx + dy*dy
+   fail = (ex*ex + ey*ey > tol*tol)   if n == 0
+   fail = (c*c > tol*tol * n)          otherwise
+
+The test fails when the midpoint lies farther than ``tol`` galvo codes from
+the chord.
+
+6.3 Rules
+---------
+
+- A drawn segment's first correction is its end vertex S1. Its start point
+  is the corrected end vertex of the previous segment, which the engine
+  passes on when it returns.
+- The set of emitted points does not depend on timing: for each segment in
+  path order, the positions p > 0 of its accepted sub-segments' right ends,
+  in increasing order. The count of corrections is the number of vertices
+  plus the number of tests.
+- A sub-segment of depth 8 (pR - pL = 1) is accepted without a test.
+- Jump segments and the first vertex of a frame are corrected once and
+  accepted.
+
+6.4 Contexts
+------------
+
+The engine holds 32 segment contexts. Each vertex opens one, in path order.
+A context keeps its segment's source end points, the corrected start point,
+and an ordered list of at most ten pending right ends, leftmost first. The
+list starts with S1 alone. A test may be in flight for the sub-segment that
+ends at the first entry and for the one that ends at the second, so at most
+two per context. A failed test inserts its midpoint before the entry that it
+split. An accepted entry at the left of the list is emitted and becomes the
+new start point.
+
+With L entries in the list, F of them tests in flight, and d the depth of
+the first entry's sub-segment (0 if that entry is already accepted, as it
+will leave), a test may issue as follows:
+
+- on the first entry: when L + F + 1 <= 10;
+- on the second entry: when L + F + 1 + (8 - d) <= 10.
+
+The second rule keeps room for the first entry's descent to depth 8. The
+bound R = max over k of (L - k + 1) + (8 - d_k), taken over entries k with
+depth d_k, never exceeds 10 under these rules: a split of the first entry
+leaves R unchanged, a split of the second raises only the first term by one,
+which the rule allows for, and removals lower it. So the first entry can
+always be tested, and no context waits forever for list room.
+
+The issue stage picks one ready context per cycle, oldest first, through a
+32 by 32 age matrix. A context is closed when its last point has been
+emitted to the reorder window, and may be reused at once in any order.
+
+6.5 Throughput bound
+--------------------
+
+A segment with n tests needs at least n * L / 2 cycles on its own, where L
+is the loop length of section 8. The other contexts keep the pipeline busy
+meanwhile, until the reorder window of 512 points is full. The window holds
+any mix of short and long segments, since it is allocated by single words.
+With the plan's mix of one test per vertex and one point per correction,
+that is about 1,000 cycles of work behind one long segment.
+
+7 Reorder window
+================
+
+Points that wait for older segments are held in the 512 by 64 reorder
+macro, one word each. Each word's successor in release order is kept in
+a 512 by 9 link array of flip-flops, as are the free list and, for each open
+context, the head and tail of its own chain. So the release never waits on a
+macro read, and a one-point segment takes one word.
+
+- The oldest open segment's points go straight to the output slice while
+  nothing older waits in the macro (bypass).
+- A younger segment's point takes a word only while more than four words
+  are free, so the oldest segment can always store a point.
+- When a context closes, its chain is joined after the chain of the
+  nearest older open segment, or to the release chain if it was the oldest.
+- The macro alternates write and read cycles. Points that pass through it
+  are released at up to half a point per cycle.
+
+8 Pipeline
+==========
+
+The following table gives the stages from the issue register to the
+decision at ``LANES`` = 4.
+
+=============================================  ======
+Stage                                          Cycles
+=============================================  ======
+Issue pick and context read                    2
+Midpoint source coordinate                     1
+Keystone products, reciprocal, scale           10
+Radial                                         6
+Grid address, weights, bank address            2
+Bank read into the channel registers           1
+Lane filter and vertical weight                4
+Lane sum, offset add, saturation to galvo code 2
+Chord test and decision                        6
+Total                                          34
+=============================================  ======
+
+With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
+the issue stage issues at most once in that many cycles. The loop length is
+at most 40 cycles without contention.
+
+The stages from the issue pick to the bank address each have one enable
+net. It feeds the stage's clock gates and its valid register.
+
+9 Frames, coefficient sets and the grid
+=======================================
+
+9.1 Coefficient sets
+--------------------
+
+Software writes the staging set and writes COMMIT. The commit copies the
+staging set into whichever of the two core-domain sets no active frame
+uses. A frame takes the newest committed set when its first correction
+issues and keeps it to its end. The rules where requests meet are these.
+
+- While both sets are in use, a commit waits and STATUS.COMMIT_PENDING is
+  set. Meanwhile no new frame issues its first correction, so the frame
+  that follows the commit is sure to use it.
+- While a commit waits, writes to the staging registers and to COMMIT wait
+  too (no write response until the copy is done), so a copy never mixes
+  two poses.
+- A frame whose first source beat is accepted after the write response of
+  a commit uses that commit's set or a later one.
+
+9.2 Grid load window
+--------------------
+
+In the base revision grid words are written only inside a load window.
+Software sets CTRL.WINDOW_REQ. From then on no frame that has issued no
+correction may issue one. Frames that already have issued a correction run
+to their end. Once none of them is left (every context of theirs is closed,
+and the last of their vertices has arrived), the window opens and
+STATUS.WINDOW_OPEN is set. Grid words are then written through GRID_DATA.
+Clearing CTRL.WINDOW_REQ closes the window, and issue resumes for every
+context of the next frame. A grid word written outside a window is
+answered with SLVERR and dropped.
+
+Each grid word is taken into a one-entry holding register on ``clk`` and
+written by the bank write scheduler beside the bank channels. A write to
+GRID_DATA waits for its response while the holding register is full.
+
+9.3 Banks
+---------
+
+Node (row, col) is stored in bank b = 4 * (row mod 4) + (col mod 4), at
+word address (row / 4) * 16 + (col / 4), as {gy, gx} with gx in bits 15:0.
+Any 4 by 4 window therefore reads one word from each of the 16 banks in one
+cycle. Lane i is wired to the four banks of row phase i, and the window's
+row and column phases are applied by rotating the weights.
+
+10 Implementation
+=================
+
+10.1 Units
+----------
+
+=================  ============================================================
+Module             Function
+=================  ============================================================
+``gce``            top level
+``gce_src_in``     source register slice and beat decode
+``gce_vbuf``       vertex FIFO in one 512x64 macro
+``gce_subdiv``     32 contexts, age-matrix issue, midpoint, decision, emission
+``gce_keystone``   projective transform with reciprocal
+``gce_radial``     radial pre-distortion
+``gce_bicubic``    grid address, weights, 16 banks, lanes, lane sum
+``gce_chord``      chord test
+``gce_rob``        reorder window with word links
+``gce_pt_out``     point register slice
+``gce_regs``       AXI4-Lite slave, staging and committed sets, window, status
+=================  ============================================================
+
+Macros, clock gates and synchronizers sit behind wrappers
+(``gce_sram_512x64``, ``gce_sram_256x32``, ``gce_clock_gate``,
+``gce_reset_sync``).
+
+10.2 Memories
+-------------
+
+The 512x64 macro's read data comes 6.4 to 6.6 ns after the clock at the
+slow corner, which leaves no margin in one cycle. Its data is captured on
+the second edge after the read under a two-cycle path. Reads occur only in
+read cycles, which alternate with write cycles, so no read follows a read,
+and the macro holds its output through a write (``A_REN`` low). The
+testbench asserts both conditions. The 256x32 banks read in one cycle into
+registers placed at their pins.
+
+10.3 Scan
+---------
+
+Every flip-flop is a scan flip-flop in one of 16 chains whose lengths
+differ by at most one, stitched by location after the first global
+placement. No chain ends on a synchronizer's first stage.
+
+10.4 Timing
+-----------
+
+The design is one flat level, so the sign-off timing is flat and no
+separate timing across a hierarchy applies.
+
+11 ECO revision
+===============
+
+In ``gce_eco`` a grid word written during a frame is accepted. It takes its
+bank's next cycle by holding the front stages for one cycle with a
+registered stall, so the bank address stage repeats its point a cycle later
+and the write uses the freed bank cycle.
