@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eqcheck_job.py: job file for the equivalence check
+# ============================================================================
+"""Write DIR/job.yaml and copy the inputs into DIR/in for eqcheck.
+
+The netlist copy loses its scan outputs, as the reference does, and the
+scan enable is held low, so the check compares the functional mode.
+"""
+
+import os
+import re
+import shutil
+import sys
+
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+LIBERTY = [
+    f"{KIT}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
+    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib",
+    f"{KIT}/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib",
+]
+
+
+def without_scan_out(text):
+    text = re.sub(r"(module\s+gce\s*\()([^;]*)\);",
+                  lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");",
+                  text, count=1, flags=re.S)
+    text, count = re.subn(r"\boutput\s+(\[15:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
+    if count != 1:
+        sys.exit("eqcheck_job: no scan_out output in the netlist")
+    return text
+
+
+def main():
+    work, netlist, reference_dir = (os.path.realpath(p) for p in sys.argv[1:4])
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(inputs, ignore_errors=True)
+    os.makedirs(inputs)
+
+    shutil.copy(os.path.join(reference_dir, "ref.v"), inputs)
+    shutil.copy(os.path.join(reference_dir, "ref.v.boxes"), inputs)
+    shutil.copytree(os.path.join(reference_dir, "stages"), os.path.join(inputs, "stages"))
+    with open(netlist) as source, open(os.path.join(inputs, "net.v"), "w") as copy:
+        copy.write(without_scan_out(source.read()))
+
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        "verilog_design1_top: 'gce'",
+        "verilog_design2_top: 'gce'",
+        "liberty_files: [" + ", ".join(f"'{lib}'" for lib in LIBERTY) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: ['clk']",
+        "constants: {scan_en: 0}",
+        "hints: ['in/stages']",
+        "threads: 8",
+        "budget_wall_s: 3600",
+        "report_json: 'report.json'",
+    ]
+    with open(os.path.join(work, "job.yaml"), "w") as out:
+        out.write("\n".join(job) + "\n")
+
+
+if __name__ == "__main__":
+    main()

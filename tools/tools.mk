@@ -1,0 +1,29 @@
+# ============================================================================
+# tools.mk: tool commands for synthesis, layout and equivalence
+# ============================================================================
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+EQUIV_TOOL   ?= eqcheck
+PICTURE_TOOL ?= openroad
+
+# Synthesis: $(call synthesize,OUT_DIR,LANES,SDC,SOURCES)
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# Equivalence reference: $(call reference,OUT_DIR,LANES,SOURCES)
+reference = $(SYNTH_TOOL) ref --top gce -G LANES=$(2) --remove-port scan_out $(addprefix --lib ,$(KIT_LIBS)) \
+              --findings $(1)/findings.txt -o $(1)/ref.v $(3) > $(1)/ref.log 2>&1
+
+# Layout stage: $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(2) 2>&1
+
+# Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR)
+equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) && \
+              cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1
+
+# Picture of a layout: $(call picture,SCRIPT,LOG)
+picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1
