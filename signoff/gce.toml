@@ -1,0 +1,77 @@
+# ============================================================================
+# gce.toml: sign-off configuration of gce
+# ============================================================================
+
+include = "signoff/gce.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/gce.v"
+def   = "build/flow/6_detail_place.def"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gce_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into 16 chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctl_rst_n"]
+stages = 2
+reason = "both resets are asserted asynchronously and pass a two-stage synchronizer in their own domain"
+
+# ----------------------------------------------------------------------------
+# Port budgets beside the locked ones
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "ctl_phase"
+modes    = ["func"]
+input_ns = [0.0, 3.75]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 3.75]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name     = "ctl_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 6.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
