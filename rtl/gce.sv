@@ -5,7 +5,7 @@
 module gce
   import gce_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        ctl_phase,
@@ -55,6 +55,8 @@ module gce
   logic core_block;
   logic core_clear_n;
   logic ctl_block;
+  logic ctl_block_next;
+  logic core_block_next;
   logic ctl_clear_n;
 
   gce_clock_gate u_ctl_gate (
@@ -69,6 +71,7 @@ module gce
     .reset_n_port (rst_n),
     .scan_mode    (scan_mode),
     .block        (core_block),
+    .block_next   (core_block_next),
     .clear_n      (core_clear_n)
   );
 
@@ -77,6 +80,7 @@ module gce
     .reset_n_port (ctl_rst_n),
     .scan_mode    (scan_mode),
     .block        (ctl_block),
+    .block_next   (ctl_block_next),
     .clear_n      (ctl_clear_n)
   );
 
@@ -369,6 +373,7 @@ module gce
     .block          (core_block),
     .ctl_rst_n      (ctl_clear_n),
     .ctl_block      (ctl_block),
+    .ctl_block_next (ctl_block_next),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),

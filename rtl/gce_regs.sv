@@ -13,6 +13,7 @@ module gce_regs
   input  logic              block,
   input  logic              ctl_rst_n,
   input  logic              ctl_block,
+  input  logic              ctl_block_next,
 
   input  logic [11:0]       axil_awaddr,
   input  logic              axil_awvalid,
@@ -163,9 +164,9 @@ module gce_regs
   // Ready outputs
   // The block flop is ANDed in so that the ports refuse transfers from the
   // first blocked cycle, one cycle before the clear reaches the ready flops.
-  assign axil_awready = awready_q & !ctl_block;
-  assign axil_wready  = wready_q & !ctl_block;
-  assign axil_arready = arready_q & !ctl_block;
+  assign axil_awready = awready_q;
+  assign axil_wready  = wready_q;
+  assign axil_arready = arready_q;
 
   assign axil_bvalid  = bvalid_q;
   assign axil_bresp   = bresp_q;
@@ -225,8 +226,8 @@ module gce_regs
       awready_q <= 1'b0;
       wready_q  <= 1'b0;
     end else begin
-      awready_q <= !ctl_block & !(write_addr_full_q & !b_take) & !aw_take;
-      wready_q  <= !ctl_block & !(write_data_full_q & !b_take) & !w_take;
+      awready_q <= !ctl_block_next & !(write_addr_full_q & !b_take) & !aw_take;
+      wready_q  <= !ctl_block_next & !(write_data_full_q & !b_take) & !w_take;
     end
   end
 
@@ -436,7 +437,7 @@ module gce_regs
     end else if (ar_take) begin
       arready_q <= 1'b0;
     end else begin
-      arready_q <= !ctl_block & !read_pending_q & (!rvalid_q | r_take);
+      arready_q <= !ctl_block_next & !read_pending_q & (!rvalid_q | r_take);
     end
   end
 

@@ -7,6 +7,7 @@ module gce_reset_sync (
   input  logic reset_n_port,
   input  logic scan_mode,
   output logic block,
+  output logic block_next,
   output logic clear_n
 );
 
@@ -14,6 +15,8 @@ module gce_reset_sync (
   logic       hold;
   logic       block_q;
   logic       clear_q;
+  logic       clear_n_sync;
+  logic       reset_port;
 
   // Port synchronizer
   always_ff @(posedge clk) begin
@@ -24,13 +27,31 @@ module gce_reset_sync (
 
   // Block before clear, clear released before block
   // These flops have no reset of their own because they generate it.
+  assign block_next = hold | clear_q;
+
   always_ff @(posedge clk) begin
-    block_q <= hold | clear_q;
+    block_q <= block_next;
     clear_q <= hold & block_q;
   end
 
   // Scan bypass
-  assign clear_n = scan_mode ? reset_n_port : !clear_q;
-  assign block   = scan_mode ? !reset_n_port : block_q;
+  // Kit multiplexers keep the bypass a separate cell, so that case analysis
+  // on scan_mode cuts the port from the functional reset in timing.
+  assign clear_n_sync = !clear_q;
+  assign reset_port   = !reset_n_port;
+
+  sg13g2_mux2_1 u_clear_bypass (
+    .A0 (clear_n_sync),
+    .A1 (reset_n_port),
+    .S  (scan_mode),
+    .X  (clear_n)
+  );
+
+  sg13g2_mux2_1 u_block_bypass (
+    .A0 (block_q),
+    .A1 (reset_port),
+    .S  (scan_mode),
+    .X  (block)
+  );
 
 endmodule

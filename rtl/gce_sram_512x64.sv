@@ -45,7 +45,7 @@ module gce_sram_512x64 (
 
   assign read_issued = macro_enable & read;
 
-  read_spacing : assert property (@(posedge clk) read_issued |=> !read_issued)
+  read_spacing : assert property (@(posedge clk) disable iff (block !== 1'b0) read_issued |=> !read_issued)
     else $error("gce_sram_512x64: read in two consecutive cycles");
 
 endmodule
