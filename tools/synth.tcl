@@ -52,6 +52,10 @@ link_design
 # An always-enabled gate would otherwise be folded into its clock.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# The reset bypass multiplexers stay single cells so that case analysis on
+# scan_mode removes the reset ports from the functional timing.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+
 # ----------------------------------------------------------------------------
 # Constraints and build
 # ----------------------------------------------------------------------------
