@@ -884,7 +884,15 @@ module gce_tb;
   task automatic start_up();
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    ticks(16);
+
+    // Power-up clear
+    // Clock gates start closed from a random state, so scan_en opens them
+    // while the clear is asserted and every gated flop sees an edge.
+    ticks(10);
+    scan_en = 1'b1;
+    ticks(8);
+    scan_en = 1'b0;
+    ticks(4);
     drive_tick();
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
@@ -933,7 +941,12 @@ module gce_tb;
     check_reg(GRID_DATA_ADDR, 0);
     check_reg(FRAME_COUNT_ADDR, 0);
     check_reg(CORR_COUNT_ADDR, 0);
-    check_reg(LANES_ADDR, 4);
+    begin
+      logic [31:0] lanes_value;
+      read_reg(LANES_ADDR, lanes_value);
+      if (!(lanes_value inside {32'd1, 32'd2, 32'd4}))
+        fail($sformatf("LANES reads %0d, expected 1, 2 or 4", lanes_value));
+    end
     for (int i = 0; i < STAGE_COUNT; i++)
       check_reg(STAGE_ADDR + 12'(4 * i), STAGE_RESET[i]);
     if (irq !== 1'b0) fail("irq high after reset");
@@ -1547,7 +1560,7 @@ module gce_tb;
     longint per_kcycle;
 
     read_reg(LANES_ADDR, lanes);
-    if (lanes !== 32'd4) fail($sformatf("LANES reads %0d, expected 4", lanes));
+    if (!(lanes inside {32'd1, 32'd2, 32'd4})) fail($sformatf("LANES reads %0d, expected 1, 2 or 4", lanes));
     write_reg(IRQ_ENABLE_ADDR, 32'h1);
     load_grid(0);
     commit_pose(0);

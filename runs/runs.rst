@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst: table of layout and synthesis runs
+.. ============================================================================
+
+==================
+Narberth-GCE runs
+==================
+
+1 Table
+=======
+
+Each run that decided something is listed in the following table, with
+the commit of its sources. Slacks are at the slow corner with 5% derates
+and 0.22 ns setup uncertainty. Placed timing uses ideal clocks and
+estimated wires. Area counts standard cells and the 18 macros.
+
+===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+Run  Commit      LANES  Stage reached  WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area                       Record
+===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+R01  3b07f90     4      synthesis      -2.99 e   -6,457 e   n/a      n/a       n/a    5.211 mm2, 294,065 cells   first_synthesis.rst
+R02  3b07f90     4/2/1  synthesis      -0.78 e   n/a        n/a      n/a       n/a    5.574/5.332/5.211 mm2      first_synthesis.rst
+R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n/a    9.37 mm2 die, 64.7% util   first_placement.rst
+R04  3b07f90     4      bench          n/a       n/a        n/a      n/a       n/a    n/a                        workload_mix.rst
+===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+
+Figures marked e are the synthesis tool's own estimate of the layout. Hold
+is not judged before the clock tree. Nothing has been routed yet, so
+overflow and DRC counts do not exist.
