@@ -36,7 +36,7 @@ module gce_rob
   localparam int PIECE_N  = 4;
 
   typedef struct packed {
-    logic              ne;
+    logic              filled;
     logic [WORD_W-1:0] head;
     logic [WORD_W-1:0] tail;
   } chain_t;
@@ -85,7 +85,7 @@ module gce_rob
   assign queue_pending = queue_count_q + 3'(read_d1_q) + 3'(read_d2_q);
 
   // Nothing older may wait in the macro or be on its way out of it.
-  assign bypass_ok = is_oldest & !release_q.ne & !read_d1_q & !read_d2_q
+  assign bypass_ok = is_oldest & !release_q.filled & !read_d1_q & !read_d2_q
                    & (queue_count_q < 3'(QUEUE_N));
 
   // Younger segments leave the last words to the oldest one.
@@ -120,7 +120,7 @@ module gce_rob
   assign has_younger = !is_newest;
 
   always_comb begin
-    point_chain.ne   = store;
+    point_chain.filled   = store;
     point_chain.head = new_word;
     point_chain.tail = new_word;
   end
@@ -152,13 +152,13 @@ module gce_rob
   always_comb begin
     joined = '0;
     for (int i = PIECE_N - 1; i >= 0; i--) begin
-      if (piece[i].ne) begin
-        joined.ne   = 1'b1;
+      if (piece[i].filled) begin
+        joined.filled   = 1'b1;
         joined.head = piece[i].head;
       end
     end
     for (int i = 0; i < PIECE_N; i++) begin
-      if (piece[i].ne) begin
+      if (piece[i].filled) begin
         joined.tail = piece[i].tail;
       end
     end
@@ -170,8 +170,8 @@ module gce_rob
       join_addr[i]  = piece[i].tail;
       join_data[i]  = '0;
       for (int j = PIECE_N - 1; j > i; j--) begin
-        if (piece[j].ne) begin
-          join_write[i] = take & piece[i].ne;
+        if (piece[j].filled) begin
+          join_write[i] = take & piece[i].filled;
           join_data[i]  = piece[j].head;
         end
       end
@@ -183,13 +183,17 @@ module gce_rob
   // ==========================================================================
 
   logic                read_now;
+  logic [WORD_W-1:0]   link_read;
   logic [WORD_W-1:0]   release_next;
   logic [WORD_W-1:0]   stack_next;
   logic [63:0]         macro_rdata;
 
-  assign read_now     = read_phase_q & !block & release_q.ne & (queue_pending < 3'(QUEUE_N));
-  assign release_next = link_q[release_q.head];
-  assign stack_next   = link_q[stack_top_q];
+  assign read_now     = read_phase_q & !block & release_q.filled & (queue_pending < 3'(QUEUE_N));
+  // One link read port: the release chain moves only in read cycles and the
+  // free stack pops only in write cycles.
+  assign link_read    = link_q[read_phase_q ? release_q.head : stack_top_q];
+  assign release_next = link_read;
+  assign stack_next   = link_read;
 
   gce_sram_512x64 u_rob (
     .clk     (clk),
@@ -207,22 +211,36 @@ module gce_rob
   // Links, free words and the release chain
   // ==========================================================================
 
+  // The free push of a read cycle shares the first write port, since no
+  // point is stored in a read cycle.
+  logic                first_write;
+  logic [WORD_W-1:0]   first_addr;
+  logic [WORD_W-1:0]   first_data;
+
+  assign first_write = read_now | join_write[0];
+  assign first_addr  = read_now ? release_q.head : join_addr[0];
+  assign first_data  = read_now ? stack_top_q : join_data[0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int w = 0; w < WORD_N; w++) begin
         link_q[w] <= '0;
       end
     end else begin
-      for (int i = 0; i < PIECE_N - 1; i++) begin
+      if (first_write) begin
+        link_q[first_addr] <= first_data;
+      end
+      for (int i = 1; i < PIECE_N - 1; i++) begin
         if (join_write[i]) begin
           link_q[join_addr[i]] <= join_data[i];
         end
       end
-      if (read_now) begin
-        link_q[release_q.head] <= stack_top_q;
-      end
     end
   end
+
+  free_port : assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_now & (|join_write)))
+    else $error("gce_rob: free push and chain join in one cycle");
 
   // Words never used come from a counter, since the links clear to zero.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -255,7 +273,7 @@ module gce_rob
     end else if (read_now) begin
       release_q.head <= release_next;
       if (release_q.head == release_q.tail) begin
-        release_q.ne <= 1'b0;
+        release_q.filled <= 1'b0;
       end
     end
   end

@@ -241,15 +241,15 @@ module gce_subdiv
   // ==========================================================================
 
   logic                in_frame_q;
-  logic [FRAME_W-1:0]  cur_frame_q;
-  logic                cur_started_q;
-  logic                cur_set_q;
-  logic [2*SRC_W-1:0]  prev_vertex_q;
-  logic [CTX_W-1:0]    prev_ctx_q;
-  logic                prev_done_q;
-  logic [2*CODE_W-1:0] prev_point_q;
-  logic                prev_done_now;
-  logic                cur_start_now;
+  logic [FRAME_W-1:0]  current_frame_q;
+  logic                current_started_q;
+  logic                current_set_q;
+  logic [2*SRC_W-1:0]  previous_vertex_q;
+  logic [CTX_W-1:0]    previous_ctx_q;
+  logic                previous_done_q;
+  logic [2*CODE_W-1:0] previous_point_q;
+  logic                previous_done_now;
+  logic                current_start_now;
   logic                vert_last;
   logic                vert_draw;
   logic [2*SRC_W-1:0]  vert_point;
@@ -277,51 +277,51 @@ module gce_subdiv
   end
 
   // The previous vertex may be corrected in this very cycle.
-  assign prev_done_now = dec_valid & !dec_test & (dec_ctx == prev_ctx_q);
-  assign cur_start_now = frame_start & (next_start_q == cur_frame_q);
+  assign previous_done_now = dec_valid & !dec_test & (dec_ctx == previous_ctx_q);
+  assign current_start_now = frame_start & (next_start_q == current_frame_q);
 
   assign alloc_first        = !in_frame_q;
   assign alloc_last         = vert_last;
   assign alloc_draw         = vert_draw & in_frame_q;
-  assign alloc_frame        = cur_frame_q;
-  assign alloc_started      = cur_started_q | cur_start_now;
-  assign alloc_set          = cur_started_q ? cur_set_q : newest_set;
+  assign alloc_frame        = current_frame_q;
+  assign alloc_started      = current_started_q | current_start_now;
+  assign alloc_set          = current_started_q ? current_set_q : newest_set;
   assign alloc_source_end   = vert_point;
-  assign alloc_source_start = in_frame_q ? prev_vertex_q : vert_point;
-  assign alloc_start_valid  = !in_frame_q | prev_done_q | prev_done_now;
-  assign alloc_start_point  = prev_done_q ? prev_point_q : dec_point;
-  assign alloc_pred         = prev_ctx_q;
+  assign alloc_source_start = in_frame_q ? previous_vertex_q : vert_point;
+  assign alloc_start_valid  = !in_frame_q | previous_done_q | previous_done_now;
+  assign alloc_start_point  = previous_done_q ? previous_point_q : dec_point;
+  assign alloc_pred         = previous_ctx_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame_q    <= 1'b0;
-      cur_frame_q   <= '0;
-      cur_started_q <= 1'b0;
-      cur_set_q     <= 1'b0;
-      prev_vertex_q <= '0;
-      prev_ctx_q    <= '0;
-      prev_done_q   <= 1'b0;
-      prev_point_q  <= '0;
+      current_frame_q   <= '0;
+      current_started_q <= 1'b0;
+      current_set_q     <= 1'b0;
+      previous_vertex_q <= '0;
+      previous_ctx_q    <= '0;
+      previous_done_q   <= 1'b0;
+      previous_point_q  <= '0;
       alloc_valid   <= 1'b0;
       alloc_ctx     <= '0;
     end else begin
       alloc_valid <= alloc_now;
       if (alloc_now) begin
         alloc_ctx     <= alloc_index;
-        prev_vertex_q <= vert_point;
-        prev_ctx_q    <= alloc_index;
-        prev_done_q   <= 1'b0;
+        previous_vertex_q <= vert_point;
+        previous_ctx_q    <= alloc_index;
+        previous_done_q   <= 1'b0;
         in_frame_q    <= !vert_last;
-      end else if (prev_done_now) begin
-        prev_done_q  <= 1'b1;
-        prev_point_q <= dec_point;
+      end else if (previous_done_now) begin
+        previous_done_q  <= 1'b1;
+        previous_point_q <= dec_point;
       end
       if (alloc_now && vert_last) begin
-        cur_frame_q   <= cur_frame_q + FRAME_W'(1);
-        cur_started_q <= 1'b0;
-      end else if (cur_start_now) begin
-        cur_started_q <= 1'b1;
-        cur_set_q     <= newest_set;
+        current_frame_q   <= current_frame_q + FRAME_W'(1);
+        current_started_q <= 1'b0;
+      end else if (current_start_now) begin
+        current_started_q <= 1'b1;
+        current_set_q     <= newest_set;
       end
     end
   end
@@ -585,9 +585,9 @@ module gce_subdiv
   // The candidate for the next cycle is chosen twice, once as if the current
   // offer is taken and once as if it is not, so that emit_ready only selects
   // between the two at the end of the cycle.
-  logic                cand_valid_q;
-  logic [CTX_W-1:0]    cand_q;
-  logic [CTX_N-1:0]    cand_onehot;
+  logic                candidate_valid_q;
+  logic [CTX_W-1:0]    candidate_q;
+  logic [CTX_N-1:0]    candidate_onehot;
   logic [CTX_N-1:0]    flags_kept;
   logic [CTX_N-1:0]    flags_taken;
   logic [CTX_N-1:0]    grant_kept;
@@ -596,55 +596,55 @@ module gce_subdiv
 
   always_comb begin
     for (int i = 0; i < CTX_N; i++) begin
-      cand_onehot[i] = cand_valid_q & (cand_q == CTX_W'(i));
+      candidate_onehot[i] = candidate_valid_q & (candidate_q == CTX_W'(i));
     end
   end
 
   assign flags_kept  = ctx_head_accepted;
-  assign flags_taken = (ctx_head_accepted & ~cand_onehot) | (ctx_second_accepted & cand_onehot);
+  assign flags_taken = (ctx_head_accepted & ~candidate_onehot) | (ctx_second_accepted & candidate_onehot);
   assign grant_kept  = oldest_of(flags_kept, older);
   assign grant_taken = oldest_of(flags_taken, older);
-  assign taken       = cand_valid_q & emit_ready;
-  assign ctx_pop     = taken ? cand_onehot : '0;
+  assign taken       = candidate_valid_q & emit_ready;
+  assign ctx_pop     = taken ? candidate_onehot : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cand_valid_q <= 1'b0;
-      cand_q       <= '0;
+      candidate_valid_q <= 1'b0;
+      candidate_q       <= '0;
     end else if (taken) begin
-      cand_valid_q <= |flags_taken;
-      cand_q       <= encode(grant_taken);
+      candidate_valid_q <= |flags_taken;
+      candidate_q       <= encode(grant_taken);
     end else begin
-      cand_valid_q <= |flags_kept;
-      cand_q       <= encode(grant_kept);
+      candidate_valid_q <= |flags_kept;
+      candidate_q       <= encode(grant_kept);
     end
   end
 
   logic                emit_vertex;
 
-  assign emit_vertex = ctx_head_vertex[cand_q];
-  assign emit_valid  = cand_valid_q;
-  assign emit_ctx    = cand_q;
+  assign emit_vertex = ctx_head_vertex[candidate_q];
+  assign emit_valid  = candidate_valid_q;
+  assign emit_ctx    = candidate_q;
   assign emit_close  = emit_vertex;
-  assign emit_point  = {ctx_last[cand_q] & emit_vertex,
-                        ctx_first[cand_q] & emit_vertex,
+  assign emit_point  = {ctx_last[candidate_q] & emit_vertex,
+                        ctx_first[candidate_q] & emit_vertex,
                         emit_vertex,
-                        ctx_draw[cand_q],
-                        ctx_entry_point[cand_q][0]};
+                        ctx_draw[candidate_q],
+                        ctx_entry_point[candidate_q][0]};
 
   // ==========================================================================
   // Frame status
   // ==========================================================================
 
   logic [CTX_N-1:0]    started_open;
-  logic                cur_busy;
+  logic                current_busy;
 
   assign started_open = ctx_open & ctx_started;
-  assign cur_busy     = in_frame_q & cur_started_q;
+  assign current_busy     = in_frame_q & current_started_q;
 
-  assign set_in_use[0] = |(started_open & ~ctx_set) | (cur_busy & !cur_set_q);
-  assign set_in_use[1] = |(started_open & ctx_set) | (cur_busy & cur_set_q);
-  assign drained       = !(|started_open) & !cur_busy;
+  assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
+  assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
+  assign drained       = !(|started_open) & !current_busy;
   assign issue_pulse   = iss_valid;
   assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
 

@@ -123,8 +123,6 @@ module gce_subdiv_context
   logic [POS_W-1:0]     mid_pos;
   logic                 half_unit;
   logic [1:0]           half_state;
-  entry_t               mid_entry;
-  entry_t               list_dec [LIST_N];
 
   assign hit     = open_q & dec_valid & (dec_ctx == INDEX);
   assign forward = open_q & dec_valid & !dec_test & !start_valid_q & (dec_ctx == pred_q);
@@ -160,79 +158,104 @@ module gce_subdiv_context
   assign half_unit  = (dec_pos - mid_pos) == POS_W'(1);
   assign half_state = half_unit ? ACC : PEND;
 
-  always_comb begin
-    mid_entry.valid = 1'b1;
-    mid_entry.state = half_state;
-    mid_entry.pos   = mid_pos;
-    mid_entry.point = dec_point;
-  end
-
-  // Apply the decision in place or as an insertion
-  entry_t               list_left [LIST_N];
-  logic [LIST_N-1:0]    match_left;
-
-  always_comb begin
-    list_left[0]  = '0;
-    match_left[0] = 1'b0;
-    for (int i = 1; i < LIST_N; i++) begin
-      list_left[i]  = list_q[i-1];
-      match_left[i] = match[i-1];
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < LIST_N; i++) begin
-      list_dec[i] = list_q[i];
-      if (hit && match[i] && !dec_test) begin
-        list_dec[i].point = dec_point;
-        list_dec[i].state = draw_q ? PEND : ACC;
-      end
-      if (hit && match[i] && dec_test && !dec_fail) begin
-        list_dec[i].state = ACC;
-      end
-      if (split) begin
-        if (match[i]) begin
-          list_dec[i] = mid_entry;
-        end else if (after_match[i]) begin
-          list_dec[i] = list_left[i];
-          if (match_left[i]) begin
-            list_dec[i].state = half_state;
-          end
-        end
-      end
-    end
-  end
-
-  assign head_split = split & match[0];
-
   // ==========================================================================
-  // Issue mark and pop
+  // Entry sources
   // ==========================================================================
 
-  // The picked entry moves right by one when the decision splits the head.
-  entry_t               list_mark [LIST_N];
-  entry_t               list_d    [LIST_N];
-  logic [1:0]           mark_index;
+  // Every entry takes one of four sources: itself, a neighbour or the
+  // decision. A pop and a split can meet in one cycle, and the midpoint then
+  // lands one place further left.
+  logic                 pass;
+  logic                 store;
+  logic [LIST_N-1:0]    match_right;
+  logic [LIST_N-1:0]    far_match;
+  logic [LIST_N-1:0]    take_dec;
+  logic [LIST_N-1:0]    take_left;
+  logic [LIST_N-1:0]    take_right;
+  logic [LIST_N-1:0]    take_hold;
+  logic [1:0]           state_mod   [LIST_N];
+  logic [1:0]           state_left  [LIST_N];
+  logic [1:0]           state_right [LIST_N];
+  entry_t               list_left   [LIST_N];
+  entry_t               list_right  [LIST_N];
+  logic [1:0]           dec_state;
+  logic [POS_W-1:0]     dec_entry_pos;
+  logic                 mark_index;
+  entry_t               list_d [LIST_N];
 
-  assign mark_index = work_second_q ? (head_split ? 2'd2 : 2'd1) : 2'd0;
+  assign pass          = hit & dec_test & !dec_fail;
+  assign store         = hit & !dec_test;
+  assign head_split    = split & match[0];
+  assign mark_index    = work_second_q;
+  assign dec_state     = split ? half_state : (draw_q ? PEND : ACC);
+  assign dec_entry_pos = split ? mid_pos : POS_W'(256);
 
   always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
-      list_mark[i] = list_dec[i];
-      if (pick && (int'(mark_index) == i)) begin
-        list_mark[i].state = FLY;
+      far_match[i] = 1'b0;
+      for (int j = i + 2; j < LIST_N; j++) begin
+        far_match[i] = far_match[i] | match[j];
       end
     end
+  end
+
+  // States in place, by their index before this cycle
+  always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
-      if (pop) begin
-        if (i < LIST_N - 1) begin
-          list_d[i] = list_mark[i+1];
-        end else begin
-          list_d[i] = '0;
-        end
+      if (split && match[i]) begin
+        state_mod[i] = half_state;
+      end else if (pass && match[i]) begin
+        state_mod[i] = ACC;
+      end else if (pick && (int'(mark_index) == i)) begin
+        state_mod[i] = FLY;
       end else begin
-        list_d[i] = list_mark[i];
+        state_mod[i] = list_q[i].state;
       end
+    end
+  end
+
+  always_comb begin
+    list_left[0]       = '0;
+    state_left[0]      = WAIT;
+    list_right[LIST_N-1]  = '0;
+    state_right[LIST_N-1] = WAIT;
+    match_right[LIST_N-1] = 1'b0;
+    for (int i = 1; i < LIST_N; i++) begin
+      list_left[i]      = list_q[i-1];
+      state_left[i]     = state_mod[i-1];
+      list_right[i-1]   = list_q[i];
+      state_right[i-1]  = state_mod[i];
+      match_right[i-1]  = match[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LIST_N; i++) begin
+      take_dec[i]   = (store & match[i]) | (split & (pop ? match_right[i] : match[i]));
+      take_left[i]  = split & !pop & after_match[i];
+      take_right[i] = pop & (!split | far_match[i]);
+      take_hold[i]  = !(take_dec[i] | take_left[i] | take_right[i]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < LIST_N; i++) begin
+      list_d[i].valid = take_dec[i]
+                      | (take_left[i]  & list_left[i].valid)
+                      | (take_right[i] & list_right[i].valid)
+                      | (take_hold[i]  & list_q[i].valid);
+      list_d[i].state = ({2{take_dec[i]}}   & dec_state)
+                      | ({2{take_left[i]}}  & state_left[i])
+                      | ({2{take_right[i]}} & state_right[i])
+                      | ({2{take_hold[i]}}  & state_mod[i]);
+      list_d[i].pos   = ({POS_W{take_dec[i]}}   & dec_entry_pos)
+                      | ({POS_W{take_left[i]}}  & list_left[i].pos)
+                      | ({POS_W{take_right[i]}} & list_right[i].pos)
+                      | ({POS_W{take_hold[i]}}  & list_q[i].pos);
+      list_d[i].point = ({(2*CODE_W){take_dec[i]}}   & dec_point)
+                      | ({(2*CODE_W){take_left[i]}}  & list_left[i].point)
+                      | ({(2*CODE_W){take_right[i]}} & list_right[i].point)
+                      | ({(2*CODE_W){take_hold[i]}}  & list_q[i].point);
     end
   end
 
@@ -242,6 +265,7 @@ module gce_subdiv_context
 
   logic write_enable;
   logic context_clk;
+  logic open_clk;
 
   assign write_enable = alloc | pick | pop | hit | forward;
 
@@ -252,12 +276,17 @@ module gce_subdiv_context
     .gated_clk   (context_clk)
   );
 
-  always_ff @(posedge context_clk or negedge rst_n) begin
+  // Segment fields change only when the context opens, so they get a gate of
+  // their own and need no hold path.
+  gce_clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (alloc),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < LIST_N; i++) begin
-        list_q[i] <= '0;
-      end
-      open_q         <= 1'b0;
       first_q        <= 1'b0;
       last_q         <= 1'b0;
       draw_q         <= 1'b0;
@@ -265,18 +294,7 @@ module gce_subdiv_context
       pred_q         <= '0;
       source_start_q <= '0;
       source_end_q   <= '0;
-      start_valid_q  <= 1'b0;
-      start_point_q  <= '0;
-      start_pos_q    <= '0;
-    end else if (alloc) begin
-      list_q[0].valid <= 1'b1;
-      list_q[0].state <= WAIT;
-      list_q[0].pos   <= POS_W'(256);
-      list_q[0].point <= '0;
-      for (int i = 1; i < LIST_N; i++) begin
-        list_q[i] <= '0;
-      end
-      open_q         <= 1'b1;
+    end else begin
       first_q        <= alloc_first;
       last_q         <= alloc_last;
       draw_q         <= alloc_draw;
@@ -284,13 +302,43 @@ module gce_subdiv_context
       pred_q         <= alloc_pred;
       source_start_q <= alloc_source_start;
       source_end_q   <= alloc_source_end;
-      start_valid_q  <= alloc_start_valid;
-      start_point_q  <= alloc_start_point;
-      start_pos_q    <= '0;
+    end
+  end
+
+  // Point fields need no clearing on open: only valid entries are read.
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < LIST_N; i++) begin
+        list_q[i] <= '0;
+      end
     end else begin
       for (int i = 0; i < LIST_N; i++) begin
-        list_q[i] <= list_d[i];
+        list_q[i].point <= list_d[i].point;
+        if (alloc) begin
+          list_q[i].valid <= (i == 0);
+          list_q[i].state <= WAIT;
+          list_q[i].pos   <= POS_W'(256);
+        end else begin
+          list_q[i].valid <= list_d[i].valid;
+          list_q[i].state <= list_d[i].state;
+          list_q[i].pos   <= list_d[i].pos;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q        <= 1'b0;
+      start_valid_q <= 1'b0;
+      start_point_q <= '0;
+      start_pos_q   <= '0;
+    end else if (alloc) begin
+      open_q        <= 1'b1;
+      start_valid_q <= alloc_start_valid;
+      start_point_q <= alloc_start_point;
+      start_pos_q   <= '0;
+    end else begin
       if (forward) begin
         start_valid_q <= 1'b1;
         start_point_q <= dec_point;
@@ -341,17 +389,41 @@ module gce_subdiv_context
 
   assign start_valid_dec = start_valid_q | forward;
 
+  logic [1:0]       head_state_dec;
+  logic [POS_W-1:0] head_pos_dec;
+  logic             second_valid_dec;
+  logic [1:0]       second_state_dec;
+
+  // List counts before the decision, then corrected for it
   always_comb begin
     list_count = '0;
     fly_count  = '0;
     for (int i = 0; i < LIST_N; i++) begin
-      list_count = list_count + 4'(list_dec[i].valid);
-      fly_count  = fly_count + 4'(list_dec[i].valid & (list_dec[i].state == FLY));
+      list_count = list_count + 4'(list_q[i].valid);
+      fly_count  = fly_count + 4'(list_q[i].valid & (list_q[i].state == FLY));
     end
   end
 
-  assign room      = 5'(list_count) + 5'(fly_count) + 5'd1;
-  assign head_span = list_dec[0].pos - start_pos_q;
+  // The first two entries as the decision leaves them
+  always_comb begin
+    head_state_dec   = list_q[0].state;
+    head_pos_dec     = list_q[0].pos;
+    second_valid_dec = list_q[1].valid;
+    second_state_dec = list_q[1].state;
+    if (match[0]) begin
+      head_state_dec = store ? dec_state : (split ? half_state : (pass ? ACC : list_q[0].state));
+    end
+    if (split && match[0]) begin
+      head_pos_dec     = mid_pos;
+      second_valid_dec = 1'b1;
+      second_state_dec = half_state;
+    end else if (match[1]) begin
+      second_state_dec = split ? half_state : (pass ? ACC : list_q[1].state);
+    end
+  end
+
+  assign room      = 5'(list_count) + 5'(split) + 5'(fly_count) - 5'(hit) + 5'd1;
+  assign head_span = head_pos_dec - start_pos_q;
 
   always_comb begin
     head_term = '0;
@@ -360,15 +432,15 @@ module gce_subdiv_context
         head_term = 4'(b);
       end
     end
-    if (list_dec[0].state == ACC) begin
+    if (head_state_dec == ACC) begin
       head_term = '0;
     end
   end
 
-  assign vertex_work = list_dec[0].valid & (list_dec[0].state == WAIT);
-  assign head_test   = list_dec[0].valid & (list_dec[0].state == PEND) & start_valid_dec
+  assign vertex_work = list_q[0].valid & (head_state_dec == WAIT);
+  assign head_test   = list_q[0].valid & (head_state_dec == PEND) & start_valid_dec
                      & (room <= 5'd10);
-  assign second_test = list_dec[1].valid & (list_dec[1].state == PEND)
+  assign second_test = second_valid_dec & (second_state_dec == PEND)
                      & ((room + 5'(head_term)) <= 5'd10);
 
   always_ff @(posedge clk or negedge rst_n) begin
