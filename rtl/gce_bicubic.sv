@@ -459,29 +459,62 @@ module gce_bicubic
   // Read stage: bank data and rotated weights
   // --------------------------------------------------------------------------
 
-  // Bank phase p holds window column (p - origin) mod 4, and likewise rows
+  // Bank phase p holds window column (p - origin) mod 4, and likewise rows.
+  // With fewer lanes the rows move down by LANES slots after each pass, so that
+  // lane l always reads slot l and no pass multiplexer feeds its multipliers.
+  // The top slots reload in every pass, as they are not read again.
+  logic              row_load;
+  logic              row_enable;
+  logic              row_clk;
   logic [15:0][31:0] read_data;
-  logic [3:0][13:0]  column_weight;
   logic [3:0][13:0]  row_weight;
+  logic [3:0][13:0]  column_weight_x;
+  logic [3:0][13:0]  column_weight_y;
   logic [17:0]       base_x_r;
   logic [17:0]       base_y_r;
   logic              set_r;
   logic [SIDE_W-1:0] side_r;
 
+  assign row_load   = valid[ST_WEIGHT];
+  assign row_enable = valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
+
+  gce_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data  <= '0;
+      row_weight <= '0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        if (row_load || r >= 4 - LANES) begin
+          read_data[4*r +: 4] <= bank_data[4*r +: 4];
+          row_weight[r]       <= weight_row_w[2'(r) - phase_row_w];
+        end else begin
+          read_data[4*r +: 4] <= read_data[4*((r + LANES) % 4) +: 4];
+          row_weight[r]       <= row_weight[(r + LANES) % 4];
+        end
+      end
+    end
+  end
+
+  // One copy of the column weights per axis halves their fan-out
   always_ff @(posedge stage_clk[ST_READ] or negedge rst_n) begin
     if (!rst_n) begin
-      read_data     <= '0;
-      column_weight <= '0;
-      row_weight    <= '0;
-      base_x_r      <= '0;
-      base_y_r      <= '0;
-      set_r         <= 1'b0;
-      side_r        <= '0;
+      column_weight_x <= '0;
+      column_weight_y <= '0;
+      base_x_r        <= '0;
+      base_y_r        <= '0;
+      set_r           <= 1'b0;
+      side_r          <= '0;
     end else begin
-      read_data <= bank_data;
       for (int p = 0; p < 4; p++) begin
-        column_weight[p] <= weight_col_w[2'(p) - phase_col_w];
-        row_weight[p]    <= weight_row_w[2'(p) - phase_row_w];
+        column_weight_x[p] <= weight_col_w[2'(p) - phase_col_w];
+        column_weight_y[p] <= weight_col_w[2'(p) - phase_col_w];
       end
       base_x_r <= base_x_w;
       base_y_r <= base_y_w;
@@ -494,27 +527,21 @@ module gce_bicubic
   // Lanes
   // --------------------------------------------------------------------------
 
-  // With fewer lanes, lane l takes row phase l + pass * LANES in each pass
   logic signed [34:0] vertical_x [LANES];
   logic signed [34:0] vertical_y [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [1:0]       row_phase;
-    logic [3:0][31:0] lane_row;
-
-    assign row_phase = 2'(l) + 2'(32'(pass) * LANES);
-    assign lane_row  = read_data[4*row_phase +: 4];
-
     gce_bicubic_lane u_lane (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .enable        (enable[ST_LANE1+2:ST_LANE1]),
-      .row           (lane_row),
-      .column_weight (column_weight),
-      .row_weight    (row_weight[row_phase]),
-      .vertical_x    (vertical_x[l]),
-      .vertical_y    (vertical_y[l])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .enable          (enable[ST_LANE1+2:ST_LANE1]),
+      .row             (read_data[4*l +: 4]),
+      .column_weight_x (column_weight_x),
+      .column_weight_y (column_weight_y),
+      .row_weight      (row_weight[l]),
+      .vertical_x      (vertical_x[l]),
+      .vertical_y      (vertical_y[l])
     );
   end
 

@@ -9,7 +9,8 @@ module gce_bicubic_lane (
 
   input  logic [2:0]         enable,
   input  logic [3:0][31:0]   row,
-  input  logic [3:0][13:0]   column_weight,
+  input  logic [3:0][13:0]   column_weight_x,
+  input  logic [3:0][13:0]   column_weight_y,
   input  logic [13:0]        row_weight,
 
   output logic signed [34:0] vertical_x,
@@ -44,8 +45,8 @@ module gce_bicubic_lane (
       row_weight_p <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        product_x[j] <= $signed(column_weight[j]) * $signed(row[j][15:0]);
-        product_y[j] <= $signed(column_weight[j]) * $signed(row[j][31:16]);
+        product_x[j] <= $signed(column_weight_x[j]) * $signed(row[j][15:0]);
+        product_y[j] <= $signed(column_weight_y[j]) * $signed(row[j][31:16]);
       end
       row_weight_p <= row_weight;
     end

@@ -53,7 +53,7 @@ module gce_chord
     );
   end
 
-  // Point, side band and tolerance squared
+  // Point, side band, set and tolerance squared
   logic [SIDE_W-1:0] side_s1;
   logic [15:0]       x_s1;
   logic [15:0]       y_s1;
@@ -72,22 +72,18 @@ module gce_chord
   logic [SIDE_W-1:0] side_s6;
   logic [15:0]       x_s6;
   logic [15:0]       y_s6;
-  logic [23:0]       tol_sq_s1;
-  logic [23:0]       tol_sq_s2;
+  logic              set_s1;
+  logic              set_s2;
   logic [23:0]       tol_sq_s3;
 
   // --------------------------------------------------------------------------
-  // Stage 1: differences and tolerance squared
+  // Stage 1: differences
   // --------------------------------------------------------------------------
 
-  logic [COEF_W-1:0]  coef_s1;
-  logic [11:0]        tolerance;
   logic signed [16:0] chord_x;
   logic signed [16:0] chord_y;
   logic signed [16:0] mid_x;
   logic signed [16:0] mid_y;
-  logic signed [16:0] length_x;
-  logic signed [16:0] length_y;
   logic               chord_zero_s1;
   logic               chord_zero;
   logic signed [16:0] chord_x_next;
@@ -95,10 +91,6 @@ module gce_chord
   logic signed [16:0] mid_x_next;
   logic signed [16:0] mid_y_next;
 
-  assign coef_s1   = in_set ? coef1 : coef0;
-  assign tolerance = coef_s1[TOL_LSB +: TOL_W];
-
-  // A chord of zero length squares the midpoint offset in the same multipliers
   assign chord_x_next = 17'(in_side[SIDE_RX_LSB +: 16]) - 17'(in_side[SIDE_LX_LSB +: 16]);
   assign chord_y_next = 17'(in_side[SIDE_RY_LSB +: 16]) - 17'(in_side[SIDE_LY_LSB +: 16]);
   assign mid_x_next   = 17'(in_x) - 17'(in_side[SIDE_LX_LSB +: 16]);
@@ -115,10 +107,8 @@ module gce_chord
       chord_y       <= '0;
       mid_x         <= '0;
       mid_y         <= '0;
-      length_x      <= '0;
-      length_y      <= '0;
       chord_zero_s1 <= 1'b0;
-      tol_sq_s1     <= '0;
+      set_s1        <= 1'b0;
     end else begin
       side_s1       <= in_side;
       x_s1          <= in_x;
@@ -127,10 +117,8 @@ module gce_chord
       chord_y       <= chord_y_next;
       mid_x         <= mid_x_next;
       mid_y         <= mid_y_next;
-      length_x      <= chord_zero ? mid_x_next : chord_x_next;
-      length_y      <= chord_zero ? mid_y_next : chord_y_next;
       chord_zero_s1 <= chord_zero;
-      tol_sq_s1     <= 24'(tolerance) * 24'(tolerance);
+      set_s1        <= in_set;
     end
   end
 
@@ -140,16 +128,22 @@ module gce_chord
 
   logic signed [33:0] cross_a;
   logic signed [33:0] cross_b;
+  logic signed [16:0] length_x;
+  logic signed [16:0] length_y;
   logic [31:0]        length_xx;
   logic [31:0]        length_yy;
   logic               chord_zero_s2;
+
+  // A chord of zero length squares the midpoint offset in the same multipliers
+  assign length_x = chord_zero_s1 ? mid_x : chord_x;
+  assign length_y = chord_zero_s1 ? mid_y : chord_y;
 
   always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       side_s2       <= '0;
       x_s2          <= '0;
       y_s2          <= '0;
-      tol_sq_s2     <= '0;
+      set_s2        <= 1'b0;
       cross_a       <= '0;
       cross_b       <= '0;
       length_xx     <= '0;
@@ -159,7 +153,7 @@ module gce_chord
       side_s2       <= side_s1;
       x_s2          <= x_s1;
       y_s2          <= y_s1;
-      tol_sq_s2     <= tol_sq_s1;
+      set_s2        <= set_s1;
       cross_a       <= chord_x * mid_y;
       cross_b       <= chord_y * mid_x;
       length_xx     <= length_x * length_x;
@@ -169,12 +163,17 @@ module gce_chord
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: cross product magnitude and squared length
+  // Stage 3: cross product magnitude, squared length and tolerance
   // --------------------------------------------------------------------------
 
-  logic [32:0] cross_abs;
-  logic [32:0] length_sq;
-  logic        chord_zero_s3;
+  logic [32:0]       cross_abs;
+  logic [32:0]       length_sq;
+  logic              chord_zero_s3;
+  logic [COEF_W-1:0] coef_s3;
+  logic [11:0]       tolerance;
+
+  assign coef_s3   = set_s2 ? coef1 : coef0;
+  assign tolerance = coef_s3[TOL_LSB +: TOL_W];
 
   always_ff @(posedge stage_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +188,7 @@ module gce_chord
       side_s3       <= side_s2;
       x_s3          <= x_s2;
       y_s3          <= y_s2;
-      tol_sq_s3     <= tol_sq_s2;
+      tol_sq_s3     <= 24'(tolerance) * 24'(tolerance);
       cross_abs     <= (cross_a >= cross_b) ? 33'(cross_a - cross_b) : 33'(cross_b - cross_a);
       length_sq     <= 33'(length_xx) + 33'(length_yy);
       chord_zero_s3 <= chord_zero_s2;
@@ -235,49 +234,45 @@ module gce_chord
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: sums
+  // Stage 5: decision
   // --------------------------------------------------------------------------
 
-  logic [65:0] cross_sq;
-  logic [56:0] bound;
-  logic        mid_fail_s5;
-  logic        chord_zero_s5;
+  // The squared cross product is compared with the bound as one signed sum of
+  // the partial products, so only the sign is built
+  logic signed [67:0] margin;
+  logic               fail_next;
+  logic               fail_s5;
+
+  assign margin = (68'(bound_h) << 17) + 68'(bound_l)
+                - (68'(cross_hh) << 34) - (68'(cross_hl) << 18) - 68'(cross_ll);
+
+  always_comb begin
+    if (!side_s4[SIDE_TEST]) begin
+      fail_next = 1'b0;
+    end else if (chord_zero_s4) begin
+      fail_next = mid_fail;
+    end else begin
+      fail_next = margin < 0;
+    end
+  end
 
   always_ff @(posedge stage_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
-      side_s5       <= '0;
-      x_s5          <= '0;
-      y_s5          <= '0;
-      cross_sq      <= '0;
-      bound         <= '0;
-      mid_fail_s5   <= 1'b0;
-      chord_zero_s5 <= 1'b0;
+      side_s5 <= '0;
+      x_s5    <= '0;
+      y_s5    <= '0;
+      fail_s5 <= 1'b0;
     end else begin
-      side_s5       <= side_s4;
-      x_s5          <= x_s4;
-      y_s5          <= y_s4;
-      cross_sq      <= (66'(cross_hh) << 34) + (66'(cross_hl) << 18) + 66'(cross_ll);
-      bound         <= (57'(bound_h) << 17) + 57'(bound_l);
-      mid_fail_s5   <= mid_fail;
-      chord_zero_s5 <= chord_zero_s4;
+      side_s5 <= side_s4;
+      x_s5    <= x_s4;
+      y_s5    <= y_s4;
+      fail_s5 <= fail_next;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 6: decision
+  // Stage 6: output
   // --------------------------------------------------------------------------
-
-  logic fail_next;
-
-  always_comb begin
-    if (!side_s5[SIDE_TEST]) begin
-      fail_next = 1'b0;
-    end else if (chord_zero_s5) begin
-      fail_next = mid_fail_s5;
-    end else begin
-      fail_next = cross_sq > 66'(bound);
-    end
-  end
 
   always_ff @(posedge stage_clk[6] or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,7 +284,7 @@ module gce_chord
       side_s6  <= side_s5;
       x_s6     <= x_s5;
       y_s6     <= y_s5;
-      dec_fail <= fail_next;
+      dec_fail <= fail_s5;
     end
   end
 

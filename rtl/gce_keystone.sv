@@ -91,38 +91,39 @@ module gce_keystone
   logic [SIDE_W-1:0] side_s10;
 
   // --------------------------------------------------------------------------
-  // Stage 1: matrix products
+  // Stage 1: matrix products in halves
   // --------------------------------------------------------------------------
 
-  logic [COEF_W-1:0]  coef_s1;
-  logic signed [47:0] p00;
-  logic signed [47:0] p01;
-  logic signed [47:0] p10;
-  logic signed [47:0] p11;
-  logic signed [47:0] p20;
-  logic signed [47:0] p21;
+  // Each 24x24 product is split at bit 12 of the point coordinate, so the set
+  // selection in front of the multipliers still fits the stage
+  localparam int PRODUCTS = 6;
+  localparam int PRODUCT_LSB [PRODUCTS] = '{A00_LSB, A01_LSB, A10_LSB, A11_LSB, A20_LSB, A21_LSB};
+  localparam int OFFSET_LSB [3] = '{A02_LSB, A12_LSB, A22_LSB};
 
-  assign coef_s1 = in_set ? coef1 : coef0;
+  logic [COEF_W-1:0]  coef_s1;
+  logic [23:0]        operand [2];
+  logic signed [35:0] product_low [PRODUCTS];
+  logic signed [35:0] product_high [PRODUCTS];
+
+  assign coef_s1    = in_set ? coef1 : coef0;
+  assign operand[0] = in_x;
+  assign operand[1] = in_y;
 
   always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       set_s1  <= 1'b0;
       side_s1 <= '0;
-      p00     <= '0;
-      p01     <= '0;
-      p10     <= '0;
-      p11     <= '0;
-      p20     <= '0;
-      p21     <= '0;
+      for (int k = 0; k < PRODUCTS; k++) begin
+        product_low[k]  <= '0;
+        product_high[k] <= '0;
+      end
     end else begin
       set_s1  <= in_set;
       side_s1 <= in_side;
-      p00     <= $signed(coef_s1[A00_LSB +: 24]) * $signed(in_x);
-      p01     <= $signed(coef_s1[A01_LSB +: 24]) * $signed(in_y);
-      p10     <= $signed(coef_s1[A10_LSB +: 24]) * $signed(in_x);
-      p11     <= $signed(coef_s1[A11_LSB +: 24]) * $signed(in_y);
-      p20     <= $signed(coef_s1[A20_LSB +: 24]) * $signed(in_x);
-      p21     <= $signed(coef_s1[A21_LSB +: 24]) * $signed(in_y);
+      for (int k = 0; k < PRODUCTS; k++) begin
+        product_low[k]  <= $signed(coef_s1[PRODUCT_LSB[k] +: 24]) * $signed({1'b0, operand[k%2][11:0]});
+        product_high[k] <= $signed(coef_s1[PRODUCT_LSB[k] +: 24]) * $signed(operand[k%2][23:12]);
+      end
     end
   end
 
@@ -131,9 +132,7 @@ module gce_keystone
   // --------------------------------------------------------------------------
 
   logic [COEF_W-1:0]  coef_s2;
-  logic signed [49:0] sum_x;
-  logic signed [49:0] sum_y;
-  logic signed [49:0] sum_w;
+  logic signed [49:0] row_sum [3];
   logic signed [40:0] nx_s2;
   logic signed [40:0] ny_s2;
   logic signed [40:0] w_s2;
@@ -141,9 +140,11 @@ module gce_keystone
   assign coef_s2 = set_s1 ? coef1 : coef0;
 
   always_comb begin
-    sum_x = 50'(p00) + 50'(p01) + (50'($signed(coef_s2[A02_LSB +: 24])) <<< 16);
-    sum_y = 50'(p10) + 50'(p11) + (50'($signed(coef_s2[A12_LSB +: 24])) <<< 16);
-    sum_w = 50'(p20) + 50'(p21) + (50'($signed(coef_s2[A22_LSB +: 24])) <<< 16);
+    for (int r = 0; r < 3; r++) begin
+      row_sum[r] = (50'(product_high[2*r]) <<< 12) + 50'(product_low[2*r])
+                 + (50'(product_high[2*r+1]) <<< 12) + 50'(product_low[2*r+1])
+                 + (50'($signed(coef_s2[OFFSET_LSB[r] +: 24])) <<< 16);
+    end
   end
 
   always_ff @(posedge stage_clk[2] or negedge rst_n) begin
@@ -156,9 +157,9 @@ module gce_keystone
     end else begin
       set_s2  <= set_s1;
       side_s2 <= side_s1;
-      nx_s2   <= sum_x[48:8];
-      ny_s2   <= sum_y[48:8];
-      w_s2    <= sum_w[48:8];
+      nx_s2   <= row_sum[0][48:8];
+      ny_s2   <= row_sum[1][48:8];
+      w_s2    <= row_sum[2][48:8];
     end
   end
 
@@ -317,89 +318,107 @@ module gce_keystone
   end
 
   // --------------------------------------------------------------------------
-  // Stage 7: scale partial products
+  // Stage 7: scale by the low reciprocal bits
   // --------------------------------------------------------------------------
 
+  // The 41x17 scale products are split at reciprocal bit 9, and the upper part
+  // is added into the lower one in the next stage
   logic               fault_s7;
   logic [5:0]         exponent_s7;
-  logic [34:0]        px_low;
-  logic [34:0]        py_low;
-  logic signed [39:0] px_high;
-  logic signed [39:0] py_high;
+  logic [7:0]         reciprocal_high;
+  logic signed [49:0] px_low;
+  logic signed [49:0] py_low;
+  logic signed [40:0] nx_s7;
+  logic signed [40:0] ny_s7;
 
   always_ff @(posedge stage_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
-      set_s7      <= 1'b0;
-      side_s7     <= '0;
-      fault_s7    <= 1'b0;
-      exponent_s7 <= '0;
-      px_low      <= '0;
-      py_low      <= '0;
-      px_high     <= '0;
-      py_high     <= '0;
+      set_s7          <= 1'b0;
+      side_s7         <= '0;
+      fault_s7        <= 1'b0;
+      exponent_s7     <= '0;
+      reciprocal_high <= '0;
+      px_low          <= '0;
+      py_low          <= '0;
+      nx_s7           <= '0;
+      ny_s7           <= '0;
     end else begin
-      set_s7      <= set_s6;
-      side_s7     <= side_s6;
-      fault_s7    <= fault_s6;
-      exponent_s7 <= exponent_s6;
-      px_low      <= 35'(nx_s6[17:0]) * 35'(reciprocal_s6);
-      py_low      <= 35'(ny_s6[17:0]) * 35'(reciprocal_s6);
-      px_high     <= $signed(nx_s6[40:18]) * $signed({1'b0, reciprocal_s6});
-      py_high     <= $signed(ny_s6[40:18]) * $signed({1'b0, reciprocal_s6});
+      set_s7          <= set_s6;
+      side_s7         <= side_s6;
+      fault_s7        <= fault_s6;
+      exponent_s7     <= exponent_s6;
+      reciprocal_high <= reciprocal_s6[16:9];
+      px_low          <= nx_s6 * $signed({1'b0, reciprocal_s6[8:0]});
+      py_low          <= ny_s6 * $signed({1'b0, reciprocal_s6[8:0]});
+      nx_s7           <= nx_s6;
+      ny_s7           <= ny_s6;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 8: scale sums
+  // Stage 8: scale by the high reciprocal bits
   // --------------------------------------------------------------------------
 
   logic               fault_s8;
-  logic [5:0]         exponent_s8;
+  logic [5:0]         shift_s8;
   logic signed [57:0] px_s8;
   logic signed [57:0] py_s8;
 
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
-      set_s8      <= 1'b0;
-      side_s8     <= '0;
-      fault_s8    <= 1'b0;
-      exponent_s8 <= '0;
-      px_s8       <= '0;
-      py_s8       <= '0;
+      set_s8   <= 1'b0;
+      side_s8  <= '0;
+      fault_s8 <= 1'b0;
+      shift_s8 <= '0;
+      px_s8    <= '0;
+      py_s8    <= '0;
     end else begin
-      set_s8      <= set_s7;
-      side_s8     <= side_s7;
-      fault_s8    <= fault_s7;
-      exponent_s8 <= exponent_s7;
-      px_s8       <= (58'(px_high) <<< 18) + 58'(px_low);
-      py_s8       <= (58'(py_high) <<< 18) + 58'(py_low);
+      set_s8   <= set_s7;
+      side_s8  <= side_s7;
+      fault_s8 <= fault_s7;
+      shift_s8 <= exponent_s7 + 6'd1;
+      px_s8    <= ((58'(nx_s7) * $signed({1'b0, reciprocal_high})) <<< 9) + 58'(px_low);
+      py_s8    <= ((58'(ny_s7) * $signed({1'b0, reciprocal_high})) <<< 9) + 58'(py_low);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: exponent shift
+  // Stage 9: exponent shift and range check
   // --------------------------------------------------------------------------
 
-  logic [5:0]         shift;
+  // Only the low 18 bits and the saturation flags are kept
+  logic signed [57:0] shifted_u;
+  logic signed [57:0] shifted_v;
   logic               fault_s9;
-  logic signed [56:0] shifted_u;
-  logic signed [56:0] shifted_v;
+  logic [17:0]        low_u;
+  logic [17:0]        low_v;
+  logic [1:0]         clip_u;
+  logic [1:0]         clip_v;
 
-  assign shift = exponent_s8 + 6'd1;
+  assign shifted_u = px_s8 >>> shift_s8;
+  assign shifted_v = py_s8 >>> shift_s8;
+
+  function automatic logic [1:0] clip(logic signed [57:0] value);
+    return {value > 58'sd131071, value < -58'sd131072};
+  endfunction
 
   always_ff @(posedge stage_clk[9] or negedge rst_n) begin
     if (!rst_n) begin
-      set_s9    <= 1'b0;
-      side_s9   <= '0;
-      fault_s9  <= 1'b0;
-      shifted_u <= '0;
-      shifted_v <= '0;
+      set_s9   <= 1'b0;
+      side_s9  <= '0;
+      fault_s9 <= 1'b0;
+      low_u    <= '0;
+      low_v    <= '0;
+      clip_u   <= '0;
+      clip_v   <= '0;
     end else begin
-      set_s9    <= set_s8;
-      side_s9   <= side_s8;
-      fault_s9  <= fault_s8;
-      shifted_u <= 57'(px_s8 >>> shift);
-      shifted_v <= 57'(py_s8 >>> shift);
+      set_s9   <= set_s8;
+      side_s9  <= side_s8;
+      fault_s9 <= fault_s8;
+      low_u    <= shifted_u[17:0];
+      low_v    <= shifted_v[17:0];
+      clip_u   <= clip(shifted_u);
+      clip_v   <= clip(shifted_v);
     end
   end
 
@@ -407,14 +426,14 @@ module gce_keystone
   // Stage 10: saturation
   // --------------------------------------------------------------------------
 
-  function automatic logic [17:0] sat18(logic signed [56:0] value);
-    if (value > 57'sd131071) begin
+  function automatic logic [17:0] sat18(logic [17:0] low, logic [1:0] clip_flags);
+    if (clip_flags[1]) begin
       return 18'h1ffff;
     end
-    if (value < -57'sd131072) begin
+    if (clip_flags[0]) begin
       return 18'h20000;
     end
-    return value[17:0];
+    return low;
   endfunction
 
   always_ff @(posedge stage_clk[10] or negedge rst_n) begin
@@ -426,8 +445,8 @@ module gce_keystone
     end else begin
       set_s10  <= set_s9;
       side_s10 <= side_s9;
-      out_u    <= sat18(shifted_u);
-      out_v    <= sat18(shifted_v);
+      out_u    <= sat18(low_u, clip_u);
+      out_v    <= sat18(low_v, clip_v);
     end
   end
 
