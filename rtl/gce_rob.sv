@@ -33,7 +33,6 @@ module gce_rob
   localparam int COUNT_W  = 10;
   localparam int RESERVE  = 4;
   localparam int QUEUE_N  = 4;
-  localparam int PIECE_N  = 4;
 
   typedef struct packed {
     logic              filled;
@@ -49,213 +48,253 @@ module gce_rob
   logic [CTX_N-1:0]    open_q;
   logic [CTX_W-1:0]    prev_q [CTX_N];
   logic [CTX_W-1:0]    next_q [CTX_N];
-  chain_t              own_q  [CTX_N];
-  chain_t              ext_q  [CTX_N];
+  chain_t              own_chain [CTX_N];
+  chain_t              ext_chain [CTX_N];
   logic [CTX_W-1:0]    oldest_q;
   logic [CTX_W-1:0]    newest_q;
-  chain_t              release_q;
-  logic [WORD_W-1:0]   stack_top_q;
-  logic [COUNT_W-1:0]  fresh_q;
-  logic [COUNT_W-1:0]  used_q;
   logic                read_phase_q;
   logic                read_d1_q;
   logic                read_d2_q;
 
+  // Released words stay linked in front of the release chain as the free
+  // list, so one chain runs from the oldest free word to the newest stored one.
+  logic [WORD_W-1:0]   chain_head_q;
+  logic [WORD_W-1:0]   chain_tail_q;
+  logic [WORD_W-1:0]   release_head_q;
+  logic                release_filled_q;
+  logic [COUNT_W-1:0]  free_count_q;
+  logic [COUNT_W-1:0]  fresh_q;
+  logic [COUNT_W-1:0]  used_q;
+
+  // Input buffer
+  logic                buffer_valid_q;
+  logic [CTX_W-1:0]    buffer_ctx_q;
+  logic [POINT_W-1:0]  buffer_point_q;
+  logic                buffer_close_q;
+  logic                point_done_q;
+  logic                captured_q;
+
+  // Close in progress
+  logic                close_oldest_q;
+  logic [CTX_W-1:0]    close_prev_q;
+  logic [CTX_W-1:0]    close_next_q;
+  chain_t              gather_q;
+  chain_t              trail_q;
+  logic                step_trail_q;
+  logic                step_final_q;
+
+  logic [2:0]          queue_count_q;
+
   // ==========================================================================
-  // Acceptance
+  // Emission handling
   // ==========================================================================
 
+  logic                capture;
   logic                is_oldest;
-  logic                is_newest;
+  logic                point_pending;
   logic                bypass_ok;
-  logic                store_ok;
-  logic                take;
+  logic                room;
   logic                bypass;
   logic                store;
-  logic                close;
-  logic [WORD_W-1:0]   new_word;
-  logic                stack_ne;
-  logic [2:0]          queue_count_q;
-  logic [2:0]          queue_pending;
+  logic                point_now;
+  logic                do_trail;
+  logic                do_final;
+  logic                finish;
+  logic                take;
 
-  assign is_oldest     = emit_ctx == oldest_q;
-  assign is_newest     = emit_ctx == newest_q;
-  assign stack_ne      = fresh_q != used_q;
-  assign new_word      = stack_ne ? stack_top_q : fresh_q[WORD_W-1:0];
-  assign queue_pending = queue_count_q + 3'(read_d1_q) + 3'(read_d2_q);
+  // A close is captured in its first cycle in the buffer, before the
+  // context can be opened again.
+  assign capture       = buffer_valid_q & buffer_close_q & !captured_q;
+  assign is_oldest     = captured_q ? close_oldest_q : (buffer_ctx_q == oldest_q);
+  assign point_pending = buffer_valid_q & !point_done_q;
 
   // Nothing older may wait in the macro or be on its way out of it.
-  assign bypass_ok = is_oldest & !release_q.filled & !read_d1_q & !read_d2_q
+  assign bypass_ok = is_oldest & !release_filled_q & !read_d1_q & !read_d2_q
                    & (queue_count_q < 3'(QUEUE_N));
 
   // Younger segments leave the last words to the oldest one.
-  assign store_ok = !read_phase_q
-                  & (is_oldest ? (used_q < COUNT_W'(WORD_N))
-                               : (used_q < COUNT_W'(WORD_N - RESERVE)));
+  assign room = is_oldest ? (used_q < COUNT_W'(WORD_N))
+                          : (used_q < COUNT_W'(WORD_N - RESERVE));
 
-  assign emit_ready = !block & (bypass_ok | store_ok);
+  assign bypass    = point_pending & bypass_ok;
+  assign store     = point_pending & !bypass_ok & !read_phase_q & !block & room;
+  assign point_now = bypass | store;
+
+  // Joins of a close, one link write each
+  assign do_trail = buffer_valid_q & point_done_q & step_trail_q;
+  assign do_final = buffer_valid_q & point_done_q & !step_trail_q & step_final_q;
+
+  assign finish = buffer_close_q ? (point_done_q & !(step_trail_q & step_final_q))
+                                 : point_now;
+
+  // A younger segment's point is taken only if it can be stored behind the
+  // buffered one, so it never holds up the oldest segment.
+  assign emit_ready = !block & (!buffer_valid_q | finish)
+                    & ((emit_ctx == oldest_q) | (used_q < COUNT_W'(WORD_N - RESERVE - 1)));
   assign take       = emit_valid & emit_ready;
-  assign bypass     = take & bypass_ok;
-  assign store      = take & !bypass_ok;
-  assign close      = take & emit_close;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_valid_q <= 1'b0;
+      buffer_ctx_q   <= '0;
+      buffer_close_q <= 1'b0;
+      point_done_q   <= 1'b0;
+      captured_q     <= 1'b0;
+    end else begin
+      if (take) begin
+        buffer_valid_q <= 1'b1;
+        buffer_ctx_q   <= emit_ctx;
+        buffer_close_q <= emit_close;
+        point_done_q   <= 1'b0;
+        captured_q     <= 1'b0;
+      end else if (finish) begin
+        buffer_valid_q <= 1'b0;
+      end else begin
+        if (point_now) begin
+          point_done_q <= 1'b1;
+        end
+        if (capture) begin
+          captured_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic                buffer_clk;
+
+  gce_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_point_q <= '0;
+    end else begin
+      buffer_point_q <= emit_point;
+    end
+  end
 
   // ==========================================================================
-  // Chain joins
+  // Context chain reads
   // ==========================================================================
 
-  // Up to four chains are joined in path order, one link write between each
-  // neighbouring pair, so a close needs no extra cycles.
-  chain_t              point_chain;
-  chain_t              piece  [PIECE_N];
-  chain_t              joined;
-  logic [PIECE_N-2:0]  join_write;
-  logic [WORD_W-1:0]   join_addr [PIECE_N-1];
-  logic [WORD_W-1:0]   join_data [PIECE_N-1];
+  logic [CTX_W-1:0]    own_index;
+  logic [CTX_W-1:0]    ext_index;
+  chain_t              own_read;
+  chain_t              ext_read;
   logic [CTX_W-1:0]    older_ctx;
   logic [CTX_W-1:0]    younger_ctx;
-  logic                has_younger;
+  logic                is_newest;
 
-  assign older_ctx   = prev_q[emit_ctx];
-  assign younger_ctx = next_q[emit_ctx];
-  assign has_younger = !is_newest;
-
-  always_comb begin
-    point_chain.filled   = store;
-    point_chain.head = new_word;
-    point_chain.tail = new_word;
-  end
-
-  always_comb begin
-    for (int i = 0; i < PIECE_N; i++) begin
-      piece[i] = '0;
-    end
-    if (is_oldest) begin
-      piece[0] = release_q;
-      piece[1] = point_chain;
-      if (close) begin
-        piece[2] = ext_q[emit_ctx];
-        if (has_younger) begin
-          piece[3] = own_q[younger_ctx];
-        end
-      end
-    end else if (close) begin
-      piece[0] = ext_q[older_ctx];
-      piece[1] = own_q[emit_ctx];
-      piece[2] = point_chain;
-      piece[3] = ext_q[emit_ctx];
-    end else begin
-      piece[0] = own_q[emit_ctx];
-      piece[1] = point_chain;
-    end
-  end
-
-  always_comb begin
-    joined = '0;
-    for (int i = PIECE_N - 1; i >= 0; i--) begin
-      if (piece[i].filled) begin
-        joined.filled   = 1'b1;
-        joined.head = piece[i].head;
-      end
-    end
-    for (int i = 0; i < PIECE_N; i++) begin
-      if (piece[i].filled) begin
-        joined.tail = piece[i].tail;
-      end
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < PIECE_N - 1; i++) begin
-      join_write[i] = 1'b0;
-      join_addr[i]  = piece[i].tail;
-      join_data[i]  = '0;
-      for (int j = PIECE_N - 1; j > i; j--) begin
-        if (piece[j].filled) begin
-          join_write[i] = take & piece[i].filled;
-          join_data[i]  = piece[j].head;
-        end
-      end
-    end
-  end
+  assign own_index   = (captured_q & close_oldest_q) ? close_next_q : buffer_ctx_q;
+  assign ext_index   = captured_q ? close_prev_q : buffer_ctx_q;
+  assign own_read    = own_chain[own_index];
+  assign ext_read    = ext_chain[ext_index];
+  assign older_ctx   = prev_q[buffer_ctx_q];
+  assign younger_ctx = next_q[buffer_ctx_q];
+  assign is_newest   = buffer_ctx_q == newest_q;
 
   // ==========================================================================
-  // Macro access
+  // Free words and the release chain
   // ==========================================================================
 
   logic                read_now;
+  logic                chain_alloc;
+  logic [WORD_W-1:0]   word;
+  logic                chain_filled;
+  logic                chain_left;
+  logic                release_last;
   logic [WORD_W-1:0]   link_read;
-  logic [WORD_W-1:0]   release_next;
-  logic [WORD_W-1:0]   stack_next;
-  logic [63:0]         macro_rdata;
+  logic [2:0]          queue_pending;
+  logic                release_append;
+  chain_t              release_source;
+  chain_t              point_chain;
 
-  assign read_now     = read_phase_q & !block & release_q.filled & (queue_pending < 3'(QUEUE_N));
-  // One link read port: the release chain moves only in read cycles and the
-  // free stack pops only in write cycles.
-  assign link_read    = link_q[read_phase_q ? release_q.head : stack_top_q];
-  assign release_next = link_read;
-  assign stack_next   = link_read;
+  assign queue_pending = queue_count_q + 3'(read_d1_q) + 3'(read_d2_q);
+  assign read_now      = read_phase_q & !block & release_filled_q & (queue_pending < 3'(QUEUE_N));
 
-  gce_sram_512x64 u_rob (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .block   (block),
-    .enable  (store | read_now),
-    .write   (store),
-    .read    (read_now),
-    .addr    (store ? new_word : release_q.head),
-    .wdata   (64'(emit_point)),
-    .rdata   (macro_rdata)
-  );
+  // Words never used come from a counter, since the links clear to zero.
+  assign chain_alloc  = store & (free_count_q != '0);
+  assign word         = (free_count_q != '0) ? chain_head_q : fresh_q[WORD_W-1:0];
+  assign chain_filled = release_filled_q | (free_count_q != '0);
+  assign chain_left   = chain_filled & !(chain_alloc & (chain_head_q == chain_tail_q));
+  assign release_last = release_head_q == chain_tail_q;
 
-  // ==========================================================================
-  // Links, free words and the release chain
-  // ==========================================================================
+  // One link read port: the release chain moves only in read cycles and
+  // free words are taken only in write cycles.
+  logic [WORD_W-1:0]   read_addr;
+  logic                write_pending_q;
+  logic [WORD_W-1:0]   write_addr_q;
+  logic [WORD_W-1:0]   write_data_q;
 
-  // The free push of a read cycle shares the first write port, since no
-  // point is stored in a read cycle.
-  logic                first_write;
-  logic [WORD_W-1:0]   first_addr;
-  logic [WORD_W-1:0]   first_data;
+  assign read_addr = read_phase_q ? release_head_q : chain_head_q;
 
-  assign first_write = read_now | join_write[0];
-  assign first_addr  = read_now ? release_q.head : join_addr[0];
-  assign first_data  = read_now ? stack_top_q : join_data[0];
+  // A link written in the previous cycle is still in the write register.
+  assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
+                                                                    : link_q[read_addr];
+
+  always_comb begin
+    point_chain.filled = 1'b1;
+    point_chain.head   = word;
+    point_chain.tail   = word;
+  end
+
+  assign release_append = (store & is_oldest) | ((do_trail | do_final) & close_oldest_q);
+
+  always_comb begin
+    if (store) begin
+      release_source = point_chain;
+    end else if (do_trail) begin
+      release_source = trail_q;
+    end else begin
+      release_source = own_read;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int w = 0; w < WORD_N; w++) begin
-        link_q[w] <= '0;
-      end
+      chain_head_q     <= '0;
+      chain_tail_q     <= '0;
+      release_head_q   <= '0;
+      release_filled_q <= 1'b0;
     end else begin
-      if (first_write) begin
-        link_q[first_addr] <= first_data;
+      if (chain_alloc) begin
+        chain_head_q <= link_read;
       end
-      for (int i = 1; i < PIECE_N - 1; i++) begin
-        if (join_write[i]) begin
-          link_q[join_addr[i]] <= join_data[i];
+      if (read_now && !release_last) begin
+        release_head_q <= link_read;
+      end
+      if (release_append && release_source.filled) begin
+        chain_tail_q     <= release_source.tail;
+        release_filled_q <= 1'b1;
+        if (!chain_left) begin
+          chain_head_q <= release_source.head;
         end
+        if (!release_filled_q || (read_now && release_last)) begin
+          release_head_q <= release_source.head;
+        end
+      end else if (read_now && release_last) begin
+        release_filled_q <= 1'b0;
       end
     end
   end
 
-  free_port : assert property (@(posedge clk) disable iff (!rst_n)
-    !(read_now & (|join_write)))
-    else $error("gce_rob: free push and chain join in one cycle");
-
-  // Words never used come from a counter, since the links clear to zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stack_top_q <= '0;
-      fresh_q     <= '0;
-      used_q      <= '0;
+      free_count_q <= '0;
+      fresh_q      <= '0;
+      used_q       <= '0;
     end else begin
-      if (read_now) begin
-        stack_top_q <= release_q.head;
-      end else if (store && stack_ne) begin
-        stack_top_q <= stack_next;
-      end
-      if (store && !stack_ne) begin
+      if (store && !chain_alloc) begin
         fresh_q <= fresh_q + COUNT_W'(1);
+      end
+      if (chain_alloc) begin
+        free_count_q <= free_count_q - COUNT_W'(1);
+      end else if (read_now) begin
+        free_count_q <= free_count_q + COUNT_W'(1);
       end
       if (store) begin
         used_q <= used_q + COUNT_W'(1);
@@ -265,17 +304,204 @@ module gce_rob
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_q <= '0;
-    end else if (take && is_oldest) begin
-      release_q <= joined;
-    end else if (read_now) begin
-      release_q.head <= release_next;
-      if (release_q.head == release_q.tail) begin
-        release_q.filled <= 1'b0;
+  // ==========================================================================
+  // Link writes
+  // ==========================================================================
+
+  chain_t              point_target;
+  chain_t              join_target;
+  chain_t              join_source;
+  chain_t              joined;
+  logic                link_write;
+  logic [WORD_W-1:0]   link_addr;
+  logic [WORD_W-1:0]   link_data;
+
+  assign point_target = captured_q ? gather_q : own_read;
+
+  // Exactly one chain append per cycle
+  always_comb begin
+    join_target = '0;
+    join_source = '0;
+    if (store) begin
+      join_source = point_chain;
+      if (is_oldest) begin
+        join_target.filled = chain_left;
+        join_target.tail   = chain_tail_q;
+      end else begin
+        join_target = point_target;
+      end
+    end else if (do_trail) begin
+      join_source = trail_q;
+      if (close_oldest_q) begin
+        join_target.filled = chain_filled;
+        join_target.tail   = chain_tail_q;
+      end else begin
+        join_target = gather_q;
+      end
+    end else if (do_final) begin
+      if (close_oldest_q) begin
+        join_source        = own_read;
+        join_target.filled = chain_filled;
+        join_target.tail   = chain_tail_q;
+      end else begin
+        join_source = gather_q;
+        join_target = ext_read;
       end
     end
+  end
+
+  always_comb begin
+    if (join_target.filled) begin
+      joined.filled = 1'b1;
+      joined.head   = join_target.head;
+      joined.tail   = join_source.filled ? join_source.tail : join_target.tail;
+    end else begin
+      joined = join_source;
+    end
+  end
+
+  assign link_write = join_target.filled & join_source.filled;
+  assign link_addr  = join_target.tail;
+  assign link_data  = join_source.head;
+
+  // The link write is registered so that the chain selection and the word
+  // decode fall into separate cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending_q <= 1'b0;
+      write_addr_q    <= '0;
+      write_data_q    <= '0;
+    end else begin
+      write_pending_q <= link_write;
+      if (link_write) begin
+        write_addr_q <= link_addr;
+        write_data_q <= link_data;
+      end
+    end
+  end
+
+  // Each word has its own clock gate, since a hold multiplexer on every
+  // link bit would double the size of the array.
+  for (genvar w = 0; w < WORD_N; w++) begin : g_word
+    logic word_clk;
+
+    gce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_pending_q && write_addr_q == WORD_W'(w)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    logic [WORD_W-1:0] value_q;
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value_q <= '0;
+      end else begin
+        value_q <= write_data_q;
+      end
+    end
+
+    assign link_q[w] = value_q;
+  end
+
+  // ==========================================================================
+  // Close state
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_oldest_q <= 1'b0;
+      close_prev_q   <= '0;
+      close_next_q   <= '0;
+      gather_q       <= '0;
+      trail_q        <= '0;
+      step_trail_q   <= 1'b0;
+      step_final_q   <= 1'b0;
+    end else begin
+      if (capture) begin
+        close_oldest_q <= is_oldest;
+        close_prev_q   <= older_ctx;
+        close_next_q   <= younger_ctx;
+        trail_q        <= ext_read;
+        step_trail_q   <= ext_read.filled;
+        step_final_q   <= !is_oldest | !is_newest;
+      end else if (do_trail) begin
+        step_trail_q <= 1'b0;
+      end else if (do_final) begin
+        step_final_q <= 1'b0;
+      end
+      if (store && !is_oldest && buffer_close_q) begin
+        gather_q <= joined;
+      end else if (capture) begin
+        gather_q <= own_read;
+      end else if (do_trail && !close_oldest_q) begin
+        gather_q <= joined;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Context chains
+  // ==========================================================================
+
+  // Each context's own and extension chains sit behind their own clock gates.
+  // Both take the joined chain, and an open clears only the filled flag.
+  logic                own_write;
+  logic                ext_write;
+
+  assign own_write = store & !is_oldest & !buffer_close_q;
+  assign ext_write = do_final & !close_oldest_q;
+
+  for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
+    logic   opened;
+    logic   own_enable;
+    logic   ext_enable;
+    logic   own_clk;
+    logic   ext_clk;
+    chain_t own_value_q;
+    chain_t ext_value_q;
+
+    assign opened     = alloc_valid & (alloc_ctx == CTX_W'(c));
+    assign own_enable = opened | (own_write & (buffer_ctx_q == CTX_W'(c)));
+    assign ext_enable = opened | (ext_write & (close_prev_q == CTX_W'(c)));
+
+    gce_clock_gate u_own_gate (
+      .clk         (clk),
+      .enable      (own_enable),
+      .test_enable (scan_en),
+      .gated_clk   (own_clk)
+    );
+
+    gce_clock_gate u_ext_gate (
+      .clk         (clk),
+      .enable      (ext_enable),
+      .test_enable (scan_en),
+      .gated_clk   (ext_clk)
+    );
+
+    always_ff @(posedge own_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        own_value_q <= '0;
+      end else begin
+        own_value_q.filled <= !opened;
+        own_value_q.head   <= joined.head;
+        own_value_q.tail   <= joined.tail;
+      end
+    end
+
+    always_ff @(posedge ext_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ext_value_q <= '0;
+      end else begin
+        ext_value_q.filled <= !opened;
+        ext_value_q.head   <= joined.head;
+        ext_value_q.tail   <= joined.tail;
+      end
+    end
+
+    assign own_chain[c] = own_value_q;
+    assign ext_chain[c] = ext_value_q;
   end
 
   // ==========================================================================
@@ -287,8 +513,8 @@ module gce_rob
   logic                alloc_first;
 
   // State after the close, before the open
-  assign removed_any    = |(open_q & ~(close ? (CTX_N'(1) << emit_ctx) : '0));
-  assign removed_newest = (close && is_newest) ? older_ctx : newest_q;
+  assign removed_any    = |(open_q & ~(capture ? (CTX_N'(1) << buffer_ctx_q) : '0));
+  assign removed_newest = (capture && is_newest) ? older_ctx : newest_q;
   assign alloc_first    = !removed_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,28 +525,16 @@ module gce_rob
       for (int c = 0; c < CTX_N; c++) begin
         prev_q[c] <= '0;
         next_q[c] <= '0;
-        own_q[c]  <= '0;
-        ext_q[c]  <= '0;
       end
     end else begin
-      if (take && !is_oldest) begin
-        if (close) begin
-          ext_q[older_ctx] <= joined;
-        end else begin
-          own_q[emit_ctx] <= joined;
-        end
-      end
-      if (close) begin
-        open_q[emit_ctx] <= 1'b0;
+      if (capture) begin
+        open_q[buffer_ctx_q] <= 1'b0;
         if (is_oldest) begin
           oldest_q <= younger_ctx;
-          if (has_younger) begin
-            own_q[younger_ctx] <= '0;
-          end
         end else begin
           next_q[older_ctx] <= younger_ctx;
         end
-        if (has_younger) begin
+        if (!is_newest) begin
           prev_q[younger_ctx] <= older_ctx;
         end
         if (is_newest) begin
@@ -329,8 +543,6 @@ module gce_rob
       end
       if (alloc_valid) begin
         open_q[alloc_ctx] <= 1'b1;
-        own_q[alloc_ctx]  <= '0;
-        ext_q[alloc_ctx]  <= '0;
         prev_q[alloc_ctx] <= removed_newest;
         newest_q          <= alloc_ctx;
         if (alloc_first) begin
@@ -341,6 +553,24 @@ module gce_rob
       end
     end
   end
+
+  // ==========================================================================
+  // Macro access
+  // ==========================================================================
+
+  logic [63:0]         macro_rdata;
+
+  gce_sram_512x64 u_rob (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .block   (block),
+    .enable  (store | read_now),
+    .write   (store),
+    .read    (read_now),
+    .addr    (store ? word : release_head_q),
+    .wdata   (64'(buffer_point_q)),
+    .rdata   (macro_rdata)
+  );
 
   // ==========================================================================
   // Read pipeline and output queue
@@ -367,21 +597,39 @@ module gce_rob
 
   // Macro data is taken on the second edge after its read (two-cycle path).
   assign queue_push = bypass | read_d2_q;
-  assign queue_in   = read_d2_q ? macro_rdata[POINT_W-1:0] : emit_point;
+  assign queue_in   = read_d2_q ? macro_rdata[POINT_W-1:0] : buffer_point_q;
   assign queue_pop  = rel_valid & rel_ready;
+
+  for (genvar i = 0; i < QUEUE_N; i++) begin : g_queue
+    logic               entry_clk;
+    logic [POINT_W-1:0] entry_q;
+
+    gce_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail_q == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= queue_in;
+      end
+    end
+
+    assign queue_q[i] = entry_q;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < QUEUE_N; i++) begin
-        queue_q[i] <= '0;
-      end
       queue_head_q  <= '0;
       queue_tail_q  <= '0;
       queue_count_q <= '0;
     end else begin
       if (queue_push) begin
-        queue_q[queue_tail_q] <= queue_in;
-        queue_tail_q          <= queue_tail_q + 2'd1;
+        queue_tail_q <= queue_tail_q + 2'd1;
       end
       if (queue_pop) begin
         queue_head_q <= queue_head_q + 2'd1;
@@ -393,7 +641,8 @@ module gce_rob
   assign rel_valid = queue_count_q != '0;
   assign rel_data  = {29'd0, queue_q[queue_head_q][POINT_W-2:0]};
   assign rel_last  = queue_q[queue_head_q][POINT_W-1];
-  assign empty     = (used_q == '0) & (queue_count_q == '0) & !read_d1_q & !read_d2_q;
+  assign empty     = (used_q == '0) & (queue_count_q == '0) & !read_d1_q & !read_d2_q
+                   & !buffer_valid_q;
 
   // ==========================================================================
   // Checks
@@ -418,5 +667,9 @@ module gce_rob
   queue_room : assert property (@(posedge clk) disable iff (!rst_n)
     queue_push |-> (queue_count_q < 3'(QUEUE_N)) | queue_pop)
     else $error("gce_rob: output queue overflow");
+
+  word_count : assert property (@(posedge clk) disable iff (!rst_n)
+    used_q == fresh_q - free_count_q)
+    else $error("gce_rob: free and used words disagree");
 
 endmodule
