@@ -356,6 +356,13 @@ module gce_tb;
   initial begin
     forever begin
       @(tick);
+
+      // with every frame done the vertex buffer is empty, so the port stays
+      // open apart from the cycle after a beat
+      if (started && frames_idle() && !src_taking && rst_low_edges == 0 && rst_high_edges > 20 &&
+          src_tready !== 1'b1)
+        fail("src_tready low with the engine idle");
+
       if (src_taking) begin
         src_index++;
         beats_taken++;
@@ -1038,6 +1045,13 @@ module gce_tb;
     wait_frames();
     check_counts();
     check_reg(STATUS_ADDR, 32'h8, 32'h1F);
+
+    // denominator exponent and radial scale sweeps, without a fault
+    write_reg(IRQ_STATUS_ADDR, 32'hF);
+    run_plan(11, int'(info_mem[0]) - 1);
+    wait_frames();
+    check_counts();
+    check_reg(IRQ_STATUS_ADDR, 32'h1, 32'h9);
   endtask
 
   task automatic test_plain(input int ready, input int gaps);
@@ -1065,6 +1079,13 @@ module gce_tb;
     run_plan(2, 3);
     wait_frames();
     check_counts();
+
+    // every context busy with a deep list at once
+    ready_mode = READY_ON;
+    src_gap_percent = 25;
+    run_plan(4, 4);
+    wait_frames();
+    check_counts();
     check_reg(STATUS_ADDR, 32'h8, 32'h1F);
   endtask
 
@@ -1073,6 +1094,7 @@ module gce_tb;
     ready_mode = READY_STRETCH;
     stretch_high = 1'b1;
     stretch_left = 0;
+    src_gap_percent = 30;
     run_plan(0, 2);
     ticks(3000);
     check_reg(STATUS_ADDR, 32'h0, 32'h8);
@@ -1312,14 +1334,27 @@ module gce_tb;
     send_frame(0);
     send_frame(1);
     while (!(frames_done >= 1 && current_valid && point_index > 20)) @(tick);
+
+    // hold the points until every vertex of frame 1 is in, so the reset
+    // meets open contexts, the frame's last one among them
+    ready_mode = READY_OFF;
+    while (src_active || src_queue.size() > 0) @(tick);
+    ticks(300);
     core_reset(6);
     wait_core_ready();
     if (!frames_idle()) fail("frames left after the core reset");
+    check_reg(FRAME_COUNT_ADDR, 32'h0);
+    check_reg(CORR_COUNT_ADDR, 32'h0);
 
-    // the committed sets are back at their reset values
+    // the committed sets are back at their reset values; frame 6 then
+    // opens every context while the points are held
     correction_sum = 0;
     read_counts(frame_base, correction_base);
     frames_done = 0;
+    send_frame(6);
+    ticks(4000);
+    ready_mode = READY_RANDOM;
+    wait_frames();
     send_frame(2);
     wait_frames();
     commit_pose(1);
@@ -1355,6 +1390,8 @@ module gce_tb;
     if (resp !== OKAY) fail("staging write just after the core reset failed");
     if (read_resp !== OKAY || read_value !== ID_VALUE) fail("ID read just after the core reset failed");
     wait_core_ready();
+    check_reg(FRAME_COUNT_ADDR, 32'h0);
+    check_reg(CORR_COUNT_ADDR, 32'h0);
     check_reg(CTRL_ADDR, 32'h1);
     poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after the reset");
     write_reg(CTRL_ADDR, 32'h0);
@@ -1442,9 +1479,12 @@ module gce_tb;
     if (count1 != count0) fail("a frame issued while the window is open");
     if (!current_valid && expect_queue.size() == 0) fail("a frame finished while the window is open");
     ctl_reset(6);
+    check_reg(STATUS_ADDR, 32'h0, 32'h1);
+    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
     wait_frames();
     check_reg(CTRL_ADDR, 0);
     check_reg(STATUS_ADDR, 32'h0, 32'h1);
+    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
 
     // the cleared staging set, committed
     write_reg(COMMIT_ADDR, 32'h0);
@@ -1473,6 +1513,10 @@ module gce_tb;
     join
     ticks(30);
     wait_core_ready();
+    if (kind != 1) begin
+      check_reg(FRAME_COUNT_ADDR, 32'h0);
+      check_reg(CORR_COUNT_ADDR, 32'h0);
+    end
   endtask
 
   task automatic test_reset_both();
@@ -1498,6 +1542,8 @@ module gce_tb;
     ctl_rst_n = 1'b1;
     ticks(20);
     wait_core_ready();
+    check_reg(FRAME_COUNT_ADDR, 32'h0);
+    check_reg(CORR_COUNT_ADDR, 32'h0);
     check_reg(STAGE_ADDR, STAGE_RESET[0]);
     send_frame(1);
     wait_frames();
@@ -1544,6 +1590,17 @@ module gce_tb;
                          kinds[kind], distance));
         outcome = {outcome, !done ? "-" : resp === SLVERR ? "E" : "",
                    last_match == 5 ? "o" : "n", " "};
+
+        // the first clean grid word after the reset must land
+        write_reg(CTRL_ADDR, 32'h1);
+        poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open");
+        write_reg(GRID_INDEX_ADDR, 32'(BOTH_NODE));
+        write_reg(GRID_DATA_ADDR, grid_mem[4096 + BOTH_NODE]);
+        check_reg(GRID_INDEX_ADDR, 32'(BOTH_NODE + 1));
+        write_reg(CTRL_ADDR, 32'h0);
+        poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
+        send_frame(6);
+        wait_frames();
       end
       $display("%s reset after a grid word, by distance: %s", kinds[kind], outcome);
     end

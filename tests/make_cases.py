@@ -209,7 +209,103 @@ def case_frames():
     assert case.frames[9][7] == 1, "pose 4 should raise the denominator fault"
     assert not any(f[7] for f in case.frames[:9])
     case.frame([(1000, -2000, 0)], 0, 0)
+
+    # frames 11..13: w with its leading one at every bit; 14, 15: s across
+    # both clamps of the radial scale
+    exponents = set()
+    for coef, points in exponent_sweeps(rng):
+        pose = case.pose(coef)
+        for x, y, _ in points:
+            w = (coef["a20"] * x + coef["a21"] * y + coef["a22"] * 65536) >> 8
+            assert w >= 1
+            exponents.add(w.bit_length() - 1)
+        case.frame(points, pose, 0)
+        assert case.frames[-1][7] == 0
+    assert exponents == set(range(40)), sorted(set(range(40)) - exponents)
+    for coef, points in scale_sweeps():
+        case.frame(points, case.pose(coef), 0)
+        assert case.frames[-1][7] == 0
     return case
+
+
+def exponent_sweeps(rng):
+    """Three poses whose denominators cover w from 1 to 2^40 - 1, with the
+    numerators in proportion, so u and v stay inside the field."""
+    top = (1 << 23) - 1
+    low = dict(RESET_POSE, a00=1, a01=1, a02=0, a10=1, a11=-1, a12=0,
+               a20=1, a21=0, a22=0)
+    middle = dict(RESET_POSE, a00=1 << 21, a01=1 << 21, a02=0, a10=1 << 21,
+                  a11=-(1 << 21), a12=0, a20=1 << 22, a21=12345, a22=0)
+    high = dict(RESET_POSE, a00=1 << 22, a01=1 << 21, a02=1 << 22, a10=1 << 22,
+                a11=-(1 << 22), a12=-(1 << 20), a20=top, a21=top, a22=top)
+    sweeps = []
+
+    points = []
+    for e in range(15):
+        for w in sorted({1 << e, (2 << e) - 1, rng.randint(1 << e, (2 << e) - 1)}):
+            x = w * 256 + rng.randint(0, 255)
+            if x > top:
+                continue
+            points.append((x, rng.randint(-x // 2, x // 2), 0))
+    sweeps.append((low, points))
+
+    points = []
+    for e in range(14, 37):
+        base = 1 << (e - 14)
+        for x in sorted({base, 2 * base - 1, rng.randint(base, 2 * base - 1)}):
+            x = min(x, top)
+            points.append((x, rng.randint(-x, x), 0))
+    sweeps.append((middle, points))
+
+    points = []
+    for total in (1 << 21, 3 << 20, 1 << 22, 3 << 21, 1 << 23, 3 << 22, (1 << 24) - 2):
+        for _ in range(3):
+            x = rng.randint(total - top, top) if total > top else rng.randint(0, total)
+            points.append((x, total - x, 0))
+    points.append((top, top, 0))
+    sweeps.append((high, points))
+    return sweeps
+
+
+def raw_scale(coef, u, v):
+    dx = u - coef["cx"]
+    dy = v - coef["cy"]
+    r2 = min((dx * dx + dy * dy) >> 16, (1 << 18) - 1)
+    r4 = (r2 * r2) >> 16
+    return 65536 + ((coef["k1"] * r2) >> 16) + ((coef["k2"] * r4) >> 16)
+
+
+def scale_sweeps():
+    """Jumps whose radial scale s steps across 2^18 - 1 and across 0 a few
+    units at a time, with coarse steps elsewhere."""
+    upper = dict(RESET_POSE, a00=1024, a11=1024, cx=-131072, cy=-131072,
+                 k1=131071, k2=131071)
+    lower = dict(RESET_POSE, a00=1024, a11=1024, cx=0, cy=0, k1=-131072, k2=-20000)
+    sweeps = []
+    for coef, limit, start, share in ((upper, (1 << 18) - 1, -(1 << 23), (1.0, 0.5)),
+                                      (lower, 0, 0, (1.0, 0.25))):
+        points = []
+        for ratio in share:
+            last_coarse = None
+            for step in range(0, 1 << 16, 1):
+                x = start + step * 64
+                y = start + int(step * ratio) * 64
+                if x > (1 << 23) - 1:
+                    break
+                u, v, _ = model.keystone(coef, x, y)
+                s = raw_scale(coef, u, v)
+                near = abs(s - limit) <= 60
+                coarse = s // 8192
+                if near or coarse != last_coarse:
+                    points.append((x, y, 0))
+                last_coarse = coarse
+                if s > 4 * (1 << 18) or s < -(1 << 18):
+                    break
+        scales = [raw_scale(coef, *model.keystone(coef, x, y)[:2]) for x, y, _ in points]
+        assert any(s > limit for s in scales) and any(s <= limit for s in scales)
+        assert sum(abs(s - limit) <= 60 for s in scales) >= 10
+        sweeps.append((coef, points))
+    return sweeps
 
 
 def grid_target(case, pose, axis, target, other=0, exact=True):
@@ -315,7 +411,31 @@ def case_deep():
     assert any(d >= 6 for d, _ in log)
     case.frame(mixed_frame(rng, 5, span=1 << 22), zero_pose, 0)
     case.frame(mixed_frame(rng, 20, span=1 << 22), shallow_pose, 0)
+
+    # frame 4: 64 deep zero-tolerance segments in a row, so every context
+    # holds long lists at once
+    case.frame(deep_chain(case, rng, zero_pose, 64), zero_pose, 0)
     return case
+
+
+def deep_chain(case, rng, pose, count):
+    """Drawn segments that each reach depth 8 with 40 to 90 tests."""
+    corrector = model.Corrector(case.poses[pose], case.grids[0])
+    x, y = rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN)
+    vertices = [(x, y, 0)]
+    code = corrector((x, y))
+    while len(vertices) <= count:
+        step = rng.choice((60000, 150000, 400000))
+        nx = clip24(x + rng.randint(-step, step))
+        ny = clip24(y + rng.randint(-step, step))
+        new_code = corrector((nx, ny))
+        log = []
+        _, tests = model.subdivide(corrector, (x, y), (nx, ny), code, new_code, log)
+        if not 40 <= tests <= 90 or max(d for d, _ in log) < 7:
+            continue
+        vertices.append((nx, ny, 1))
+        x, y, code = nx, ny, new_code
+    return vertices
 
 
 def one_point_segments(rng, count, start):
@@ -428,6 +548,12 @@ def case_reset_core():
     probe = [node_vertex(case, reset_pose, BOTH_NODE, f) for f in (0, 64, 160)]
     case.frame(probe + mixed_frame(rng, 25), reset_pose, 0)
     case.frame(mixed_frame(rng, 25), 2, 0)
+
+    # frame 6: reset set, enough one-point segments to open every context
+    # while the point stream is held
+    filler = one_point_segments(rng, 600, (0, 0))
+    filler[0] = (filler[0][0], filler[0][1], 0)
+    case.frame(filler + mixed_frame(rng, 20), reset_pose, 0)
     return case
 
 
