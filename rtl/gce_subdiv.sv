@@ -68,7 +68,6 @@ module gce_subdiv
   logic [CTX_N-1:0]    ctx_head_accepted;
   logic [CTX_N-1:0]    ctx_second_accepted;
   logic [CTX_N-1:0]    ctx_head_vertex;
-  logic [CTX_N-1:0]    ctx_head_split;
   logic [CTX_N-1:0]    ctx_started;
   logic [CTX_N-1:0]    ctx_set;
   logic [CTX_N-1:0]    ctx_first;
@@ -76,15 +75,17 @@ module gce_subdiv
   logic [CTX_N-1:0]    ctx_draw;
   logic [FRAME_W-1:0]  ctx_frame        [CTX_N];
   logic [2*SRC_W-1:0]  ctx_source_start [CTX_N];
-  logic [2*SRC_W-1:0]  ctx_source_end   [CTX_N];
+  logic [2*SRC_W+1:0]  ctx_source_diff  [CTX_N];
   logic [POS_W-1:0]    ctx_start_pos    [CTX_N];
   logic [2*CODE_W-1:0] ctx_start_point  [CTX_N];
-  logic [POS_W-1:0]    ctx_entry_pos    [CTX_N][3];
-  logic [2*CODE_W-1:0] ctx_entry_point  [CTX_N][3];
+  logic [POS_W-1:0]    ctx_head_pos     [CTX_N];
+  logic [POS_W-1:0]    ctx_second_pos   [CTX_N];
+  logic [2*CODE_W-1:0] ctx_head_point   [CTX_N];
+  logic [2*CODE_W-1:0] ctx_second_point [CTX_N];
 
   // Allocation data
   logic [2*SRC_W-1:0]  alloc_source_start;
-  logic [2*SRC_W-1:0]  alloc_source_end;
+  logic [2*SRC_W+1:0]  alloc_source_diff;
   logic                alloc_first;
   logic                alloc_last;
   logic                alloc_draw;
@@ -95,16 +96,64 @@ module gce_subdiv
   logic [2*CODE_W-1:0] alloc_start_point;
   logic [CTX_W-1:0]    alloc_pred;
 
-  // Decision fields
-  logic [CTX_W-1:0]    dec_ctx;
-  logic [POS_W-1:0]    dec_pos;
-  logic                dec_test;
-  logic [2*CODE_W-1:0] dec_point;
+  // ==========================================================================
+  // Decision register
+  // ==========================================================================
 
-  assign dec_pos   = dec_side[SIDE_TAG_LSB +: POS_W];
-  assign dec_ctx   = dec_side[SIDE_TAG_LSB + POS_W +: CTX_W];
-  assign dec_test  = dec_side[SIDE_TEST];
-  assign dec_point = {dec_y, dec_x};
+  // The decision is registered before any context sees it. A test's tag
+  // holds its midpoint position, whose lowest set bit gives the half span,
+  // so the right end is found here once for every context.
+  logic [POS_W-1:0]    dec_tag_pos;
+  logic [POS_W-1:0]    dec_low_bit;
+  logic                dec_clk;
+  logic                dec_vertex_q;
+  logic [CTX_N-1:0]    dec_hit_q;
+  logic [CTX_W-1:0]    dec_ctx_q;
+  logic                dec_test_q;
+  logic                dec_fail_q;
+  logic [POS_W-1:0]    dec_mid_pos_q;
+  logic [POS_W-1:0]    dec_right_pos_q;
+  logic [2*CODE_W-1:0] dec_point_q;
+
+  assign dec_tag_pos = dec_side[SIDE_TAG_LSB +: POS_W];
+  assign dec_low_bit = dec_tag_pos & (~dec_tag_pos + POS_W'(1));
+
+  gce_clock_gate u_dec_gate (
+    .clk         (clk),
+    .enable      (dec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dec_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_vertex_q <= 1'b0;
+      dec_hit_q    <= '0;
+    end else begin
+      dec_vertex_q <= dec_valid & !dec_side[SIDE_TEST];
+      for (int c = 0; c < CTX_N; c++) begin
+        dec_hit_q[c] <= dec_valid & (dec_side[SIDE_TAG_LSB + POS_W +: CTX_W] == CTX_W'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge dec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_ctx_q       <= '0;
+      dec_test_q      <= 1'b0;
+      dec_fail_q      <= 1'b0;
+      dec_mid_pos_q   <= '0;
+      dec_right_pos_q <= '0;
+      dec_point_q     <= '0;
+    end else begin
+      dec_ctx_q       <= dec_side[SIDE_TAG_LSB + POS_W +: CTX_W];
+      dec_test_q      <= dec_side[SIDE_TEST];
+      dec_fail_q      <= dec_fail;
+      dec_mid_pos_q   <= dec_tag_pos;
+      dec_right_pos_q <= dec_side[SIDE_TEST] ? dec_tag_pos + dec_low_bit : POS_W'(256);
+      dec_point_q     <= {dec_y, dec_x};
+    end
+  end
 
   // Frame start
   logic                frame_start;
@@ -112,7 +161,6 @@ module gce_subdiv
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
     gce_subdiv_context #(
-      .INDEX   (CTX_W'(c)),
       .FRAME_W (FRAME_W)
     ) u_context (
       .clk                (clk),
@@ -120,7 +168,7 @@ module gce_subdiv
       .scan_en            (scan_en),
       .alloc              (ctx_alloc[c]),
       .alloc_source_start (alloc_source_start),
-      .alloc_source_end   (alloc_source_end),
+      .alloc_source_diff  (alloc_source_diff),
       .alloc_first        (alloc_first),
       .alloc_last         (alloc_last),
       .alloc_draw         (alloc_draw),
@@ -132,12 +180,15 @@ module gce_subdiv
       .alloc_pred         (alloc_pred),
       .pick               (ctx_pick[c]),
       .pop                (ctx_pop[c]),
-      .dec_valid          (dec_valid),
-      .dec_ctx            (dec_ctx),
-      .dec_pos            (dec_pos),
-      .dec_test           (dec_test),
-      .dec_fail           (dec_fail),
-      .dec_point          (dec_point),
+      .dec_hit            (dec_hit_q[c]),
+      .dec_vertex         (dec_vertex_q),
+      .dec_ctx            (dec_ctx_q),
+      .dec_test           (dec_test_q),
+      .dec_fail           (dec_fail_q),
+      .dec_mid_pos        (dec_mid_pos_q),
+      .dec_right_pos      (dec_right_pos_q),
+      .dec_half           (dec_mid_pos_q[0]),
+      .dec_point          (dec_point_q),
       .frame_start        (frame_start),
       .frame_start_id     (next_start_q),
       .frame_start_set    (newest_set),
@@ -149,7 +200,6 @@ module gce_subdiv
       .head_accepted      (ctx_head_accepted[c]),
       .second_accepted    (ctx_second_accepted[c]),
       .head_vertex        (ctx_head_vertex[c]),
-      .head_split         (ctx_head_split[c]),
       .frame              (ctx_frame[c]),
       .started            (ctx_started[c]),
       .set                (ctx_set[c]),
@@ -157,11 +207,13 @@ module gce_subdiv
       .last               (ctx_last[c]),
       .draw               (ctx_draw[c]),
       .source_start       (ctx_source_start[c]),
-      .source_end         (ctx_source_end[c]),
+      .source_diff        (ctx_source_diff[c]),
       .start_pos          (ctx_start_pos[c]),
       .start_point        (ctx_start_point[c]),
-      .entry_pos          (ctx_entry_pos[c]),
-      .entry_point        (ctx_entry_point[c])
+      .head_pos           (ctx_head_pos[c]),
+      .second_pos         (ctx_second_pos[c]),
+      .head_point         (ctx_head_point[c]),
+      .second_point       (ctx_second_point[c])
     );
   end
 
@@ -277,7 +329,7 @@ module gce_subdiv
   end
 
   // The previous vertex may be corrected in this very cycle.
-  assign previous_done_now = dec_valid & !dec_test & (dec_ctx == previous_ctx_q);
+  assign previous_done_now = dec_vertex_q & (dec_ctx_q == previous_ctx_q);
   assign current_start_now = frame_start & (next_start_q == current_frame_q);
 
   assign alloc_first        = !in_frame_q;
@@ -286,10 +338,18 @@ module gce_subdiv
   assign alloc_frame        = current_frame_q;
   assign alloc_started      = current_started_q | current_start_now;
   assign alloc_set          = current_started_q ? current_set_q : newest_set;
-  assign alloc_source_end   = vert_point;
   assign alloc_source_start = in_frame_q ? previous_vertex_q : vert_point;
+
+  // The segment is kept as its start and its difference, which the midpoint
+  // product takes directly.
+  assign alloc_source_diff[SRC_W:0]
+    = {vert_point[SRC_W-1], vert_point[SRC_W-1:0]}
+    - {alloc_source_start[SRC_W-1], alloc_source_start[SRC_W-1:0]};
+  assign alloc_source_diff[2*SRC_W+1:SRC_W+1]
+    = {vert_point[2*SRC_W-1], vert_point[2*SRC_W-1:SRC_W]}
+    - {alloc_source_start[2*SRC_W-1], alloc_source_start[2*SRC_W-1:SRC_W]};
   assign alloc_start_valid  = !in_frame_q | previous_done_q | previous_done_now;
-  assign alloc_start_point  = previous_done_q ? previous_point_q : dec_point;
+  assign alloc_start_point  = previous_done_q ? previous_point_q : dec_point_q;
   assign alloc_pred         = previous_ctx_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,7 +374,7 @@ module gce_subdiv
         in_frame_q    <= !vert_last;
       end else if (previous_done_now) begin
         previous_done_q  <= 1'b1;
-        previous_point_q <= dec_point;
+        previous_point_q <= dec_point_q;
       end
       if (alloc_now && vert_last) begin
         current_frame_q   <= current_frame_q + FRAME_W'(1);
@@ -338,14 +398,13 @@ module gce_subdiv
   logic                slot_free;
   logic                pick_second;
   logic                pick_pop;
-  logic                pick_split;
-  logic [1:0]          pick_entry;
+  logic                pick_entry;
 
   assign start_allowed = !commit_pending & !window_req;
 
   always_comb begin
     for (int i = 0; i < CTX_N; i++) begin
-      eligible[i] = ctx_ready[i] & !ctx_touched[i] & slot_free
+      eligible[i] = ctx_ready[i] & !ctx_touched[i] & !dec_hit_q[i] & slot_free
                   & (ctx_started[i] | (start_allowed & (ctx_frame[i] == next_start_q)));
     end
   end
@@ -385,17 +444,16 @@ module gce_subdiv
     assign slot_free = 1'b1;
   end
 
-  // Entry index as seen after this cycle's pop or head split
+  // Entry index as seen after this cycle's pop. A context that takes a
+  // decision in this cycle is not picked, so no split moves the entry.
   assign pick_second = |(grant & ctx_work_second);
   assign pick_pop    = |(grant & ctx_pop);
-  assign pick_split  = |(grant & ctx_head_split);
-  assign pick_entry  = !pick_second ? 2'd0 :
-                       pick_pop     ? 2'd0 :
-                       pick_split   ? 2'd2 : 2'd1;
+  assign pick_entry  = pick_second & !pick_pop;
 
   logic                s1_valid;
   logic [CTX_W-1:0]    s1_ctx;
-  logic [1:0]          s1_entry;
+  logic [CTX_N-1:0]    s1_grant;
+  logic                s1_entry;
   logic                s1_vertex;
   logic                s1_clk;
 
@@ -417,10 +475,12 @@ module gce_subdiv
   always_ff @(posedge s1_clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_ctx    <= '0;
-      s1_entry  <= '0;
+      s1_grant  <= '0;
+      s1_entry  <= 1'b0;
       s1_vertex <= 1'b0;
     end else begin
       s1_ctx    <= pick_index;
+      s1_grant  <= grant;
       s1_entry  <= pick_entry;
       s1_vertex <= |(grant & ctx_work_vertex);
     end
@@ -431,7 +491,7 @@ module gce_subdiv
   // ==========================================================================
 
   logic [2*SRC_W-1:0]  read_source_start;
-  logic [2*SRC_W-1:0]  read_source_end;
+  logic [2*SRC_W+1:0]  read_source_diff;
   logic [POS_W-1:0]    read_left_pos;
   logic [POS_W-1:0]    read_right_pos;
   logic [2*CODE_W-1:0] read_left_point;
@@ -442,43 +502,52 @@ module gce_subdiv
   logic [SRC_W:0]      read_diff_y;
   logic [SIDE_W-1:0]   read_side;
 
-  assign read_source_start = ctx_source_start[s1_ctx];
-  assign read_source_end   = ctx_source_end[s1_ctx];
+  logic [2*CODE_W-1:0] read_start_point;
+  logic [2*CODE_W-1:0] read_head_point;
+  logic [2*CODE_W-1:0] read_second_point;
+  logic [POS_W-1:0]    read_start_pos;
+  logic [POS_W-1:0]    read_head_pos;
+  logic [POS_W-1:0]    read_second_pos;
+  logic                read_set;
 
+  // One-hot context select
   always_comb begin
-    case (s1_entry)
-      2'd1: begin
-        read_left_pos    = ctx_entry_pos[s1_ctx][0];
-        read_left_point  = ctx_entry_point[s1_ctx][0];
-        read_right_pos   = ctx_entry_pos[s1_ctx][1];
-        read_right_point = ctx_entry_point[s1_ctx][1];
-      end
-      2'd2: begin
-        read_left_pos    = ctx_entry_pos[s1_ctx][1];
-        read_left_point  = ctx_entry_point[s1_ctx][1];
-        read_right_pos   = ctx_entry_pos[s1_ctx][2];
-        read_right_point = ctx_entry_point[s1_ctx][2];
-      end
-      default: begin
-        read_left_pos    = ctx_start_pos[s1_ctx];
-        read_left_point  = ctx_start_point[s1_ctx];
-        read_right_pos   = ctx_entry_pos[s1_ctx][0];
-        read_right_point = ctx_entry_point[s1_ctx][0];
-      end
-    endcase
+    read_source_start = '0;
+    read_source_diff  = '0;
+    read_start_point  = '0;
+    read_head_point   = '0;
+    read_second_point = '0;
+    read_start_pos    = '0;
+    read_head_pos     = '0;
+    read_second_pos   = '0;
+    read_set          = 1'b0;
+    for (int c = 0; c < CTX_N; c++) begin
+      read_source_start = read_source_start | ({(2*SRC_W){s1_grant[c]}} & ctx_source_start[c]);
+      read_source_diff  = read_source_diff  | ({(2*SRC_W+2){s1_grant[c]}} & ctx_source_diff[c]);
+      read_start_point  = read_start_point  | ({(2*CODE_W){s1_grant[c]}} & ctx_start_point[c]);
+      read_head_point   = read_head_point   | ({(2*CODE_W){s1_grant[c]}} & ctx_head_point[c]);
+      read_second_point = read_second_point | ({(2*CODE_W){s1_grant[c]}} & ctx_second_point[c]);
+      read_start_pos    = read_start_pos    | ({POS_W{s1_grant[c]}} & ctx_start_pos[c]);
+      read_head_pos     = read_head_pos     | ({POS_W{s1_grant[c]}} & ctx_head_pos[c]);
+      read_second_pos   = read_second_pos   | ({POS_W{s1_grant[c]}} & ctx_second_pos[c]);
+      read_set          = read_set          | (s1_grant[c] & ctx_set[c]);
+    end
   end
+
+  assign read_left_pos    = s1_entry ? read_head_pos     : read_start_pos;
+  assign read_left_point  = s1_entry ? read_head_point   : read_start_point;
+  assign read_right_pos   = s1_entry ? read_second_pos   : read_head_pos;
+  assign read_right_point = s1_entry ? read_second_point : read_head_point;
 
   assign read_pos_sum = {1'b0, read_left_pos} + {1'b0, read_right_pos};
   assign read_mid_pos = s1_vertex ? POS_W'(256) : read_pos_sum[POS_W:1];
 
-  assign read_diff_x = {read_source_end[SRC_W-1], read_source_end[SRC_W-1:0]}
-                     - {read_source_start[SRC_W-1], read_source_start[SRC_W-1:0]};
-  assign read_diff_y = {read_source_end[2*SRC_W-1], read_source_end[2*SRC_W-1:SRC_W]}
-                     - {read_source_start[2*SRC_W-1], read_source_start[2*SRC_W-1:SRC_W]};
+  assign read_diff_x = read_source_diff[SRC_W:0];
+  assign read_diff_y = read_source_diff[2*SRC_W+1:SRC_W+1];
 
   always_comb begin
     read_side = '0;
-    read_side[SIDE_TAG_LSB +: POS_W]          = read_right_pos;
+    read_side[SIDE_TAG_LSB +: POS_W]          = read_mid_pos;
     read_side[SIDE_TAG_LSB + POS_W +: CTX_W]  = s1_ctx;
     read_side[SIDE_TEST]                      = !s1_vertex;
     if (!s1_vertex) begin
@@ -529,7 +598,7 @@ module gce_subdiv
       s2_diff_x  <= read_diff_x;
       s2_diff_y  <= read_diff_y;
       s2_pos     <= read_mid_pos;
-      s2_set     <= ctx_set[s1_ctx];
+      s2_set     <= read_set;
       s2_side    <= read_side;
     end
   end
@@ -539,13 +608,13 @@ module gce_subdiv
   // ==========================================================================
 
   // S(p) = S0 + (((S1 - S0) * p) >> 8), with S0 folded into the product sum
-  logic signed [SRC_W+POS_W+3:0] mid_sum_x;
-  logic signed [SRC_W+POS_W+3:0] mid_sum_y;
+  localparam int MID_W = SRC_W + POS_W + 4;
 
-  assign mid_sum_x = ($signed({{(POS_W+4){s2_start_x[SRC_W-1]}}, s2_start_x}) <<< 8)
-                   + $signed(s2_diff_x) * $signed({1'b0, s2_pos});
-  assign mid_sum_y = ($signed({{(POS_W+4){s2_start_y[SRC_W-1]}}, s2_start_y}) <<< 8)
-                   + $signed(s2_diff_y) * $signed({1'b0, s2_pos});
+  logic signed [MID_W-1:0] mid_sum_x;
+  logic signed [MID_W-1:0] mid_sum_y;
+
+  assign mid_sum_x = (MID_W'($signed(s2_start_x)) <<< 8) + $signed(s2_diff_x) * $signed({1'b0, s2_pos});
+  assign mid_sum_y = (MID_W'($signed(s2_start_y)) <<< 8) + $signed(s2_diff_y) * $signed({1'b0, s2_pos});
 
   logic                s3_clk;
 
@@ -594,11 +663,6 @@ module gce_subdiv
   logic [CTX_N-1:0]    grant_taken;
   logic                taken;
 
-  always_comb begin
-    for (int i = 0; i < CTX_N; i++) begin
-      candidate_onehot[i] = candidate_valid_q & (candidate_q == CTX_W'(i));
-    end
-  end
 
   assign flags_kept  = ctx_head_accepted;
   assign flags_taken = (ctx_head_accepted & ~candidate_onehot) | (ctx_second_accepted & candidate_onehot);
@@ -611,26 +675,47 @@ module gce_subdiv
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
       candidate_q       <= '0;
+      candidate_onehot  <= '0;
     end else if (taken) begin
       candidate_valid_q <= |flags_taken;
       candidate_q       <= encode(grant_taken);
+      candidate_onehot  <= grant_taken;
     end else begin
       candidate_valid_q <= |flags_kept;
       candidate_q       <= encode(grant_kept);
+      candidate_onehot  <= grant_kept;
     end
   end
 
   logic                emit_vertex;
+  logic                emit_first;
+  logic                emit_last;
+  logic                emit_draw;
+  logic [2*CODE_W-1:0] emit_xy;
 
-  assign emit_vertex = ctx_head_vertex[candidate_q];
-  assign emit_valid  = candidate_valid_q;
-  assign emit_ctx    = candidate_q;
-  assign emit_close  = emit_vertex;
-  assign emit_point  = {ctx_last[candidate_q] & emit_vertex,
-                        ctx_first[candidate_q] & emit_vertex,
-                        emit_vertex,
-                        ctx_draw[candidate_q],
-                        ctx_entry_point[candidate_q][0]};
+  always_comb begin
+    emit_vertex = 1'b0;
+    emit_first  = 1'b0;
+    emit_last   = 1'b0;
+    emit_draw   = 1'b0;
+    emit_xy     = '0;
+    for (int c = 0; c < CTX_N; c++) begin
+      emit_vertex = emit_vertex | (candidate_onehot[c] & ctx_head_vertex[c]);
+      emit_first  = emit_first  | (candidate_onehot[c] & ctx_first[c]);
+      emit_last   = emit_last   | (candidate_onehot[c] & ctx_last[c]);
+      emit_draw   = emit_draw   | (candidate_onehot[c] & ctx_draw[c]);
+      emit_xy     = emit_xy     | ({(2*CODE_W){candidate_onehot[c]}} & ctx_head_point[c]);
+    end
+  end
+
+  assign emit_valid = candidate_valid_q;
+  assign emit_ctx   = candidate_q;
+  assign emit_close = emit_vertex;
+  assign emit_point = {emit_last & emit_vertex,
+                       emit_first & emit_vertex,
+                       emit_vertex,
+                       emit_draw,
+                       emit_xy};
 
   // ==========================================================================
   // Frame status

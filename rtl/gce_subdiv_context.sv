@@ -5,8 +5,7 @@
 module gce_subdiv_context
   import gce_pkg::*;
 #(
-  parameter logic [CTX_W-1:0] INDEX   = '0,
-  parameter int               FRAME_W = 6
+  parameter int FRAME_W = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -15,7 +14,7 @@ module gce_subdiv_context
   // Open
   input  logic                 alloc,
   input  logic [2*SRC_W-1:0]   alloc_source_start,
-  input  logic [2*SRC_W-1:0]   alloc_source_end,
+  input  logic [2*SRC_W+1:0]   alloc_source_diff,
   input  logic                 alloc_first,
   input  logic                 alloc_last,
   input  logic                 alloc_draw,
@@ -30,12 +29,15 @@ module gce_subdiv_context
   input  logic                 pick,
   input  logic                 pop,
 
-  // Decision broadcast
-  input  logic                 dec_valid,
+  // Registered decision broadcast
+  input  logic                 dec_hit,
+  input  logic                 dec_vertex,
   input  logic [CTX_W-1:0]     dec_ctx,
-  input  logic [POS_W-1:0]     dec_pos,
   input  logic                 dec_test,
   input  logic                 dec_fail,
+  input  logic [POS_W-1:0]     dec_mid_pos,
+  input  logic [POS_W-1:0]     dec_right_pos,
+  input  logic                 dec_half,
   input  logic [2*CODE_W-1:0]  dec_point,
 
   // Frame start broadcast
@@ -52,7 +54,6 @@ module gce_subdiv_context
   output logic                 head_accepted,
   output logic                 second_accepted,
   output logic                 head_vertex,
-  output logic                 head_split,
 
   // Frame
   output logic [FRAME_W-1:0]   frame,
@@ -64,14 +65,17 @@ module gce_subdiv_context
 
   // Context read
   output logic [2*SRC_W-1:0]   source_start,
-  output logic [2*SRC_W-1:0]   source_end,
+  output logic [2*SRC_W+1:0]   source_diff,
   output logic [POS_W-1:0]     start_pos,
   output logic [2*CODE_W-1:0]  start_point,
-  output logic [POS_W-1:0]     entry_pos   [3],
-  output logic [2*CODE_W-1:0]  entry_point [3]
+  output logic [POS_W-1:0]     head_pos,
+  output logic [POS_W-1:0]     second_pos,
+  output logic [2*CODE_W-1:0]  head_point,
+  output logic [2*CODE_W-1:0]  second_point
 );
 
   localparam int LIST_N = 10;
+  localparam int SLOT_W = 4;
 
   // Entry states
   localparam logic [1:0] WAIT = 2'd0;
@@ -79,18 +83,21 @@ module gce_subdiv_context
   localparam logic [1:0] FLY  = 2'd2;
   localparam logic [1:0] ACC  = 2'd3;
 
-  typedef struct packed {
-    logic                valid;
-    logic [1:0]          state;
-    logic [POS_W-1:0]    pos;
-    logic [2*CODE_W-1:0] point;
-  } entry_t;
-
   // ==========================================================================
   // Storage
   // ==========================================================================
 
-  entry_t               list_q [LIST_N];
+  // The list holds positions, states and slot numbers only. Corrected points
+  // stay in fixed slots: slot 0 belongs to the vertex, slots 1 to 9 to
+  // midpoints.
+  logic [LIST_N-1:0]    valid_q;
+  logic [1:0]           state_q [LIST_N];
+  logic [POS_W-1:0]     pos_q   [LIST_N];
+  logic [SLOT_W-1:0]    slot_q  [LIST_N];
+  logic [2*CODE_W-1:0]  point_q [LIST_N];
+  logic [2*CODE_W-1:0]  head_point_q;
+  logic [LIST_N-1:1]    free_q;
+
   logic                 open_q;
   logic                 first_q;
   logic                 last_q;
@@ -98,7 +105,7 @@ module gce_subdiv_context
   logic [FRAME_W-1:0]   frame_q;
   logic [CTX_W-1:0]     pred_q;
   logic [2*SRC_W-1:0]   source_start_q;
-  logic [2*SRC_W-1:0]   source_end_q;
+  logic [2*SRC_W+1:0]   source_diff_q;
   logic                 start_valid_q;
   logic [2*CODE_W-1:0]  start_point_q;
   logic [POS_W-1:0]     start_pos_q;
@@ -113,149 +120,112 @@ module gce_subdiv_context
   // Decision
   // ==========================================================================
 
-  logic                 hit;
   logic                 forward;
+  logic                 split;
+  logic                 pass;
+  logic                 store;
   logic [LIST_N-1:0]    match;
   logic [LIST_N-1:0]    after_match;
-  logic                 split;
-  logic [POS_W-1:0]     left_pos;
-  logic [POS_W:0]       pos_sum;
-  logic [POS_W-1:0]     mid_pos;
-  logic                 half_unit;
+  logic [LIST_N-1:0]    far_match;
+  logic [LIST_N-1:0]    match_right;
   logic [1:0]           half_state;
+  logic [1:0]           dec_state;
 
-  assign hit     = open_q & dec_valid & (dec_ctx == INDEX);
-  assign forward = open_q & dec_valid & !dec_test & !start_valid_q & (dec_ctx == pred_q);
-  assign split   = hit & dec_test & dec_fail;
+  assign forward    = open_q & dec_vertex & !start_valid_q & (dec_ctx == pred_q);
+  assign split      = dec_hit & dec_test & dec_fail;
+  assign pass       = dec_hit & dec_test & !dec_fail;
+  assign store      = dec_hit & !dec_test;
+  assign half_state = dec_half ? ACC : PEND;
+  assign dec_state  = split ? half_state : (draw_q ? PEND : ACC);
 
   always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
-      match[i] = list_q[i].valid & (list_q[i].pos == dec_pos);
+      match[i] = valid_q[i] & (pos_q[i] == dec_right_pos);
     end
   end
 
   always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
       after_match[i] = 1'b0;
+      far_match[i]   = 1'b0;
       for (int j = 0; j < i; j++) begin
         after_match[i] = after_match[i] | match[j];
       end
+      for (int j = i + 2; j < LIST_N; j++) begin
+        far_match[i] = far_match[i] | match[j];
+      end
+      match_right[i] = (i < LIST_N - 1) ? match[(i + 1) % LIST_N] : 1'b0;
     end
   end
 
-  // Left end of the split sub-segment
+  // Free midpoint slot, lowest first
+  logic [LIST_N-1:1]    new_slot;
+  logic [SLOT_W-1:0]    new_slot_index;
+
   always_comb begin
-    left_pos = match[0] ? start_pos_q : '0;
-    for (int i = 1; i < LIST_N; i++) begin
-      if (match[i]) begin
-        left_pos = list_q[i-1].pos;
+    new_slot       = '0;
+    new_slot_index = '0;
+    for (int s = LIST_N - 1; s >= 1; s--) begin
+      if (free_q[s]) begin
+        new_slot       = '0;
+        new_slot[s]    = 1'b1;
+        new_slot_index = SLOT_W'(s);
       end
     end
   end
 
-  assign pos_sum    = {1'b0, left_pos} + {1'b0, dec_pos};
-  assign mid_pos    = pos_sum[POS_W:1];
-  assign half_unit  = (dec_pos - mid_pos) == POS_W'(1);
-  assign half_state = half_unit ? ACC : PEND;
-
   // ==========================================================================
-  // Entry sources
+  // List moves
   // ==========================================================================
 
-  // Every entry takes one of four sources: itself, a neighbour or the
-  // decision. A pop and a split can meet in one cycle, and the midpoint then
-  // lands one place further left.
-  logic                 pass;
-  logic                 store;
-  logic [LIST_N-1:0]    match_right;
-  logic [LIST_N-1:0]    far_match;
+  // An entry takes the decision, its left or right neighbour, or holds. A pop
+  // and a split can meet in one cycle, and the midpoint then lands one place
+  // further left.
+  logic [LIST_N-1:0]    take_new;
   logic [LIST_N-1:0]    take_dec;
   logic [LIST_N-1:0]    take_left;
   logic [LIST_N-1:0]    take_right;
   logic [LIST_N-1:0]    take_hold;
-  logic [1:0]           state_mod   [LIST_N];
-  logic [1:0]           state_left  [LIST_N];
-  logic [1:0]           state_right [LIST_N];
-  entry_t               list_left   [LIST_N];
-  entry_t               list_right  [LIST_N];
-  logic [1:0]           dec_state;
-  logic [POS_W-1:0]     dec_entry_pos;
-  logic                 mark_index;
-  entry_t               list_d [LIST_N];
+  logic [LIST_N-1:0]    move;
+  logic [1:0]           state_mod [LIST_N];
+  logic [LIST_N-1:0]    valid_d;
+  logic [1:0]           state_d   [LIST_N];
 
-  assign pass          = hit & dec_test & !dec_fail;
-  assign store         = hit & !dec_test;
-  assign head_split    = split & match[0];
-  assign mark_index    = work_second_q;
-  assign dec_state     = split ? half_state : (draw_q ? PEND : ACC);
-  assign dec_entry_pos = split ? mid_pos : POS_W'(256);
-
-  always_comb begin
-    for (int i = 0; i < LIST_N; i++) begin
-      far_match[i] = 1'b0;
-      for (int j = i + 2; j < LIST_N; j++) begin
-        far_match[i] = far_match[i] | match[j];
-      end
-    end
-  end
-
-  // States in place, by their index before this cycle
   always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
       if (split && match[i]) begin
         state_mod[i] = half_state;
       end else if (pass && match[i]) begin
         state_mod[i] = ACC;
-      end else if (pick && (int'(mark_index) == i)) begin
+      end else if (pick && (int'(work_second_q) == i)) begin
         state_mod[i] = FLY;
       end else begin
-        state_mod[i] = list_q[i].state;
+        state_mod[i] = state_q[i];
       end
     end
   end
 
   always_comb begin
-    list_left[0]       = '0;
-    state_left[0]      = WAIT;
-    list_right[LIST_N-1]  = '0;
-    state_right[LIST_N-1] = WAIT;
-    match_right[LIST_N-1] = 1'b0;
-    for (int i = 1; i < LIST_N; i++) begin
-      list_left[i]      = list_q[i-1];
-      state_left[i]     = state_mod[i-1];
-      list_right[i-1]   = list_q[i];
-      state_right[i-1]  = state_mod[i];
-      match_right[i-1]  = match[i];
-    end
-  end
-
-  always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
-      take_dec[i]   = (store & match[i]) | (split & (pop ? match_right[i] : match[i]));
+      take_new[i]   = split & (pop ? match_right[i] : match[i]);
+      take_dec[i]   = (store & match[i]) | take_new[i];
       take_left[i]  = split & !pop & after_match[i];
       take_right[i] = pop & (!split | far_match[i]);
       take_hold[i]  = !(take_dec[i] | take_left[i] | take_right[i]);
+      move[i]       = take_new[i] | take_left[i] | take_right[i];
     end
   end
 
   always_comb begin
     for (int i = 0; i < LIST_N; i++) begin
-      list_d[i].valid = take_dec[i]
-                      | (take_left[i]  & list_left[i].valid)
-                      | (take_right[i] & list_right[i].valid)
-                      | (take_hold[i]  & list_q[i].valid);
-      list_d[i].state = ({2{take_dec[i]}}   & dec_state)
-                      | ({2{take_left[i]}}  & state_left[i])
-                      | ({2{take_right[i]}} & state_right[i])
-                      | ({2{take_hold[i]}}  & state_mod[i]);
-      list_d[i].pos   = ({POS_W{take_dec[i]}}   & dec_entry_pos)
-                      | ({POS_W{take_left[i]}}  & list_left[i].pos)
-                      | ({POS_W{take_right[i]}} & list_right[i].pos)
-                      | ({POS_W{take_hold[i]}}  & list_q[i].pos);
-      list_d[i].point = ({(2*CODE_W){take_dec[i]}}   & dec_point)
-                      | ({(2*CODE_W){take_left[i]}}  & list_left[i].point)
-                      | ({(2*CODE_W){take_right[i]}} & list_right[i].point)
-                      | ({(2*CODE_W){take_hold[i]}}  & list_q[i].point);
+      valid_d[i] = take_dec[i]
+                 | (take_hold[i] & valid_q[i])
+                 | (take_left[i] & ((i > 0) ? valid_q[(i + LIST_N - 1) % LIST_N] : 1'b0))
+                 | (take_right[i] & ((i < LIST_N - 1) ? valid_q[(i + 1) % LIST_N] : 1'b0));
+      state_d[i] = ({2{take_dec[i]}} & dec_state)
+                 | ({2{take_hold[i]}} & state_mod[i])
+                 | ({2{take_left[i] && i > 0}} & state_mod[(i + LIST_N - 1) % LIST_N])
+                 | ({2{take_right[i] && i < LIST_N - 1}} & state_mod[(i + 1) % LIST_N]);
     end
   end
 
@@ -266,8 +236,11 @@ module gce_subdiv_context
   logic write_enable;
   logic context_clk;
   logic open_clk;
+  logic start_clk;
+  logic head_clk;
+  logic head_enable;
 
-  assign write_enable = alloc | pick | pop | hit | forward;
+  assign write_enable = alloc | pick | pop | dec_hit;
 
   gce_clock_gate u_gate (
     .clk         (clk),
@@ -293,7 +266,7 @@ module gce_subdiv_context
       frame_q        <= '0;
       pred_q         <= '0;
       source_start_q <= '0;
-      source_end_q   <= '0;
+      source_diff_q  <= '0;
     end else begin
       first_q        <= alloc_first;
       last_q         <= alloc_last;
@@ -301,55 +274,161 @@ module gce_subdiv_context
       frame_q        <= alloc_frame;
       pred_q         <= alloc_pred;
       source_start_q <= alloc_source_start;
-      source_end_q   <= alloc_source_end;
-    end
-  end
-
-  // Point fields need no clearing on open: only valid entries are read.
-  always_ff @(posedge context_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < LIST_N; i++) begin
-        list_q[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < LIST_N; i++) begin
-        list_q[i].point <= list_d[i].point;
-        if (alloc) begin
-          list_q[i].valid <= (i == 0);
-          list_q[i].state <= WAIT;
-          list_q[i].pos   <= POS_W'(256);
-        end else begin
-          list_q[i].valid <= list_d[i].valid;
-          list_q[i].state <= list_d[i].state;
-          list_q[i].pos   <= list_d[i].pos;
-        end
-      end
+      source_diff_q  <= alloc_source_diff;
     end
   end
 
   always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
-      open_q        <= 1'b0;
-      start_valid_q <= 1'b0;
-      start_point_q <= '0;
-      start_pos_q   <= '0;
+      valid_q <= '0;
+      free_q  <= '1;
+      for (int i = 0; i < LIST_N; i++) begin
+        state_q[i] <= WAIT;
+      end
     end else if (alloc) begin
-      open_q        <= 1'b1;
-      start_valid_q <= alloc_start_valid;
-      start_point_q <= alloc_start_point;
-      start_pos_q   <= '0;
+      valid_q <= LIST_N'(1);
+      free_q  <= '1;
+      for (int i = 0; i < LIST_N; i++) begin
+        state_q[i] <= WAIT;
+      end
     end else begin
-      if (forward) begin
-        start_valid_q <= 1'b1;
-        start_point_q <= dec_point;
+      valid_q <= valid_d;
+      free_q  <= (free_q & ~(split ? new_slot : '0))
+               | ((pop && slot_q[0] != '0) ? (LIST_N - 1)'(1 << (slot_q[0] - 1)) : '0);
+      for (int i = 0; i < LIST_N; i++) begin
+        state_q[i] <= state_d[i];
       end
-      if (pop) begin
-        start_point_q <= list_q[0].point;
-        start_pos_q   <= list_q[0].pos;
-        if (list_q[0].pos == POS_W'(256)) begin
-          open_q <= 1'b0;
-        end
+    end
+  end
+
+  // Positions and slot numbers, one gate per list place so that they need no
+  // hold path
+  for (genvar i = 0; i < LIST_N; i++) begin : g_place
+    logic              place_clk;
+    logic              place_enable;
+    logic [POS_W-1:0]  place_pos_q;
+    logic [SLOT_W-1:0] place_slot_q;
+
+    assign place_enable = ((i == 0) & alloc) | move[i];
+
+    gce_clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (place_enable),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        place_pos_q  <= '0;
+        place_slot_q <= '0;
+      end else begin
+        place_pos_q  <= ({POS_W{take_new[i]}} & dec_mid_pos)
+                      | ({POS_W{take_left[i] && i > 0}} & pos_q[(i + LIST_N - 1) % LIST_N])
+                      | ({POS_W{take_right[i] && i < LIST_N - 1}} & pos_q[(i + 1) % LIST_N])
+                      | ({POS_W{alloc && i == 0}} & POS_W'(256));
+        place_slot_q <= ({SLOT_W{take_new[i]}} & new_slot_index)
+                      | ({SLOT_W{take_left[i] && i > 0}} & slot_q[(i + LIST_N - 1) % LIST_N])
+                      | ({SLOT_W{take_right[i] && i < LIST_N - 1}} & slot_q[(i + 1) % LIST_N]);
       end
+    end
+
+    assign pos_q[i]  = place_pos_q;
+    assign slot_q[i] = place_slot_q;
+  end
+
+  // Point slots, written once straight from the decision bus
+  for (genvar s = 0; s < LIST_N; s++) begin : g_slot
+    logic                slot_clk;
+    logic                slot_enable;
+    logic [2*CODE_W-1:0] slot_point_q;
+
+    if (s == 0) begin : g_vertex
+      assign slot_enable = store;
+    end else begin : g_mid
+      assign slot_enable = split & new_slot[s];
+    end
+
+    gce_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_point_q <= '0;
+      end else begin
+        slot_point_q <= dec_point;
+      end
+    end
+
+    assign point_q[s] = slot_point_q;
+  end
+
+  // Head point copy, so that the head needs no slot read
+  assign head_enable = store | take_new[0] | pop;
+
+  gce_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_point_q <= '0;
+    end else if (pop && !take_new[0]) begin
+      head_point_q <= second_point;
+    end else begin
+      head_point_q <= dec_point;
+    end
+  end
+
+  // Start point
+  gce_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (alloc | forward | pop),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_point_q <= '0;
+    end else if (alloc) begin
+      start_point_q <= alloc_start_point;
+    end else if (pop) begin
+      start_point_q <= head_point_q;
+    end else begin
+      start_point_q <= dec_point;
+    end
+  end
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q      <= 1'b0;
+      start_pos_q <= '0;
+    end else if (alloc) begin
+      open_q      <= 1'b1;
+      start_pos_q <= '0;
+    end else if (pop) begin
+      start_pos_q <= pos_q[0];
+      if (pos_q[0][POS_W-1]) begin
+        open_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_valid_q <= 1'b0;
+    end else if (alloc) begin
+      start_valid_q <= alloc_start_valid;
+    end else if (forward) begin
+      start_valid_q <= 1'b1;
     end
   end
 
@@ -374,56 +453,29 @@ module gce_subdiv_context
   // Ready
   // ==========================================================================
 
-  // The flag is computed from the list after this cycle's decision. A pick,
-  // pop or open in the same cycle sets touched instead, which masks the
-  // flag for one cycle until it has been recomputed.
-  logic [3:0]  list_count;
-  logic [3:0]  fly_count;
-  logic [4:0]  room;
+  // The flag is computed from registered state alone. Any write to the list
+  // sets touched, which masks the flag for one cycle until it has been
+  // recomputed.
+  logic [3:0]       list_count;
+  logic [3:0]       fly_count;
+  logic [4:0]       room;
   logic [POS_W-1:0] head_span;
-  logic [3:0]  head_term;
-  logic        start_valid_dec;
-  logic        vertex_work;
-  logic        head_test;
-  logic        second_test;
+  logic [3:0]       head_term;
+  logic             vertex_work;
+  logic             head_test;
+  logic             second_test;
 
-  assign start_valid_dec = start_valid_q | forward;
-
-  logic [1:0]       head_state_dec;
-  logic [POS_W-1:0] head_pos_dec;
-  logic             second_valid_dec;
-  logic [1:0]       second_state_dec;
-
-  // List counts before the decision, then corrected for it
   always_comb begin
     list_count = '0;
     fly_count  = '0;
     for (int i = 0; i < LIST_N; i++) begin
-      list_count = list_count + 4'(list_q[i].valid);
-      fly_count  = fly_count + 4'(list_q[i].valid & (list_q[i].state == FLY));
+      list_count = list_count + 4'(valid_q[i]);
+      fly_count  = fly_count + 4'(valid_q[i] & (state_q[i] == FLY));
     end
   end
 
-  // The first two entries as the decision leaves them
-  always_comb begin
-    head_state_dec   = list_q[0].state;
-    head_pos_dec     = list_q[0].pos;
-    second_valid_dec = list_q[1].valid;
-    second_state_dec = list_q[1].state;
-    if (match[0]) begin
-      head_state_dec = store ? dec_state : (split ? half_state : (pass ? ACC : list_q[0].state));
-    end
-    if (split && match[0]) begin
-      head_pos_dec     = mid_pos;
-      second_valid_dec = 1'b1;
-      second_state_dec = half_state;
-    end else if (match[1]) begin
-      second_state_dec = split ? half_state : (pass ? ACC : list_q[1].state);
-    end
-  end
-
-  assign room      = 5'(list_count) + 5'(split) + 5'(fly_count) - 5'(hit) + 5'd1;
-  assign head_span = head_pos_dec - start_pos_q;
+  assign room      = 5'(list_count) + 5'(fly_count) + 5'd1;
+  assign head_span = pos_q[0] - start_pos_q;
 
   always_comb begin
     head_term = '0;
@@ -432,16 +484,14 @@ module gce_subdiv_context
         head_term = 4'(b);
       end
     end
-    if (head_state_dec == ACC) begin
+    if (state_q[0] == ACC) begin
       head_term = '0;
     end
   end
 
-  assign vertex_work = list_q[0].valid & (head_state_dec == WAIT);
-  assign head_test   = list_q[0].valid & (head_state_dec == PEND) & start_valid_dec
-                     & (room <= 5'd10);
-  assign second_test = second_valid_dec & (second_state_dec == PEND)
-                     & ((room + 5'(head_term)) <= 5'd10);
+  assign vertex_work = valid_q[0] & (state_q[0] == WAIT);
+  assign head_test   = valid_q[0] & (state_q[0] == PEND) & start_valid_q & (room <= 5'd10);
+  assign second_test = valid_q[1] & (state_q[1] == PEND) & ((room + 5'(head_term)) <= 5'd10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -453,7 +503,7 @@ module gce_subdiv_context
       ready_q       <= open_q & (vertex_work | head_test | second_test);
       work_second_q <= !(vertex_work | head_test);
       work_vertex_q <= vertex_work;
-      touched_q     <= alloc | pick | pop;
+      touched_q     <= write_enable;
     end
   end
 
@@ -461,14 +511,23 @@ module gce_subdiv_context
   // Outputs
   // ==========================================================================
 
+  always_comb begin
+    second_point = '0;
+    for (int s = 0; s < LIST_N; s++) begin
+      second_point = second_point | ({(2*CODE_W){slot_q[1] == SLOT_W'(s)}} & point_q[s]);
+    end
+  end
+
+  assign head_point = head_point_q;
+
   assign open            = open_q;
   assign ready           = ready_q;
   assign work_second     = work_second_q;
   assign work_vertex     = work_vertex_q;
   assign touched         = touched_q;
-  assign head_accepted   = open_q & list_q[0].valid & (list_q[0].state == ACC);
-  assign second_accepted = list_q[1].valid & (list_q[1].state == ACC);
-  assign head_vertex     = list_q[0].pos == POS_W'(256);
+  assign head_accepted   = open_q & valid_q[0] & (state_q[0] == ACC);
+  assign second_accepted = valid_q[1] & (state_q[1] == ACC);
+  assign head_vertex     = pos_q[0][POS_W-1];
 
   assign frame        = frame_q;
   assign started      = started_q;
@@ -477,27 +536,26 @@ module gce_subdiv_context
   assign last         = last_q;
   assign draw         = draw_q;
   assign source_start = source_start_q;
-  assign source_end   = source_end_q;
+  assign source_diff  = source_diff_q;
   assign start_pos    = start_pos_q;
   assign start_point  = start_point_q;
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      entry_pos[i]   = list_q[i].pos;
-      entry_point[i] = list_q[i].point;
-    end
-  end
+  assign head_pos     = pos_q[0];
+  assign second_pos   = pos_q[1];
 
   // ==========================================================================
   // Checks
   // ==========================================================================
 
   list_room : assert property (@(posedge clk) disable iff (!rst_n)
-    split |-> !list_q[LIST_N-1].valid)
+    split |-> !valid_q[LIST_N-1])
     else $error("gce_subdiv_context: split of a full list");
 
   decision_found : assert property (@(posedge clk) disable iff (!rst_n)
-    hit |-> (match != '0))
+    dec_hit |-> (match != '0))
     else $error("gce_subdiv_context: decision for a missing entry");
+
+  slot_found : assert property (@(posedge clk) disable iff (!rst_n)
+    split |-> (free_q != '0))
+    else $error("gce_subdiv_context: no free point slot");
 
 endmodule
