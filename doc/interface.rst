@@ -163,8 +163,20 @@ Unused bits read 0. Write-only registers read 0. The reset values are 0,
 except STAGE_A00 = 0x100, STAGE_A11 = 0x100, STAGE_A22 = 0x10000 and
 STAGE_TOL = 0x10. Both committed sets reset to the same values.
 
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set.
-FRAME_COUNT and CORRECTION_COUNT wrap at 2^32.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An
+event sets its IRQ_STATUS bit whatever IRQ_ENABLE holds. FRAME_COUNT and
+CORRECTION_COUNT are core registers, so ``rst_n`` clears them, and they
+wrap at 2^32. STATUS.COMMIT_PENDING is set from the response of a COMMIT
+write until the copy has been made. STATUS.GRID_BUSY is set while a grid
+word is held or on its way to its bank. STATUS.IDLE reads 1 while the core
+is in reset.
+
+GRID_INDEX increments only when a GRID_DATA word is accepted with OKAY. A
+GRID_DATA write with partial strobes merges the enabled bytes into the
+previous word. A COMMIT write commits whatever its strobes. Writes to
+read-only registers are answered OKAY and change nothing. A commit or grid
+word that is still on its way to the core when ``rst_n`` asserts is
+dropped.
 
 3.3 Where requests meet
 -----------------------
@@ -179,7 +191,8 @@ Read and write of one register in one cycle     the read returns the old value
 COMMIT while both sets are in use               OKAY at once; COMMIT_PENDING is set until the copy, and
                                                 no new frame starts meanwhile
 Staging or COMMIT write while a commit waits    the write response waits until the copy is done
-GRID_DATA outside a load window                 SLVERR, word dropped (base revision)
+GRID_DATA outside a load window                 SLVERR, word dropped (base revision), also while a
+                                                window is requested but not yet open
 GRID_DATA while the holding register is full    the write response waits
 WINDOW_REQ while frames run                     started frames finish, unstarted ones wait, then
                                                 WINDOW_OPEN is set

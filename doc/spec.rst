@@ -189,7 +189,9 @@ computes exactly the steps below.
 
 ``r1`` is an estimate of 2^33 / m, so ``u`` is nx / w with 16 fraction
 bits. The identity setting is a00 = a11 = 256, a22 = 65536 and the rest 0,
-which gives u = X / 256 (in units of 2^-16).
+which gives u close to X / 256 (in units of 2^-16). The estimate is
+slightly low, so X = 256 gives u = 0 there. A denominator below 1 is
+clamped and raises IRQ_STATUS.DENOM_FAULT.
 
 5.2 Radial
 ----------
@@ -339,8 +341,12 @@ A segment with n tests needs at least n * L / 2 cycles on its own, where L
 is the loop length of section 8. The other contexts keep the pipeline busy
 meanwhile, until the reorder window of 512 points is full. The window holds
 any mix of short and long segments, since it is allocated by single words.
-With the plan's mix of one test per vertex and one point per correction,
-that is about 1,000 cycles of work behind one long segment.
+With one test per vertex and one point per correction, that is about
+1,000 cycles of work behind one long segment at four lanes, and four times
+as many at one lane. A segment whose own time n * L / 2 exceeds that
+holds the engine back. At four lanes this limits full throughput to
+segments of up to about 45 tests (run record R04), and at one lane to
+about 180.
 
 7 Reorder window
 ================
@@ -378,12 +384,14 @@ Bank read into the channel registers           1
 Lane filter and vertical weight                4
 Lane sum, offset add, saturation to galvo code 2
 Chord test and decision                        6
-Total                                          34
+Decision register and list update              2
+Total                                          36
 =============================================  ======
 
 With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
-the issue stage issues at most once in that many cycles. The loop length is
-at most 40 cycles without contention.
+the issue stage issues at most once in that many cycles, so the loop is 39
+cycles at one lane. The loop length is at most 40 cycles without
+contention.
 
 The stages from the issue pick to the bank address each have one enable
 net. It feeds the stage's clock gates and its valid register.
