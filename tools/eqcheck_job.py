@@ -54,10 +54,18 @@ def main():
         "golden_x: free",
         "coarse_cells: true",
         "clock: ['clk']",
+        # ctl_clk is clk through the control clock gate, so two clocks reach
+        # the registers and the pulse rule has to be off.
+        "control_rule: off",
+        # Every register is cleared through the reset synchronizers after
+        # four clk cycles of reset. ctl_phase is held high meanwhile, so that
+        # the control clock ticks and clears its registers too.
+        "reset: {rst_n: 0, ctl_rst_n: 0, ctl_phase: 1}",
+        "reset_cycles: 8",
         "constants: {scan_en: 0}",
         "hints: ['in/stages']",
         "threads: 8",
-        "budget_wall_s: 3600",
+        "budget_wall_s: 2400",
         "report_json: 'report.json'",
     ]
     with open(os.path.join(work, "job.yaml"), "w") as out:
