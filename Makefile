@@ -10,8 +10,10 @@ SYNTH  := $(BUILD)/synth
 FLOW   := $(BUILD)/flow
 STAMPS := $(BUILD)/stamps
 
-# Lane count of the build, fixed at the first synthesis
-LANES ?= 1
+# Lane count of the build. Sign-off elaborates the RTL default, so CI
+# refuses a build at any other count.
+LANES     ?= 1
+RTL_LANES := $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/gce.sv)
 
 RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC := constraints/gce_func.sdc
@@ -21,7 +23,7 @@ export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place picture \
-        equivalence early check_floorplan check_floorplan_bad signoff_ci ci clean FORCE
+        equivalence early check_floorplan check_floorplan_bad signoff_ci ci ci_lane clean FORCE
 
 all: detail_place picture check_floorplan
 
@@ -46,6 +48,7 @@ $(STAMPS)/synth.sha: FORCE
 
 $(SYNTH)/gce.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
+	@test "$(LANES)" = "$(RTL_LANES)" || echo "synth: LANES=$(LANES) differs from the RTL default $(RTL_LANES)"
 	$(call synthesize,$(SYNTH),$(LANES),$(FUNC_SDC),$(RTL))
 	$(call reference,$(SYNTH),$(LANES),$(RTL))
 	@grep -h "FLOW-040" $(SYNTH)/synth.log
@@ -78,32 +81,36 @@ $(eval $(call layout_stage,6_detail_place,$(FLOW)/5_scan_stitch.odb,detail_place
 PLACED_DEF := $(FLOW)/6_detail_place.def
 $(PLACED_DEF): $(FLOW)/6_detail_place.odb
 
-$(FLOW)/6_detail_place.png: $(FLOW)/6_detail_place.odb flow/picture.tcl
-	$(call picture,flow/picture.tcl,$(FLOW)/picture.log)
+# The picture is kept in the repository, so it must stay small.
+PICTURE := doc/layout_placed.png
 
-picture: $(FLOW)/6_detail_place.png
+$(PICTURE): $(FLOW)/6_detail_place.odb flow/picture.tcl $(SETTINGS)
+	PICTURE_FILE=$(abspath $@) $(call picture,flow/picture.tcl,$(FLOW)/picture.log)
+	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; test $$size -lt 300000
+
+picture: $(PICTURE)
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 # The equivalence checker refuses paths through links, so it runs in the
-# real build folder.
-EQUIV_DIR := $(realpath $(BUILD))/equivalence
-
-$(STAMPS)/equivalence.ok: $(FLOW)/6_detail_place.odb $(SYNTH)/gce.v tools/eqcheck_job.py
-	@mkdir -p $(EQUIV_DIR)
-	$(call equivalence,$(EQUIV_DIR),$(FLOW)/6_detail_place.v,$(SYNTH))
+# real build folder, resolved when the recipe runs.
+$(STAMPS)/equivalence.ok: $(FLOW)/6_detail_place.odb $(SYNTH)/gce.v tools/eqcheck_job.py tools/tools.mk
+	@mkdir -p $(BUILD)/equivalence
+	$(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/6_detail_place.v,$(SYNTH))
 	@touch $@
 
 equivalence: $(STAMPS)/equivalence.ok
 
 early: $(FLOW)/6_detail_place.odb
-	signoff run signoff/gce.toml --early $(PLACED_DEF)
+	signoff run signoff/gce.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# Failures of this check are accepted only where signoff/pending has a row
+# check_floorplan/ITEM for them (see the script).
 check_floorplan: $(FLOW)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(SETTINGS) \
-	  --chains $(FLOW)/scan_chains.txt
+	  --chains $(FLOW)/scan_chains.txt --pending signoff/pending
 
 # The bad case must be caught: the check has to fail on it.
 check_floorplan_bad:
@@ -115,32 +122,58 @@ check_floorplan_bad:
 	fi
 
 signoff_ci:
-	signoff run signoff/gce.toml --only lock,design,bench
+	signoff run signoff/gce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 
-# Each step fails CI unless signoff/pending holds a row gce:ci:STEP for it.
-CI_STEPS := signoff_ci detail_place picture equivalence early check_floorplan check_floorplan_bad
+# Two lanes run side by side: sign-off of the design and its testbench, and
+# the layout with the checks that read it. Every step writes its own log under
+# $(BUILD)/ci, and a step after a failed layout is counted as failed.
+# Sign-off takes signoff/pending itself, and the floorplan check takes its
+# check_floorplan/ITEM rows from it; no other step can be left open.
+CI_LOGS        := $(BUILD)/ci
+CI_SIGNOFF     := signoff_ci
+CI_LAYOUT      := detail_place picture equivalence early check_floorplan
+CI_INDEPENDENT := check_floorplan_bad
+
+ci_lane:
+	@layout=pass; \
+	for step in $(STEPS); do \
+	  if [ $$layout = fail ]; then \
+	    echo "$$step skipped 0" >> $(CI_LOGS)/results; echo "ci: $$step skipped, no layout"; continue; \
+	  fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then result=pass; else result=fail; fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$step $$result $$seconds" >> $(CI_LOGS)/results; \
+	  echo "ci: $$step $$result after $$seconds s"; \
+	  if [ $$result = fail ]; then \
+	    tail -n 15 $(CI_LOGS)/$$step.log | sed "s/^/  $$step: /"; \
+	    if [ $$step = detail_place ]; then layout=fail; fi; \
+	  fi; \
+	done
 
 ci:
-	@mkdir -p $(BUILD)
-	@failed=0; passed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  elif grep -qs "^gce:ci:$$step\b" signoff/pending; then \
-	    echo "$$step failed, pending"; passed=$$((passed + 1)); \
-	  else \
-	    echo "$$step failed"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@test "$(LANES)" = "$(RTL_LANES)" || { echo "ci: LANES=$(LANES), but the RTL default is $(RTL_LANES)"; exit 1; }
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci_lane STEPS="$(CI_SIGNOFF)" & \
+	$(MAKE) --no-print-directory ci_lane STEPS="$(CI_INDEPENDENT) $(CI_LAYOUT)"; \
+	wait; \
+	echo "=== CI results (logs in $(CI_LOGS))"; \
+	for step in $(CI_SIGNOFF) $(CI_INDEPENDENT) $(CI_LAYOUT); do \
+	  grep "^$$step " $(CI_LOGS)/results || echo "$$step missing 0"; \
+	done | awk '{ printf "%-20s %-8s %6d s\n", $$1, $$2, $$3 }'; \
+	echo "total                         $$(( $$(date +%s) - start )) s"; \
+	echo "=== Accepted as pending"; \
+	grep -h "^PENDING\|\[open:" $(CI_LOGS)/*.log || echo "nothing"; \
+	! grep -qv " pass " $(CI_LOGS)/results && \
+	test $$(grep -c " pass " $(CI_LOGS)/results) -eq $(words $(CI_SIGNOFF) $(CI_INDEPENDENT) $(CI_LAYOUT))
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(BUILD)/equivalence
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(BUILD)/equivalence $(CI_LOGS)
 
 FORCE:

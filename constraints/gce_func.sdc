@@ -69,6 +69,14 @@ set_input_delay {*}$core_clock -min 0.0  [get_ports ctl_phase]
 set_input_delay {*}$core_clock -max 3.75 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0.0  [get_ports rst_n]
 
+# Scan ports are timed as clk ports in this mode too. scan_in reaches only
+# the scan inputs that scan_en deselects, and scan_out carries the last flop
+# of each chain.
+set_input_delay  {*}$core_clock -max 3.75 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0.0  [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 3.75 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0  [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # ctl_clk: register interface, interrupt and control reset
 # ----------------------------------------------------------------------------

@@ -17,6 +17,8 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
+# The chains shift with scan_en high, which also opens every clock gate, and
+# scan_mode high, which routes the reset ports to the flop clears.
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 

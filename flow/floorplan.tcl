@@ -286,7 +286,11 @@ puts $record "core $core_llx $core_lly $core_urx $core_ury"
 puts $record "cell_area $cell_area"
 puts $record "macro_area $macro_area"
 puts $record "field $field_west $field_bottom [expr {$field_east + $bank_w}] $core_ury"
-foreach channel $channels { puts $record "channel $channel" }
+foreach channel $channels {
+  puts $record "channel $channel"
+  lassign $channel x1 y1 x2 y2
+  puts $record "entry [expr {max($core_llx, $x1 - $entry_reach)}] $y1 [expr {$x1 + $entry_reach}] $y2"
+}
 foreach box $halo_boxes { puts $record "halo $box" }
 close $record
 

@@ -1,20 +1,23 @@
 # ============================================================================
-# picture.tcl: image of the placed layout
+# picture.tcl: placement density picture of the placed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach macro $macro_masters {
-  read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+foreach lef [lef_files] {
+  read_lef $lef
 }
 read_def $build_dir/6_detail_place.def
 
-# Supply straps hide the cells at this scale, so the upper layers and the
-# supply nets are left out.
-set hidden {}
-foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
-  lappend hidden -display_option [list "Layers/$layer" false]
+# Cells are too small to draw at this scale, so the picture shows the
+# placement density on the windows of the local density check, with the
+# metal layers left out.
+gui::set_heatmap Placement GridX $local_window
+gui::set_heatmap Placement GridY $local_window
+gui::set_heatmap Placement rebuild
+
+set options [list -display_option [list "Heat Maps/Placement Density" true]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+  lappend options -display_option [list "Layers/$layer" false]
 }
-save_image -width 2400 {*}$hidden $build_dir/6_detail_place.png
+save_image -width $picture_width {*}$options $::env(PICTURE_FILE)

@@ -24,12 +24,25 @@ set macro_masters  [list $bank_master $buffer_master]
 # Libraries
 # ----------------------------------------------------------------------------
 
+# Sign-off reads the platform's LEF where it has one, and the DEF must name
+# its via rules (viagen56, not the kit's viaTop1Array), so the flow does too.
+proc lef_files {} {
+  global kit_dir platform_dir macro_masters
+  set files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+  foreach macro $macro_masters {
+    if {[file exists $platform_dir/lef/$macro.lef]} {
+      lappend files $platform_dir/lef/$macro.lef
+    } else {
+      lappend files $kit_dir/sg13g2_sram/lef/$macro.lef
+    }
+  }
+  return $files
+}
+
 proc read_libraries {} {
   global kit_dir macro_masters
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  foreach macro $macro_masters {
-    read_lef $kit_dir/sg13g2_sram/lef/$macro.lef
+  foreach lef [lef_files] {
+    read_lef $lef
   }
   read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   foreach macro $macro_masters {
@@ -133,7 +146,55 @@ set sync_ports     {rst_n ctl_rst_n}
 # Placement
 # ----------------------------------------------------------------------------
 
-# A target of 60% also bounds the local density at the bank channel entries
-# and along the front stages, which leaves room for a later ECO.
 set place_density 0.60
 set place_seed    1
+
+set picture_width 900
+
+# ----------------------------------------------------------------------------
+# Local density
+# ----------------------------------------------------------------------------
+
+# Room for an ECO of up to 150 cells is kept at the bank channel entries and
+# along the front stages (issue pick to bank address stage), checked on
+# windows of local_window from the core origin. The global placer counts a
+# partial blockage as (100 - max) percent full and fills the rest up to its
+# target, so a maximum of 80 leaves about 40% at a target of 60%, which the
+# repairs then fill towards the limit. The entries are blocked from the
+# start, the windows that hold front stage registers (and those within
+# front_reach windows of them) for a second, incremental pass. After the
+# repairs, detailed placement pads the cells of windows still over the limit.
+set entry_reach        150.0
+set entry_max_density  80
+set front_max_density  85
+set front_reach        2
+set local_window       40.0
+set local_max_density  0.60
+set density_passes     6
+
+# Front stage registers by name pattern (regular expressions)
+set front_stage_cells  {^u_subdiv[.](iss|s1)_ ^u_keystone[.] ^u_radial[.] ^u_bicubic[.][a-z_]+_a([^a-z_0-9]|$)}
+
+proc window_of {block x y} {
+  global local_window
+  set core [$block getCoreArea]
+  set step [expr {int(round($local_window * [$block getDbUnitsPerMicron]))}]
+  list [expr {($x - [$core xMin]) / $step}] [expr {($y - [$core yMin]) / $step}]
+}
+
+# Windows that hold a front stage register, as a dict of "i j" keys
+proc front_stage_windows {block} {
+  global front_stage_cells
+  set pattern [join $front_stage_cells |]
+  set windows {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      dict set windows [window_of $block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] 1
+    }
+  }
+  if {![dict size $windows]} {
+    error "no front stage register matches $pattern"
+  }
+  return $windows
+}

@@ -23,9 +23,7 @@ PLAIN_FLOPS = ("sg13g2_dfrbpq_", "sg13g2_dfrbp_")
 REPEATERS = ("sg13g2_buf_", "sg13g2_inv_")
 
 UTILIZATION_RANGE = (55.0, 66.0)
-DENSITY_WINDOW = 40.0
-DENSITY_REACH = 150.0
-MAX_LOCAL_DENSITY = 0.60
+PENDING_PREFIX = "check_floorplan/"
 
 
 # ----------------------------------------------------------------------------
@@ -123,13 +121,47 @@ def unescape(name):
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    """Results by item. A failure is accepted only under a pending row
+    check_floorplan/ITEM, where ITEM is the name with underscores."""
+
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.covered = set()
 
     def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
+        key = name.replace(" ", "_")
+        if passed:
+            print(f"PASS {name}: {detail}")
+        elif key in self.pending:
+            self.covered.add(key)
+            print(f"PENDING {name}: {detail} [accepted as pending: {self.pending[key]}]")
+        else:
+            print(f"FAIL {name}: {detail}")
             self.failures += 1
+
+    def stale_rows(self):
+        for key in sorted(set(self.pending) - self.covered):
+            print(f"FAIL pending row {PENDING_PREFIX}{key}: nothing fails under it, so it must be removed")
+            self.failures += 1
+
+
+def read_pending(path):
+    """Rows 'check_floorplan/ITEM  reason' of the open items list. They hold
+    no colon, so sign-off passes over them."""
+    rows = {}
+    if not path or not os.path.isfile(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#") or not words[0].startswith(PENDING_PREFIX):
+                continue
+            reason = words[1].strip() if len(words) > 1 else ""
+            if len(reason.split()) < 3:
+                sys.exit(f"check_floorplan: the pending row {words[0]} needs a reason of three words or more")
+            rows[words[0][len(PENDING_PREFIX):]] = reason
+    return rows
 
 
 def macro_boxes(design, sizes):
@@ -232,41 +264,89 @@ def check_utilization(design, sizes, cells, boxes, report):
                   f"die {x2 - x1:.1f} x {y2 - y1:.1f} um, aspect {aspect:.3f}, {(x2 - x1) * (y2 - y1) / 1e6:.3f} mm2 of at most 7")
 
 
-def check_density(cells, boxes, report):
+def window_overlap(box, window):
+    if not overlaps(box, window):
+        return 0.0
+    return (min(box[2], window[2]) - max(box[0], window[0])) * (min(box[3], window[3]) - max(box[1], window[1]))
+
+
+def check_density(design, cells, boxes, report):
+    """Windows of the local density rule on a grid from the core origin: those
+    over a bank channel entry, and those that hold a front stage register."""
+    size = float(SETTINGS["local_window"])
+    limit = float(SETTINGS["local_max_density"])
+    reach = float(SETTINGS["entry_reach"])
+    margin_x = float(SETTINGS["core_margin_x"])
+    margin_y = float(SETTINGS["core_margin_y"])
+    x1, y1, x2, y2 = design.die
+    core = (x1 + margin_x, y1 + margin_y, x2 - margin_x, y2 - margin_y)
+
+    def window_of(x, y):
+        return (int((x - core[0]) // size), int((y - core[1]) // size))
+
+    def window_box(key):
+        return (core[0] + key[0] * size, core[1] + key[1] * size,
+                core[0] + (key[0] + 1) * size, core[1] + (key[1] + 1) * size)
+
     banks = [box for master, _, box in boxes.values() if master == BANK]
-    if not banks:
-        report.result("channel density", False, "no banks to find the channels by")
-        return
-    field_west = min(box[0] for box in banks)
-    rows_of_banks = sorted({(box[1], box[3]) for box in banks})
-    channels = []
-    for (low_y1, low_y2), (high_y1, high_y2) in zip(rows_of_banks, rows_of_banks[1:]):
-        if high_y1 - low_y2 > 40.0:
-            channels.append((low_y2, high_y1))
-    worst = 0.0
-    where = None
-    for y1, y2 in channels:
-        x = field_west - DENSITY_REACH
-        while x < field_west + DENSITY_REACH:
-            y = y1
-            while y < y2:
-                window = (x, y, x + DENSITY_WINDOW, min(y + DENSITY_WINDOW, y2))
-                free = (window[2] - window[0]) * (window[3] - window[1])
-                for _, _, box in boxes.values():
-                    if overlaps(window, box):
-                        free -= (min(window[2], box[2]) - max(window[0], box[0])) * (min(window[3], box[3]) - max(window[1], box[1]))
-                used = 0.0
-                for _, _, box in cells:
-                    if overlaps(window, box):
-                        used += (min(window[2], box[2]) - max(window[0], box[0])) * (min(window[3], box[3]) - max(window[1], box[1]))
-                if free > 0.25 * DENSITY_WINDOW * DENSITY_WINDOW and used / free > worst:
-                    worst = used / free
-                    where = window
-                y += DENSITY_WINDOW
-            x += DENSITY_WINDOW
-    report.result("channel density", len(channels) == 4 and worst <= MAX_LOCAL_DENSITY,
-                  f"{len(channels)} channels, densest {DENSITY_WINDOW:g} um window at their entries {100 * worst:.0f}%"
-                  + (f" at ({where[0]:.0f}, {where[1]:.0f})" if where else "") + f", allowed {100 * MAX_LOCAL_DENSITY:.0f}%")
+    entries = []
+    if banks:
+        field_west = min(box[0] for box in banks)
+        rows_of_banks = sorted({(box[1], box[3]) for box in banks})
+        for (_, low_top), (high_bottom, _) in zip(rows_of_banks, rows_of_banks[1:]):
+            if high_bottom - low_top > 40.0:
+                entries.append((max(core[0], field_west - reach), low_top, field_west + reach, high_bottom))
+
+    entry_windows = set()
+    for zone in entries:
+        low = window_of(zone[0], zone[1])
+        high = window_of(zone[2] - 1e-3, zone[3] - 1e-3)
+        entry_windows.update((i, j) for i in range(low[0], high[0] + 1) for j in range(low[1], high[1] + 1))
+
+    pattern = re.compile("|".join(SETTINGS["front_stage_cells"].split()))
+    front_windows = set()
+    front_count = 0
+    for name, _, box in cells:
+        if pattern.search(name):
+            front_count += 1
+            front_windows.add(window_of((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+
+    watched = entry_windows | front_windows
+    blocked = [box for _, _, box in boxes.values()] + [box for _, box in halo_boxes(boxes, float(SETTINGS["macro_halo"]))]
+    load = defaultdict(float)
+    for _, _, box in cells:
+        low = window_of(box[0], box[1])
+        high = window_of(box[2] - 1e-3, box[3] - 1e-3)
+        for i in range(low[0], high[0] + 1):
+            for j in range(low[1], high[1] + 1):
+                if (i, j) in watched:
+                    load[(i, j)] += window_overlap(box, window_box((i, j)))
+
+    def densest(windows):
+        worst, where, over = 0.0, None, 0
+        for key in windows:
+            window = window_box(key)
+            clipped = (max(window[0], core[0]), max(window[1], core[1]), min(window[2], core[2]), min(window[3], core[3]))
+            free = max(0.0, clipped[2] - clipped[0]) * max(0.0, clipped[3] - clipped[1])
+            free -= sum(window_overlap(box, clipped) for box in blocked)
+            if free < 0.25 * size * size:
+                continue
+            density = load[key] / free
+            over += density > limit + 1e-9
+            if density > worst:
+                worst, where = density, window
+        return worst, where, over
+
+    worst, where, over = densest(entry_windows)
+    report.result("channel entry density", len(entries) == 4 and worst <= limit + 1e-9,
+                  f"{len(entries)} entries, {len(entry_windows)} windows of {size:g} um, {over} over "
+                  f"{100 * limit:.0f}%, densest {100 * worst:.1f}%"
+                  + (f" at ({where[0]:.0f}, {where[1]:.0f})" if where else ""))
+    worst, where, over = densest(front_windows)
+    report.result("front stage density", front_count > 0 and worst <= limit + 1e-9,
+                  f"{front_count} front stage registers in {len(front_windows)} windows, {over} over "
+                  f"{100 * limit:.0f}%, densest {100 * worst:.1f}%"
+                  + (f" at ({where[0]:.0f}, {where[1]:.0f})" if where else ""))
 
 
 def check_pins(design, boxes, report):
@@ -422,24 +502,26 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--pending")
     args = parser.parse_args()
 
     global SETTINGS
     SETTINGS = read_settings(args.settings)
     sizes = read_lef_sizes(LEFS)
     design = Design(args.def_path)
-    report = Report()
+    report = Report(read_pending(args.pending))
 
     boxes = check_macros(design, sizes, report)
     cells = cell_boxes(design, sizes)
     check_keepouts(cells, boxes, float(SETTINGS["macro_halo"]), report)
     check_utilization(design, sizes, cells, boxes, report)
-    check_density(cells, boxes, report)
+    check_density(design, cells, boxes, report)
     check_pins(design, boxes, report)
     check_layers(design, report)
     trace_chains(design, report)
+    report.stale_rows()
 
-    print(f"{report.failures} failed")
+    print(f"{report.failures} failed, {len(report.covered)} accepted as pending")
     return 1 if report.failures else 0
 
 

@@ -62,6 +62,10 @@ input_ns = [0.0, 3.75]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
 
+# The reset ports keep the budgets of their own clocks, as chosen for the
+# first layout: rst_n half the clk period, ctl_rst_n that of the register
+# interface.
+
 [[timing.port]]
 name     = "rst_n"
 modes    = ["func"]
@@ -75,3 +79,76 @@ modes    = ["func"]
 input_ns = [0.0, 6.0]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 3.75]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 3.75]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# ----------------------------------------------------------------------------
+# Shift mode port budgets
+# ----------------------------------------------------------------------------
+
+# Every port that switches in shift is timed on clk at a quarter of the
+# 40 ns shift period.
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "src_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "irq"
+modes     = ["shift"]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ctl_phase"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
