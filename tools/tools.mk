@@ -6,6 +6,7 @@ SYNTH_TOOL   ?= gatesyn
 LAYOUT_TOOL  ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 PICTURE_TOOL ?= openroad
+SIM_TOOL     ?= poppy
 
 # Synthesis: $(call synthesize,OUT_DIR,LANES,SDC,SOURCES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
@@ -27,3 +28,6 @@ equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) && \
 
 # Picture of a layout: $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1
+
+# Simulation of the testbench: $(call simulate,FILE_LIST,SEED,PLUSARGS,LOG)
+simulate = $(SIM_TOOL) sim -f $(1) --top gce_tb --seed $(2) $(3) > $(4) 2>&1
