@@ -23,7 +23,7 @@ export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
 .PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place picture \
-        equivalence early check_floorplan check_floorplan_bad signoff_ci ci ci_lane clean FORCE
+        equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE
 
 all: detail_place picture check_floorplan
 
@@ -91,6 +91,36 @@ $(PICTURE): $(FLOW)/6_detail_place.odb flow/picture.tcl $(SETTINGS)
 picture: $(PICTURE)
 
 # ----------------------------------------------------------------------------
+# Four-state simulation of the testbench
+# ----------------------------------------------------------------------------
+
+# Every testbench run in the four-state simulator, with the RTL's own
+# assertions on (the two-cycle macro reads among them). The sign-off bench
+# runs without assertions, so this is where they are checked.
+SIM_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+SIM_DIR   := $(BUILD)/sim
+SRAM_SIMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+               RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+
+sim:
+	@rm -rf $(SIM_DIR)
+	@mkdir -p $(SIM_DIR)
+	@{ echo "+define+FUNCTIONAL"; echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
+	   for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv; do echo $$file; done; } > $(SIM_DIR)/files.f
+	@failed=0; \
+	for run in $(SIM_RUNS); do \
+	  $(call simulate,$(SIM_DIR)/files.f,1,+test=$$run +period_ns=7.5,$(SIM_DIR)/$$run.log); \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/$$run.log)" = "BENCH PASS" ] \
+	     && ! grep -q "ERROR" $(SIM_DIR)/$$run.log; then \
+	    echo "sim: $$run pass"; \
+	  else \
+	    echo "sim: $$run FAIL (see $(SIM_DIR)/$$run.log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -136,7 +166,7 @@ signoff_ci:
 CI_LOGS        := $(BUILD)/ci
 CI_SIGNOFF     := signoff_ci
 CI_LAYOUT      := detail_place picture equivalence early check_floorplan
-CI_INDEPENDENT := check_floorplan_bad
+CI_INDEPENDENT := check_floorplan_bad sim
 
 ci_lane:
 	@layout=pass; \

@@ -648,27 +648,27 @@ module gce_rob
   // Checks
   // ==========================================================================
 
-  read_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  read_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_now |=> !read_now)
     else $error("gce_rob: read in two consecutive cycles");
 
-  read_capture : assert property (@(posedge clk) disable iff (!rst_n)
+  read_capture : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (read_d2_q & queue_push) == $past(read_now, 2))
     else $error("gce_rob: read data not captured two cycles after its read");
 
-  push_single : assert property (@(posedge clk) disable iff (!rst_n)
+  push_single : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(bypass & read_d2_q))
     else $error("gce_rob: bypass and macro data in one cycle");
 
-  emit_open : assert property (@(posedge clk) disable iff (!rst_n)
+  emit_open : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     emit_valid |-> open_q[emit_ctx])
     else $error("gce_rob: emission from a closed segment");
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_push |-> (queue_count_q < 3'(QUEUE_N)) | queue_pop)
     else $error("gce_rob: output queue overflow");
 
-  word_count : assert property (@(posedge clk) disable iff (!rst_n)
+  word_count : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     used_q == fresh_q - free_count_q)
     else $error("gce_rob: free and used words disagree");
 

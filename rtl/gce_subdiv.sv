@@ -737,7 +737,7 @@ module gce_subdiv
   // Checks
   // ==========================================================================
 
-  emit_head_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  emit_head_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     emit_valid |-> ctx_head_accepted[emit_ctx])
     else $error("gce_subdiv: emission offered without an accepted head");
 

@@ -546,15 +546,15 @@ module gce_subdiv_context
   // Checks
   // ==========================================================================
 
-  list_room : assert property (@(posedge clk) disable iff (!rst_n)
+  list_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     split |-> !valid_q[LIST_N-1])
     else $error("gce_subdiv_context: split of a full list");
 
-  decision_found : assert property (@(posedge clk) disable iff (!rst_n)
+  decision_found : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dec_hit |-> (match != '0))
     else $error("gce_subdiv_context: decision for a missing entry");
 
-  slot_found : assert property (@(posedge clk) disable iff (!rst_n)
+  slot_found : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     split |-> (free_q != '0))
     else $error("gce_subdiv_context: no free point slot");
 

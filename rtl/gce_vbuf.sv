@@ -140,15 +140,15 @@ module gce_vbuf
   // Checks
   // ==========================================================================
 
-  read_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  read_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     read_now |=> !read_now)
     else $error("gce_vbuf: read in two consecutive cycles");
 
-  read_capture : assert property (@(posedge clk) disable iff (!rst_n)
+  read_capture : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_push == $past(read_now, 2))
     else $error("gce_vbuf: read data not captured two cycles after its read");
 
-  queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_push |-> (queue_count_q < 2'(QUEUE_N)) | queue_pop)
     else $error("gce_vbuf: read queue overflow");
 
