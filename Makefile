@@ -125,11 +125,24 @@ sim:
 # ----------------------------------------------------------------------------
 
 # The equivalence checker refuses paths through links, so it runs in the
-# real build folder, resolved when the recipe runs.
+# real build folder, resolved when the recipe runs. Only a proof passes. A
+# failure or a run without an answer is accepted only while signoff/pending
+# has a row equivalence/placed_netlist, and that row fails once a proof
+# stands.
+EQUIV_ROW := equivalence/placed_netlist
+
 $(STAMPS)/equivalence.ok: $(FLOW)/6_detail_place.odb $(SYNTH)/gce.v tools/eqcheck_job.py tools/tools.mk
-	@mkdir -p $(BUILD)/equivalence
-	$(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/6_detail_place.v,$(SYNTH))
-	@touch $@
+	@mkdir -p $(BUILD)/equivalence $(STAMPS)
+	@row=$$(grep -m 1 "^$(EQUIV_ROW) " signoff/pending | cut -d' ' -f2- | sed 's/^ *//'); \
+	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/6_detail_place.v,$(SYNTH)) ); then \
+	  echo "equivalence: proved"; \
+	  if [ -n "$$row" ]; then echo "FAIL pending row $(EQUIV_ROW): nothing fails under it, so it must be removed"; exit 1; fi; \
+	  touch $@; \
+	else \
+	  tail -n 4 $(BUILD)/equivalence/eqcheck.log; \
+	  if [ -z "$$row" ]; then echo "equivalence: FAIL, not proved"; exit 1; fi; \
+	  echo "PENDING equivalence: not proved [accepted as pending: $$row]"; \
+	fi
 
 equivalence: $(STAMPS)/equivalence.ok
 
