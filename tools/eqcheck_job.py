@@ -65,7 +65,7 @@ def main():
         "constants: {scan_en: 0}",
         "hints: ['in/stages']",
         "threads: 8",
-        "budget_wall_s: 2400",
+        "budget_wall_s: 1800",
         "report_json: 'report.json'",
     ]
     with open(os.path.join(work, "job.yaml"), "w") as out:
