@@ -19,7 +19,7 @@ path order.
 
 The block is one flat level in IHP SG13G2 with 18 SRAM macros, clocked at
 133 MHz. The ECO revision ``gce_eco`` is described in section 11. Ports and
-registers are specified in the interface specification (doc/interface.rst);
+registers are specified in Narberth-GCE ports and registers, sections 1 to 3;
 this document covers function, arithmetic, timing and implementation.
 
 The lane count ``LANES`` (1, 2 or 4) is the one build parameter. A build

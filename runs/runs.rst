@@ -17,11 +17,11 @@ estimated wires. Area counts standard cells and the 18 macros.
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 Run  Commit      LANES  Stage reached  WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area                       Record
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
-R01  3b07f90     4      synthesis      -2.99 e   -6,457 e   n/a      n/a       n/a    5.211 mm2, 294,065 cells   first_synthesis.rst
-R02  3b07f90     4/2/1  synthesis      -0.78 e   n/a        n/a      n/a       n/a    5.574/5.332/5.211 mm2      first_synthesis.rst
-R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n/a    9.37 mm2 die, 64.7% util   first_placement.rst
-R04  3b07f90     4      bench          n/a       n/a        n/a      n/a       n/a    n/a                        workload_mix.rst
-R05  916f6b6     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die, 64.0% util  area_cuts_placement.rst
+R01  3b07f90     4      synthesis      -2.99 e   -6,457 e   n/a      n/a       n/a    5.211 mm2, 294,065 cells   first synthesis    
+R02  3b07f90     4/2/1  synthesis      -0.78 e   n/a        n/a      n/a       n/a    5.574/5.332/5.211 mm2      first synthesis    
+R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n/a    9.37 mm2 die, 64.7% util   first placement    
+R04  3b07f90     4      bench          n/a       n/a        n/a      n/a       n/a    n/a                        workload mix    
+R05  916f6b6     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die, 64.0% util  area cuts placement    
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
