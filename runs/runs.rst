@@ -22,8 +22,34 @@ R02  3b07f90     4/2/1  synthesis      -0.78 e   n/a        n/a      n/a       n
 R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n/a    9.37 mm2 die, 64.7% util   first placement    
 R04  3b07f90     4      bench          n/a       n/a        n/a      n/a       n/a    n/a                        workload mix    
 R05  916f6b6     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die, 64.0% util  area cuts placement    
+R06  c492263     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die              CI trial
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
 is not judged before the clock tree. Nothing has been routed yet, so
 overflow and DRC counts do not exist.
+
+2 CI trial
+==========
+
+R06 ran ``make ci`` through the CI entry point in a clean clone of commit
+c492263, with an empty home folder. It took 40 min 49 s. The steps and
+their times are given in the following table.
+
+====================  ======  ========
+Step                  Result  Time (s)
+====================  ======  ========
+signoff_ci            fail    1,289
+check_floorplan_bad   pass    1
+sim                   pass    41
+detail_place          pass    294
+picture               pass    12
+equivalence           open    1,792
+early                 pass    284
+check_floorplan       open    18
+====================  ======  ========
+
+The sign-off lane failed only on the mutant bar for all modules (24 of 30
+against 26), which signoff/pending has listed since. The equivalence check
+ended without an answer and the outline stayed at 8.055 mm2, both accepted
+under their pending rows. The placed figures equal R05.
