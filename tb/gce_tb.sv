@@ -349,6 +349,9 @@ module gce_tb;
   int src_index = 0;
   int src_end = 0;
   int src_gap_percent = 0;
+  int src_pause = 0;
+  int src_pause_left = 0;
+  int src_stop_at = -1;
   int beats_taken = 0;
   bit src_taking = 1'b0;
   int src_blocked = 0;
@@ -363,9 +366,11 @@ module gce_tb;
           src_tready !== 1'b1)
         fail("src_tready low with the engine idle");
 
+      if (src_pause_left > 0) src_pause_left--;
       if (src_taking) begin
         src_index++;
         beats_taken++;
+        src_pause_left = src_pause;
         if (src_index == src_end) src_active = 1'b0;
       end
       if (rst_low_edges > 0) begin
@@ -380,7 +385,8 @@ module gce_tb;
         src_active = 1'b1;
       end
       // hold a presented beat; otherwise an optional gap
-      if (src_active && (src_tvalid && !src_taking || !chance(src_gap_percent))) begin
+      if (src_active && (src_tvalid && !src_taking ||
+                         !chance(src_gap_percent) && src_pause_left == 0 && src_index != src_stop_at)) begin
         src_tvalid = 1'b1;
         src_tdata = src_mem[src_index][63:0];
         src_tlast = src_mem[src_index][64];
@@ -1086,6 +1092,30 @@ module gce_tb;
     run_plan(4, 4);
     wait_frames();
     check_counts();
+
+    // Deep chains behind a full window bring every context into use. The
+    // second waits long enough between vertices for the older contexts to
+    // stall, so each context opens after its predecessor's correction is back.
+    ready_mode = READY_OFF;
+    src_gap_percent = 0;
+    src_pause = 60;
+    run_plan(5, 5);
+    ticks(4000);
+    check_reg(STATUS_ADDR, 32'h0, 32'h8);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_frames();
+    check_counts();
+
+    ready_mode = READY_OFF;
+    src_pause = 420;
+    run_plan(6, 6);
+    ticks(32 * 430);
+    check_reg(STATUS_ADDR, 32'h0, 32'h8);
+    src_pause = 0;
+    ready_mode = READY_RANDOM;
+    wait_frames();
+    check_counts();
     check_reg(STATUS_ADDR, 32'h8, 32'h1F);
   endtask
 
@@ -1306,6 +1336,24 @@ module gce_tb;
     write_reg(GRID_INDEX_ADDR, 32'(DROP_NODE));
     write_reg(GRID_DATA_ADDR, grid_mem[2*4096 + DROP_NODE], SLVERR);
     send_frame(4);
+    wait_frames();
+    check_counts();
+
+    // E pauses after its first vertex with every context closed. The window
+    // must stay shut until its last vertex has arrived.
+    ready_mode = READY_ON;
+    src_stop_at = f_src_first(6) + 1;
+    send_frame(6);
+    ticks(1000);
+    write_reg(CTRL_ADDR, 32'h1);
+    ticks(100);
+    check_reg(STATUS_ADDR, 32'h0, 32'h1);
+    write_reg(GRID_INDEX_ADDR, 32'd9);
+    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
+    src_stop_at = -1;
+    poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after E", 60000);
+    write_reg(CTRL_ADDR, 32'h0);
+    poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
     wait_frames();
     check_counts();
   endtask

@@ -415,6 +415,11 @@ def case_deep():
     # frame 4: 64 deep zero-tolerance segments in a row, so every context
     # holds long lists at once
     case.frame(deep_chain(case, rng, zero_pose, 64), zero_pose, 0)
+
+    # frames 5 and 6: deep chains sent with source pauses behind a full
+    # window, so all 32 contexts open in turn with long lists
+    case.frame(deep_chain(case, rng, zero_pose, 72), zero_pose, 0)
+    case.frame(deep_chain(case, rng, zero_pose, 40), zero_pose, 0)
     return case
 
 
@@ -521,6 +526,7 @@ def case_grid_window():
     node_frame = [node_vertex(case, pose, DROP_NODE, f) for f in (0, 64, 128)]
     case.frame(node_frame + middle[:5], pose, 1)   # 4: D
     case.alternative(4, pose, 2)                   # 5: D if the word were taken
+    case.frame(middle[:3] + curved_segments(rng, 2, 2_300_000), pose, 1)  # 6: E
     assert case.pt[case.frames[4][2]] != case.pt[case.frames[5][2]] or \
         case.pt[case.frames[4][2] + 1] != case.pt[case.frames[5][2] + 1]
     return case
