@@ -50,6 +50,12 @@ check_floorplan       open    18
 ====================  ======  ========
 
 The sign-off lane failed only on the mutant bar for all modules (24 of 30
-against 26), which signoff/pending has listed since. The equivalence check
+against 26). The testbench then made every context do deep work after
+long source pauses and checked the window against an unfinished frame
+(commit df5ff82). The mutation check there caught 27 of 30 over all
+modules and 16 of 20 in control logic. The three survivors are the list
+count of context 4, the upper clamp of the radial scale (flipping bit 5
+cannot move the value across 262,143) and a context's last-of-frame flag
+without reset (loaded at every allocation). The equivalence check
 ended without an answer and the outline stayed at 8.055 mm2, both accepted
 under their pending rows. The placed figures equal R05.

@@ -16,7 +16,8 @@ grid loads use AXI4-Lite at half the core clock.
 This is the trial netlist, taken through placement. Nothing is signed off.
 The figures below come from the runs named in the table and recorded in
 `runs/`; the layout figures are from run R05 on commit 916f6b6 (RTL) with
-the flow of commit 3a18359, and the testbench figures from commit 3a18359.
+the flow of commit 3a18359, and the testbench and mutant figures from
+commit df5ff82.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,7 +35,7 @@ the flow of commit 3a18359, and the testbench figures from commit 3a18359.
 | Testbench | every run passes | 11 of 11 pass on the RTL, in the sign-off bench and in the four-state simulator with the RTL's assertions | sign-off bench group, `make sim` |
 | Early sign-off (constraints, both modes) | no failed item | passes | CI early step |
 | Equivalence of the placed netlist | proved | not proved: no answer within its budget | CI equivalence step |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 24 of 30 (open), 16 of 20 | sign-off mutants group |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 16 of 20 (commit df5ff82) | sign-off mutants group |
 | CI | under 180 min | 41 min on a clean clone (commit c492263) | `make ci` |
 
 Done: the specification, interface and review table; the reference model
