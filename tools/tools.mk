@@ -7,6 +7,7 @@ LAYOUT_TOOL  ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 PICTURE_TOOL ?= openroad
 SIM_TOOL     ?= poppy
+SIM_THREADS  ?= 2
 
 # Synthesis: $(call synthesize,OUT_DIR,LANES,SDC,SOURCES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
@@ -20,6 +21,7 @@ reference = $(SYNTH_TOOL) ref --top gce -G LANES=$(2) --remove-port scan_out $(a
               --findings $(1)/findings.txt -o $(1)/ref.v $(3) > $(1)/ref.log 2>&1
 
 # Layout stage: $(call layout,SCRIPT,LOG)
+export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 layout = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(2) 2>&1
 
 # Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR)
@@ -31,3 +33,13 @@ picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2)
 
 # Simulation of the testbench: $(call simulate,FILE_LIST,SEED,PLUSARGS,LOG)
 simulate = $(SIM_TOOL) sim -f $(1) --top gce_tb --seed $(2) $(3) > $(4) 2>&1
+
+# Simulation of another testbench top: $(call simulate_top,TOP,FILE_LIST,PLUSARGS,LOG)
+simulate_top = $(SIM_TOOL) sim -f $(2) --top $(1) --seed 1 --threads $(SIM_THREADS) \
+                 --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
+
+# Netlist simulation with the kit's cell models: $(call simulate_netlist,TOP,FILE_LIST,PLUSARGS,LOG)
+# Specify blocks are off. The kit's paths and checks have zero values, and the
+# netlist carries no delays, so only its function is simulated.
+simulate_netlist = $(SIM_TOOL) sim -nospecify -f $(2) --top $(1) --seed 1 --threads $(SIM_THREADS) \
+                     --build-threads $(SIM_THREADS) $(3) > $(4) 2>&1
