@@ -22,10 +22,11 @@ SETTINGS := flow/settings.tcl
 export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place picture \
-        equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route picture \
+        equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
+        scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check
 
-all: detail_place picture check_floorplan
+all: gds picture check_floorplan route_check clock_report
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -35,7 +36,7 @@ all: detail_place picture check_floorplan
 # change, so a step reruns on new content and never on a new date alone.
 define content_stamp
 @mkdir -p $(dir $@)
-@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -43,8 +44,9 @@ endef
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Steps hash the tool commands that they run, not the whole make include.
 $(STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,LANES=$(LANES))
+	$(call content_stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES) $(SYNTH_TOOL) $(value synthesize) $(value reference))
 
 $(SYNTH)/gce.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH)
@@ -59,10 +61,11 @@ synth: $(SYNTH)/gce.v
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# stage NAME, previous database, own inputs
+# stage NAME, previous database, script, own inputs (the hooks where a stage
+# takes tool options from them)
 define layout_stage
 $(STAMPS)/$(1).sha: $(2) FORCE
-	$$(call content_stamp,$(2) flow/$(3).tcl $(SETTINGS) $(4) tools/tools.mk,)
+	$$(call content_stamp,$(2) flow/$(3).tcl $(SETTINGS) $(4),$(LAYOUT_TOOL) $$(value layout))
 
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(FLOW)
@@ -77,18 +80,83 @@ $(eval $(call layout_stage,3_pdn,$(FLOW)/2_scan_swap.odb,pdn,))
 $(eval $(call layout_stage,4_place,$(FLOW)/3_pdn.odb,place,$(FUNC_SDC)))
 $(eval $(call layout_stage,5_scan_stitch,$(FLOW)/4_place.odb,scan_stitch,))
 $(eval $(call layout_stage,6_detail_place,$(FLOW)/5_scan_stitch.odb,detail_place,$(FUNC_SDC)))
+$(eval $(call layout_stage,7_cts,$(FLOW)/6_detail_place.odb,cts,$(FUNC_SDC) $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,8_global_route,$(FLOW)/7_cts.odb,global_route,$(FUNC_SDC)))
+$(eval $(call layout_stage,9_route,$(FLOW)/8_global_route.odb,detail_route,$(FUNC_SDC)))
 
 PLACED_DEF := $(FLOW)/6_detail_place.def
 $(PLACED_DEF): $(FLOW)/6_detail_place.odb
 
 # The picture is kept in the repository, so it must stay small.
-PICTURE := doc/layout_placed.png
+PICTURE := doc/layout_routed.png
 
-$(PICTURE): $(FLOW)/6_detail_place.odb flow/picture.tcl $(SETTINGS)
+$(PICTURE): $(FLOW)/9_route.odb flow/picture.tcl $(SETTINGS)
 	PICTURE_FILE=$(abspath $@) $(call picture,flow/picture.tcl,$(FLOW)/picture.log)
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; test $$size -lt 300000
 
 picture: $(PICTURE)
+
+# ----------------------------------------------------------------------------
+# Routed database checks
+# ----------------------------------------------------------------------------
+
+# A FAIL line of the check is accepted only where signoff/pending has a row
+# for its item (route_check/ITEM), and such a row must have a FAIL under it.
+ROUTE_CHECK_LOG := $(FLOW)/route_check.log
+
+route_check: $(FLOW)/9_route.odb
+	@$(call layout,flow/route_check.tcl,$(ROUTE_CHECK_LOG)) || { tail -n 20 $(ROUTE_CHECK_LOG); exit 1; }
+	@grep "^PASS route_check\|^FAIL route_check" $(ROUTE_CHECK_LOG); \
+	test $$(grep -c "^PASS route_check\|^FAIL route_check" $(ROUTE_CHECK_LOG)) -eq 12 || { echo "route_check: not every check reported"; exit 1; }; \
+	failed=0; \
+	for item in $$(sed -n 's/^FAIL \(route_check\/[a-z_A-Z]*\):.*/\1/p' $(ROUTE_CHECK_LOG)); do \
+	  row=$$(grep -m 1 "^$$item " signoff/pending | cut -d' ' -f2- | sed 's/^ *//'); \
+	  if [ -n "$$row" ]; then echo "PENDING $$item [accepted as pending: $$row]"; else failed=1; fi; \
+	done; \
+	for item in $$(sed -n 's/^\(route_check\/[a-z_A-Z]*\) .*/\1/p' signoff/pending); do \
+	  grep -q "^FAIL $$item:" $(ROUTE_CHECK_LOG) || { echo "FAIL pending row $$item: nothing fails under it"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Clock insertion and skew, GDS
+# ----------------------------------------------------------------------------
+
+# Insertion delay and skew at the slow and fast corners, one corner a
+# session, on the routed database with its extracted parasitics.
+CLOCK_STAGE ?= 9_route
+CLOCK_SPEF  ?= $(abspath $(FLOW))/9_route.spef
+
+clock_report: $(FLOW)/$(CLOCK_STAGE).odb
+	@mkdir -p $(FLOW)/reports
+	@failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(FLOW)/reports/clock_$$corner.rpt; \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_REPORT=$(abspath $(FLOW))/reports/clock_$$corner.rpt \
+	    $(call layout,flow/clock_report.tcl,$(FLOW)/clock_$$corner.log) || failed=1; \
+	  grep -h "^FAIL\|^PASS clock" $(FLOW)/reports/clock_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/clock_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+PYTHON_EXE ?= python3
+GDS_DEF    := $(FLOW)/9_route.def
+GDS        := $(FLOW)/gce.gds
+
+$(GDS_DEF): $(FLOW)/9_route.odb
+
+$(GDS): $(GDS_DEF) flow/merge_gds.py $(SETTINGS)
+	$(PYTHON_EXE) flow/merge_gds.py $< $@ > $(FLOW)/merge_gds.log 2>&1 || { tail -n 20 $(FLOW)/merge_gds.log; exit 1; }
+	@grep -h "^PASS" $(FLOW)/merge_gds.log
+
+gds: $(GDS)
+
+# Supply feed points for the drop check, where the SoC's TopMetal2 straps
+# (one pair every 250 um) cross the block's TopMetal1 straps.
+FEED_POINTS := signoff/power_sources.toml
+
+feed_points: $(GDS_DEF)
+	python3 scripts/feed_points.py --def $(GDS_DEF) --pitch 250 --out $(FEED_POINTS)
 
 # ----------------------------------------------------------------------------
 # Four-state simulation of the testbench
@@ -121,20 +189,69 @@ sim:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Scan shift and four-state reset on the routed netlist
+# ----------------------------------------------------------------------------
+
+# Both run the kit's cell models without delays, so they check function only.
+CELL_SIMS    := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, \
+                  sg13g2_udp.v sg13g2_stdcell.v)
+SIM_NETLIST  ?= $(FLOW)/9_route.v
+SIM_CHAINS   ?= $(FLOW)/scan_chains.txt
+SCAN_DIR     := $(BUILD)/scan_shift
+SCAN_BAD_DIR := $(BUILD)/scan_shift_bad
+SCAN_BAD     := tests/cases/scan_shift_bad/changes.txt
+RESET_DIR    := $(BUILD)/reset_x
+
+scan_shift: $(FLOW)/9_route.odb
+	python3 scripts/scan_shift.py prepare --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) --out $(SCAN_DIR)
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,+stimulus=$(SCAN_DIR)/stimulus.hex,$(SCAN_DIR)/sim.log); \
+	python3 scripts/scan_shift.py judge --chains $(SIM_CHAINS) --out $(SCAN_DIR) --status $$?
+
+# The broken copy must fail in exactly the chains that the case breaks.
+scan_shift_bad: $(FLOW)/9_route.odb
+	python3 scripts/scan_shift.py mutate --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
+	  --case $(SCAN_BAD) --out $(SCAN_BAD_DIR)
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_BAD_DIR)/netlist.v \
+	  --chains $(SCAN_BAD_DIR)/chains.txt --out $(SCAN_BAD_DIR)
+	$(call simulate_netlist,scan_shift_tb,$(SCAN_BAD_DIR)/files.f,+stimulus=$(SCAN_BAD_DIR)/stimulus.hex,$(SCAN_BAD_DIR)/sim.log); \
+	python3 scripts/scan_shift.py judge --chains $(SCAN_BAD_DIR)/chains.txt --out $(SCAN_BAD_DIR) \
+	  --status $$? --expect-failures $(SCAN_BAD)
+
+define reset_x_check
+status=$$?; grep "^RESET_X\|^ERROR" $(RESET_DIR)/$(1).log | sed "s/^/$(1): /"; \
+if [ $$status -eq 0 ] && grep -qx "RESET_X PASS" $(RESET_DIR)/$(1).log; then \
+  echo "reset_x: $(1) pass"; else echo "reset_x: $(1) FAIL (see $(RESET_DIR)/$(1).log)"; failed=1; fi
+endef
+
+reset_x: $(FLOW)/9_route.odb
+	@rm -rf $(RESET_DIR)
+	@mkdir -p $(RESET_DIR)
+	@{ echo "+define+FUNCTIONAL"; \
+	   for file in tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_SIMS) $(RTL) tb/reset_x_tb.sv; do echo $$file; done; \
+	 } > $(RESET_DIR)/rtl.f
+	@{ echo "+define+FUNCTIONAL"; \
+	   for file in $(CELL_SIMS) $(SRAM_SIMS) $(SIM_NETLIST) tb/reset_x_tb.sv; do echo $$file; done; \
+	 } > $(RESET_DIR)/netlist.f
+	@failed=0; \
+	$(call simulate_top,reset_x_tb,$(RESET_DIR)/rtl.f,,$(RESET_DIR)/rtl.log); $(call reset_x_check,rtl); \
+	$(call simulate_netlist,reset_x_tb,$(RESET_DIR)/netlist.f,,$(RESET_DIR)/netlist.log); $(call reset_x_check,netlist); \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 # The equivalence checker refuses paths through links, so it runs in the
 # real build folder, resolved when the recipe runs. Only a proof passes. A
 # failure or a run without an answer is accepted only while signoff/pending
-# has a row equivalence/placed_netlist, and that row fails once a proof
+# has a row equivalence/routed_netlist, and that row fails once a proof
 # stands.
-EQUIV_ROW := equivalence/placed_netlist
+EQUIV_ROW := equivalence/routed_netlist
 
-$(STAMPS)/equivalence.ok: $(FLOW)/6_detail_place.odb $(SYNTH)/gce.v tools/eqcheck_job.py tools/tools.mk
+$(STAMPS)/equivalence.ok: $(FLOW)/9_route.odb $(SYNTH)/gce.v tools/eqcheck_job.py tools/tools.mk
 	@mkdir -p $(BUILD)/equivalence $(STAMPS)
 	@row=$$(grep -m 1 "^$(EQUIV_ROW) " signoff/pending | cut -d' ' -f2- | sed 's/^ *//'); \
-	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/6_detail_place.v,$(SYNTH)) ); then \
+	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/9_route.v,$(SYNTH)) ); then \
 	  echo "equivalence: proved"; \
 	  if [ -n "$$row" ]; then echo "FAIL pending row $(EQUIV_ROW): nothing fails under it, so it must be removed"; exit 1; fi; \
 	  touch $@; \
@@ -165,7 +282,29 @@ check_floorplan_bad:
 	fi
 
 signoff_ci:
-	signoff run signoff/gce.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/gce.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks run first, then the whole sign-off command. A
+# failing own check is accepted only while signoff/pending has a row under
+# its name; the command takes its own rows from the same file.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+OWN_CHECKS  := scan_shift scan_shift_bad reset_x clock_report check_floorplan route_check
+
+signoff: gds feed_points
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/own_results
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then result=pass; \
+	  elif grep -q "^$$check " signoff/pending; then result=pending; else result=fail; fi; \
+	  echo "$$check $$result" | tee -a $(BUILD)/signoff/own_results; \
+	done
+	signoff run signoff/gce.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+	status=$$?; tail -n 40 $(BUILD)/signoff/full.log; \
+	! grep -q " fail$$" $(BUILD)/signoff/own_results && test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # CI
@@ -178,7 +317,8 @@ signoff_ci:
 # check_floorplan/ITEM rows from it; no other step can be left open.
 CI_LOGS        := $(BUILD)/ci
 CI_SIGNOFF     := signoff_ci
-CI_LAYOUT      := detail_place picture equivalence early check_floorplan
+CI_LAYOUT      := detail_place early detail_route route_check check_floorplan scan_shift scan_shift_bad \
+                  reset_x clock_report picture equivalence
 CI_INDEPENDENT := check_floorplan_bad sim
 
 ci_lane:
@@ -194,7 +334,7 @@ ci_lane:
 	  echo "ci: $$step $$result after $$seconds s"; \
 	  if [ $$result = fail ]; then \
 	    tail -n 15 $(CI_LOGS)/$$step.log | sed "s/^/  $$step: /"; \
-	    if [ $$step = detail_place ]; then layout=fail; fi; \
+	    case $$step in detail_place|detail_route) layout=fail;; esac; \
 	  fi; \
 	done
 

@@ -490,7 +490,67 @@ placement. No chain ends on a synchronizer's first stage.
 -----------
 
 The design is one flat level, so the sign-off timing is flat and no
-separate timing across a hierarchy applies.
+separate timing across a hierarchy applies. No script for flat timing
+across a hierarchy is needed, because no partition is hardened: the
+correction loop would cross any cut with several hundred signals.
+
+10.5 RTL freeze and outline
+---------------------------
+
+The RTL was frozen with the RTL of commit df5ff82. A later RTL change needs
+a reason from a report, a review or a failing test. The outline was then
+derived from the measured area and is fixed, as the following table gives.
+
+======================================  ==========================
+Quantity                                Value
+======================================  ==========================
+Cells after scan insertion              3.808 mm2
+Macros (18)                             1.092 mm2
+Starting utilization                    62%
+Core                                    3,456.00 x 2,294.46 um
+Die (core 10 um inside it)              3,476.16 x 2,317.14 um
+Die area                                8.055 mm2
+======================================  ==========================
+
+The die exceeds the 7 mm2 cap by 15%. The subdivision contexts hold 22,900
+flip-flops where 15,500 were planned, and the scan flip-flop (63.5 um2)
+makes up most of the cell area. Three area reductions (one lane, word links
+in the reorder window, fixed point slots in the contexts) did not reach the
+cap, and a further cut needs a shared list store for the contexts, which
+changes the architecture.
+
+10.6 Floorplan
+--------------
+
+The 16 grid banks form a field on the east edge, two columns of eight rows
+grouped as four facing pairs. The banks of a pair face a channel of 110 um
+with their pins, and the channel holds the read registers and the address
+fan-out. Each channel is entered from its west end, where placement density
+is held at 60% or less for the ECO. The reorder macro sits in the southeast
+corner and the vertex buffer macro in the northwest corner. Source stream
+pins are on the west edge, point stream pins on the east edge below the
+bank field, and the control bus, clock and resets at the southwest corner.
+
+10.7 Clock tree
+---------------
+
+The clock enters at the southwest corner. The tree is built from a buffered
+trunk to the die centre and an H-tree to the leaf clusters, through the
+clock gates and the control clock gate, on Metal4 and Metal5. Leaf clusters
+have at most six sinks, which keeps the library's fanout limit of eight
+after the ECO adds its two flip-flops near the channel entries. Insertion
+delay must stay within 3.0 ns and skew within 0.6 ns at the slow and fast
+corners, macro clock pins included.
+
+10.8 Power grid
+---------------
+
+Cells are fed by Metal1 rails, horizontal Metal5 straps every 30.24 um and
+vertical TopMetal1 straps every 75.6 um, with supply pins on TopMetal1.
+Each macro's vertical Metal4 supply pins are crossed by Metal5 straps every
+20 um. The SoC feeds the block from horizontal TopMetal2 straps, assumed to
+be one VDD and one VSS strap every 250 um, so the IR drop is judged with the
+grid fed only where those straps cross the TopMetal1 straps of their net.
 
 11 ECO revision
 ===============

@@ -39,11 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$fixed_core_area_um2 ne ""} {
-  set core_area $fixed_core_area_um2
-} else {
-  set core_area [expr {($cell_area + $macro_area) / $utilization}]
-}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -57,6 +53,9 @@ set b        [expr {$margin_x + $die_aspect * $margin_y}]
 set c        [expr {$margin_x * $margin_y - $core_area}]
 set die_h0   [expr {($b + sqrt($b * $b - 4.0 * $die_aspect * $c)) / (2.0 * $die_aspect)}]
 
+if {[llength $frozen_die]} {
+  set die_h0 [expr {[lindex $frozen_die 1] - 1e-6}]
+}
 set rows    [expr {int(ceil(($die_h0 - $margin_y) / $row_height))}]
 set core_h  [expr {$rows * $row_height}]
 set die_h   [expr {$core_h + $margin_y}]

@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl: placement density picture of the placed layout
+# picture.tcl: picture of the routed layout
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -7,17 +7,14 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lef [lef_files] {
   read_lef $lef
 }
-read_def $build_dir/6_detail_place.def
+read_def $build_dir/9_route.def
 
-# Cells are too small to draw at this scale, so the picture shows the
-# placement density on the windows of the local density check, with the
-# metal layers left out.
-gui::set_heatmap Placement GridX $local_window
-gui::set_heatmap Placement GridY $local_window
-gui::set_heatmap Placement rebuild
-
-set options [list -display_option [list "Heat Maps/Placement Density" true]]
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+# Cells and the lower metals are too fine to draw at this scale, so the
+# picture shows the macros, the power straps and the wiring on Metal4 and
+# Metal5, which carry the long nets and the clock trunks.
+set options {}
+foreach layer {Metal1 Metal2 Metal3 TopMetal2} {
   lappend options -display_option [list "Layers/$layer" false]
 }
+lappend options -display_option [list "Instances/StdCells" false]
 save_image -width $picture_width {*}$options $::env(PICTURE_FILE)

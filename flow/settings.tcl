@@ -39,20 +39,38 @@ proc lef_files {} {
   return $files
 }
 
-proc read_libraries {} {
-  global kit_dir macro_masters
+# Liberty views by corner: cells, then the SRAMs
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Stages before the tree time the slow corner alone. From the tree on, hold
+# is repaired at the fast corner too, so both are loaded.
+proc read_libraries {{corners slow}} {
+  global kit_dir macro_masters corner_views
   foreach lef [lef_files] {
     read_lef $lef
   }
-  read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  foreach macro $macro_masters {
-    read_liberty $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  set options {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set options [list -corner $corner]
+    }
+    lassign [dict get $corner_views $corner] cells macros
+    read_liberty {*}$options $kit_dir/sg13g2_stdcell/lib/$cells.lib
+    foreach macro $macro_masters {
+      read_liberty {*}$options $kit_dir/sg13g2_sram/lib/${macro}_$macros.lib
+    }
   }
 }
 
-proc read_stage {name} {
+proc read_stage {name {corners slow}} {
   global build_dir
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$name.odb
 }
 
@@ -68,14 +86,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline follows the measured cell area until the RTL is frozen. Set
-# fixed_core_area_um2 then to hold the outline.
+# The outline was derived at RTL freeze (RTL of commit df5ff82) from 3.808 mm2
+# of cells after scan insertion and 1.092 mm2 of macros at 62% utilization,
+# and is never grown. frozen_die is empty only to derive it again.
 set utilization          0.62
 set die_aspect           1.5
-set fixed_core_area_um2  ""
-if {[info exists ::env(CORE_AREA_UM2)]} {
-  set fixed_core_area_um2 $::env(CORE_AREA_UM2)
-}
+set frozen_die           {3476.16 2317.14}
 
 # The core margins are the first multiples of the site width and the row
 # height above 10 um, so that rows and tracks line up with the die origin.
@@ -86,7 +102,7 @@ set site_width    0.48
 set row_height    3.78
 
 set macro_halo      10.0
-set bank_channel    80.0
+set bank_channel    110.0
 set bank_pair_gap   12.0
 set bank_column_gap 10.0
 
@@ -110,6 +126,11 @@ set corner_reach 320.0
 
 set signal_layer_bottom Metal1
 set signal_layer_top    Metal5
+
+# Clock nets run on Metal4 and Metal5, whose resistance is a quarter of
+# Metal2's; this took 0.17 ns off the insertion delay.
+set clock_layer_bottom  Metal4
+set clock_layer_top     Metal5
 set supply_layers       {Metal1 Metal5 TopMetal1}
 set unused_layers       {TopMetal2}
 
@@ -198,3 +219,39 @@ proc front_stage_windows {block} {
   }
   return $windows
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Leaf clusters of six leave room for the two flops that the ECO adds at the
+# channel entries within the library's fanout limit of eight.
+set cts_root_buffer   sg13g2_buf_16
+set cts_buffers       {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size  6
+set cts_cluster_span  60
+set hold_margin       0.10
+set setup_margin      0.05
+
+# Tool options beyond OpenROAD's own come from the layout hooks in tools/.
+proc hook {name args} {
+  if {[llength [info procs ::hook_$name]]} {
+    return [::hook_$name {*}$args]
+  }
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Metal2 carries most pin access, so it is kept the emptiest. Higher
+# adjustments left the channel entries of the bank field overflowing.
+set route_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    15
+set fill_cells        {sg13g2_fill_2 sg13g2_fill_1}
+set route_threads     8

@@ -2,12 +2,21 @@
 # gce.toml: sign-off configuration of gce
 # ============================================================================
 
-include = "signoff/gce.limits.toml"
+include = ["signoff/gce.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
+
+# The run is long at this size, so every tool gets three times its time-out.
+patience = 3
 
 [files]
 synth = "build/synth/gce.v"
-def   = "build/flow/6_detail_place.def"
+def   = "build/flow/9_route.def"
+gds   = "build/flow/gce.gds"
+
+# The extra rules run on one core and take over an hour on this die; the
+# release run adds them.
+[decks]
+extra_rules = false
 
 # ----------------------------------------------------------------------------
 # Modes
