@@ -131,6 +131,7 @@ module gce_tb;
   logic [64:0] pt_mem    [0:16383];
   logic [31:0] pose_mem  [0:511];
   logic [31:0] grid_mem  [0:16383];
+  logic [31:0] load_mem  [0:1023];
 
   string test_name = "frames";
   bit trace = 1'b0;
@@ -512,9 +513,12 @@ module gce_tb;
         READY_RANDOM: pt_tready = chance(ready_override >= 0 ? ready_override : ready_percent);
         READY_OFF:    pt_tready = 1'b0;
         READY_STRETCH: begin
+          // A low stretch outlasts the few hundred cycles that the engine
+          // needs to refill the words that one high stretch frees, so the
+          // window is full in most of them; longer ones add only idle cycles.
           if (stretch_left == 0) begin
             stretch_high = !stretch_high;
-            stretch_left = stretch_high ? 20 + int'(rnd() % 300) : 800 + int'(rnd() % 2500);
+            stretch_left = stretch_high ? 20 + int'(rnd() % 300) : 300 + int'(rnd() % 600);
           end
           stretch_left--;
           pt_tready = stretch_high;
@@ -796,9 +800,17 @@ module gce_tb;
   logic [31:0] correction_base = 0;
   logic [31:0] frame_base = 0;
 
+  // With stage_tracked set, only the staging registers whose value changes
+  // are written; a control reset must then set staged back to STAGE_RESET.
+  bit stage_tracked = 1'b0;
+  logic [31:0] staged [STAGE_COUNT];
+
   task automatic stage_pose(input int p);
-    for (int i = 0; i < STAGE_COUNT; i++)
-      write_reg(STAGE_ADDR + 12'(4 * i), pose_mem[p*16 + i]);
+    for (int i = 0; i < STAGE_COUNT; i++) begin
+      if (!stage_tracked || staged[i] !== pose_mem[p*16 + i])
+        write_reg(STAGE_ADDR + 12'(4 * i), pose_mem[p*16 + i]);
+      staged[i] = pose_mem[p*16 + i];
+    end
   endtask
 
   task automatic commit_pose(input int p);
@@ -835,16 +847,39 @@ module gce_tb;
     end
   endtask
 
+  // The grid is write-only, so a node that no correction of the run reads
+  // checks nothing. Each run writes only the runs of nodes that its frames
+  // read (the case's load plan, from the reference model), which saves most
+  // of the 24,600 cycles of a full load. Every plan ends at node 4095, where
+  // GRID_INDEX must wrap to 0.
+  task automatic write_grid(input int g);
+    int runs;
+    int first;
+    int count;
+    int written;
+    runs = 0;
+    written = 0;
+    for (int r = 0; r < int'(info_mem[6]); r++) begin
+      if (int'(load_mem[r][31:28]) != g) continue;
+      first = int'(load_mem[r][27:16]);
+      count = int'(load_mem[r][12:0]);
+      write_reg(GRID_INDEX_ADDR, 32'(first));
+      for (int i = 0; i < count; i++) begin
+        write_reg(GRID_DATA_ADDR, grid_mem[g*4096 + first + i]);
+        written++;
+        if (written == 7) check_reg(GRID_INDEX_ADDR, 32'((first + i + 1) % 4096));
+      end
+      runs++;
+    end
+    if (runs == 0) fail($sformatf("no load plan for grid %0d", g));
+    check_reg(GRID_INDEX_ADDR, 32'h0);
+  endtask
+
   task automatic load_grid(input int g);
     poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
     write_reg(CTRL_ADDR, 32'h1);
     poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open");
-    write_reg(GRID_INDEX_ADDR, 32'h0);
-    for (int i = 0; i < 4096; i++) begin
-      write_reg(GRID_DATA_ADDR, grid_mem[g*4096 + i]);
-      if (i == 6) check_reg(GRID_INDEX_ADDR, 32'd7);
-    end
-    check_reg(GRID_INDEX_ADDR, 32'd0);
+    write_grid(g);
     write_reg(CTRL_ADDR, 32'h0);
     check_reg(CTRL_ADDR, 32'h0);
   endtask
@@ -1100,7 +1135,7 @@ module gce_tb;
     src_gap_percent = 0;
     src_pause = 60;
     run_plan(5, 5);
-    ticks(4000);
+    ticks(3500);
     check_reg(STATUS_ADDR, 32'h0, 32'h8);
     ready_mode = READY_RANDOM;
     ready_percent = 50;
@@ -1321,12 +1356,7 @@ module gce_tb;
     check_irq(1'b0);
 
     // grid 1, then close the window
-    write_reg(GRID_INDEX_ADDR, 32'h0);
-    for (int i = 0; i < 4096; i++) begin
-      write_reg(GRID_DATA_ADDR, grid_mem[4096 + i]);
-      if (i == 100) check_reg(GRID_INDEX_ADDR, 32'd101);
-    end
-    check_reg(GRID_INDEX_ADDR, 32'd0);
+    write_grid(1);
     if (frames_done != 2) fail($sformatf("%0d frames done before the window closed, expected 2", frames_done));
     write_reg(CTRL_ADDR, 32'h0);
     poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
@@ -1559,7 +1589,7 @@ module gce_tb;
         ctl_rst_n = 1'b1;
       end
     join
-    ticks(30);
+    if (kind != 0) staged = STAGE_RESET;
     wait_core_ready();
     if (kind != 1) begin
       check_reg(FRAME_COUNT_ADDR, 32'h0);
@@ -1575,6 +1605,8 @@ module gce_tb;
 
     write_reg(IRQ_ENABLE_ADDR, 32'h0);
     load_grid(0);
+    stage_tracked = 1'b1;
+    staged = STAGE_RESET;
     commit_pose(0);
     ready_mode = READY_RANDOM;
     ready_percent = 85;
@@ -1588,6 +1620,7 @@ module gce_tb;
     ticks(12);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
+    staged = STAGE_RESET;
     ticks(20);
     wait_core_ready();
     check_reg(FRAME_COUNT_ADDR, 32'h0);
@@ -1674,7 +1707,11 @@ module gce_tb;
     total = int'(info_mem[5]);
     for (int k = 0; k < int'(info_mem[0]); k++) send_frame(k);
 
-    // steady part: from a tenth to nine tenths of the corrections
+    // Steady part: from a tenth to nine tenths of the corrections, about
+    // 25,000 cycles at one lane. That is six times the 4,000 cycles of work
+    // that the reorder window holds behind one long segment, and it spans
+    // both frame boundaries and some twenty segments that descend to depth
+    // 8, so neither the fill at the start nor one slow segment sets the figure.
     do read_reg(CORR_COUNT_ADDR, count0); while (count0 < 32'(total / 10));
     cycle0 = cycle;
     do read_reg(CORR_COUNT_ADDR, count1); while (count1 < 32'(total * 9 / 10));
@@ -1710,8 +1747,9 @@ module gce_tb;
     $readmemh({prefix, "_pt.hex"}, pt_mem);
     $readmemh({prefix, "_pose.hex"}, pose_mem);
     $readmemh({prefix, "_grid.hex"}, grid_mem);
+    $readmemh({prefix, "_load.hex"}, load_mem);
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    if ($isunknown(info_mem[0]) || info_mem[0] == 0) begin
+    if ($isunknown(info_mem[0]) || info_mem[0] == 0 || $isunknown(info_mem[6]) || info_mem[6] == 0) begin
       fail("no case data for this run");
       finish_run();
     end
