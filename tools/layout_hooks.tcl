@@ -8,3 +8,14 @@
 proc hook_cts_options {} {
   list -max_skew 0.35 -max_slew 0.16
 }
+
+# Routed repair: the clock tree is evened out on the extracted wires first,
+# then setup, hold and electrical limits are repaired in rounds that route
+# and extract again.
+proc hook_route_repair {} {
+  global setup_margin hold_margin rules signal_layer_bottom signal_layer_top
+  repair_clock_tree -max_skew 0.35 -extract_args [list -ext_model_file $rules]
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
+}
