@@ -29,7 +29,15 @@ check_placement -verbose
 # Routed timing
 # ----------------------------------------------------------------------------
 
+# The extraction reaches the timer through a SPEF file.
+write_db      $build_dir/9_route.odb
+write_def     $build_dir/9_route.def
+write_verilog $build_dir/9_route.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/9_route.spef
+}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 > $reports/9_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/9_hold.rpt
@@ -39,7 +47,3 @@ report_tns -digits 3 >> $reports/9_summary.rpt
 report_design_area >> $reports/9_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_electrical.rpt
 
-write_db      $build_dir/9_route.odb
-write_def     $build_dir/9_route.def
-write_verilog $build_dir/9_route.v
-write_spef    $build_dir/9_route.spef

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lef [lef_files] {
   read_lef $lef
 }
-read_def $build_dir/9_route.def
+read_def $build_dir/10_repair.def
 
 # Cells and the lower metals are too fine to draw at this scale, so the
 # picture shows the macros, the power straps and the wiring on Metal4 and

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage 9_route {slow fast}
+read_stage 10_repair {slow fast}
 
 # Every check prints one PASS or FAIL line with its item name, which the
 # Makefile holds against signoff/pending.
@@ -90,7 +90,7 @@ verdict unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 set opens [check_wiring]
 verdict opens [expr {$opens == 0}] "$opens wiring faults"
 
-set drc_report $build_dir/reports/9_route_drc.rpt
+set drc_report $build_dir/reports/10_route_drc.rpt
 set markers 0
 if {[file exists $drc_report]} {
   set source [open $drc_report]
@@ -104,9 +104,10 @@ verdict router_drc [expr {$markers == 0}] "$markers violations left by the route
 # ----------------------------------------------------------------------------
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/9_route.spef
+  read_spef -corner $corner $build_dir/10_repair.spef
 }
 foreach {item kind} {setup max hold min} {
-  set slack [sta::worst_slack_cmd $kind]
+  # The timer's own unit is the second.
+  set slack [expr {[sta::worst_slack_cmd $kind] * 1e9}]
   verdict ${item}_slack [expr {$slack >= 0.0}] [format "worst %s slack %.3f ns (slow and fast corners, extracted)" $item $slack]
 }

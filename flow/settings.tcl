@@ -86,7 +86,7 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline was derived at RTL freeze (RTL of commit df5ff82) from 3.808 mm2
+# The outline was derived at RTL freeze (RTL of commit 7836e5a) from 3.808 mm2
 # of cells after scan insertion and 1.092 mm2 of macros at 62% utilization,
 # and is never grown. frozen_die is empty only to derive it again.
 set utilization          0.62

@@ -10,7 +10,7 @@ patience = 3
 
 [files]
 synth = "build/synth/gce.v"
-def   = "build/flow/9_route.def"
+def   = "build/flow/10_repair.def"
 gds   = "build/flow/gce.gds"
 
 # The extra rules run on one core and take over an hour on this die; the
@@ -49,6 +49,20 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops after the floorplan and are stitched into 16 chains after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words at word-aligned addresses, so the two byte address bits are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["src_tdata[49]", "src_tdata[50]", "src_tdata[51]", "src_tdata[52]", "src_tdata[53]", "src_tdata[54]", "src_tdata[55]", "src_tdata[56]", "src_tdata[57]", "src_tdata[58]", "src_tdata[59]", "src_tdata[60]", "src_tdata[61]", "src_tdata[62]", "src_tdata[63]"]
+reason = "bits 63 to 49 of a source beat are reserved and ignored"
 
 # ----------------------------------------------------------------------------
 # Crossings
