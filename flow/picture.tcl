@@ -9,12 +9,15 @@ foreach lef [lef_files] {
 }
 read_def $build_dir/10_repair.def
 
-# Cells and the lower metals are too fine to draw at this scale, so the
-# picture shows the macros, the power straps and the wiring on Metal4 and
-# Metal5, which carry the long nets and the clock trunks.
-set options {}
-foreach layer {Metal1 Metal2 Metal3 TopMetal2} {
+# Wires and cells are too fine to draw at this scale, so the picture shows
+# the macros and the cell density of the routed layout on the windows of the
+# local density check, with the metal layers left out.
+gui::set_heatmap Placement GridX $local_window
+gui::set_heatmap Placement GridY $local_window
+gui::set_heatmap Placement rebuild
+
+set options [list -display_option [list "Heat Maps/Placement Density" true]]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend options -display_option [list "Layers/$layer" false]
 }
-lappend options -display_option [list "Instances/StdCells" false]
 save_image -width $picture_width {*}$options $::env(PICTURE_FILE)

@@ -9,7 +9,7 @@ lies within a programmed tolerance of its chord, and sends the corrected
 galvo points out in path order on a second 64-bit AXI4-Stream. Registers and
 grid loads use AXI4-Lite at half the core clock.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout: cell density and macros](doc/layout_routed.png)
 
 ## Status
 
