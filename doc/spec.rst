@@ -122,7 +122,8 @@ Reset                  Effect
                        return to their reset values, ``irq`` is low and the AXI4-Lite
                        ports accept nothing. The core ignores control strobes, keeps
                        both committed sets and finishes its frames. A window request
-                       is taken as withdrawn.
+                       is taken as withdrawn from the block cycle on, exactly as a
+                       CTRL write that clears it.
 both together          Both of the above.
 =====================  =================================================================
 
@@ -497,7 +498,7 @@ correction loop would cross any cut with several hundred signals.
 10.5 RTL freeze and outline
 ---------------------------
 
-The RTL was frozen with the RTL of commit df5ff82. A later RTL change needs
+The RTL was frozen with the RTL of commit 7836e5a. A later RTL change needs
 a reason from a report, a review or a failing test. The outline was then
 derived from the measured area and is fixed, as the following table gives.
 

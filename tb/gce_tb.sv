@@ -289,6 +289,37 @@ module gce_tb;
     end
   end
 
+  // Edge marks for latency checks
+  // The control domain is blocked from the third control edge that samples
+  // ctl_rst_n low: two synchronizer stages, then the block.
+  longint write_response_cycle = 0;
+  longint ctl_block_cycle = 0;
+  bit point_marked = 1'b0;
+  longint first_point_cycle_after_mark = -1;
+  bit bvalid_before = 1'b0;
+  bit ctl_block_seen = 1'b0;
+
+  initial begin
+    forever begin
+      @(tick);
+      if (axil_bvalid && !bvalid_before) write_response_cycle = cycle;
+      bvalid_before = axil_bvalid;
+      if (ctl_low_edges == 0) begin
+        ctl_block_seen = 1'b0;
+      end else if (ctl_low_edges >= 3 && !ctl_block_seen) begin
+        ctl_block_seen = 1'b1;
+        ctl_block_cycle = cycle;
+      end
+      if (point_marked && first_point_cycle_after_mark < 0 && pt_tvalid)
+        first_point_cycle_after_mark = cycle;
+    end
+  end
+
+  task automatic mark_points();
+    point_marked = 1'b1;
+    first_point_cycle_after_mark = -1;
+  endtask
+
   // AXI4-Lite protocol, at the sample ticks
   int aw_count = 0;
   int w_count = 0;
@@ -429,6 +460,8 @@ module gce_tb;
   logic [64:0] stall_beat;
   longint first_point_cycle = -1;
   longint last_point_cycle = 0;
+  longint vertex_point_cycle = 0;
+  longint last_segment_cycles = 0;
 
   function automatic int alt_frame(logic [35:0] entry, int a);
     return int'(entry[a*8 +: 8]);
@@ -535,6 +568,8 @@ module gce_tb;
       if (started && pt_tvalid && pt_tready) begin
         if (first_point_cycle < 0) first_point_cycle = cycle;
         last_point_cycle = cycle;
+        if (pt_tlast) last_segment_cycles = cycle - vertex_point_cycle;
+        if (pt_tdata[33]) vertex_point_cycle = cycle;
         if (trace) $display("cycle %0d point %h last %b", cycle, pt_tdata, pt_tlast);
         take_point({pt_tlast, pt_tdata});
       end
@@ -1110,6 +1145,7 @@ module gce_tb;
   endtask
 
   task automatic test_deep();
+    longint segment_cycles;
     write_reg(IRQ_ENABLE_ADDR, 32'h0);
     load_grid(0);
     ready_mode = READY_ON;
@@ -1152,6 +1188,23 @@ module gce_tb;
     wait_frames();
     check_counts();
     check_reg(STATUS_ADDR, 32'h8, 32'h1F);
+
+    // The issue rules are the same in every context, so one segment alone
+    // in the engine takes the same number of cycles in each of them.
+    ready_mode = READY_ON;
+    src_gap_percent = 0;
+    for (int k = 7; k < int'(info_mem[0]); k++) begin
+      run_plan(k, k);
+      wait_frames();
+      if (k == 7) begin
+        segment_cycles = last_segment_cycles;
+      end else if (last_segment_cycles != segment_cycles) begin
+        fail($sformatf("frame %0d: last segment took %0d cycles, %0d in frame 7",
+                       k, last_segment_cycles, segment_cycles));
+      end
+    end
+    $display("last segment of frames 7 to %0d: %0d cycles", int'(info_mem[0]) - 1, segment_cycles);
+    check_counts();
   endtask
 
   task automatic test_window_full();
@@ -1493,6 +1546,8 @@ module gce_tb;
     logic [31:0] count0;
     logic [31:0] count1;
     bit taken;
+    longint write_latency;
+    longint reset_latency;
 
     write_reg(IRQ_ENABLE_ADDR, 32'hF);
     load_grid(0);
@@ -1543,9 +1598,16 @@ module gce_tb;
     if (irq !== 1'b0) fail("irq high after the control reset");
     wait_frames();
 
-    // the committed set survives
+    // the committed set survives; the frame waits for a window that a CTRL
+    // write withdraws
+    write_reg(CTRL_ADDR, 32'h1);
+    poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open");
     send_frame(1);
+    ticks(200);
+    mark_points();
+    write_reg(CTRL_ADDR, 32'h0);
     wait_frames();
+    write_latency = first_point_cycle_after_mark - write_response_cycle;
 
     // a window request is withdrawn by the control reset
     write_reg(CTRL_ADDR, 32'h1);
@@ -1556,6 +1618,7 @@ module gce_tb;
     read_reg(CORR_COUNT_ADDR, count1);
     if (count1 != count0) fail("a frame issued while the window is open");
     if (!current_valid && expect_queue.size() == 0) fail("a frame finished while the window is open");
+    mark_points();
     ctl_reset(6);
     check_reg(STATUS_ADDR, 32'h0, 32'h1);
     write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
@@ -1563,6 +1626,15 @@ module gce_tb;
     check_reg(CTRL_ADDR, 0);
     check_reg(STATUS_ADDR, 32'h0, 32'h1);
     write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
+
+    // The block withdraws the request at the edge where a CTRL write would,
+    // so the first point follows it by the same number of cycles.
+    reset_latency = first_point_cycle_after_mark - ctl_block_cycle;
+    $display("first point %0d cycles after the CTRL write, %0d after the block",
+             write_latency, reset_latency);
+    if (reset_latency != write_latency)
+      fail($sformatf("window withdrawn by the control reset: first point %0d cycles after the block, expected %0d",
+                     reset_latency, write_latency));
 
     // the cleared staging set, committed
     write_reg(COMMIT_ADDR, 32'h0);

@@ -471,7 +471,31 @@ def case_deep():
     # window, so all 32 contexts open in turn with long lists
     case.frame(deep_chain(case, rng, zero_pose, 48), zero_pose, 0)
     case.frame(deep_chain(case, rng, zero_pose, 40), zero_pose, 0)
+
+    # frames 7 and 8: one segment alone, held by context 4 and then by
+    # context 5, behind jumps that hold the lower contexts
+    start, end = lone_segment(case, rng, zero_pose)
+    jumps = [(rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN), 0)
+             for _ in range(max(LONE_CONTEXTS) - 1)]
+    for context in LONE_CONTEXTS:
+        case.frame(jumps[:context - 1] + [start, end], zero_pose, 0)
     return case
+
+
+LONE_CONTEXTS = (4, 5)
+
+
+def lone_segment(case, rng, pose):
+    """A drawn segment with 30 to 50 tests that reaches depth 6."""
+    corrector = model.Corrector(case.poses[pose], case.grids[0])
+    while True:
+        x, y = rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN)
+        nx, ny = clip24(x + rng.randint(-5000, 5000)), clip24(y + rng.randint(-5000, 5000))
+        log = []
+        _, tests = model.subdivide(corrector, (x, y), (nx, ny), corrector((x, y)),
+                                   corrector((nx, ny)), log)
+        if 30 <= tests <= 50 and max(d for d, _ in log) >= 6:
+            return (x, y, 0), (nx, ny, 1)
 
 
 def deep_chain(case, rng, pose, count, tests=(40, 90), grid=0):
