@@ -18,6 +18,20 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_span {*}[hook cts_options]
 
+# The first levels carry the clock from the southwest corner across the die
+# and drive up to 0.4 pF each, so they take the largest buffer. Every sink
+# lies behind them, so the balance of the tree does not change.
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $cts_root_buffer]
+set trunk 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_[1-4]_[0-9_]+_clk$} [$inst getName]] && [[$inst getMaster] getName] ne $cts_root_buffer} {
+    $inst swapMaster $trunk_master
+    incr trunk
+  }
+}
+puts "cts: $trunk trunk buffers sized to $cts_root_buffer"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

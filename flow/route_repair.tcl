@@ -16,6 +16,16 @@ set reports $build_dir/reports
 file mkdir $reports
 set rules $platform_dir/rcx_patterns.rules
 
+# Sign-off reads the slow corner with maximum and the fast one with minimum
+# RC, where this extraction has one nominal set. On run R09 it found 0.45 ns
+# less setup slack on the bank reads and 0.25 ns less hold slack at the bank
+# inputs than this stage, so the repair aims that much further.
+set routed_setup_margin 0.45
+set routed_hold_margin  0.30
+
+# Scan shift paths are repaired for hold here too, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+
 proc routed_parasitics {name} {
   global build_dir rules
   extract_parasitics -ext_model_file $rules
@@ -40,8 +50,8 @@ if {![llength [info procs ::hook_route_repair]]} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top
