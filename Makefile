@@ -320,6 +320,8 @@ signoff_ci:
 # Full sign-off
 # ----------------------------------------------------------------------------
 
+# Three checks at a time: with more, the decks, the timing sessions and the
+# RTL reader ran the 48 GB machine out of memory at this size (runs S1, S2).
 # The project's own checks run first, then the whole sign-off command. A
 # failing own check is accepted only while signoff/pending has a row under
 # its name; the command takes its own rows from the same file.
@@ -334,7 +336,7 @@ signoff: gds feed_points
 	  elif grep -q "^$$check " signoff/pending; then result=pending; else result=fail; fi; \
 	  echo "$$check $$result" | tee -a $(BUILD)/signoff/own_results; \
 	done
-	signoff run signoff/gce.toml --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
+	signoff run signoff/gce.toml -j 3 --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
 	status=$$?; tail -n 40 $(BUILD)/signoff/full.log; \
 	! grep -q " fail$$" $(BUILD)/signoff/own_results && test $$status -eq 0
 

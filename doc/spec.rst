@@ -541,7 +541,9 @@ clock gates and the control clock gate, on Metal4 and Metal5. Leaf clusters
 have at most six sinks, which keeps the library's fanout limit of eight
 after the ECO adds its two flip-flops near the channel entries. Insertion
 delay must stay within 3.0 ns and skew within 0.6 ns at the slow and fast
-corners, macro clock pins included.
+corners, macro clock pins included. The first four levels from the corner
+use the largest buffer, and clock nets are routed on Metal4 and Metal5.
+After routing the tree is evened out again on the extracted wires.
 
 10.8 Power grid
 ---------------

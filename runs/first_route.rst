@@ -64,3 +64,52 @@ The clock report on the routed parasitics read 3.073 ns of insertion delay
 macro's clock pin at 2.230 ns), against 3.0 and 0.6 ns. The flow's own
 report after the detailed route had read +0.613 ns, because the extraction
 had not reached the timer; the stage now reads its SPEF back.
+
+3 R09: routed repair
+====================
+
+R09 (commit 9b2d76c) added the routed repair stage on R08's routes: the
+clock tree evened out on the extracted wires, then rounds of setup, hold
+and limit repair that route and extract again. The table gives the flow's
+own figures, on its nominal extraction.
+
+==============================  ==============  ==============
+Figure                          R08 routed      R09 repaired
+==============================  ==============  ==============
+Setup slack, slow               -1.610 ns       +0.087 ns
+Total negative slack            -8.10 ns        0
+Hold slack, slow and fast       +0.062 ns       +0.100 ns
+Clock skew, slow                0.844 ns        0.556 ns
+Insertion delay, slow           3.073 ns        3.098 ns
+Router violations               0               0
+==============================  ==============  ==============
+
+A full sign-off run was started on R09. It ran out of memory during the
+decks, and its report was not written, so DRC, LVS, IR drop and the
+project checks of that run are missing. Before that it gave three timing
+misses, all on paths that the flow's nominal extraction had met::
+
+    fail setup/func/slow_1p08V_125C: -0.37 ns, u_bicubic.u_bank_0.u_macro/A_DOUT[25]
+         to u_bicubic.read_data[25]$_DFF_PN0_/D; 17 of 76881 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.14589 ns, u_regs.hold_data_q[20]$_DFFE_PN0P_/Q
+         to u_bicubic.u_bank_8.u_macro/A_DIN[20]; 26 of 76881 endpoints miss
+    fail hold/shift/fast_1p32V_m40C: -0.055644 ns, u_bicubic.column_weight_y[15]$_DFF_PN0_/Q
+         to u_bicubic.valid[1]$_DFF_PN0_/SCD; 7 of 76081 endpoints miss
+
+Nine pins were up to 8% over their load limit and five over the slew limit
+at the slow corner. The reserved source bits and the two byte address bits
+of the register bus were reported as unread inputs. The RTL check ended
+when its reader was killed for memory, not on a finding.
+
+4 R10: repair aimed at sign-off's corners
+=========================================
+
+Sign-off reads the slow corner with maximum and the fast corner with
+minimum RC, where the flow extracts one nominal set. R10 (commit e6c60ce)
+therefore aims the routed repair at 0.45 ns of setup and 0.30 ns of hold,
+keeps 20% of slew and load in hand, and leaves scan_en free in the repair
+so that shift paths get hold repair too. The unread inputs are listed with
+their reasons. In the flow R10 reached +0.257 ns of setup and +0.074 ns of
+hold, short of both aims, with one pin at a limit. The clock insertion
+delay rose to 3.205 ns (late arrival with the 5% derate) and the skew to
+0.573 ns at the slow corner.

@@ -23,11 +23,19 @@ R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n
 R04  3b07f90     4      bench          n/a       n/a        n/a      n/a       n/a    n/a                        workload mix    
 R05  916f6b6     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die, 64.0% util  area cuts placement    
 R06  c492263     1      placement      +0.418    0          n/a      n/a       n/a    8.055 mm2 die              CI trial
+R07  2727e69+    1      global route   -3.069    -30.0      -0.036   42        n/a    8.055 mm2 die, 71% util    first route
+R08  ae4168d     1      detail route   -1.610    -8.10      +0.062   2         0      8.055 mm2 die, 71% util    first route
+R09  9b2d76c     1      routed repair  +0.087    0          +0.100   n/a       0      8.055 mm2 die, 70% util    first route
+R10  e6c60ce     1      routed repair  +0.257    0          +0.074   n/a       0      8.055 mm2 die, 72% util    first route
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
-is not judged before the clock tree. Nothing has been routed yet, so
-overflow and DRC counts do not exist.
+is not judged before the clock tree. From R07 on, slacks are the flow's
+own, at the slow and fast corners on one nominal RC set (R07 on global
+routes, R08 to R10 on the routed extraction); sign-off's figures are in
+the sign-off record. Overflow counts gcell edges with more wires than free
+tracks after the global route, and DRC the router's violations. R07 ran
+the flow of 2727e69 with the settings that its record gives.
 
 2 CI trial
 ==========
