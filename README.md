@@ -13,44 +13,44 @@ grid loads use AXI4-Lite at half the core clock.
 
 ## Status
 
-This is the trial netlist, taken through placement. Nothing is signed off.
-The figures below come from the runs named in the table and recorded in
-`runs/`; the layout figures are from run R05 on commit 916f6b6 (RTL) with
-the flow of commit 3a18359, and the testbench and mutant figures from
-commit df5ff82.
+The first full pass is done: the design is routed, merged into a GDS and
+run through the whole sign-off in both modes. It is not signed off. The RTL
+is frozen at the RTL of commit 7836e5a, and the outline is fixed at
+3,476.16 x 2,317.14 um (8.055 mm2), which exceeds the 7 mm2 cap. Layout
+figures come from run R10 (commit e6c60ce) and the sign-off figures from the
+full sign-off run S2 on that layout (`runs/signoff_s2.rst`); the testbench
+figures are from commit 8cfa4a2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, placed | 7.5 ns, WNS within -0.375 ns | WNS +0.418 ns, TNS 0 (ideal clocks, estimated wires) | R05 |
-| Control clock | 15 ns | +2.44 ns | R05 |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at LANES = 1 | testbench workload |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.143 ns worst setup slack (sign-off, extracted, both modes met) | S2 |
+| Hold, fast corner | met | -0.098 ns on 201 endpoints (scan data inputs), open | S2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 8 pins over the slew limit at the slow corner, open | S2 |
+| Power on the workload | reported | 96.2 mW at the typical corner (clock cells 35.5, flip-flops 39.0) | S2 |
+| DRC, LVS, IR drop | clean, 3% per rail | not finished: the decks had not ended at landing, and IR drop was not reached | S2 |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 249 at LANES = 1 | testbench workload |
 | Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 | R02 |
 | Cells after synthesis | about 100,000 | 184,492 (37,351 flip-flops) | R05 |
-| Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.2 x 2,317.1 um), open | R05 |
+| Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.16 x 2,317.14 um), open | R05, frozen |
 | Macro area | 1.092 mm2 | 1.092 mm2 (18 macros) | R05 |
-| Local density at channel entries and front stages | <= 60% | 59.5% and 59.7% | R05 |
-| Scan | 16 chains, lengths within one | 16 chains of 2,334 and 2,335 | R05 |
-| Clock insertion and skew | <= 3.0 ns, <= 0.6 ns | not built yet | |
-| Routing, DRC, LVS, IR drop, power | clean, 3% per rail | not run yet | |
-| Testbench | every run passes | 11 of 11 pass on the RTL, in the sign-off bench and in the four-state simulator with the RTL's assertions | sign-off bench group, `make sim` |
-| Early sign-off (constraints, both modes) | no failed item | passes | CI early step |
-| Equivalence of the placed netlist | proved | not proved: no answer within its budget | CI equivalence step |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30 and 16 of 20 (commit df5ff82) | sign-off mutants group |
-| CI | under 180 min | 41 min on a clean clone (commit c492263) | `make ci` |
+| Local density at channel entries | <= 60% | 3 of 144 windows over, densest 64.4%, open | R09, R10 |
+| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 2,334 and 2,335, all pass the shift run; a broken copy fails | R10, `make scan_shift` |
+| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R10, `make reset_x` |
+| Clock insertion, slow / fast | <= 3.0 ns | 3.205 ns, open / 1.621 ns | R10, `make clock_report` |
+| Clock skew, slow / fast | <= 0.6 ns | 0.573 / 0.420 ns | R10, `make clock_report` |
+| Router violations, unrouted nets | none | 0, 0 | R10, `make route_check` |
+| Equivalence of the routed netlist with the RTL | proved | proved in about 2 min | R10, `make equivalence` |
+| Coverage | 90% of lines and branches | 99.87% and 99.81% | sign-off coverage group |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 17 of 20; the five survivors are argued in `runs/mutant_survivors.rst` | sign-off mutants group |
+| CI | under 180 min, flow through detailed routing | not timed on a clean clone this time; its layout steps took about 60 min in pieces | `make ci` |
 
-Done: the specification, interface and review table; the reference model
-and testbench; the RTL at full size; the constraints by mode; synthesis,
-floorplan, power grid, scan and placement with the floorplan check; CI.
-
-Open: the outline (8.055 mm2 against 7 mm2, see run record R05 in `runs/`);
-the equivalence proof of the placed netlist; the clock tree, routing, GDS
-and the full sign-off run; coverage; the functional ECO revision. The open
-items are listed in `signoff/pending`.
-
-Known limits: full throughput needs segments of at most about 45 tests at
-four lanes and about 180 at one lane (specification section 6.5, run R04).
-Assertions in the RTL are checked by `make sim`, not by the sign-off bench,
-which runs without them.
+Open: the outline and die area (the context storage needs an architecture
+change, see specification section 10.5), the clock insertion delay, three
+channel entry windows, hold at the fast corner, eight slew pins, and the
+RTL, DRC, LVS, IR drop and routing checks of sign-off, which did not finish
+on this machine in the time of this pass (`runs/signoff_s2.rst`). Each
+miss has a row in `signoff/pending`. The functional ECO revision is not
+started.
 
 ## Layout of the repository
 
@@ -61,7 +61,7 @@ which runs without them.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stage scripts (OpenROAD commands) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their notes |
-| `scripts/` | the floorplan and scan check |
+| `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table and run records |
@@ -72,7 +72,8 @@ The project needs the tools listed in the notes in `tools/`, the IHP SG13G2
 kit in `$PDK_ROOT`, and the `signoff` command, which is the project's
 sign-off.
 
-    make            # synthesis, layout stages, picture and floorplan check
+    make            # synthesis, layout to the routed GDS, views, picture and checks
+    make signoff    # the project's own checks, then the whole sign-off run
     make ci         # the test command: what CI runs
 
 `build/` is a link to a folder under /var/cache, made by hand.
