@@ -42,7 +42,7 @@ figures are from commit 8cfa4a2.
 | Equivalence of the routed netlist with the RTL | proved | proved in about 2 min | R10, `make equivalence` |
 | Coverage | 90% of lines and branches | 99.87% and 99.81% | sign-off coverage group |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 17 of 20; the five survivors are argued in `runs/mutant_survivors.rst` | sign-off mutants group |
-| CI | under 180 min, flow through detailed routing | not timed on a clean clone this time; its layout steps took about 60 min in pieces | `make ci` |
+| CI | under 180 min, flow through detailed routing | every step passed locally, run in parts; not timed on a clean clone in this pass | `make ci` |
 
 Open: the outline and die area (the context storage needs an architecture
 change, see specification section 10.5), the clock insertion delay, three
