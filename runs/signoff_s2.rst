@@ -87,6 +87,10 @@ scan paths of about 0.15 ns more in the routed repair, or a scripted ECO on
 the routed database with sign-off's own parasitics. The slew misses are on
 a few long nets that the repair left at a limit in the flow.
 
+At landing the DRC runs of S2-decks had written the reports of the main
+and back-end rules, which hold no marker; the command's verdict, the well
+rules and LVS had not ended, so DRC and LVS are not judged here.
+
 The early sign-off run on the placed DEF of R10 passed (constraints, SDC,
 timed endpoints 190,560, ten exceptions). The RTL check, DRC, LVS, IR drop,
 routing and the goals were not judged in this pass; they are open.
