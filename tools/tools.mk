@@ -25,8 +25,10 @@ export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
 layout = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(2) 2>&1
 
 # Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR)
+EQUIV_INPUTS := tools/eqcheck_job.py tools/tools.mk
+EQUIV_LOG    := eqcheck.log
 equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) && \
-              cd $(1) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1
+              cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
 
 # Picture of a layout: $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1
