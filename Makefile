@@ -280,7 +280,7 @@ reset_x: $(FLOW)/10_repair.odb
 # stands.
 EQUIV_ROW := equivalence/routed_netlist
 
-$(STAMPS)/equivalence.ok: $(FLOW)/10_repair.odb $(SYNTH)/gce.v tools/eqcheck_job.py tools/tools.mk
+$(STAMPS)/equivalence.ok: $(FLOW)/10_repair.odb $(SYNTH)/gce.v $(EQUIV_INPUTS)
 	@mkdir -p $(BUILD)/equivalence $(STAMPS)
 	@row=$$(grep -m 1 "^$(EQUIV_ROW) " signoff/pending | cut -d' ' -f2- | sed 's/^ *//'); \
 	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/10_repair.v,$(SYNTH)) ); then \
@@ -288,7 +288,7 @@ $(STAMPS)/equivalence.ok: $(FLOW)/10_repair.odb $(SYNTH)/gce.v tools/eqcheck_job
 	  if [ -n "$$row" ]; then echo "FAIL pending row $(EQUIV_ROW): nothing fails under it, so it must be removed"; exit 1; fi; \
 	  touch $@; \
 	else \
-	  tail -n 4 $(BUILD)/equivalence/eqcheck.log; \
+	  tail -n 4 $(BUILD)/equivalence/$(EQUIV_LOG); \
 	  if [ -z "$$row" ]; then echo "equivalence: FAIL, not proved"; exit 1; fi; \
 	  echo "PENDING equivalence: not proved [accepted as pending: $$row]"; \
 	fi
