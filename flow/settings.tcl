@@ -78,6 +78,59 @@ proc read_timing {} {
   global func_sdc platform_dir
   read_sdc $func_sdc
   source $platform_dir/setRC.tcl
+  kit_via_resistances
+}
+
+# The platform's RC settings price every via of Via1 to Via4 at 2 ohm, and
+# set_layer_rc writes that into the database, whose cut resistances the
+# extraction takes. The kit's technology LEF gives 20 ohm, and sign-off's
+# extraction takes the kit's values. On run R10 that put 4.5 kohm on a
+# gated clock net where the flow had extracted 1.6 kohm, and the flow read
+# a fast-corner hold slack of +0.214 ns on a scan path where sign-off read
+# -0.098 ns. Estimates and extraction take the kit's cut resistances, read
+# from its technology LEF.
+proc kit_cut_resistances {} {
+  global kit_dir
+  set lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+  set file [open $lef]
+  set layer ""
+  set cut 0
+  set result {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set result $layer $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $file
+  foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+    if {![dict exists $result $via]} { error "the kit's technology LEF gives no resistance for $via" }
+  }
+  return $result
+}
+
+# Resistance per cut in the Liberty unit (kohm) for set_layer_rc; the
+# database then holds ohms, which are read back.
+proc kit_via_resistances {} {
+  set tech [ord::get_db_tech]
+  dict for {name ohms} [kit_cut_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} { error "cut layer $name of the kit is not in the database" }
+    if {$name ne "Cont"} {
+      set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+    }
+    $layer setResistance $ohms
+    if {abs([$layer getResistance] - $ohms) > 1e-6} {
+      error "cut layer $name holds [$layer getResistance] ohm, not $ohms"
+    }
+  }
 }
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
