@@ -121,7 +121,7 @@ proc window_load {} {
 }
 
 # Cells of windows over the limit get one more empty site on each side per
-# pass, up to four, and are placed again.
+# pass, up to density_max_sites, and are placed again.
 set padding {}
 set least_free [expr {0.25 * $step * $step}]
 for {set pass 1} {$pass <= $density_passes} {incr pass} {
@@ -143,7 +143,7 @@ for {set pass 1} {$pass <= $density_passes} {incr pass} {
     foreach name [dict get $members $key] {
       set sites 1
       if {[dict exists $padding $name]} {
-        set sites [expr {min(4, [dict get $padding $name] + 1)}]
+        set sites [expr {min($density_max_sites, [dict get $padding $name] + 1)}]
       }
       dict set padding $name $sites
     }

@@ -244,7 +244,8 @@ set front_max_density  85
 set front_reach        2
 set local_window       40.0
 set local_max_density  0.60
-set density_passes     6
+set density_passes     12
+set density_max_sites  6
 
 # Front stage registers by name pattern (regular expressions)
 set front_stage_cells  {^u_subdiv[.](iss|s1)_ ^u_keystone[.] ^u_radial[.] ^u_bicubic[.][a-z_]+_a([^a-z_0-9]|$)}
