@@ -22,7 +22,7 @@ SETTINGS := flow/settings.tcl
 export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair picture \
+.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
         equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
         scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views
 
@@ -84,6 +84,10 @@ $(eval $(call layout_stage,7_cts,$(FLOW)/6_detail_place.odb,cts,$(FUNC_SDC) $(LA
 $(eval $(call layout_stage,8_global_route,$(FLOW)/7_cts.odb,global_route,$(FUNC_SDC)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_global_route.odb,detail_route,$(FUNC_SDC)))
 $(eval $(call layout_stage,10_repair,$(FLOW)/9_route.odb,route_repair,$(FUNC_SDC) $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,11_eco,$(FLOW)/10_repair.odb,eco,$(FUNC_SDC)))
+
+# The last routed stage, which every later step reads.
+FINAL := 11_eco
 
 PLACED_DEF := $(FLOW)/6_detail_place.def
 $(PLACED_DEF): $(FLOW)/6_detail_place.odb
@@ -91,7 +95,7 @@ $(PLACED_DEF): $(FLOW)/6_detail_place.odb
 # The picture is kept in the repository, so it must stay small.
 PICTURE := doc/layout_routed.png
 
-$(PICTURE): $(FLOW)/10_repair.odb flow/picture.tcl $(SETTINGS)
+$(PICTURE): $(FLOW)/$(FINAL).odb flow/picture.tcl $(SETTINGS)
 	PICTURE_FILE=$(abspath $@) $(call picture,flow/picture.tcl,$(FLOW)/picture.log)
 	@size=$$(stat -c %s $@); echo "picture: $@, $$size bytes"; test $$size -lt 300000
 
@@ -105,7 +109,7 @@ picture: $(PICTURE)
 # for its item (route_check/ITEM), and such a row must have a FAIL under it.
 ROUTE_CHECK_LOG := $(FLOW)/route_check.log
 
-route_check: $(FLOW)/10_repair.odb
+route_check: $(FLOW)/$(FINAL).odb
 	@$(call layout,flow/route_check.tcl,$(ROUTE_CHECK_LOG)) || { tail -n 20 $(ROUTE_CHECK_LOG); exit 1; }
 	@grep "^PASS route_check\|^FAIL route_check" $(ROUTE_CHECK_LOG); \
 	test $$(grep -c "^PASS route_check\|^FAIL route_check" $(ROUTE_CHECK_LOG)) -eq 12 || { echo "route_check: not every check reported"; exit 1; }; \
@@ -126,15 +130,14 @@ route_check: $(FLOW)/10_repair.odb
 # Insertion delay and skew at the slow and fast corners, one corner a
 # session, on the routed database with its extracted parasitics. A failure
 # is accepted only while signoff/pending has a row clock_report.
-CLOCK_STAGE ?= 10_repair
-CLOCK_SPEF  ?= $(abspath $(FLOW))/10_repair.spef
+CLOCK_STAGE ?= $(FINAL)
 
 clock_report: $(FLOW)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW)/reports
 	@failed=0; \
 	for corner in slow fast; do \
 	  rm -f $(FLOW)/reports/clock_$$corner.rpt; \
-	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(FLOW))/$(CLOCK_STAGE)_$$corner.spef \
 	  CLOCK_REPORT=$(abspath $(FLOW))/reports/clock_$$corner.rpt \
 	    $(call layout,flow/clock_report.tcl,$(FLOW)/clock_$$corner.log) || failed=1; \
 	  grep -h "^FAIL\|^PASS clock" $(FLOW)/reports/clock_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/clock_$$corner.log; \
@@ -145,10 +148,10 @@ clock_report: $(FLOW)/$(CLOCK_STAGE).odb
 	test $$failed -eq 0
 
 PYTHON_EXE ?= python3
-GDS_DEF    := $(FLOW)/10_repair.def
+GDS_DEF    := $(FLOW)/$(FINAL).def
 GDS        := $(FLOW)/gce.gds
 
-$(GDS_DEF): $(FLOW)/10_repair.odb
+$(GDS_DEF): $(FLOW)/$(FINAL).odb
 
 $(GDS): $(GDS_DEF) flow/merge_gds.py $(SETTINGS)
 	$(PYTHON_EXE) flow/merge_gds.py $< $@ > $(FLOW)/merge_gds.log 2>&1 || { tail -n 20 $(FLOW)/merge_gds.log; exit 1; }
@@ -174,7 +177,7 @@ feed_points: $(GDS_DEF)
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 
-views: $(FLOW)/10_repair.odb
+views: $(FLOW)/$(FINAL).odb
 	@mkdir -p $(VIEWS)
 	@failed=0; \
 	for view in $(VIEW_CORNERS) block; do \
@@ -227,20 +230,20 @@ sim:
 # Both run the kit's cell models without delays, so they check function only.
 CELL_SIMS    := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/, \
                   sg13g2_udp.v sg13g2_stdcell.v)
-SIM_NETLIST  ?= $(FLOW)/10_repair.v
+SIM_NETLIST  ?= $(FLOW)/$(FINAL).v
 SIM_CHAINS   ?= $(FLOW)/scan_chains.txt
 SCAN_DIR     := $(BUILD)/scan_shift
 SCAN_BAD_DIR := $(BUILD)/scan_shift_bad
 SCAN_BAD     := tests/cases/scan_shift_bad/changes.txt
 RESET_DIR    := $(BUILD)/reset_x
 
-scan_shift: $(FLOW)/10_repair.odb
+scan_shift: $(FLOW)/$(FINAL).odb
 	python3 scripts/scan_shift.py prepare --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) --out $(SCAN_DIR)
 	$(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/files.f,+stimulus=$(SCAN_DIR)/stimulus.hex,$(SCAN_DIR)/sim.log); \
 	python3 scripts/scan_shift.py judge --chains $(SIM_CHAINS) --out $(SCAN_DIR) --status $$?
 
 # The broken copy must fail in exactly the chains that the case breaks.
-scan_shift_bad: $(FLOW)/10_repair.odb
+scan_shift_bad: $(FLOW)/$(FINAL).odb
 	python3 scripts/scan_shift.py mutate --netlist $(SIM_NETLIST) --chains $(SIM_CHAINS) \
 	  --case $(SCAN_BAD) --out $(SCAN_BAD_DIR)
 	python3 scripts/scan_shift.py prepare --netlist $(SCAN_BAD_DIR)/netlist.v \
@@ -255,7 +258,7 @@ if [ $$status -eq 0 ] && grep -qx "RESET_X PASS" $(RESET_DIR)/$(1).log; then \
   echo "reset_x: $(1) pass"; else echo "reset_x: $(1) FAIL (see $(RESET_DIR)/$(1).log)"; failed=1; fi
 endef
 
-reset_x: $(FLOW)/10_repair.odb
+reset_x: $(FLOW)/$(FINAL).odb
 	@rm -rf $(RESET_DIR)
 	@mkdir -p $(RESET_DIR)
 	@{ echo "+define+FUNCTIONAL"; \
@@ -280,10 +283,10 @@ reset_x: $(FLOW)/10_repair.odb
 # stands.
 EQUIV_ROW := equivalence/routed_netlist
 
-$(STAMPS)/equivalence.ok: $(FLOW)/10_repair.odb $(SYNTH)/gce.v $(EQUIV_INPUTS)
+$(STAMPS)/equivalence.ok: $(FLOW)/$(FINAL).odb $(SYNTH)/gce.v $(EQUIV_INPUTS)
 	@mkdir -p $(BUILD)/equivalence $(STAMPS)
 	@row=$$(grep -m 1 "^$(EQUIV_ROW) " signoff/pending | cut -d' ' -f2- | sed 's/^ *//'); \
-	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/10_repair.v,$(SYNTH)) ); then \
+	if ( $(call equivalence,$$(realpath $(BUILD))/equivalence,$(FLOW)/$(FINAL).v,$(SYNTH)) ); then \
 	  echo "equivalence: proved"; \
 	  if [ -n "$$row" ]; then echo "FAIL pending row $(EQUIV_ROW): nothing fails under it, so it must be removed"; exit 1; fi; \
 	  touch $@; \
@@ -351,7 +354,7 @@ signoff: gds feed_points
 # check_floorplan/ITEM rows from it; no other step can be left open.
 CI_LOGS        := $(BUILD)/ci
 CI_SIGNOFF     := signoff_ci
-CI_LAYOUT      := detail_place early route_repair route_check check_floorplan scan_shift scan_shift_bad \
+CI_LAYOUT      := detail_place early eco route_check check_floorplan scan_shift scan_shift_bad \
                   reset_x clock_report picture equivalence
 CI_INDEPENDENT := check_floorplan_bad sim
 
@@ -368,7 +371,7 @@ ci_lane:
 	  echo "ci: $$step $$result after $$seconds s"; \
 	  if [ $$result = fail ]; then \
 	    tail -n 15 $(CI_LOGS)/$$step.log | sed "s/^/  $$step: /"; \
-	    case $$step in detail_place|route_repair) layout=fail;; esac; \
+	    case $$step in detail_place|eco) layout=fail;; esac; \
 	  fi; \
 	done
 

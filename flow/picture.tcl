@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 foreach lef [lef_files] {
   read_lef $lef
 }
-read_def $build_dir/10_repair.def
+read_def $build_dir/11_eco.def
 
 # Wires and cells are too fine to draw at this scale, so the picture shows
 # the macros and the cell density of the routed layout on the windows of the

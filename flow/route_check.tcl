@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage 10_repair {slow fast}
+read_stage 11_eco {slow fast}
 
 # Every check prints one PASS or FAIL line with its item name, which the
 # Makefile holds against signoff/pending.
@@ -26,6 +26,7 @@ read_sdc $func_sdc
 sta::redirect_file_end
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
+kit_via_resistances
 set source [open $log]
 set unmatched [regexp -all -line {(not found|matches nothing|no .* match)} [read $source]]
 close $source
@@ -90,7 +91,7 @@ verdict unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 set opens [check_wiring]
 verdict opens [expr {$opens == 0}] "$opens wiring faults"
 
-set drc_report $build_dir/reports/10_route_drc.rpt
+set drc_report $build_dir/reports/11_route_drc.rpt
 set markers 0
 if {[file exists $drc_report]} {
   set source [open $drc_report]
@@ -104,7 +105,7 @@ verdict router_drc [expr {$markers == 0}] "$markers violations left by the route
 # ----------------------------------------------------------------------------
 
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/10_repair.spef
+  read_spef -corner $corner $build_dir/11_eco_$corner.spef
 }
 foreach {item kind} {setup max hold min} {
   # The timer's own unit is the second.

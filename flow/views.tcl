@@ -21,8 +21,11 @@ proc option {name default} {
 set view_set  [option VIEW_SET timing]
 set corner    [option VIEW_CORNER slow]
 set view_dir  [option VIEW_DIR [file join [file dirname $build_dir] views]]
-set database  $build_dir/10_repair.odb
-set spef_file $build_dir/10_repair.spef
+set database  $build_dir/11_eco.odb
+# The slow and fast views take the SPEF of their RC corner, typical the
+# nominal one, which is also the hand-off copy.
+set nominal_spef $build_dir/11_eco.spef
+set spef_file [expr {$corner in {slow fast} ? "$build_dir/11_eco_$corner.spef" : $nominal_spef}]
 
 dict set corner_views typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 
@@ -301,7 +304,7 @@ if {$view_set eq "block"} {
 # ----------------------------------------------------------------------------
 
 # The SDC is written from the constraints as they stand, driving cells and
-# all, and the SPEF is the one that the routing step extracted.
+# all, and the SPEF is the nominal one of the last routed stage.
 if {$view_set eq "block"} {
   set netlist_file $view_dir/gce.v
   set sdc_file     $view_dir/gce.sdc
@@ -310,7 +313,7 @@ if {$view_set eq "block"} {
 
   write_verilog $netlist_file
   write_sdc $sdc_file
-  file copy $spef_file $spef_copy
+  file copy $nominal_spef $spef_copy
 
   if {[written $netlist_file]} {
     verdict [regexp {module\s+gce\s*\(} [file_text $netlist_file 4096]] "gce.v holds the module gce"
@@ -326,7 +329,7 @@ if {$view_set eq "block"} {
       "gce.sdc holds [join [lmap {command count} $counts { list $count $command }] {, }]"
   }
   if {[written $spef_copy]} {
-    verdict [expr {[file size $spef_copy] == [file size $spef_file]}] "gce.spef is a copy of [file tail $spef_file]"
+    verdict [expr {[file size $spef_copy] == [file size $nominal_spef]}] "gce.spef is a copy of [file tail $nominal_spef]"
   }
 }
 

@@ -10,7 +10,7 @@ patience = 3
 
 [files]
 synth = "build/synth/gce.v"
-def   = "build/flow/10_repair.def"
+def   = "build/flow/11_eco.def"
 gds   = "build/flow/gce.gds"
 
 # The extra rules run on one core and take over an hour on this die; the

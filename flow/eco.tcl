@@ -1,0 +1,162 @@
+# ============================================================================
+# eco.tcl: last timing and limit repairs on the routed database, timed at
+# the RC corners of sign-off
+# ============================================================================
+
+# The routed repair times both corners on one nominal extraction. Sign-off
+# reads the slow corner with maximum and the fast one with minimum RC, each
+# about 11% from nominal. This stage extracts the routed layout once, times
+# the slow corner with the capacitance 12% up and the fast one with it 12%
+# down, repairs what misses there, and routes the changed nets again.
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 10_repair {slow fast}
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
+set_thread_count $route_threads
+
+# Scan shift paths are repaired for hold here too, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
+
+set reports $build_dir/reports
+file mkdir $reports
+set rules $platform_dir/rcx_patterns.rules
+
+# Capacitance scale by corner, and the margins that the repair aims at on
+# top of them. Slew and capacitance keep 10% in hand.
+set eco_rc_scale     {slow 1.12 fast 0.88}
+set eco_setup_margin 0.10
+set eco_hold_margin  0.10
+set eco_slew_margin  10
+
+# ----------------------------------------------------------------------------
+# Parasitics at the RC corners
+# ----------------------------------------------------------------------------
+
+# A corner's SPEF is the nominal one with its capacitance unit scaled.
+proc scaled_spef {source target scale} {
+  set in  [open $source r]
+  set out [open $target w]
+  fconfigure $in  -translation binary
+  fconfigure $out -translation binary
+  set scaled 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $line -> value unit]} {
+      puts $out "*C_UNIT [format %.6g [expr {$value * $scale}]] $unit"
+      set scaled 1
+      break
+    }
+    puts $out $line
+    if {[string match {\*D_NET*} $line]} break
+  }
+  if {!$scaled} {
+    close $in
+    close $out
+    error "no *C_UNIT line in the header of $source"
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+proc corner_parasitics {name} {
+  global build_dir rules eco_rc_scale
+  extract_parasitics -ext_model_file $rules
+  write_spef $build_dir/$name.spef
+  dict for {corner scale} $eco_rc_scale {
+    scaled_spef $build_dir/$name.spef $build_dir/${name}_$corner.spef $scale
+    read_spef -corner $corner $build_dir/${name}_$corner.spef
+  }
+}
+
+proc timing_summary {file} {
+  report_worst_slack -max -digits 3 > $file
+  report_worst_slack -min -digits 3 >> $file
+  report_tns -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+}
+
+corner_parasitics 11_eco_in
+timing_summary $reports/11_before_eco.rpt
+
+# ----------------------------------------------------------------------------
+# Pins of each signal net, to find the nets that the repair touches
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  lsort $pins
+}
+
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+set pins_before {}
+foreach net [signal_nets $block] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+detailed_placement
+
+# Nets whose pins changed or moved lose their wires, and are routed again.
+set rerouted 0
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted routed nets changed and are routed again"
+
+global_route -end_incremental
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -output_drc $reports/11_route_drc.rpt \
+  -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/11_antenna.rpt
+detailed_route -check_only -output_drc $reports/11_route_drc.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# The database and the DEF are written before the extraction.
+write_db      $build_dir/11_eco.odb
+write_def     $build_dir/11_eco.def
+write_verilog $build_dir/11_eco.v
+corner_parasitics 11_eco
+timing_summary $reports/11_summary.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 3 > $reports/11_setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/11_hold.rpt
+report_design_area >> $reports/11_summary.rpt
