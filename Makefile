@@ -84,7 +84,24 @@ $(eval $(call layout_stage,7_cts,$(FLOW)/6_detail_place.odb,cts,$(FUNC_SDC) $(LA
 $(eval $(call layout_stage,8_global_route,$(FLOW)/7_cts.odb,global_route,$(FUNC_SDC)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_global_route.odb,detail_route,$(FUNC_SDC)))
 $(eval $(call layout_stage,10_repair,$(FLOW)/9_route.odb,route_repair,$(FUNC_SDC) $(LAYOUT_HOOKS)))
-$(eval $(call layout_stage,11_eco,$(FLOW)/10_repair.odb,eco,$(FUNC_SDC)))
+
+# The ECO stage runs up to three rounds, until one ends with its targets met
+# (flow/eco.tcl); the last round's database stands either way.
+$(STAMPS)/11_eco.sha: $(FLOW)/10_repair.odb FORCE
+	$(call content_stamp,$(FLOW)/10_repair.odb flow/eco.tcl $(SETTINGS) $(FUNC_SDC),$(LAYOUT_TOOL) $(value layout))
+
+$(FLOW)/11_eco.odb: $(STAMPS)/11_eco.sha
+	@mkdir -p $(FLOW)
+	@rm -f $@ $(FLOW)/11_eco.status
+	@for round in 1 2 3; do \
+	  if [ $$round = 1 ]; then input=10_repair; else input=11_eco; fi; \
+	  echo "eco: round $$round on $$input"; \
+	  ECO_INPUT=$$input ECO_ROUND=$$round $(call layout,flow/eco.tcl,$(FLOW)/11_eco_$$round.log) || { rm -f $@; exit 1; }; \
+	  cat $(FLOW)/11_eco.status; \
+	  if grep -q "^met" $(FLOW)/11_eco.status; then break; fi; \
+	done
+
+eco: $(FLOW)/11_eco.odb
 
 # The last routed stage, which every later step reads.
 FINAL := 11_eco

@@ -9,9 +9,21 @@
 # the slow corner with the capacitance 12% up and the fast one with it 12%
 # down, repairs what misses there, and routes the changed nets again.
 
+# The new wires of a round can take slack from nets that it did not touch,
+# so the Makefile runs up to three rounds, each in a session of its own: the
+# first on the routed repair's database, the next ones on the last round's.
+# A round writes the status file as "met" when setup, hold and the slew and
+# load limits are met at the corners after its routing, else as "open".
+
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage 10_repair {slow fast}
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_repair"}]
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_status $build_dir/11_eco.status
+file delete -force $eco_status
+puts "eco: round $eco_round on $eco_input"
+
+read_stage $eco_input {slow fast}
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]
@@ -32,6 +44,10 @@ set eco_rc_scale     {slow 1.12 fast 0.88}
 set eco_setup_margin 0.10
 set eco_hold_margin  0.10
 set eco_slew_margin  10
+
+# Buffers in front of an early macro clock pin: the cell, and at most how many
+set eco_clock_delay_cell    sg13g2_buf_2
+set eco_macro_clock_buffers 3
 
 # ----------------------------------------------------------------------------
 # Parasitics at the RC corners
@@ -81,7 +97,7 @@ proc timing_summary {file} {
 }
 
 corner_parasitics 11_eco_in
-timing_summary $reports/11_before_eco.rpt
+timing_summary $reports/11_before_eco_$eco_round.rpt
 
 # ----------------------------------------------------------------------------
 # Pins of each signal net, to find the nets that the repair touches
@@ -118,6 +134,60 @@ foreach net [signal_nets $block] {
 
 remove_fillers
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The SRAMs sit behind no clock gate, and the tree builder clocked the
+# vertex buffer's 0.1 ns before the earliest register at the slow corner
+# (run R11), which the skew limit counts. A macro clock pin that the clock
+# reaches before the earliest register gets a buffer of its own, and
+# another while it is still early, up to eco_macro_clock_buffers.
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} { error "no arrival at [get_full_name $pin]" }
+  return $arrival
+}
+
+set macro_cells {}
+foreach macro $macro_masters {
+  foreach cell [get_cells -hierarchical * -filter "ref_name == $macro"] {
+    dict set macro_cells [get_full_name $cell] 1
+  }
+}
+set macro_clock_pins {}
+set earliest_register ""
+foreach pin [all_registers -clock_pins] {
+  if {[dict exists $macro_cells [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend macro_clock_pins [get_full_name $pin]
+    continue
+  }
+  set arrival [late_arrival $pin]
+  if {$earliest_register eq "" || $arrival < $earliest_register} {
+    set earliest_register $arrival
+  }
+}
+if {[llength $macro_clock_pins] != [dict size $macro_cells]} {
+  error "[dict size $macro_cells] macros, but [llength $macro_clock_pins] macro clock pins among the registers"
+}
+set delay_buffers 0
+foreach name $macro_clock_pins {
+  set stages 0
+  while {[late_arrival [get_pins $name]] < $earliest_register && $stages < $eco_macro_clock_buffers} {
+    insert_buffer -buffer_cell $eco_clock_delay_cell -load_pins [get_pins $name] -buffer_name eco_clock_delay
+    incr stages
+  }
+  incr delay_buffers $stages
+  puts [format "eco: %s arrives at %.3f ns after %d buffers; earliest register %.3f ns" \
+    $name [late_arrival [get_pins $name]] $stages $earliest_register]
+}
+puts "eco: $delay_buffers buffers in front of macro clock pins"
+
+# ----------------------------------------------------------------------------
+# Timing and limits
+# ----------------------------------------------------------------------------
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
@@ -160,3 +230,15 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 > $reports/11_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/11_hold.rpt
 report_design_area >> $reports/11_summary.rpt
+
+# Status of the round
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
+set limit_misses [regexp -all -line {\(VIOLATED\)} $limits]
+set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0}]
+set status [open $eco_status w]
+puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d" \
+  [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses]
+close $status
+puts "eco: [string trim [exec cat $eco_status]]"
