@@ -495,6 +495,16 @@ separate timing across a hierarchy applies. No script for flat timing
 across a hierarchy is needed, because no partition is hardened: the
 correction loop would cross any cut with several hundred signals.
 
+The layout is timed with the kit's via resistances (20 ohm a cut from
+Via1 to Via4), in its estimates and in its extraction alike. After the
+routed repair, which times both corners on one nominal extraction, a
+routed ECO stage times the slow corner with 12% more and the fast one with
+12% less wire capacitance, as sign-off reads them with maximum and minimum
+RC, and repairs setup, hold, slew and load there with 0.10 ns and 10% in
+hand. It runs up to three rounds, each with routing and extraction, until
+one meets every target; scan shift paths are repaired for hold with the
+functional ones.
+
 10.5 RTL freeze and outline
 ---------------------------
 
@@ -543,7 +553,11 @@ after the ECO adds its two flip-flops near the channel entries. Insertion
 delay must stay within 3.0 ns and skew within 0.6 ns at the slow and fast
 corners, macro clock pins included. The first four levels from the corner
 use the largest buffer, and clock nets are routed on Metal4 and Metal5.
-After routing the tree is evened out again on the extracted wires.
+After routing the tree is evened out again on the extracted wires. The
+SRAMs sit behind no clock gate and come out of the tree early, so the
+routed ECO stage puts a buffer in front of each macro clock pin that the
+clock reaches before the earliest register at the slow corner, and another
+while it is still early.
 
 10.8 Power grid
 ---------------
