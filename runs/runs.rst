@@ -27,13 +27,16 @@ R07  2727e69+    1      global route   -3.069    -30.0      -0.036   42        n
 R08  ae4168d     1      detail route   -1.610    -8.10      +0.062   2         0      8.055 mm2 die, 71% util    first route
 R09  9b2d76c     1      routed repair  +0.087    0          +0.100   n/a       0      8.055 mm2 die, 70% util    first route
 R10  e6c60ce     1      routed repair  +0.257    0          +0.074   n/a       0      8.055 mm2 die, 72% util    first route
+R11  306c0ac     1      routed ECO     +0.106    0          +0.105   34        0      8.055 mm2 die, 76% util    eco r11
 ===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
 is not judged before the clock tree. From R07 on, slacks are the flow's
 own, at the slow and fast corners on one nominal RC set (R07 on global
-routes, R08 to R10 on the routed extraction); sign-off's figures are in
-the sign-off record. Overflow counts gcell edges with more wires than free
+routes, R08 to R10 on the routed extraction, R11 at the RC corners of
+its ECO stage with the kit's via resistances); sign-off's figures are in
+the sign-off records. R11's overflow is counted after the repair on
+global routes. Overflow counts gcell edges with more wires than free
 tracks after the global route, and DRC the router's violations. R07 ran
 the flow of 2727e69 with the settings that its record gives.
 
