@@ -14,43 +14,45 @@ grid loads use AXI4-Lite at half the core clock.
 ## Status
 
 The first full pass is done: the design is routed, merged into a GDS and
-run through the whole sign-off in both modes. It is not signed off. The RTL
-is frozen at the RTL of commit 7836e5a, and the outline is fixed at
-3,476.16 x 2,317.14 um (8.055 mm2), which exceeds the 7 mm2 cap. Layout
-figures come from run R10 (commit e6c60ce) and the sign-off figures from the
-full sign-off run S2 on that layout (`runs/signoff_s2.rst`); the testbench
+run through the whole sign-off in both modes. It is not signed off: the
+die area exceeds its cap, and the last sign-off run (S4) had not ended its
+routing, goals and record checks at landing. The RTL is frozen at the RTL
+of commit 7836e5a, and the outline is fixed at 3,476.16 x 2,317.14 um
+(8.055 mm2), which exceeds the 7 mm2 cap. Layout figures come from run R11
+(commit 306c0ac, `runs/eco_r11.rst`) and the sign-off figures from run S4
+on that layout (commit ed8c97b, `runs/signoff_s4.rst`); the testbench
 figures are from commit 8cfa4a2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.5 ns, setup met | +0.143 ns worst setup slack (sign-off, extracted, both modes met) | S2 |
-| Hold, fast corner | met | -0.098 ns on 201 endpoints (scan data inputs), open | S2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 8 pins over the slew limit at the slow corner, open | S2 |
-| Power on the workload | reported | 96.2 mW at the typical corner (clock cells 35.5, flip-flops 39.0) | S2 |
-| DRC, LVS, IR drop | clean, 3% per rail | not finished: the decks had not ended at landing, and IR drop was not reached | S2 |
+| Core clock, slow corner, routed | 7.5 ns, setup met | met in both modes at every corner (sign-off slack group, 36 of 36); flow +0.106 ns at the RC corners | S4, R11 |
+| Hold, fast corner | met | met in both modes (sign-off); flow +0.105 ns at the RC corners | S4, R11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | S4 |
+| DRC, LVS, IR drop | clean, 3% per rail | pass, pass, pass | S4 |
+| RTL match, equivalence, gate simulation | pass | pass | S4 |
+| Power on the workload | reported | power check passed (96.2 mW at the typical corner on R10, run S2) | S4, S2 |
+| Routing check, goals, record | pass | not ended at landing | S4 |
 | Throughput per lane | >= 237.5 corrections per 1000 cycles | 249 at LANES = 1 | testbench workload |
 | Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 | R02 |
 | Cells after synthesis | about 100,000 | 184,492 (37,351 flip-flops) | R05 |
 | Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.16 x 2,317.14 um), open | R05, frozen |
 | Macro area | 1.092 mm2 | 1.092 mm2 (18 macros) | R05 |
-| Local density at channel entries | <= 60% | 3 of 144 windows over, densest 64.4%, open | R09, R10 |
-| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 2,334 and 2,335, all pass the shift run; a broken copy fails | R10, `make scan_shift` |
-| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R10, `make reset_x` |
-| Clock insertion, slow / fast | <= 3.0 ns | 3.205 ns, open / 1.621 ns | R10, `make clock_report` |
-| Clock skew, slow / fast | <= 0.6 ns | 0.573 / 0.420 ns | R10, `make clock_report` |
-| Router violations, unrouted nets | none | 0, 0 | R10, `make route_check` |
-| Equivalence of the routed netlist with the RTL | proved | proved in about 2 min | R10, `make equivalence` |
-| Coverage | 90% of lines and branches | 99.87% and 99.81% | sign-off coverage group |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 17 of 20; the five survivors are argued in `runs/mutant_survivors.rst` | sign-off mutants group |
-| CI | under 180 min, flow through detailed routing | every step passed locally, run in parts; not timed on a clean clone in this pass | `make ci` |
+| Local density at channel entries | <= 60% | densest window 59.7% | R11 |
+| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 2,334 and 2,335, all pass the shift run; a broken copy fails | R11, `make scan_shift` |
+| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R11, `make reset_x` |
+| Clock insertion, slow / fast | <= 3.0 ns | 2.890 / 1.424 ns | R11, `make clock_report` |
+| Clock skew, slow / fast | <= 0.6 ns | 0.547 / 0.343 ns | R11, `make clock_report` |
+| Router violations, unrouted nets | none | 0, 0 | R11, `make route_check` |
+| Equivalence of the routed netlist with the RTL | proved | proved | R11, `make equivalence` |
+| Coverage | 90% of lines and branches | 99.87% and 99.81% | sign-off coverage group (S2); passed in S4 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 17 of 20 (S2); passed in S4; survivors in `runs/mutant_survivors.rst` | sign-off mutants group |
+| CI | under 180 min, flow through detailed routing | passed in 2,072 s on the landing of commit a6d729d (flow before the ECO stage); not timed since | `make ci` |
 
 Open: the outline and die area (the context storage needs an architecture
-change, see specification section 10.5), the clock insertion delay, three
-channel entry windows, hold at the fast corner, eight slew pins, and the
-RTL, DRC, LVS, IR drop and routing checks of sign-off, which did not finish
-on this machine in the time of this pass (`runs/signoff_s2.rst`). Each
-miss has a row in `signoff/pending`. The functional ECO revision is not
-started.
+change, see specification section 10.5), which have rows in
+`signoff/pending`, and the routing, goals and record checks of sign-off,
+which had not ended in S4 at landing. The functional ECO revision is not
+started. The flow's tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
 
