@@ -21,7 +21,10 @@ reference = $(SYNTH_TOOL) ref --top gce -G LANES=$(2) --remove-port scan_out $(a
               --findings $(1)/findings.txt -o $(1)/ref.v $(3) > $(1)/ref.log 2>&1
 
 # Layout stage: $(call layout,SCRIPT,LOG)
-export LAYOUT_HOOKS := $(abspath tools/layout_hooks.tcl)
+# The stamps hash the hooks by their path in the checkout, so that a checkout
+# in another folder reruns no stage; the layout tool gets the whole path.
+LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
+export LAYOUT_HOOKS := $(abspath $(LAYOUT_HOOKS_FILE))
 layout = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(2) 2>&1
 
 # Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR)
