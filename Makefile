@@ -80,10 +80,10 @@ $(eval $(call layout_stage,3_pdn,$(FLOW)/2_scan_swap.odb,pdn,))
 $(eval $(call layout_stage,4_place,$(FLOW)/3_pdn.odb,place,$(FUNC_SDC)))
 $(eval $(call layout_stage,5_scan_stitch,$(FLOW)/4_place.odb,scan_stitch,))
 $(eval $(call layout_stage,6_detail_place,$(FLOW)/5_scan_stitch.odb,detail_place,$(FUNC_SDC)))
-$(eval $(call layout_stage,7_cts,$(FLOW)/6_detail_place.odb,cts,$(FUNC_SDC) $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,7_cts,$(FLOW)/6_detail_place.odb,cts,$(FUNC_SDC) $(LAYOUT_HOOKS_FILE)))
 $(eval $(call layout_stage,8_global_route,$(FLOW)/7_cts.odb,global_route,$(FUNC_SDC)))
 $(eval $(call layout_stage,9_route,$(FLOW)/8_global_route.odb,detail_route,$(FUNC_SDC)))
-$(eval $(call layout_stage,10_repair,$(FLOW)/9_route.odb,route_repair,$(FUNC_SDC) $(LAYOUT_HOOKS)))
+$(eval $(call layout_stage,10_repair,$(FLOW)/9_route.odb,route_repair,$(FUNC_SDC) $(LAYOUT_HOOKS_FILE)))
 
 # The ECO stage runs up to three rounds, until one ends with its targets met
 # (flow/eco.tcl); the last round's database stands either way.
