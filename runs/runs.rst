@@ -14,9 +14,9 @@ the commit of its sources. Slacks are at the slow corner with 5% derates
 and 0.22 ns setup uncertainty. Placed timing uses ideal clocks and
 estimated wires. Area counts standard cells and the 18 macros.
 
-===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 Run  Commit      LANES  Stage reached  WNS (ns)  TNS (ns)   Hold     Overflow  DRC    Area                       Record
-===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 R01  3b07f90     4      synthesis      -2.99 e   -6,457 e   n/a      n/a       n/a    5.211 mm2, 294,065 cells   first synthesis    
 R02  3b07f90     4/2/1  synthesis      -0.78 e   n/a        n/a      n/a       n/a    5.574/5.332/5.211 mm2      first synthesis    
 R03  3b07f90     1      placement      -1.899    -5,166     n/a      n/a       n/a    9.37 mm2 die, 64.7% util   first placement    
@@ -28,17 +28,23 @@ R08  ae4168d     1      detail route   -1.610    -8.10      +0.062   2         0
 R09  9b2d76c     1      routed repair  +0.087    0          +0.100   n/a       0      8.055 mm2 die, 70% util    first route
 R10  e6c60ce     1      routed repair  +0.257    0          +0.074   n/a       0      8.055 mm2 die, 72% util    first route
 R11  306c0ac     1      routed ECO     +0.106    0          +0.105   34        0      8.055 mm2 die, 76% util    eco r11
-===  ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
+R12a 58006e9+    1      global route   -2.775    -37.7      -0.007   44        n/a    8.055 mm2 die, 71% util    route trials r12
+R12b 58006e9+    1      global route   -1.389    -43.9      -0.271   49        n/a    8.055 mm2 die, 70% util    route trials r12
+R12c 58006e9+    1      global route   -6.136    -57.2      -0.134   17        n/a    8.055 mm2 die, 70% util    route trials r12
+==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
 is not judged before the clock tree. From R07 on, slacks are the flow's
 own, at the slow and fast corners on one nominal RC set (R07 on global
 routes, R08 to R10 on the routed extraction, R11 at the RC corners of
-its ECO stage with the kit's via resistances); sign-off's figures are in
+its ECO stage with the kit's via resistances, R12a to R12c on global
+routes); sign-off's figures are in
 the sign-off records. R11's overflow is counted after the repair on
 global routes. Overflow counts gcell edges with more wires than free
 tracks after the global route, and DRC the router's violations. R07 ran
-the flow of 2727e69 with the settings that its record gives.
+the flow of 2727e69 with the settings that its record gives, and R12a to
+R12c the flow of 58006e9 with the changes that theirs gives (+); none of
+these was taken into the flow.
 
 2 CI trial
 ==========
