@@ -11,7 +11,8 @@ S4 ran the whole sign-off command (``signoff run signoff/gce.toml -j 3
 modes, slow, typical and fast corners, with parasitics extracted by the
 command. It started at 08:54 and was still running its routing check at
 landing (3 h 45 min in); the routing, goals and record checks had not given
-a verdict then, and are not judged here. The groups that had ended are
+a verdict then, and are not judged here. Run S5 (``runs/signoff_s5.rst``)
+ran the whole command to its end on the same layout. The groups that had ended are
 given in the following table (times are seconds from the start).
 
 ==========  =============  ======  ===============================================
