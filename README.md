@@ -14,44 +14,48 @@ grid loads use AXI4-Lite at half the core clock.
 ## Status
 
 The first full pass is done: the design is routed, merged into a GDS and
-run through the whole sign-off in both modes. It is not signed off: the
-die area exceeds its cap, and the last sign-off run (S4) had not ended its
-routing, goals and record checks at landing. The RTL is frozen at the RTL
-of commit 7836e5a, and the outline is fixed at 3,476.16 x 2,317.14 um
-(8.055 mm2), which exceeds the 7 mm2 cap. Layout figures come from run R11
-(commit 306c0ac, `runs/eco_r11.rst`) and the sign-off figures from run S4
-on that layout (commit ed8c97b, `runs/signoff_s4.rst`); the testbench
-figures are from commit 8cfa4a2.
+run through the whole sign-off in both modes. Sign-off run S5 ended
+**SIGNOFF OPEN**: 28 checks passed, and the only open item is the die
+area, which exceeds its cap and stands in `signoff/pending`. The RTL is
+frozen at the RTL of commit 7836e5a, and the outline is fixed at
+3,476.16 x 2,317.14 um (8.055 mm2), which exceeds the 7 mm2 cap. Layout
+figures come from run R11 (commit 306c0ac, `runs/eco_r11.rst`), rebuilt
+with the same figures at commit b7a8260; the sign-off figures come from
+run S5 on that rebuild (`runs/signoff_s5.rst`, `runs/signoff.csv`); the
+testbench figures are from commit 8cfa4a2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.5 ns, setup met | met in both modes at every corner (sign-off slack group, 36 of 36); flow +0.106 ns at the RC corners | S4, R11 |
-| Hold, fast corner | met | met in both modes (sign-off); flow +0.105 ns at the RC corners | S4, R11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | S4 |
-| DRC, LVS, IR drop | clean, 3% per rail | pass, pass, pass | S4 |
-| RTL match, equivalence, gate simulation | pass | pass | S4 |
-| Power on the workload | reported | power check passed (96.2 mW at the typical corner on R10, run S2) | S4, S2 |
-| Routing check, goals, record | pass | not ended at landing | S4 |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 249 at LANES = 1 | testbench workload |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.196 ns (sign-off, slow corner); met in both modes at every corner (36 of 36); flow +0.106 ns at the RC corners | S5, R11 |
+| Hold, fast corner | met | +0.128 ns in func, +0.134 ns in shift (sign-off); flow +0.105 ns at the RC corners | S5, R11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss | S5 |
+| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S5 |
+| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.150% VDD, 0.183% VSS | S5 |
+| Routing check | no rule violation, open or short | 0, 0, 0; 15.71 m of wire | S5 |
+| RTL match, equivalence, gate simulation | pass | pass (RTL match: 1,658 of its compare points rest on random runs, not a proof) | S5 |
+| Power on the workload | reported | 97.49 mW at the typical corner | S5 |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 249 at LANES = 1 | S5 |
 | Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 | R02 |
 | Cells after synthesis | about 100,000 | 184,492 (37,351 flip-flops) | R05 |
-| Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.16 x 2,317.14 um), open | R05, frozen |
-| Macro area | 1.092 mm2 | 1.092 mm2 (18 macros) | R05 |
+| Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.16 x 2,317.14 um), open | R05, frozen, S5 |
+| Macro area | 1.092 mm2 | 1.092 mm2 (18 macros) | S5 |
 | Local density at channel entries | <= 60% | densest window 59.7% | R11 |
+| Global route before detailed routing | no overflow | 34 gcell edges over their tracks after the repairs (16 before), open; three trials did not cure it (`runs/route_trials_r12.rst`) | R11, R12a-c |
 | Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 2,334 and 2,335, all pass the shift run; a broken copy fails | R11, `make scan_shift` |
 | Reset | no control output unknown after reset | none on the RTL and the routed netlist | R11, `make reset_x` |
 | Clock insertion, slow / fast | <= 3.0 ns | 2.890 / 1.424 ns | R11, `make clock_report` |
 | Clock skew, slow / fast | <= 0.6 ns | 0.547 / 0.343 ns | R11, `make clock_report` |
 | Router violations, unrouted nets | none | 0, 0 | R11, `make route_check` |
 | Equivalence of the routed netlist with the RTL | proved | proved | R11, `make equivalence` |
-| Coverage | 90% of lines and branches | 99.87% and 99.81% | sign-off coverage group (S2); passed in S4 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30 and 17 of 20 (S2); passed in S4; survivors in `runs/mutant_survivors.rst` | sign-off mutants group |
-| CI | under 180 min, flow through detailed routing | passed in 2,072 s on the landing of commit a6d729d (flow before the ECO stage); not timed since | `make ci` |
+| Coverage | 90% of lines and branches | 99.87% and 99.81% | S5 |
+| Mutants | 85% over all modules, 70% in control | 93.3% (28 of 30) and 85% (17 of 20); survivors in `runs/mutant_survivors.rst` | S5 |
+| CI | under 180 min, flow through detailed routing | passed in 2,514 s on the landing of commit b7a8260 | `make ci` |
 
 Open: the outline and die area (the context storage needs an architecture
 change, see specification section 10.5), which have rows in
-`signoff/pending`, and the routing, goals and record checks of sign-off,
-which had not ended in S4 at landing. The functional ECO revision is not
+`signoff/pending`, and the overflow on global routes at the bank channel
+entries, which the detailed router and the routed ECO stage absorb but the
+first full pass asks to be zero. The functional ECO revision is not
 started. The flow's tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
