@@ -49,7 +49,7 @@ testbench figures are from commit 8cfa4a2.
 | Equivalence of the routed netlist with the RTL | proved | proved | R11, `make equivalence` |
 | Coverage | 90% of lines and branches | 99.87% and 99.81% | S5 |
 | Mutants | 85% over all modules, 70% in control | 93.3% (28 of 30) and 85% (17 of 20); survivors in `runs/mutant_survivors.rst` | S5 |
-| CI | under 180 min, flow through detailed routing | passed in 2,514 s on the landing of commit b7a8260 | `make ci` |
+| CI | under 180 min, flow through detailed routing | passed in 2,514 s on the landing of commit b7a8260; a trial through the CI entry point in a clean clone of commit 4a5cf33, with an empty home folder, passed in 1,325 s (all 14 steps, the ECO stage met in its second round) | `make ci` |
 
 Open: the outline and die area (the context storage needs an architecture
 change, see specification section 10.5), which have rows in
