@@ -101,6 +101,37 @@ foreach inst $flops {
 }
 set placed [lsort -integer -index 0 $placed]
 
+# Clock net of each flop, as placed before the tree
+proc clock_net_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  return [$net getName]
+}
+
+# Within a half strip the flops of one clock net follow each other, in the
+# order of their mean height. Flops under different gates lie on different
+# branches of the tree, and a shift path between them needs hold buffers
+# wherever their arrivals differ (run R11: 2,496 scan inputs under the hold
+# margin on global routes; grouped, 967 on the same placement).
+proc by_clock {items decreasing} {
+  set sums {}
+  foreach item $items {
+    set key [clock_net_of [lindex $item 2]]
+    dict incr counts $key
+    dict set sums $key [expr {[dict exists $sums $key] ? [dict get $sums $key] + [lindex $item 1] : [lindex $item 1]}]
+  }
+  set keyed {}
+  foreach item $items {
+    set key [clock_net_of [lindex $item 2]]
+    set mean [expr {[dict get $sums $key] / [dict get $counts $key]}]
+    lappend keyed [list $mean $key [lindex $item 1] [lindex $item 2]]
+  }
+  set order [lsort {*}$decreasing -integer -index 2 $keyed]
+  set order [lsort -index 1 $order]
+  set order [lsort {*}$decreasing -integer -index 0 $order]
+  lmap item $order { list 0 [lindex $item 2] [lindex $item 3] }
+}
+
 set total [llength $placed]
 set base  [expr {$total / $scan_chains}]
 set extra [expr {$total % $scan_chains}]
@@ -111,8 +142,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip  [lrange $placed $start [expr {$start + $length - 1}]]
   set start  [expr {$start + $length}]
   set half   [expr {($length + 1) / 2}]
-  set north  [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set south  [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+  set north  [by_clock [lrange $strip 0 [expr {$half - 1}]] {}]
+  set south  [by_clock [lrange $strip $half end] -decreasing]
   set order  [lmap item [concat $north $south] { lindex $item 2 }]
   if {[[lindex $order end] getName] in $first_stages} {
     set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
