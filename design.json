@@ -8,7 +8,8 @@
     "rtl/gce_sram_256x32.sv",
     "rtl/gce_src_in.sv",
     "rtl/gce_vbuf.sv",
-    "rtl/gce_subdiv_context.sv",
+    "rtl/gce_subdiv_record.sv",
+    "rtl/gce_subdiv_store.sv",
     "rtl/gce_subdiv.sv",
     "rtl/gce_keystone.sv",
     "rtl/gce_radial.sv",

@@ -1,11 +1,12 @@
 // ============================================================================
-// gce_subdiv.sv: segment contexts, issue, decision and emission
+// gce_subdiv.sv: context records, entry store, issue, decision and emission
 // ============================================================================
 
 module gce_subdiv
   import gce_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES   = 4,
+  parameter int STORE_N = 64
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -52,9 +53,16 @@ module gce_subdiv
   localparam int FRAME_W   = 6;
   localparam int ISSUE_GAP = (4 / LANES) - 1;
   localparam int AGE_N     = CTX_N * (CTX_N - 1) / 2;
+  localparam int COUNT_W   = $clog2(STORE_N + 1);
+  localparam int RESERVE   = 9;
+  localparam int EPOS_W    = POS_W - 1;
+
+  if (STORE_N > (1 << ENTRY_W) || STORE_N <= RESERVE) begin : g_store_size
+    $error("gce_subdiv: STORE_N must lie between RESERVE + 1 and 2**ENTRY_W");
+  end
 
   // ==========================================================================
-  // Context array
+  // Context records
   // ==========================================================================
 
   logic [CTX_N-1:0]    ctx_alloc;
@@ -73,15 +81,24 @@ module gce_subdiv
   logic [CTX_N-1:0]    ctx_first;
   logic [CTX_N-1:0]    ctx_last;
   logic [CTX_N-1:0]    ctx_draw;
-  logic [FRAME_W-1:0]  ctx_frame        [CTX_N];
-  logic [2*SRC_W-1:0]  ctx_source_start [CTX_N];
-  logic [2*SRC_W+1:0]  ctx_source_diff  [CTX_N];
-  logic [POS_W-1:0]    ctx_start_pos    [CTX_N];
-  logic [2*CODE_W-1:0] ctx_start_point  [CTX_N];
-  logic [POS_W-1:0]    ctx_head_pos     [CTX_N];
-  logic [POS_W-1:0]    ctx_second_pos   [CTX_N];
-  logic [2*CODE_W-1:0] ctx_head_point   [CTX_N];
-  logic [2*CODE_W-1:0] ctx_second_point [CTX_N];
+  logic [FRAME_W-1:0]  ctx_frame         [CTX_N];
+  logic [2*SRC_W-1:0]  ctx_source_start  [CTX_N];
+  logic [2*SRC_W+1:0]  ctx_source_diff   [CTX_N];
+  logic [EPOS_W-1:0]   ctx_start_pos     [CTX_N];
+  logic [2*CODE_W-1:0] ctx_start_point   [CTX_N];
+  logic [2*CODE_W-1:0] ctx_vertex_point  [CTX_N];
+  logic [CTX_N-1:0]    ctx_vertex_accept;
+  logic [CTX_N-1:0]    ctx_vertex_test;
+  logic [3:0]          ctx_length        [CTX_N];
+  logic [3:0]          ctx_flight        [CTX_N];
+  logic [ENTRY_W-1:0]  ctx_first_index   [CTX_N];
+  logic [EPOS_W-1:0]   ctx_first_pos     [CTX_N];
+  logic [CTX_N-1:0]    ctx_first_accept;
+  logic [CTX_N-1:0]    ctx_first_test;
+  logic [ENTRY_W-1:0]  ctx_second_index  [CTX_N];
+  logic [EPOS_W-1:0]   ctx_second_pos    [CTX_N];
+  logic [CTX_N-1:0]    ctx_second_accept;
+  logic [CTX_N-1:0]    ctx_second_test;
 
   // Allocation data
   logic [2*SRC_W-1:0]  alloc_source_start;
@@ -96,27 +113,89 @@ module gce_subdiv
   logic [2*CODE_W-1:0] alloc_start_point;
   logic [CTX_W-1:0]    alloc_pred;
 
+  // Pick broadcast
+  logic                pick_entry;
+
+  // Emission broadcast
+  logic [2*CODE_W-1:0] pop_point;
+  logic [ENTRY_W-1:0]  refill_index;
+  logic [EPOS_W-1:0]   refill_pos;
+  logic                refill_accept;
+  logic                refill_test;
+
+  // List after a test decision
+  logic [3:0]          new_length;
+  logic [3:0]          new_flight;
+  logic [ENTRY_W-1:0]  new_first_index;
+  logic [EPOS_W-1:0]   new_first_pos;
+  logic                new_first_accept;
+  logic                new_first_test;
+  logic [ENTRY_W-1:0]  new_second_index;
+  logic [EPOS_W-1:0]   new_second_pos;
+  logic                new_second_accept;
+  logic                new_second_test;
+  logic                new_vertex_accept;
+  logic                new_vertex_test;
+
+  // Store ports
+  logic                fill;
+  logic                link;
+  logic                accept;
+  logic [ENTRY_W-1:0]  read_head_index;
+  logic [ENTRY_W-1:0]  read_second_index;
+  logic [2*CODE_W-1:0] read_head_store;
+  logic [2*CODE_W-1:0] read_second_store;
+  logic [ENTRY_W-1:0]  emit_head_index;
+  logic [ENTRY_W-1:0]  emit_second_index;
+  logic [2*CODE_W-1:0] emit_head_store;
+  logic [ENTRY_W-1:0]  follow_next;
+  logic [EPOS_W-1:0]   follow_next_pos;
+  logic                follow_next_accept;
+  logic [EPOS_W-1:0]   tested_pos;
+  logic [ENTRY_W-1:0]  left_next;
+
   // ==========================================================================
   // Decision register
   // ==========================================================================
 
-  // The decision is registered before any context sees it. A test's tag
-  // holds its midpoint position, whose lowest set bit gives the half span,
-  // so the right end is found here once for every context.
-  logic [POS_W-1:0]    dec_tag_pos;
-  logic [POS_W-1:0]    dec_low_bit;
+  // The tag names the tested entry, its predecessor at issue, the entry
+  // reserved for the midpoint and the half span exponent. A test of the end
+  // vertex carries the reserved entry as its tested entry, which no listed
+  // entry can equal. The tested entry's position gives the midpoint here,
+  // once for every context.
+  logic [CTX_W-1:0]    dec_tag_ctx;
+  logic [ENTRY_W-1:0]  dec_tag_right;
+  logic [ENTRY_W-1:0]  dec_tag_left;
+  logic [ENTRY_W-1:0]  dec_tag_mid;
+  logic [2:0]          dec_tag_half;
+  logic                dec_tag_vertex;
+  logic [POS_W-1:0]    dec_right_full;
+  logic [POS_W-1:0]    dec_mid_full;
   logic                dec_clk;
+
   logic                dec_vertex_q;
+  logic                dec_land_q;
   logic [CTX_N-1:0]    dec_hit_q;
   logic [CTX_W-1:0]    dec_ctx_q;
   logic                dec_test_q;
   logic                dec_fail_q;
-  logic [POS_W-1:0]    dec_mid_pos_q;
-  logic [POS_W-1:0]    dec_right_pos_q;
+  logic [ENTRY_W-1:0]  dec_right_q;
+  logic                dec_right_vertex_q;
+  logic [ENTRY_W-1:0]  dec_left_q;
+  logic [ENTRY_W-1:0]  dec_mid_q;
+  logic                dec_accept_q;
+  logic [EPOS_W-1:0]   dec_mid_pos_q;
+  logic [EPOS_W-1:0]   dec_right_pos_q;
   logic [2*CODE_W-1:0] dec_point_q;
 
-  assign dec_tag_pos = dec_side[SIDE_TAG_LSB +: POS_W];
-  assign dec_low_bit = dec_tag_pos & (~dec_tag_pos + POS_W'(1));
+  assign dec_tag_ctx    = dec_side[SIDE_TAG_LSB + TAG_CTX_LSB +: CTX_W];
+  assign dec_tag_right  = dec_side[SIDE_TAG_LSB + TAG_RIGHT_LSB +: ENTRY_W];
+  assign dec_tag_left   = dec_side[SIDE_TAG_LSB + TAG_LEFT_LSB +: ENTRY_W];
+  assign dec_tag_mid    = dec_side[SIDE_TAG_LSB + TAG_MID_LSB +: ENTRY_W];
+  assign dec_tag_half   = dec_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3];
+  assign dec_tag_vertex = dec_tag_right == dec_tag_mid;
+  assign dec_right_full = dec_tag_vertex ? POS_W'(256) : POS_W'(tested_pos);
+  assign dec_mid_full   = dec_right_full - (POS_W'(1) << dec_tag_half);
 
   gce_clock_gate u_dec_gate (
     .clk         (clk),
@@ -128,30 +207,42 @@ module gce_subdiv
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_vertex_q <= 1'b0;
+      dec_land_q   <= 1'b0;
       dec_hit_q    <= '0;
     end else begin
       dec_vertex_q <= dec_valid & !dec_side[SIDE_TEST];
+      dec_land_q   <= dec_valid & dec_side[SIDE_TEST];
       for (int c = 0; c < CTX_N; c++) begin
-        dec_hit_q[c] <= dec_valid & (dec_side[SIDE_TAG_LSB + POS_W +: CTX_W] == CTX_W'(c));
+        dec_hit_q[c] <= dec_valid & (dec_tag_ctx == CTX_W'(c));
       end
     end
   end
 
   always_ff @(posedge dec_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dec_ctx_q       <= '0;
-      dec_test_q      <= 1'b0;
-      dec_fail_q      <= 1'b0;
-      dec_mid_pos_q   <= '0;
-      dec_right_pos_q <= '0;
-      dec_point_q     <= '0;
+      dec_ctx_q          <= '0;
+      dec_test_q         <= 1'b0;
+      dec_fail_q         <= 1'b0;
+      dec_right_q        <= '0;
+      dec_right_vertex_q <= 1'b0;
+      dec_left_q         <= '0;
+      dec_mid_q          <= '0;
+      dec_accept_q       <= 1'b0;
+      dec_mid_pos_q      <= '0;
+      dec_right_pos_q    <= '0;
+      dec_point_q        <= '0;
     end else begin
-      dec_ctx_q       <= dec_side[SIDE_TAG_LSB + POS_W +: CTX_W];
-      dec_test_q      <= dec_side[SIDE_TEST];
-      dec_fail_q      <= dec_fail;
-      dec_mid_pos_q   <= dec_tag_pos;
-      dec_right_pos_q <= dec_side[SIDE_TEST] ? dec_tag_pos + dec_low_bit : POS_W'(256);
-      dec_point_q     <= {dec_y, dec_x};
+      dec_ctx_q          <= dec_tag_ctx;
+      dec_test_q         <= dec_side[SIDE_TEST];
+      dec_fail_q         <= dec_fail;
+      dec_right_q        <= dec_tag_right;
+      dec_right_vertex_q <= dec_tag_vertex;
+      dec_left_q         <= dec_tag_left;
+      dec_mid_q          <= dec_tag_mid;
+      dec_accept_q       <= dec_tag_half == 3'd0;
+      dec_mid_pos_q      <= dec_mid_full[EPOS_W-1:0];
+      dec_right_pos_q    <= tested_pos;
+      dec_point_q        <= {dec_y, dec_x};
     end
   end
 
@@ -160,9 +251,9 @@ module gce_subdiv
   logic [FRAME_W-1:0]  next_start_q;
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
-    gce_subdiv_context #(
+    gce_subdiv_record #(
       .FRAME_W (FRAME_W)
-    ) u_context (
+    ) u_record (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
@@ -179,16 +270,29 @@ module gce_subdiv
       .alloc_start_point  (alloc_start_point),
       .alloc_pred         (alloc_pred),
       .pick               (ctx_pick[c]),
+      .pick_second        (pick_entry),
       .pop                (ctx_pop[c]),
+      .pop_point          (pop_point),
+      .refill_index       (refill_index),
+      .refill_pos         (refill_pos),
+      .refill_accept      (refill_accept),
+      .refill_test        (refill_test),
       .dec_hit            (dec_hit_q[c]),
       .dec_vertex         (dec_vertex_q),
       .dec_ctx            (dec_ctx_q),
-      .dec_test           (dec_test_q),
-      .dec_fail           (dec_fail_q),
-      .dec_mid_pos        (dec_mid_pos_q),
-      .dec_right_pos      (dec_right_pos_q),
-      .dec_half           (dec_mid_pos_q[0]),
       .dec_point          (dec_point_q),
+      .new_length         (new_length),
+      .new_flight         (new_flight),
+      .new_first_index    (new_first_index),
+      .new_first_pos      (new_first_pos),
+      .new_first_accept   (new_first_accept),
+      .new_first_test     (new_first_test),
+      .new_second_index   (new_second_index),
+      .new_second_pos     (new_second_pos),
+      .new_second_accept  (new_second_accept),
+      .new_second_test    (new_second_test),
+      .new_vertex_accept  (new_vertex_accept),
+      .new_vertex_test    (new_vertex_test),
       .frame_start        (frame_start),
       .frame_start_id     (next_start_q),
       .frame_start_set    (newest_set),
@@ -210,12 +314,63 @@ module gce_subdiv
       .source_diff        (ctx_source_diff[c]),
       .start_pos          (ctx_start_pos[c]),
       .start_point        (ctx_start_point[c]),
-      .head_pos           (ctx_head_pos[c]),
+      .vertex_point       (ctx_vertex_point[c]),
+      .vertex_accept      (ctx_vertex_accept[c]),
+      .vertex_test        (ctx_vertex_test[c]),
+      .length             (ctx_length[c]),
+      .flight             (ctx_flight[c]),
+      .first_index        (ctx_first_index[c]),
+      .first_pos          (ctx_first_pos[c]),
+      .first_accept       (ctx_first_accept[c]),
+      .first_test         (ctx_first_test[c]),
+      .second_index       (ctx_second_index[c]),
       .second_pos         (ctx_second_pos[c]),
-      .head_point         (ctx_head_point[c]),
-      .second_point       (ctx_second_point[c])
+      .second_accept      (ctx_second_accept[c]),
+      .second_test        (ctx_second_test[c])
     );
   end
+
+  // ==========================================================================
+  // Entry store
+  // ==========================================================================
+
+  logic [STORE_N-1:0]  store_test_q;
+  logic                split;
+  logic                pass;
+  logic                right_first;
+
+  gce_subdiv_store #(
+    .STORE_N (STORE_N)
+  ) u_store (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .fill               (fill),
+    .fill_index         (dec_mid_q),
+    .fill_pos           (dec_mid_pos_q),
+    .fill_point         (dec_point_q),
+    .fill_accept        (dec_accept_q),
+    .fill_next          (dec_right_q),
+    .link               (link),
+    .link_index         (dec_left_q),
+    .link_next          (dec_mid_q),
+    .accept             (accept),
+    .accept_index       (dec_right_q),
+    .head_index         (read_head_index),
+    .head_point         (read_head_store),
+    .second_index       (read_second_index),
+    .second_point       (read_second_store),
+    .emit_index         (emit_head_index),
+    .emit_point         (emit_head_store),
+    .follow_index       (emit_second_index),
+    .follow_next        (follow_next),
+    .follow_next_pos    (follow_next_pos),
+    .follow_next_accept (follow_next_accept),
+    .right_pos_index    (dec_tag_right),
+    .right_pos          (tested_pos),
+    .check_index        (dec_left_q),
+    .check_next         (left_next)
+  );
 
   // ==========================================================================
   // Age matrix
@@ -387,24 +542,203 @@ module gce_subdiv
   end
 
   // ==========================================================================
+  // Decision update
+  // ==========================================================================
+
+  // A decision, a pick and an emission of one context never share a cycle.
+  // The context of a landing decision is not picked, and its emission waits.
+  logic [3:0]          dec_length;
+  logic [3:0]          dec_flight;
+  logic [ENTRY_W-1:0]  dec_first_index;
+  logic [EPOS_W-1:0]   dec_first_pos;
+  logic                dec_first_accept;
+  logic                dec_first_test;
+  logic [ENTRY_W-1:0]  dec_second_index;
+  logic [EPOS_W-1:0]   dec_second_pos;
+  logic                dec_second_accept;
+  logic                dec_second_test;
+  logic                dec_vertex_accept;
+  logic                dec_vertex_test;
+  logic                dec_test_now;
+  logic                right_second;
+
+  always_comb begin
+    dec_length        = '0;
+    dec_flight        = '0;
+    dec_first_index   = '0;
+    dec_first_pos     = '0;
+    dec_first_accept  = 1'b0;
+    dec_first_test    = 1'b0;
+    dec_second_index  = '0;
+    dec_second_pos    = '0;
+    dec_second_accept = 1'b0;
+    dec_second_test   = 1'b0;
+    dec_vertex_accept = 1'b0;
+    dec_vertex_test   = 1'b0;
+    for (int c = 0; c < CTX_N; c++) begin
+      dec_length        = dec_length        | ({4{dec_hit_q[c]}} & ctx_length[c]);
+      dec_flight        = dec_flight        | ({4{dec_hit_q[c]}} & ctx_flight[c]);
+      dec_first_index   = dec_first_index   | ({ENTRY_W{dec_hit_q[c]}} & ctx_first_index[c]);
+      dec_first_pos     = dec_first_pos     | ({EPOS_W{dec_hit_q[c]}} & ctx_first_pos[c]);
+      dec_first_accept  = dec_first_accept  | (dec_hit_q[c] & ctx_first_accept[c]);
+      dec_first_test    = dec_first_test    | (dec_hit_q[c] & ctx_first_test[c]);
+      dec_second_index  = dec_second_index  | ({ENTRY_W{dec_hit_q[c]}} & ctx_second_index[c]);
+      dec_second_pos    = dec_second_pos    | ({EPOS_W{dec_hit_q[c]}} & ctx_second_pos[c]);
+      dec_second_accept = dec_second_accept | (dec_hit_q[c] & ctx_second_accept[c]);
+      dec_second_test   = dec_second_test   | (dec_hit_q[c] & ctx_second_test[c]);
+      dec_vertex_accept = dec_vertex_accept | (dec_hit_q[c] & ctx_vertex_accept[c]);
+      dec_vertex_test   = dec_vertex_test   | (dec_hit_q[c] & ctx_vertex_test[c]);
+    end
+  end
+
+  // Place of the tested entry in its list now
+  assign dec_test_now = dec_land_q;
+  assign right_first  = dec_right_vertex_q ? (dec_length == 4'd1)
+                      : ((dec_length != 4'd1) && (dec_first_index == dec_right_q));
+  assign right_second = dec_right_vertex_q ? (dec_length == 4'd2)
+                      : ((dec_length > 4'd2) && (dec_second_index == dec_right_q));
+  assign split        = dec_test_now & dec_fail_q;
+  assign pass         = dec_test_now & !dec_fail_q;
+
+  // A failed test puts its midpoint before the tested entry. A failure at
+  // depth 7 accepts the midpoint and, by position, the tested entry.
+  always_comb begin
+    new_length        = dec_length;
+    new_flight        = dec_flight - 4'd1;
+    new_first_index   = dec_first_index;
+    new_first_pos     = dec_first_pos;
+    new_first_accept  = dec_first_accept;
+    new_first_test    = dec_first_test;
+    new_second_index  = dec_second_index;
+    new_second_pos    = dec_second_pos;
+    new_second_accept = dec_second_accept;
+    new_second_test   = dec_second_test;
+    new_vertex_accept = dec_vertex_accept;
+    new_vertex_test   = dec_vertex_test;
+    if (dec_fail_q) begin
+      new_length = dec_length + 4'd1;
+      if (right_first) begin
+        new_first_index   = dec_mid_q;
+        new_first_pos     = dec_mid_pos_q;
+        new_first_accept  = dec_accept_q;
+        new_first_test    = 1'b0;
+        new_second_index  = dec_right_q;
+        new_second_pos    = dec_right_pos_q;
+        new_second_accept = dec_accept_q;
+        new_second_test   = 1'b0;
+      end else if (right_second) begin
+        new_second_index  = dec_mid_q;
+        new_second_pos    = dec_mid_pos_q;
+        new_second_accept = dec_accept_q;
+        new_second_test   = 1'b0;
+      end
+      if (dec_right_vertex_q) begin
+        new_vertex_accept = dec_accept_q;
+        new_vertex_test   = 1'b0;
+      end
+    end else if (dec_right_vertex_q) begin
+      new_vertex_accept = 1'b1;
+      new_vertex_test   = 1'b0;
+    end else begin
+      if (right_first) begin
+        new_first_accept = 1'b1;
+        new_first_test   = 1'b0;
+      end
+      if (right_second) begin
+        new_second_accept = 1'b1;
+        new_second_test   = 1'b0;
+      end
+    end
+  end
+
+  // Store writes: the midpoint and one link on a failure, the accepted bit
+  // on a pass
+  assign fill   = split;
+  assign link   = split & !right_first;
+  assign accept = pass & !dec_right_vertex_q;
+
+  // ==========================================================================
+  // Free map and in-test map
+  // ==========================================================================
+
+  logic [STORE_N-1:0]  store_free_q;
+  logic [COUNT_W-1:0]  free_count_q;
+  logic [ENTRY_W-1:0]  free_index;
+  logic                reserve;
+  logic                pop_free;
+  logic [STORE_N-1:0]  reserve_mask;
+  logic [STORE_N-1:0]  return_mask;
+  logic                test_mark;
+  logic [ENTRY_W-1:0]  test_mark_index;
+  logic [STORE_N-1:0]  test_set_mask;
+  logic [STORE_N-1:0]  test_clear_mask;
+
+  // First free entry
+  always_comb begin
+    free_index = '0;
+    for (int i = STORE_N - 1; i >= 0; i--) begin
+      if (store_free_q[i]) begin
+        free_index = ENTRY_W'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < STORE_N; i++) begin
+      reserve_mask[i]    = reserve & (free_index == ENTRY_W'(i));
+      return_mask[i]     = (pass & (dec_mid_q == ENTRY_W'(i)))
+                         | (pop_free & (emit_head_index == ENTRY_W'(i)));
+      test_set_mask[i]   = test_mark & (test_mark_index == ENTRY_W'(i));
+      test_clear_mask[i] = dec_test_now & !dec_right_vertex_q & (dec_right_q == ENTRY_W'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_free_q <= '1;
+      free_count_q <= COUNT_W'(STORE_N);
+      store_test_q <= '0;
+    end else begin
+      store_free_q <= (store_free_q & ~reserve_mask) | return_mask;
+      free_count_q <= free_count_q - COUNT_W'(reserve) + COUNT_W'(pass) + COUNT_W'(pop_free);
+      store_test_q <= (store_test_q & ~test_clear_mask) | test_set_mask;
+    end
+  end
+
+  // ==========================================================================
   // Stage 1: issue pick
   // ==========================================================================
 
   logic [CTX_N-1:0]    eligible;
   logic [CTX_N-1:0]    grant;
+  logic [CTX_N-1:0]    oldest_open_q;
   logic                pick_valid;
+  logic                issue_enable;
   logic [CTX_W-1:0]    pick_index;
   logic                start_allowed;
   logic                slot_free;
+  logic                store_room;
+  logic                pick_test;
   logic                pick_second;
   logic                pick_pop;
-  logic                pick_entry;
 
   assign start_allowed = !commit_pending & !window_req;
+  assign store_room    = free_count_q > COUNT_W'(RESERVE);
+
+  // The oldest open context may be up to one cycle late, which only ever
+  // withholds the store reserve from a context for that cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_open_q <= '0;
+    end else begin
+      oldest_open_q <= oldest_of(ctx_open, older);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < CTX_N; i++) begin
       eligible[i] = ctx_ready[i] & !ctx_touched[i] & !dec_hit_q[i] & slot_free
+                  & (ctx_work_vertex[i] | store_room | oldest_open_q[i])
                   & (ctx_started[i] | (start_allowed & (ctx_frame[i] == next_start_q)));
     end
   end
@@ -412,10 +746,16 @@ module gce_subdiv
   assign grant      = oldest_of(eligible, older);
   assign pick_valid = |eligible;
   assign pick_index = encode(grant);
-  assign ctx_pick   = grant;
+  assign pick_test  = |(grant & ~ctx_work_vertex);
+
+  // Every side effect of a pick hangs on the stage enable, so holding that
+  // net for a cycle withdraws the pick as a whole.
+  assign issue_enable = pick_valid;
+  assign ctx_pick     = {CTX_N{issue_enable}} & grant;
+  assign reserve      = issue_enable & pick_test;
 
   // A frame starts with its first issued correction.
-  assign frame_start = pick_valid & !(|(grant & ctx_started));
+  assign frame_start = issue_enable & !(|(grant & ctx_started));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -432,7 +772,7 @@ module gce_subdiv
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         gap_q <= '0;
-      end else if (pick_valid) begin
+      end else if (issue_enable) begin
         gap_q <= 2'(ISSUE_GAP);
       end else if (gap_q != '0) begin
         gap_q <= gap_q - 2'd1;
@@ -444,7 +784,7 @@ module gce_subdiv
     assign slot_free = 1'b1;
   end
 
-  // Entry index as seen after this cycle's pop. A context that takes a
+  // Entry as seen after this cycle's emission. A context that takes a
   // decision in this cycle is not picked, so no split moves the entry.
   assign pick_second = |(grant & ctx_work_second);
   assign pick_pop    = |(grant & ctx_pop);
@@ -455,11 +795,12 @@ module gce_subdiv
   logic [CTX_N-1:0]    s1_grant;
   logic                s1_entry;
   logic                s1_vertex;
+  logic [ENTRY_W-1:0]  s1_mid;
   logic                s1_clk;
 
   gce_clock_gate u_s1_gate (
     .clk         (clk),
-    .enable      (pick_valid),
+    .enable      (issue_enable),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
@@ -468,7 +809,7 @@ module gce_subdiv
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= pick_valid;
+      s1_valid <= issue_enable;
     end
   end
 
@@ -478,85 +819,116 @@ module gce_subdiv
       s1_grant  <= '0;
       s1_entry  <= 1'b0;
       s1_vertex <= 1'b0;
+      s1_mid    <= '0;
     end else begin
       s1_ctx    <= pick_index;
       s1_grant  <= grant;
       s1_entry  <= pick_entry;
       s1_vertex <= |(grant & ctx_work_vertex);
+      s1_mid    <= free_index;
     end
   end
 
   // ==========================================================================
-  // Stage 2: context read
+  // Stage 2: record and store read
   // ==========================================================================
 
   logic [2*SRC_W-1:0]  read_source_start;
   logic [2*SRC_W+1:0]  read_source_diff;
-  logic [POS_W-1:0]    read_left_pos;
-  logic [POS_W-1:0]    read_right_pos;
-  logic [2*CODE_W-1:0] read_left_point;
-  logic [2*CODE_W-1:0] read_right_point;
-  logic [POS_W:0]      read_pos_sum;
-  logic [POS_W-1:0]    read_mid_pos;
-  logic [SRC_W:0]      read_diff_x;
-  logic [SRC_W:0]      read_diff_y;
-  logic [SIDE_W-1:0]   read_side;
-
   logic [2*CODE_W-1:0] read_start_point;
-  logic [2*CODE_W-1:0] read_head_point;
-  logic [2*CODE_W-1:0] read_second_point;
-  logic [POS_W-1:0]    read_start_pos;
-  logic [POS_W-1:0]    read_head_pos;
-  logic [POS_W-1:0]    read_second_pos;
+  logic [2*CODE_W-1:0] read_vertex_point;
+  logic [EPOS_W-1:0]   read_start_pos;
+  logic [EPOS_W-1:0]   read_first_pos;
+  logic [EPOS_W-1:0]   read_second_pos;
+  logic [3:0]          read_length;
   logic                read_set;
 
-  // One-hot context select
+  // One-hot record select
   always_comb begin
     read_source_start = '0;
     read_source_diff  = '0;
     read_start_point  = '0;
-    read_head_point   = '0;
-    read_second_point = '0;
+    read_vertex_point = '0;
     read_start_pos    = '0;
-    read_head_pos     = '0;
+    read_first_pos    = '0;
     read_second_pos   = '0;
+    read_length       = '0;
+    read_head_index   = '0;
+    read_second_index = '0;
     read_set          = 1'b0;
     for (int c = 0; c < CTX_N; c++) begin
       read_source_start = read_source_start | ({(2*SRC_W){s1_grant[c]}} & ctx_source_start[c]);
       read_source_diff  = read_source_diff  | ({(2*SRC_W+2){s1_grant[c]}} & ctx_source_diff[c]);
       read_start_point  = read_start_point  | ({(2*CODE_W){s1_grant[c]}} & ctx_start_point[c]);
-      read_head_point   = read_head_point   | ({(2*CODE_W){s1_grant[c]}} & ctx_head_point[c]);
-      read_second_point = read_second_point | ({(2*CODE_W){s1_grant[c]}} & ctx_second_point[c]);
-      read_start_pos    = read_start_pos    | ({POS_W{s1_grant[c]}} & ctx_start_pos[c]);
-      read_head_pos     = read_head_pos     | ({POS_W{s1_grant[c]}} & ctx_head_pos[c]);
-      read_second_pos   = read_second_pos   | ({POS_W{s1_grant[c]}} & ctx_second_pos[c]);
+      read_vertex_point = read_vertex_point | ({(2*CODE_W){s1_grant[c]}} & ctx_vertex_point[c]);
+      read_start_pos    = read_start_pos    | ({EPOS_W{s1_grant[c]}} & ctx_start_pos[c]);
+      read_first_pos    = read_first_pos    | ({EPOS_W{s1_grant[c]}} & ctx_first_pos[c]);
+      read_second_pos   = read_second_pos   | ({EPOS_W{s1_grant[c]}} & ctx_second_pos[c]);
+      read_length       = read_length       | ({4{s1_grant[c]}} & ctx_length[c]);
+      read_head_index   = read_head_index   | ({ENTRY_W{s1_grant[c]}} & ctx_first_index[c]);
+      read_second_index = read_second_index | ({ENTRY_W{s1_grant[c]}} & ctx_second_index[c]);
       read_set          = read_set          | (s1_grant[c] & ctx_set[c]);
     end
   end
 
-  assign read_left_pos    = s1_entry ? read_head_pos     : read_start_pos;
-  assign read_left_point  = s1_entry ? read_head_point   : read_start_point;
-  assign read_right_pos   = s1_entry ? read_second_pos   : read_head_pos;
-  assign read_right_point = s1_entry ? read_second_point : read_head_point;
+  logic                read_right_vertex;
+  logic [ENTRY_W-1:0]  read_right_index;
+  logic [2*CODE_W-1:0] read_left_point;
+  logic [2*CODE_W-1:0] read_right_point;
+  logic [POS_W-1:0]    read_left_pos;
+  logic [POS_W-1:0]    read_right_pos;
+  logic [POS_W:0]      read_pos_sum;
+  logic [POS_W-1:0]    read_mid_pos;
+  logic [2:0]          read_half;
+  logic [SRC_W:0]      read_diff_x;
+  logic [SRC_W:0]      read_diff_y;
+  logic [SIDE_W-1:0]   read_side;
+
+  assign read_right_vertex = s1_entry ? (read_length == 4'd2) : (read_length == 4'd1);
+  assign read_right_index  = s1_entry ? read_second_index : read_head_index;
+
+  assign read_left_point  = s1_entry ? read_head_store : read_start_point;
+  assign read_right_point = read_right_vertex ? read_vertex_point
+                          : (s1_entry ? read_second_store : read_head_store);
+  assign read_left_pos    = POS_W'(s1_entry ? read_first_pos : read_start_pos);
+  assign read_right_pos   = read_right_vertex ? POS_W'(256)
+                          : POS_W'(s1_entry ? read_second_pos : read_first_pos);
 
   assign read_pos_sum = {1'b0, read_left_pos} + {1'b0, read_right_pos};
   assign read_mid_pos = s1_vertex ? POS_W'(256) : read_pos_sum[POS_W:1];
+
+  // Half span of the tested sub-segment, the lowest set bit of the midpoint
+  always_comb begin
+    read_half = 3'd0;
+    for (int b = EPOS_W - 1; b >= 0; b--) begin
+      if (read_mid_pos[b]) begin
+        read_half = 3'(b);
+      end
+    end
+  end
 
   assign read_diff_x = read_source_diff[SRC_W:0];
   assign read_diff_y = read_source_diff[2*SRC_W+1:SRC_W+1];
 
   always_comb begin
     read_side = '0;
-    read_side[SIDE_TAG_LSB +: POS_W]          = read_mid_pos;
-    read_side[SIDE_TAG_LSB + POS_W +: CTX_W]  = s1_ctx;
-    read_side[SIDE_TEST]                      = !s1_vertex;
+    read_side[SIDE_TAG_LSB + TAG_CTX_LSB +: CTX_W] = s1_ctx;
+    read_side[SIDE_TEST]                           = !s1_vertex;
     if (!s1_vertex) begin
+      read_side[SIDE_TAG_LSB + TAG_RIGHT_LSB +: ENTRY_W] = read_right_vertex ? s1_mid : read_right_index;
+      read_side[SIDE_TAG_LSB + TAG_LEFT_LSB +: ENTRY_W]  = read_head_index;
+      read_side[SIDE_TAG_LSB + TAG_MID_LSB +: ENTRY_W]   = s1_mid;
+      read_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3]        = read_half;
       read_side[SIDE_LX_LSB +: CODE_W] = read_left_point[CODE_W-1:0];
       read_side[SIDE_LY_LSB +: CODE_W] = read_left_point[2*CODE_W-1:CODE_W];
       read_side[SIDE_RX_LSB +: CODE_W] = read_right_point[CODE_W-1:0];
       read_side[SIDE_RY_LSB +: CODE_W] = read_right_point[2*CODE_W-1:CODE_W];
     end
   end
+
+  // The tested store entry is marked in test on its way into stage 2.
+  assign test_mark       = s1_valid & !s1_vertex & !read_right_vertex;
+  assign test_mark_index = read_right_index;
 
   logic                s2_valid;
   logic [SRC_W-1:0]    s2_start_x;
@@ -661,14 +1033,19 @@ module gce_subdiv
   logic [CTX_N-1:0]    flags_taken;
   logic [CTX_N-1:0]    grant_kept;
   logic [CTX_N-1:0]    grant_taken;
+  logic                decision_meets_emission;
   logic                taken;
 
+  // The offer is withdrawn for one cycle while a decision for its context
+  // lands, so that the decision and the emission never update one list
+  // together.
+  assign decision_meets_emission = candidate_valid_q & |(candidate_onehot & dec_hit_q);
 
   assign flags_kept  = ctx_head_accepted;
   assign flags_taken = (ctx_head_accepted & ~candidate_onehot) | (ctx_second_accepted & candidate_onehot);
   assign grant_kept  = oldest_of(flags_kept, older);
   assign grant_taken = oldest_of(flags_taken, older);
-  assign taken       = candidate_valid_q & emit_ready;
+  assign taken       = candidate_valid_q & !decision_meets_emission & emit_ready;
   assign ctx_pop     = taken ? candidate_onehot : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -691,24 +1068,33 @@ module gce_subdiv
   logic                emit_first;
   logic                emit_last;
   logic                emit_draw;
+  logic [2*CODE_W-1:0] emit_vertex_point;
+  logic [EPOS_W-1:0]   emit_second_pos;
   logic [2*CODE_W-1:0] emit_xy;
 
   always_comb begin
-    emit_vertex = 1'b0;
-    emit_first  = 1'b0;
-    emit_last   = 1'b0;
-    emit_draw   = 1'b0;
-    emit_xy     = '0;
+    emit_vertex       = 1'b0;
+    emit_first        = 1'b0;
+    emit_last         = 1'b0;
+    emit_draw         = 1'b0;
+    emit_vertex_point = '0;
+    emit_second_pos   = '0;
+    emit_head_index   = '0;
+    emit_second_index = '0;
     for (int c = 0; c < CTX_N; c++) begin
-      emit_vertex = emit_vertex | (candidate_onehot[c] & ctx_head_vertex[c]);
-      emit_first  = emit_first  | (candidate_onehot[c] & ctx_first[c]);
-      emit_last   = emit_last   | (candidate_onehot[c] & ctx_last[c]);
-      emit_draw   = emit_draw   | (candidate_onehot[c] & ctx_draw[c]);
-      emit_xy     = emit_xy     | ({(2*CODE_W){candidate_onehot[c]}} & ctx_head_point[c]);
+      emit_vertex       = emit_vertex | (candidate_onehot[c] & ctx_head_vertex[c]);
+      emit_first        = emit_first  | (candidate_onehot[c] & ctx_first[c]);
+      emit_last         = emit_last   | (candidate_onehot[c] & ctx_last[c]);
+      emit_draw         = emit_draw   | (candidate_onehot[c] & ctx_draw[c]);
+      emit_vertex_point = emit_vertex_point | ({(2*CODE_W){candidate_onehot[c]}} & ctx_vertex_point[c]);
+      emit_second_pos   = emit_second_pos   | ({EPOS_W{candidate_onehot[c]}} & ctx_second_pos[c]);
+      emit_head_index   = emit_head_index   | ({ENTRY_W{candidate_onehot[c]}} & ctx_first_index[c]);
+      emit_second_index = emit_second_index | ({ENTRY_W{candidate_onehot[c]}} & ctx_second_index[c]);
     end
   end
 
-  assign emit_valid = candidate_valid_q;
+  assign emit_xy    = emit_vertex ? emit_vertex_point : emit_head_store;
+  assign emit_valid = candidate_valid_q & !decision_meets_emission;
   assign emit_ctx   = candidate_q;
   assign emit_close = emit_vertex;
   assign emit_point = {emit_last & emit_vertex,
@@ -716,6 +1102,16 @@ module gce_subdiv
                        emit_vertex,
                        emit_draw,
                        emit_xy};
+
+  // The emitted entry returns to the free map, the second entry moves up and
+  // the third is read through the second entry's link. A third entry is
+  // accepted when its bit is set or its sub-segment spans one position.
+  assign pop_free      = taken & !emit_vertex;
+  assign pop_point     = emit_xy;
+  assign refill_index  = follow_next;
+  assign refill_pos    = follow_next_pos;
+  assign refill_accept = follow_next_accept | (follow_next_pos - emit_second_pos == EPOS_W'(1));
+  assign refill_test   = store_test_q[follow_next];
 
   // ==========================================================================
   // Frame status
@@ -740,5 +1136,23 @@ module gce_subdiv
   emit_head_ready : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     emit_valid |-> ctx_head_accepted[emit_ctx])
     else $error("gce_subdiv: emission offered without an accepted head");
+
+  pick_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !issue_enable |-> (ctx_pick == '0) && (reserve_mask == '0) && !frame_start)
+    else $error("gce_subdiv: pick side effect without the issue enable");
+
+  reserve_found : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    reserve |-> store_free_q != '0)
+    else $error("gce_subdiv: reservation with no free entry");
+
+  tested_found : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    dec_test_now |-> (dec_flight != '0) && !store_free_q[dec_mid_q] && !store_test_q[dec_mid_q]
+                     && (dec_right_vertex_q ? dec_vertex_test
+                                            : (store_test_q[dec_right_q] && !store_free_q[dec_right_q])))
+    else $error("gce_subdiv: decision without its tested entry");
+
+  link_found : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (link && !dec_right_vertex_q) |-> (left_next == dec_right_q) && !store_free_q[dec_left_q])
+    else $error("gce_subdiv: predecessor does not lead to the tested entry");
 
 endmodule
