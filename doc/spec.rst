@@ -305,35 +305,185 @@ the chord.
 - Jump segments and the first vertex of a frame are corrected once and
   accepted.
 
-6.4 Contexts
-------------
+6.4 Context records and entry store
+-----------------------------------
 
-The engine holds 32 segment contexts. Each vertex opens one, in path order.
-A context keeps its segment's source end points, the corrected start point,
-and an ordered list of at most ten pending right ends, leftmost first. The
-list starts with S1 alone. A test may be in flight for the sub-segment that
-ends at the first entry and for the one that ends at the second, so at most
-two per context. A failed test inserts its midpoint before the entry that it
-split. An accepted entry at the left of the list is emitted and becomes the
-new start point.
+The engine holds 32 segment contexts. Each vertex opens one, in path order,
+and a context is closed when its last point has been emitted to the reorder
+window. A closed context may be reused at once, in any order. A context is a
+small record. The pending midpoints of all contexts share one entry store of
+``STORE_N`` entries (a parameter of ``gce_subdiv``, 64 by default).
 
-With L entries in the list, F of them tests in flight, and d the depth of
-the first entry's sub-segment (0 if that entry is already accepted, as it
-will leave), a test may issue as follows:
+Each context keeps an ordered list of pending right ends, leftmost first. The
+list starts with the end vertex S1 alone, and S1 always ends it. S1 stays in
+the record, so the store holds midpoints only. The other entries are chained
+by the store's next indices, and the record holds the store indices of the
+first and second entries. No entry moves, and no position is compared
+against a list. A record holds the fields in the following table.
+
+=============================  =========  ============================================
+Field                          Bits       Content
+=============================  =========  ============================================
+Source start and difference    48 + 50    S0 and S1 - S0 of the segment
+Start point and position       32 + 8     corrected left end of the first sub-segment
+End vertex                     32 + 4     corrected S1, issued, corrected, accepted,
+                                          in test
+First entry                    6 + 8 + 2  store index, position, accepted, in test
+Second entry                   6 + 8 + 2  store index, position, accepted, in test
+List length L                  4          entries including S1
+Tests in flight F              4
+Frame and set                  6 + 2      frame number, started, coefficient set
+Flags                          4          first, last, draw, start point valid
+Previous context               5          context whose S1 gives the start point
+Open and issue state           5          open, ready, second-entry test, vertex
+                                          pending, written in the last cycle
+=============================  =========  ============================================
+
+While S1 is the first or second entry (L = 1 or 2), its own fields stand
+for that entry. The entry fields of the record are copies, kept so that the
+ready test and the emission of all 32 contexts need no store read. A store
+entry holds the fields in the following table. Its position is 8 bits wide,
+because a midpoint lies between 1 and 255.
+
+=============  ====  =================================================
+Field          Bits  Content
+=============  ====  =================================================
+Position       8     right end of the entry's sub-segment
+Point          32    corrected midpoint (X in bits 15:0)
+Accepted       1     the entry's sub-segment is accepted
+Next           6     store index of the next entry (unused before S1)
+=============  ====  =================================================
+
+A free map (``store_free_q``, 1 for an entry that is free and unreserved)
+with a first-free search hands out entries, and a registered count equals
+the number of free entries at every cycle. An in-test map marks the store
+entries whose test is in flight.
+
+With L entries in the list, F tests in flight, and d the depth of the first
+entry's sub-segment, a test may issue as follows:
 
 - on the first entry: when L + F + 1 <= 10;
-- on the second entry: when L + F + 1 + (8 - d) <= 10.
+- on the second entry: when L + F + 1 + (8 - d) <= 10, where the term
+  8 - d is taken as 0 when the first entry is accepted, as it will leave.
 
 The second rule keeps room for the first entry's descent to depth 8. The
 bound R = max over k of (L - k + 1) + (8 - d_k), taken over entries k with
 depth d_k, never exceeds 10 under these rules: a split of the first entry
 leaves R unchanged, a split of the second raises only the first term by one,
 which the rule allows for, and removals lower it. So the first entry can
-always be tested, and no context waits forever for list room.
+always be tested, and no context waits forever for list room. The first
+correction of a context is always its end vertex, and its tests follow once
+S1 has been corrected. A test of the first entry also needs the start point,
+which the previous context passes on when its S1 is corrected.
 
 The issue stage picks one ready context per cycle, oldest first, through a
-32 by 32 age matrix. A context is closed when its last point has been
-emitted to the reorder window, and may be reused at once in any order.
+32 by 32 age matrix. A test reserves the first free entry for its midpoint
+when it issues, so every decision finds an entry. The test's tag travels
+with the point in the side band and holds the fields in the following
+table. A test of S1 carries the reserved index as its tested entry, which no
+listed entry can equal.
+
+=====================  ====  ================================================
+Field                  Bits  Content
+=====================  ====  ================================================
+Context                5     context of the test
+Tested entry           6     store index of the right end, or the reserved
+                             index for S1
+Predecessor            6     store index of the first entry, for a test of
+                             the second entry
+Reserved entry         6     entry for the midpoint
+Half span              3     log2((pR - pL) / 2)
+=====================  ====  ================================================
+
+The side band is thus 91 bits: the corrected left and right end points (64),
+the test flag and the 26-bit tag. The decision register reads the tested
+entry's position and forms the midpoint position pM = pR - 2^h from the half
+span h. A decision then updates the list as follows.
+
+- A pass sets the tested entry's accepted bit (in the store, or in the
+  record for S1) and returns the reserved entry to the free map.
+- A fail writes the midpoint into the reserved entry, with the tested entry
+  as its next entry, and accepted when h = 0 (depth 8). It links the new
+  entry in once: into the record's first index when the tested entry is the
+  first entry, and otherwise into the predecessor's next index.
+- After a fail with h = 0 the tested entry's sub-segment spans one position
+  and is accepted by position. No further store write is made. Where that
+  entry is the first or second entry the record copies it. A deeper entry is
+  found accepted by comparing its position with its predecessor's when it
+  moves up to second place.
+- Both clear the tested entry's in-test mark and decrement F.
+
+A failed test of the first entry puts its midpoint in front of an entry
+whose test may still be in flight, so that entry moves to third place or
+further. The predecessor of an entry in test never changes, because only its
+own failure inserts before it, and the predecessor leaves the list only as
+the emitted first entry. A decision for an entry that is not first therefore
+links through the predecessor named in its tag, and one for the first entry
+through the record. For the same reason more than two tests of one context
+can be in flight, within the rules above.
+
+An accepted first entry is emitted from the left of the list, so points stay
+in path order. Its entry returns to the free map in the emission cycle, its
+point becomes the start point, the second entry moves up, and the new second
+entry is read through the old second entry's next index. When S1 is emitted
+the context closes.
+
+The oldest open context is the oldest context, by the age matrix, that is
+not yet closed. It may sit behind closed segments whose points still wait in
+the reorder window. Any other context issues a test only while more than 9
+store entries are free and unreserved. A context holds at most 9 entries,
+listed or reserved, because a pick under L + F + 1 <= 10 leaves
+(L - 1) + (F + 1) <= 9. So the free count never falls below 9 less the
+entries that the oldest open context holds, and that context can always
+reserve the entries of its descent. When it closes it holds none, and the
+next oldest finds at least 9 free. The reorder window keeps four words for
+the oldest segment in the same way (section 7), so the oldest open context
+can always test, emit and close, and the others follow in turn. The oldest
+open context is held in a register, so a context that has just become the
+oldest waits one cycle for the reserve, which only delays it.
+
+At most one decision, one pick and one emission happen in a cycle. Where
+they meet at one context in one cycle, the outcome is given in the
+following table.
+
+=========================  ===================================================
+Meeting                    Outcome
+=========================  ===================================================
+decision and pick          The context is not picked in that cycle. Its ready
+                           flag is formed again from the updated record.
+decision and emission      The emission offer is withdrawn for that cycle and
+                           made again in the next. The decision updates the
+                           list alone.
+pick and emission          Both take effect. The pick is taken as seen after
+                           the emission, so a second-entry test becomes a
+                           test of the first entry, on the same sub-segment.
+all three                  The decision takes effect alone, as above.
+=========================  ===================================================
+
+An emitted entry may be reserved again from the next cycle on. Its point is
+written only by a later decision, so a test that reads the entry as its left
+end point in the emission cycle still finds it. Per cycle a fail writes the reserved
+entry and the predecessor's next index, and a pass one accepted bit, so no
+store entry is written twice in a cycle.
+
+Every side effect of a pick (the reservation, the in-test marks, the count
+F, the vertex-issued flag and the frame start) is enabled by the issue
+stage's enable net, so holding that net low for a cycle withdraws the pick
+as a whole. The tested entry's in-test mark in the store is set in the
+following stage, under that stage's enable. A core reset clears the free map
+to all free, the in-test map and every record.
+
+The testbench observes the signals of ``gce_subdiv`` in the following
+table.
+
+============================  ===============================================
+Signal                        Meaning
+============================  ===============================================
+``store_free_q``              free map, all ones once the engine is idle
+``ctx_open``                  open flags of the records, all zero once idle
+``decision_meets_emission``   a decision lands at the context whose emission
+                              is offered
+============================  ===============================================
 
 6.5 Throughput bound
 --------------------
@@ -376,7 +526,7 @@ decision at ``LANES`` = 4.
 =============================================  ======
 Stage                                          Cycles
 =============================================  ======
-Issue pick and context read                    2
+Issue pick, record and store read              2
 Midpoint source coordinate                     1
 Keystone products, reciprocal, scale           10
 Radial                                         6
@@ -455,7 +605,8 @@ Module             Function
 ``gce``            top level
 ``gce_src_in``     source register slice and beat decode
 ``gce_vbuf``       vertex FIFO in one 512x64 macro
-``gce_subdiv``     32 contexts, age-matrix issue, midpoint, decision, emission
+``gce_subdiv``     32 context records, entry store, age-matrix issue, midpoint,
+                   decision, emission
 ``gce_keystone``   projective transform with reciprocal
 ``gce_radial``     radial pre-distortion
 ``gce_bicubic``    grid address, weights, 16 banks, lanes, lane sum
@@ -527,8 +678,9 @@ The die exceeds the 7 mm2 cap by 15%. The subdivision contexts hold 22,900
 flip-flops where 15,500 were planned, and the scan flip-flop (63.5 um2)
 makes up most of the cell area. Three area reductions (one lane, word links
 in the reorder window, fixed point slots in the contexts) did not reach the
-cap, and a further cut needs a shared list store for the contexts, which
-changes the architecture.
+cap. The context records and the shared entry store of section 6.4 replace
+the per-context lists, and the outline is to be derived again from the
+layout of that RTL.
 
 10.6 Floorplan
 --------------
