@@ -545,8 +545,8 @@ module gce_subdiv
   // Decision update
   // ==========================================================================
 
-  // A decision, a pick and an emission of one context never share a cycle.
-  // The context of a landing decision is not picked, and its emission waits.
+  // A decision shares its cycle with no pick and no emission of its context.
+  // That context is not picked, and its emission waits.
   logic [3:0]          dec_length;
   logic [3:0]          dec_flight;
   logic [ENTRY_W-1:0]  dec_first_index;
@@ -652,7 +652,9 @@ module gce_subdiv
   end
 
   // Store writes: the midpoint and one link on a failure, the accepted bit
-  // on a pass
+  // on a pass. Failures in front of an entry in test can push it past the
+  // second place, so unless it is first its link goes through the
+  // predecessor named in the tag.
   assign fill   = split;
   assign link   = split & !right_first;
   assign accept = pass & !dec_right_vertex_q;
