@@ -462,6 +462,9 @@ module gce_tb;
   longint last_point_cycle = 0;
   longint vertex_point_cycle = 0;
   longint last_segment_cycles = 0;
+  int watch_point = -1;
+  int watch_beats = 0;
+  longint watch_cycle = -1;
 
   function automatic int alt_frame(logic [35:0] entry, int a);
     return int'(entry[a*8 +: 8]);
@@ -571,6 +574,10 @@ module gce_tb;
         if (pt_tlast) last_segment_cycles = cycle - vertex_point_cycle;
         if (pt_tdata[33]) vertex_point_cycle = cycle;
         if (trace) $display("cycle %0d point %h last %b", cycle, pt_tdata, pt_tlast);
+        if (current_valid && point_index == watch_point && watch_cycle < 0) begin
+          watch_cycle = cycle;
+          watch_beats = beats_taken;
+        end
         take_point({pt_tlast, pt_tdata});
       end
     end
@@ -1193,7 +1200,7 @@ module gce_tb;
     // in the engine takes the same number of cycles in each of them.
     ready_mode = READY_ON;
     src_gap_percent = 0;
-    for (int k = 7; k < int'(info_mem[0]); k++) begin
+    for (int k = 7; k <= 8; k++) begin
       run_plan(k, k);
       wait_frames();
       if (k == 7) begin
@@ -1203,9 +1210,29 @@ module gce_tb;
                        k, last_segment_cycles, segment_cycles));
       end
     end
-    $display("last segment of frames 7 to %0d: %0d cycles", int'(info_mem[0]) - 1, segment_cycles);
+    $display("last segment of frames 7 and 8: %0d cycles", segment_cycles);
+    check_counts();
+
+    // A segment that splits down to depth 8, alone and then among deep
+    // segments, must finish well before the watchdog. The bounds are about
+    // twice the cycles that each frame takes.
+    for (int k = 9; k <= 10; k++) begin
+      longint begin_cycle;
+      int limit;
+      limit = k == 9 ? 6000 : 15000;
+      begin_cycle = cycle;
+      run_plan(k, k);
+      wait_frames(limit);
+      if (!frames_idle())
+        fail($sformatf("frame %0d with the depth-8 segment did not finish in %0d cycles", k, limit));
+      $display("frame %0d with the depth-8 segment: %0d cycles", k, cycle - begin_cycle);
+    end
     check_counts();
   endtask
+
+  // head, stored words, other contexts, vertex buffer with read registers
+  // and source slice
+  localparam int FULL_WINDOW_BEATS = 2 + 480 + 31 + 516 + 2;
 
   task automatic test_window_full();
     load_grid(0);
@@ -1221,6 +1248,41 @@ module gce_tb;
     check_counts();
     if (src_blocked == 0) fail("the source stream was never held back");
     $display("source beats held back in %0d cycles", src_blocked);
+
+    // Frame 3: the one-point segments after each deep segment arrive one
+    // every 21 cycles, so several close behind it while it is oldest.
+    src_gap_percent = 0;
+    src_pause = 20;
+    run_plan(3, 3);
+    wait_frames(40000);
+    src_pause = 0;
+    check_counts();
+
+    // Frame 4: a deep head, then one-point segments at full rate. The
+    // younger segments cannot release a point before the head's end vertex
+    // leaves, so the beats taken by then, less what the other 31 contexts,
+    // the vertex buffer and the slices can hold, were stored in the window.
+    // At least 480 stored words show that the head was still splitting with
+    // every context open and the window full.
+    watch_point = 1;
+    while (!pt_mem[f_pt_first(4) + watch_point][33]) watch_point++;
+    watch_cycle = -1;
+    begin
+      int beats_before;
+      beats_before = beats_taken;
+      run_plan(4, 4);
+      wait_frames(60000);
+      watch_beats -= beats_before;
+    end
+    $display("head of frame 4: %0d points, last one at %0d source beats",
+             watch_point, watch_beats);
+    if (watch_cycle < 0)
+      fail("end vertex of the head of frame 4 not seen");
+    else if (watch_beats < FULL_WINDOW_BEATS)
+      fail($sformatf("head of frame 4 ended after %0d source beats, before the window was full (%0d)",
+                     watch_beats, FULL_WINDOW_BEATS));
+    watch_point = -1;
+    check_counts();
   endtask
 
   task automatic test_backpressure();

@@ -479,7 +479,39 @@ def case_deep():
              for _ in range(max(LONE_CONTEXTS) - 1)]
     for context in LONE_CONTEXTS:
         case.frame(jumps[:context - 1] + [start, end], zero_pose, 0)
+
+    # frame 9: a zero-tolerance segment that fails tests at depth 7, alone;
+    # frame 10: the same segment between deep segments that keep the other
+    # contexts busy
+    start, end = deep_segment(case, rng, zero_pose, (60, 120))
+    case.frame([start, end], zero_pose, 0)
+    before = deep_chain(case, rng, zero_pose, 3)
+    after = deep_chain(case, rng, zero_pose, 3)
+    after[0] = (end[0], end[1], 0)
+    case.frame(before + [start, end] + after[1:], zero_pose, 0)
     return case
+
+
+def depth8_fails(log):
+    return sum(1 for d, fail in log if d == 7 and fail)
+
+
+def deep_segment(case, rng, pose, tests, span=SPAN, reach=None):
+    """A jump and a drawn segment whose tests at depth 7 fail several times,
+    with a test count in the given range."""
+    corrector = model.Corrector(case.poses[pose], case.grids[0])
+    while True:
+        x, y = rng.randint(-span, span), rng.randint(-span, span)
+        if reach is None:
+            step = rng.choice((150000, 400000, 1_000_000))
+            nx, ny = clip24(x + rng.randint(-step, step)), clip24(y + rng.randint(-step, step))
+        else:
+            nx, ny = clip24(-x + rng.randint(-reach, reach)), clip24(-y + rng.randint(-reach, reach))
+        log = []
+        _, found = model.subdivide(corrector, (x, y), (nx, ny), corrector((x, y)),
+                                   corrector((nx, ny)), log)
+        if tests[0] <= found <= tests[1] and depth8_fails(log) >= 4:
+            return (x, y, 0), (nx, ny, 1)
 
 
 LONE_CONTEXTS = (4, 5)
@@ -498,9 +530,9 @@ def lone_segment(case, rng, pose):
             return (x, y, 0), (nx, ny, 1)
 
 
-def deep_chain(case, rng, pose, count, tests=(40, 90), grid=0):
-    """Drawn segments that each reach depth 8 with a test count in the
-    given range."""
+def deep_chain(case, rng, pose, count, tests=(40, 90), grid=0, depth=7):
+    """Drawn segments with a test count in the given range whose deepest
+    test is at least at the given depth (7 reaches depth 8)."""
     corrector = model.Corrector(case.poses[pose], case.grids[grid])
     x, y = rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN)
     vertices = [(x, y, 0)]
@@ -512,7 +544,7 @@ def deep_chain(case, rng, pose, count, tests=(40, 90), grid=0):
         new_code = corrector((nx, ny))
         log = []
         _, found = model.subdivide(corrector, (x, y), (nx, ny), code, new_code, log)
-        if not tests[0] <= found <= tests[1] or max(d for d, _ in log) < 7:
+        if not tests[0] <= found <= tests[1] or max(d for d, _ in log) < depth:
             continue
         vertices.append((nx, ny, 1))
         x, y, code = nx, ny, new_code
@@ -544,7 +576,58 @@ def case_window_full():
         case.frame(head + one_point_segments(rng, count, head[-1][:2]), zero_pose, 0)
         assert case.frames[-1][3] >= count + 200
     case.frame(light_frame(case, rng, 8, zero_pose, 60), zero_pose, 0)
+
+    # frame 3: deep segments, each followed by one-point segments that are
+    # sent slowly, so that they close while the deep one is still open
+    vertices = []
+    corrector = model.Corrector(case.poses[zero_pose], case.grids[0])
+    x, y = rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN)
+    vertices.append((x, y, 0))
+    for _ in range(BYPASS_ROUNDS):
+        while True:
+            step = rng.choice((60000, 150000, 400000))
+            nx, ny = clip24(x + rng.randint(-step, step)), clip24(y + rng.randint(-step, step))
+            log = []
+            _, found = model.subdivide(corrector, (x, y), (nx, ny), corrector((x, y)),
+                                       corrector((nx, ny)), log)
+            if 60 <= found <= 90 and depth8_fails(log) >= 2:
+                break
+        vertices.append((nx, ny, 1))
+        vertices += near_points(rng, BYPASS_SHORT, (nx, ny))
+        x, y = vertices[-1][:2]
+    case.frame(vertices, zero_pose, 0)
+
+    # frame 4: a segment that fails tests at depth 7 up to its right end,
+    # then enough one-point segments to fill the reorder window, every
+    # context and the vertex buffer while it is still open
+    while True:
+        start, end = deep_segment(case, rng, zero_pose, (220, 255), reach=400000)
+        log = []
+        model.run_frame([start, end], case.poses[zero_pose], case.grids[0], log)
+        if depth8_fails(log[-len(log) // 5:]) >= 8:
+            break
+    case.frame([start, end] + near_points(rng, FULL_SHORT, end[:2], jumps=1.0), zero_pose, 0)
     return case
+
+
+BYPASS_ROUNDS = 3
+BYPASS_SHORT = 30
+FULL_SHORT = 1100
+
+
+def near_points(rng, count, centre, reach=20000, jumps=0.5):
+    """One-point segments close to a point: jumps and zero-length drawn
+    segments, so that they read few grid nodes."""
+    vertices = []
+    x, y = centre
+    for _ in range(count):
+        if rng.random() < jumps:
+            x = clip24(centre[0] + rng.randint(-reach, reach))
+            y = clip24(centre[1] + rng.randint(-reach, reach))
+            vertices.append((x, y, 0))
+        else:
+            vertices.append((x, y, 1))
+    return vertices
 
 
 def case_backpressure():
