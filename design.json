@@ -46,7 +46,8 @@
       "+test=reset_core",
       "+test=reset_ctl",
       "+test=reset_both",
-      "+test=workload"
+      "+test=workload",
+      "+test=collision"
     ]
   },
   "spec": "doc/spec.rst",

@@ -441,7 +441,7 @@ module gce_tb;
   // Each expected entry lists up to four frames whose point lists are
   // acceptable; the first one that matches every beat is taken.
 
-  typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_STRETCH} ready_mode_t;
+  typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_STRETCH, READY_SWEEP} ready_mode_t;
 
   logic [35:0] expect_queue[$];
   bit current_valid = 1'b0;
@@ -456,6 +456,9 @@ module gce_tb;
   int ready_percent = 100;
   int stretch_left = 0;
   bit stretch_high = 1'b1;
+  int sweep_hold = 0;
+  int sweep_left = 0;
+  int sweep_longest = 12;
   bit stall_seen = 1'b0;
   logic [64:0] stall_beat;
   longint first_point_cycle = -1;
@@ -558,6 +561,18 @@ module gce_tb;
           end
           stretch_left--;
           pt_tready = stretch_high;
+        end
+        READY_SWEEP: begin
+          // one ready cycle after each hold, the hold one cycle longer each
+          // time up to sweep_longest
+          if (sweep_left == 0) begin
+            pt_tready = 1'b1;
+            sweep_hold = sweep_hold % sweep_longest + 1;
+            sweep_left = sweep_hold;
+          end else begin
+            pt_tready = 1'b0;
+            sweep_left--;
+          end
         end
       endcase
 
@@ -1285,6 +1300,30 @@ module gce_tb;
     check_counts();
   endtask
 
+  // The window is filled while the points are held. Each ready cycle then
+  // frees about one word, which the oldest context takes for its next
+  // point, so its emissions fall at sweeping distances from its decisions.
+  task automatic test_collision();
+    write_reg(IRQ_ENABLE_ADDR, 32'h0);
+    load_grid(0);
+    src_gap_percent = 0;
+    watch_point = 1;
+    while (!pt_mem[f_pt_first(0) + watch_point][33]) watch_point++;
+    watch_cycle = -1;
+    ready_mode = READY_OFF;
+    run_plan(0, 0);
+    while (src_active || src_queue.size() > 0) @(tick);
+    ticks(2000);
+    sweep_longest = 41;
+    ready_mode = READY_SWEEP;
+    for (int waited = 0; watch_cycle < 0 && waited < 20000; waited++) @(tick);
+    if (watch_cycle < 0) fail("the head's end vertex did not leave in 20,000 cycles of sweep");
+    ready_mode = READY_ON;
+    watch_point = -1;
+    wait_frames();
+    check_counts();
+  endtask
+
   task automatic test_backpressure();
     logic [31:0] value;
     logic [31:0] enable;
@@ -1901,6 +1940,7 @@ module gce_tb;
       "reset_ctl":    test_reset_ctl();
       "reset_both":   test_reset_both();
       "workload":     test_workload();
+      "collision":    test_collision();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
     ticks(20);

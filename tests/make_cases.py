@@ -773,6 +773,22 @@ def case_reset_both():
     return case
 
 
+def case_collision():
+    # frame 0: a deep zero-tolerance head, then one-point segments that fill
+    # the reorder window while the point stream is held; the head's points
+    # then leave one at a time at sweeping intervals
+    case = Case("collision", 1212)
+    rng = case.rng
+    case.grid(smooth_grid(rng))
+    pose = case.pose(dict(RESET_POSE, a00=760, a11=760, k1=-30000, k2=8000, tol=0))
+    start, end = deep_segment(case, rng, pose, (220, 255), reach=400000)
+    case.frame([start, end] + near_points(rng, COLLISION_SHORT, end[:2], jumps=1.0), pose, 0)
+    return case
+
+
+COLLISION_SHORT = 560
+
+
 def workload_frame(case, rng, count, pose, grid):
     """A steady mix: short and long drawn segments with at most 45 tests
     each, some descending to depth 8 at the code clamp, and jumps."""
@@ -822,7 +838,7 @@ def main():
     os.makedirs(OUT, exist_ok=True)
     for build in (case_frames, case_grid_edges, case_deep, case_window_full,
                   case_backpressure, case_commits, case_grid_window, case_reset_core,
-                  case_reset_ctl, case_reset_both, case_workload):
+                  case_reset_ctl, case_reset_both, case_workload, case_collision):
         build().write()
 
 
