@@ -215,8 +215,9 @@ views: $(FLOW)/$(FINAL).odb
 # ----------------------------------------------------------------------------
 
 # Every testbench run in the four-state simulator, with the RTL's own
-# assertions on (the two-cycle macro reads among them). The sign-off bench
-# runs without assertions, so this is where they are checked.
+# assertions on (the two-cycle macro reads among them) and the entry store
+# checks of tb/gce_tb_store.sv bound into the subdivision unit. The sign-off
+# bench runs without either, so this is where they are checked.
 SIM_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 SIM_DIR   := $(BUILD)/sim
 SRAM_SIMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
@@ -227,7 +228,7 @@ sim:
 	@rm -rf $(SIM_DIR)
 	@mkdir -p $(SIM_DIR)
 	@{ echo "+define+FUNCTIONAL"; echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
-	   for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv; do echo $$file; done; } > $(SIM_DIR)/files.f
+	   for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv tb/gce_tb_store.sv; do echo $$file; done; } > $(SIM_DIR)/files.f
 	@failed=0; \
 	for run in $(SIM_RUNS); do \
 	  $(call simulate,$(SIM_DIR)/files.f,1,+test=$$run +period_ns=7.5,$(SIM_DIR)/$$run.log); \
