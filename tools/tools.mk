@@ -12,6 +12,10 @@ SIM_THREADS  ?= 2
 # Synthesis: $(call synthesize,OUT_DIR,LANES,SDC,SOURCES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1
 
+# Synthesis with each unit kept, and its table by unit: $(call synthesize_units,OUT_DIR,LANES,SDC,SOURCES)
+synthesize_units = $(SYNTH_TOOL) tools/synth_units.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 && \
+                   python3 tools/unit_table.py $(1)/cells_by_unit.rpt > $(1)/units.txt
+
 KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
