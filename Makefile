@@ -22,7 +22,7 @@ SETTINGS := flow/settings.tcl
 export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
-.PHONY: all synth floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
+.PHONY: all synth synth_units floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
         equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
         scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views
 
@@ -56,6 +56,15 @@ $(SYNTH)/gce.v: $(STAMPS)/synth.sha
 	@grep -h "FLOW-040" $(SYNTH)/synth.log
 
 synth: $(SYNTH)/gce.v
+
+# Size by unit. Every unit stays a module of its own, so the total comes out
+# a little above the flat build; no later step reads this netlist.
+UNITS := $(BUILD)/units
+
+synth_units:
+	@mkdir -p $(UNITS)
+	$(call synthesize_units,$(UNITS),$(LANES),$(FUNC_SDC),$(RTL))
+	@cat $(UNITS)/units.txt
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -411,6 +420,6 @@ ci:
 	test $$(grep -c " pass " $(CI_LOGS)/results) -eq $(words $(CI_SIGNOFF) $(CI_INDEPENDENT) $(CI_LAYOUT))
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(BUILD)/equivalence $(CI_LOGS)
+	rm -rf $(SYNTH) $(UNITS) $(FLOW) $(STAMPS) $(BUILD)/equivalence $(CI_LOGS)
 
 FORCE:
