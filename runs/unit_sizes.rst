@@ -1,0 +1,114 @@
+.. ============================================================================
+.. unit_sizes.rst: cells, flip-flops and area by unit
+.. ============================================================================
+
+======================================
+U01: size by unit after synthesis
+======================================
+
+1 Method
+========
+
+The RTL of main at commit a64cb41 (the same RTL as the frozen design) was
+synthesized at one lane and the slow corner with every unit under ``gce``
+kept as a module of its own, the subdivision contexts and the bicubic lane
+included (``make synth_units``). The settings, constraints and two-cycle
+macro reads are those of the flat build. The kept borders stop optimization
+across units, so the total is 187,843 cells against 184,492 in the flat
+build of the same RTL (1.8% more). The table counts standard cells, and the
+area is that of the standard cells before scan insertion. The 18 macros
+(1.092 mm2) are left out.
+
+2 Size by unit
+==============
+
+The units are held against the estimates of the Narberth-GCE
+architecture, section 4, taken at one lane (one bicubic lane), in the
+following table. A ratio above 1.5 is given a
+cause in section 3.
+
+=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
+Instance       Module          Cells    Flip-flops  Area (um2)    Est. cells Est. flops  Cell ratio  Flop ratio
+=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
+u_src_in       gce_src_in          406         103       7,599.3      1,000         300        0.41        0.34
+u_vbuf_unit    gce_vbuf            992         238      18,233.8      1,500         300        0.66        0.79
+u_subdiv       gce_subdiv       91,962      22,914   1,793,720.1     24,000      10,500        3.83        2.18
+u_keystone     gce_keystone     30,214       2,245     380,901.7     12,000       1,200        2.52        1.87
+u_radial       gce_radial        9,753         861     128,541.3      7,000         700        1.39        1.23
+u_bicubic      gce_bicubic      19,831       2,440     282,982.9     15,000       1,300        1.32        1.88
+u_chord        gce_chord        11,961         767     146,806.5      5,000         500        2.39        1.53
+u_rob_unit     gce_rob          17,297       6,512     430,209.4     14,000       5,400        1.24        1.21
+u_pt_out       gce_pt_out          192          67       4,427.9        500         150        0.38        0.45
+u_regs         gce_regs          5,077       1,196      92,796.9      5,000       2,400        1.02        0.50
+(top level)    gce                 140           8       1,475.1
+Total                          187,825      37,351   3,287,694.8     85,000      22,500        2.21        1.66
+=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
+
+Two units are split further in the following table.
+
+================================  =======  ==========  ============
+Part                              Cells    Flip-flops  Area (um2)
+================================  =======  ==========  ============
+Subdivision, 32 contexts           73,472      21,824   1,572,457.0
+Subdivision, issue and allocation  18,490       1,090     221,263.1
+Bicubic, one lane                  10,857         372     120,532.8
+Bicubic, address, banks, sum        8,974       2,068     162,450.1
+================================  =======  ==========  ============
+
+The totals report of the run reads:
+
+.. code-block:: text
+
+   cells 187843
+   registers 37351
+   area 4379715.638
+   worst slack -3.8588
+
+With the estimated layout the clock is missed by 2.26 ns, on the path from
+the subdivision's set register into the keystone partial products. The
+miss comes from the kept borders, because the set select in front of the
+keystone multipliers cannot be rebuilt across them. The flat build of the
+same RTL meets the clock by the same estimate (+0.17 ns).
+
+3 Causes
+========
+
+Subdivision (3.8 times the cells, 2.2 times the flip-flops). Each of the
+32 contexts holds 682 flip-flops: a list of ten entries (valid, state,
+9-bit position, 4-bit slot index), ten 32-bit corrected points in fixed
+slots, the head and start points, and the 48-bit source start and 50-bit
+difference. Every list entry has an insert and shift multiplexer in front
+of it, and every slot a load multiplexer. The issue and allocation part
+holds the 496-bit age matrix and the 32-way selects of the picked and
+decided context. This unit is being rebuilt as records with a shared entry
+store and is counted again after that.
+
+Keystone (2.5 times the cells, 1.9 times the flip-flops). The six 24 by 24
+matrix products are built as twelve 24 by 12 multipliers behind a 300-bit
+set multiplexer, and their twelve 36-bit halves are registered (432
+flip-flops). The scale of nx and ny by the 17-bit reciprocal takes two
+41 by 9 and two 41 by 8 multipliers with a 58-bit add, and two 58-bit
+arithmetic shifters of 1 to 40 places with 58-bit range checks. The
+reciprocal adds a 40-bit leading-one search, a 40-bit normalizing shifter,
+a 128-entry seed table and two 17 by 17-18 Newton products. Of the
+flip-flops, 810 carry the 81-bit side band through ten stages and 492 carry
+the 41-bit nx and ny from stage 2 to stage 7.
+
+Chord test (2.4 times the cells, 1.5 times the flip-flops). Two 17 by 17
+cross products and two 17 by 17 squares, the square of the 33-bit cross
+magnitude in three parts (16 by 16, 16 by 17, 17 by 17), the 57-bit bound
+as a 24 by 16 and a 24 by 17 product, and a 68-bit sum of five operands of
+which only the sign is used. The stage 4 partial products take 181
+flip-flops and the galvo point carried for six stages 192.
+
+Bicubic (1.9 times the flip-flops). The side band passes nine registers
+(about 710 flip-flops), the 16 banks have 512 read registers, the 18-bit
+base codes pass eight registers (288), and the column weights are held
+twice (112) to halve their fan-out, which one lane does not need.
+
+4 Not covered
+=============
+
+The subdivision rows stand for the present contexts only. The table is
+not a layout figure: clock gates, scan flip-flops and repair buffers come
+later.
