@@ -32,15 +32,18 @@ module gce_keystone
   // Reciprocal seed table
   // --------------------------------------------------------------------------
 
-  function automatic logic [128*17-1:0] seed_table();
-    logic [128*17-1:0] table_bits;
+  // Every seed lies in [2^16, 2^17), so its top bit is left out
+  function automatic logic [128*16-1:0] seed_table();
+    logic [128*16-1:0] table_bits;
+    logic [32:0]       seed;
     for (int i = 0; i < 128; i++) begin
-      table_bits[i*17 +: 17] = 17'((33'd1 << 25) / 33'(257 + 2 * i));
+      seed = (33'd1 << 25) / 33'(257 + 2 * i);
+      table_bits[i*16 +: 16] = seed[15:0];
     end
     return table_bits;
   endfunction
 
-  localparam logic [128*17-1:0] SEED = seed_table();
+  localparam logic [128*16-1:0] SEED = seed_table();
 
   // --------------------------------------------------------------------------
   // Valid chain and stage clocks
@@ -212,11 +215,13 @@ module gce_keystone
   // Stage 4: normalization and seed
   // --------------------------------------------------------------------------
 
+  // The mantissa and seed both lie in [2^16, 2^17), so their constant top
+  // bits are not registered
   logic [39:0]        normalized;
   logic [6:0]         seed_index;
   logic               fault_s4;
-  logic [16:0]        mantissa_s4;
-  logic [16:0]        seed_s4;
+  logic [15:0]        mantissa_s4;
+  logic [15:0]        seed_s4;
   logic [5:0]         exponent_s4;
   logic signed [40:0] nx_s4;
   logic signed [40:0] ny_s4;
@@ -238,8 +243,8 @@ module gce_keystone
       set_s4      <= set_s3;
       side_s4     <= side_s3;
       fault_s4    <= fault_s3;
-      mantissa_s4 <= normalized[39:23];
-      seed_s4     <= SEED[seed_index*17 +: 17];
+      mantissa_s4 <= normalized[38:23];
+      seed_s4     <= SEED[seed_index*16 +: 16];
       exponent_s4 <= exponent_s3;
       nx_s4       <= nx_s3;
       ny_s4       <= ny_s3;
@@ -251,16 +256,18 @@ module gce_keystone
   // --------------------------------------------------------------------------
 
   // 2^18 - ((m * r0) >> 16) is taken as a ceiling of the negated product,
-  // so the subtraction sits inside the multiplier tree
-  logic [34:0]        residual_full;
+  // so the subtraction sits inside the multiplier tree. The residual always
+  // lies within 2^17 - 507 and 2^17 + 511, so only its offset from 2^17 is
+  // kept, as 10 signed bits, and the product is built modulo 2^26.
+  logic [25:0]        residual_full;
   logic               fault_s5;
-  logic [17:0]        residual_s5;
-  logic [16:0]        seed_s5;
+  logic signed [9:0]  residual_s5;
+  logic [15:0]        seed_s5;
   logic [5:0]         exponent_s5;
   logic signed [40:0] nx_s5;
   logic signed [40:0] ny_s5;
 
-  assign residual_full = 35'h4_0000_ffff - 35'(mantissa_s4) * 35'(seed_s4);
+  assign residual_full = 26'hffff - 26'({1'b1, mantissa_s4}) * 26'({1'b1, seed_s4});
 
   always_ff @(posedge stage_clk[5] or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,7 +283,7 @@ module gce_keystone
       set_s5      <= set_s4;
       side_s5     <= side_s4;
       fault_s5    <= fault_s4;
-      residual_s5 <= residual_full[33:16];
+      residual_s5 <= residual_full[25:16];
       seed_s5     <= seed_s4;
       exponent_s5 <= exponent_s4;
       nx_s5       <= nx_s4;
@@ -288,14 +295,18 @@ module gce_keystone
   // Stage 6: Newton step
   // --------------------------------------------------------------------------
 
-  logic [34:0]        reciprocal_full;
+  // r0 * (2^17 + d) >> 17 is r0 + ((r0 * d) >> 17). The result lies in
+  // [2^16, 2^17), so its top bit is not registered.
+  logic signed [27:0] correction_full;
+  logic [15:0]        reciprocal_next;
   logic               fault_s6;
-  logic [16:0]        reciprocal_s6;
+  logic [15:0]        reciprocal_s6;
   logic [5:0]         exponent_s6;
   logic signed [40:0] nx_s6;
   logic signed [40:0] ny_s6;
 
-  assign reciprocal_full = 35'(seed_s5) * 35'(residual_s5);
+  assign correction_full = $signed({1'b0, 1'b1, seed_s5}) * residual_s5;
+  assign reciprocal_next = seed_s5 + 16'(correction_full >>> 17);
 
   always_ff @(posedge stage_clk[6] or negedge rst_n) begin
     if (!rst_n) begin
@@ -310,7 +321,7 @@ module gce_keystone
       set_s6        <= set_s5;
       side_s6       <= side_s5;
       fault_s6      <= fault_s5;
-      reciprocal_s6 <= reciprocal_full[33:17];
+      reciprocal_s6 <= reciprocal_next;
       exponent_s6   <= exponent_s5;
       nx_s6         <= nx_s5;
       ny_s6         <= ny_s5;
@@ -325,7 +336,7 @@ module gce_keystone
   // is added into the lower one in the next stage
   logic               fault_s7;
   logic [5:0]         exponent_s7;
-  logic [7:0]         reciprocal_high;
+  logic [6:0]         reciprocal_high;
   logic signed [49:0] px_low;
   logic signed [49:0] py_low;
   logic signed [40:0] nx_s7;
@@ -347,7 +358,7 @@ module gce_keystone
       side_s7         <= side_s6;
       fault_s7        <= fault_s6;
       exponent_s7     <= exponent_s6;
-      reciprocal_high <= reciprocal_s6[16:9];
+      reciprocal_high <= reciprocal_s6[15:9];
       px_low          <= nx_s6 * $signed({1'b0, reciprocal_s6[8:0]});
       py_low          <= ny_s6 * $signed({1'b0, reciprocal_s6[8:0]});
       nx_s7           <= nx_s6;
@@ -377,8 +388,8 @@ module gce_keystone
       side_s8  <= side_s7;
       fault_s8 <= fault_s7;
       shift_s8 <= exponent_s7 + 6'd1;
-      px_s8    <= ((58'(nx_s7) * $signed({1'b0, reciprocal_high})) <<< 9) + 58'(px_low);
-      py_s8    <= ((58'(ny_s7) * $signed({1'b0, reciprocal_high})) <<< 9) + 58'(py_low);
+      px_s8    <= ((58'(nx_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 58'(px_low);
+      py_s8    <= ((58'(ny_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 58'(py_low);
     end
   end
 
