@@ -126,8 +126,9 @@ module gce_chord
   // Stage 2: products
   // --------------------------------------------------------------------------
 
-  logic signed [33:0] cross_a;
-  logic signed [33:0] cross_b;
+  // Both products stay within +-(2^16 - 1)^2
+  logic signed [32:0] cross_a;
+  logic signed [32:0] cross_b;
   logic signed [16:0] length_x;
   logic signed [16:0] length_y;
   logic [31:0]        length_xx;
@@ -166,13 +167,20 @@ module gce_chord
   // Stage 3: cross product magnitude, squared length and tolerance
   // --------------------------------------------------------------------------
 
-  logic [32:0]       cross_abs;
+  // The cross product is twice the area of a triangle inside the code
+  // square, so its magnitude is at most (2^16 - 1)^2. The bound tol^2 * n
+  // stays below 2^57, so a magnitude of 2^29 or more always fails and only
+  // the low 29 bits are squared.
+  logic [31:0]       cross_diff;
+  logic [28:0]       cross_abs;
+  logic              cross_big;
   logic [32:0]       length_sq;
   logic              chord_zero_s3;
   logic [COEF_W-1:0] coef_s3;
   logic [11:0]       tolerance;
 
-  assign coef_s3   = set_s2 ? coef1 : coef0;
+  assign coef_s3    = set_s2 ? coef1 : coef0;
+  assign cross_diff = (cross_a >= cross_b) ? 32'(cross_a - cross_b) : 32'(cross_b - cross_a);
   assign tolerance = coef_s3[TOL_LSB +: TOL_W];
 
   always_ff @(posedge stage_clk[3] or negedge rst_n) begin
@@ -182,6 +190,7 @@ module gce_chord
       y_s3          <= '0;
       tol_sq_s3     <= '0;
       cross_abs     <= '0;
+      cross_big     <= 1'b0;
       length_sq     <= '0;
       chord_zero_s3 <= 1'b0;
     end else begin
@@ -189,7 +198,8 @@ module gce_chord
       x_s3          <= x_s2;
       y_s3          <= y_s2;
       tol_sq_s3     <= 24'(tolerance) * 24'(tolerance);
-      cross_abs     <= (cross_a >= cross_b) ? 33'(cross_a - cross_b) : 33'(cross_b - cross_a);
+      cross_abs     <= cross_diff[28:0];
+      cross_big     <= cross_diff[31:29] != 3'd0;
       length_sq     <= 33'(length_xx) + 33'(length_yy);
       chord_zero_s3 <= chord_zero_s2;
     end
@@ -199,9 +209,10 @@ module gce_chord
   // Stage 4: partial products of both sides
   // --------------------------------------------------------------------------
 
-  logic [31:0] cross_hh;
-  logic [32:0] cross_hl;
+  logic [23:0] cross_hh;
+  logic [28:0] cross_hl;
   logic [33:0] cross_ll;
+  logic        cross_big_s4;
   logic [39:0] bound_h;
   logic [40:0] bound_l;
   logic        mid_fail;
@@ -215,6 +226,7 @@ module gce_chord
       cross_hh      <= '0;
       cross_hl      <= '0;
       cross_ll      <= '0;
+      cross_big_s4  <= 1'b0;
       bound_h       <= '0;
       bound_l       <= '0;
       mid_fail      <= 1'b0;
@@ -223,9 +235,10 @@ module gce_chord
       side_s4       <= side_s3;
       x_s4          <= x_s3;
       y_s4          <= y_s3;
-      cross_hh      <= 32'(cross_abs[32:17]) * 32'(cross_abs[32:17]);
-      cross_hl      <= 33'(cross_abs[32:17]) * 33'(cross_abs[16:0]);
+      cross_hh      <= 24'(cross_abs[28:17]) * 24'(cross_abs[28:17]);
+      cross_hl      <= 29'(cross_abs[28:17]) * 29'(cross_abs[16:0]);
       cross_ll      <= 34'(cross_abs[16:0]) * 34'(cross_abs[16:0]);
+      cross_big_s4  <= cross_big;
       bound_h       <= 40'(tol_sq_s3) * 40'(length_sq[32:17]);
       bound_l       <= 41'(tol_sq_s3) * 41'(length_sq[16:0]);
       mid_fail      <= length_sq > 33'(tol_sq_s3);
@@ -239,12 +252,12 @@ module gce_chord
 
   // The squared cross product is compared with the bound as one signed sum of
   // the partial products, so only the sign is built
-  logic signed [67:0] margin;
+  logic signed [58:0] margin;
   logic               fail_next;
   logic               fail_s5;
 
-  assign margin = (68'(bound_h) << 17) + 68'(bound_l)
-                - (68'(cross_hh) << 34) - (68'(cross_hl) << 18) - 68'(cross_ll);
+  assign margin = (59'(bound_h) << 17) + 59'(bound_l)
+                - (59'(cross_hh) << 34) - (59'(cross_hl) << 18) - 59'(cross_ll);
 
   always_comb begin
     if (!side_s4[SIDE_TEST]) begin
@@ -252,7 +265,7 @@ module gce_chord
     end else if (chord_zero_s4) begin
       fail_next = mid_fail;
     end else begin
-      fail_next = margin < 0;
+      fail_next = cross_big_s4 || margin < 0;
     end
   end
 
