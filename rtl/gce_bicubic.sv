@@ -468,8 +468,7 @@ module gce_bicubic
   logic              row_clk;
   logic [15:0][31:0] read_data;
   logic [3:0][13:0]  row_weight;
-  logic [3:0][13:0]  column_weight_x;
-  logic [3:0][13:0]  column_weight_y;
+  logic [3:0][13:0]  column_weight;
   logic [17:0]       base_x_r;
   logic [17:0]       base_y_r;
   logic              set_r;
@@ -502,19 +501,16 @@ module gce_bicubic
     end
   end
 
-  // One copy of the column weights per axis halves their fan-out
   always_ff @(posedge stage_clk[ST_READ] or negedge rst_n) begin
     if (!rst_n) begin
-      column_weight_x <= '0;
-      column_weight_y <= '0;
+      column_weight   <= '0;
       base_x_r        <= '0;
       base_y_r        <= '0;
       set_r           <= 1'b0;
       side_r          <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        column_weight_x[p] <= weight_col_w[2'(p) - phase_col_w];
-        column_weight_y[p] <= weight_col_w[2'(p) - phase_col_w];
+        column_weight[p] <= weight_col_w[2'(p) - phase_col_w];
       end
       base_x_r <= base_x_w;
       base_y_r <= base_y_w;
@@ -527,8 +523,8 @@ module gce_bicubic
   // Lanes
   // --------------------------------------------------------------------------
 
-  logic signed [34:0] vertical_x [LANES];
-  logic signed [34:0] vertical_y [LANES];
+  logic signed [32:0] vertical_x [LANES];
+  logic signed [32:0] vertical_y [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     gce_bicubic_lane u_lane (
@@ -537,8 +533,7 @@ module gce_bicubic
       .scan_en         (scan_en),
       .enable          (enable[ST_LANE1+2:ST_LANE1]),
       .row             (read_data[4*l +: 4]),
-      .column_weight_x (column_weight_x),
-      .column_weight_y (column_weight_y),
+      .column_weight   (column_weight),
       .row_weight      (row_weight[l]),
       .vertical_x      (vertical_x[l]),
       .vertical_y      (vertical_y[l])
@@ -606,17 +601,18 @@ module gce_bicubic
   // Lane sum
   // --------------------------------------------------------------------------
 
-  logic signed [36:0] lane_sum_x;
-  logic signed [36:0] lane_sum_y;
-  logic signed [36:0] pass_x;
-  logic signed [36:0] pass_y;
+  // Every partial sum of the four rows stays below 2^32 in magnitude
+  logic signed [32:0] lane_sum_x;
+  logic signed [32:0] lane_sum_y;
+  logic signed [32:0] pass_x;
+  logic signed [32:0] pass_y;
 
   always_comb begin
     lane_sum_x = '0;
     lane_sum_y = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane_sum_x = lane_sum_x + 37'(vertical_x[l]);
-      lane_sum_y = lane_sum_y + 37'(vertical_y[l]);
+      lane_sum_x = lane_sum_x + vertical_x[l];
+      lane_sum_y = lane_sum_y + vertical_y[l];
     end
   end
 
@@ -634,8 +630,8 @@ module gce_bicubic
   // Pass accumulation
   // --------------------------------------------------------------------------
 
-  logic signed [36:0] total_x;
-  logic signed [36:0] total_y;
+  logic signed [32:0] total_x;
+  logic signed [32:0] total_y;
   logic [17:0]        base_x_s;
   logic [17:0]        base_y_s;
   logic               set_s;
@@ -651,8 +647,8 @@ module gce_bicubic
       set_s    <= 1'b0;
       side_s   <= '0;
     end else begin
-      total_x  <= (meta_l4.first ? 37'sd0 : total_x) + pass_x;
-      total_y  <= (meta_l4.first ? 37'sd0 : total_y) + pass_y;
+      total_x  <= (meta_l4.first ? 33'sd0 : total_x) + pass_x;
+      total_y  <= (meta_l4.first ? 33'sd0 : total_y) + pass_y;
       last_s   <= meta_l4.last;
       base_x_s <= meta_l4.base_x;
       base_y_s <= meta_l4.base_y;
@@ -665,9 +661,9 @@ module gce_bicubic
   // Galvo code
   // --------------------------------------------------------------------------
 
-  function automatic logic [15:0] galvo_code(logic [17:0] base, logic signed [36:0] total);
+  function automatic logic [15:0] galvo_code(logic [17:0] base, logic signed [32:0] total);
     logic signed [19:0] code;
-    code = 20'($signed(base)) + 20'($signed(total[36:18]));
+    code = 20'($signed(base)) + 20'($signed(total[32:18]));
     if (code < 0) begin
       return '0;
     end

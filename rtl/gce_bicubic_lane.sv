@@ -9,12 +9,11 @@ module gce_bicubic_lane (
 
   input  logic [2:0]         enable,
   input  logic [3:0][31:0]   row,
-  input  logic [3:0][13:0]   column_weight_x,
-  input  logic [3:0][13:0]   column_weight_y,
+  input  logic [3:0][13:0]   column_weight,
   input  logic [13:0]        row_weight,
 
-  output logic signed [34:0] vertical_x,
-  output logic signed [34:0] vertical_y
+  output logic signed [32:0] vertical_x,
+  output logic signed [32:0] vertical_y
 );
 
   logic [2:0] stage_clk;
@@ -32,8 +31,10 @@ module gce_bicubic_lane (
   // Column products
   // --------------------------------------------------------------------------
 
-  logic signed [29:0] product_x [4];
-  logic signed [29:0] product_y [4];
+  // Replicated weights stay within +-4,398 and their absolute sum within
+  // 5,120, so a product fits 29 bits, a row sum 29 and a lane result 33
+  logic signed [28:0] product_x [4];
+  logic signed [28:0] product_y [4];
   logic [13:0]        row_weight_p;
 
   always_ff @(posedge stage_clk[0] or negedge rst_n) begin
@@ -45,8 +46,8 @@ module gce_bicubic_lane (
       row_weight_p <= '0;
     end else begin
       for (int j = 0; j < 4; j++) begin
-        product_x[j] <= $signed(column_weight_x[j]) * $signed(row[j][15:0]);
-        product_y[j] <= $signed(column_weight_y[j]) * $signed(row[j][31:16]);
+        product_x[j] <= $signed(column_weight[j]) * $signed(row[j][15:0]);
+        product_y[j] <= $signed(column_weight[j]) * $signed(row[j][31:16]);
       end
       row_weight_p <= row_weight;
     end
@@ -56,14 +57,14 @@ module gce_bicubic_lane (
   // Horizontal sum
   // --------------------------------------------------------------------------
 
-  logic signed [31:0] sum_x;
-  logic signed [31:0] sum_y;
+  logic signed [28:0] sum_x;
+  logic signed [28:0] sum_y;
   logic signed [20:0] horizontal_x;
   logic signed [20:0] horizontal_y;
   logic [13:0]        row_weight_h;
 
-  assign sum_x = 32'(product_x[0]) + 32'(product_x[1]) + 32'(product_x[2]) + 32'(product_x[3]);
-  assign sum_y = 32'(product_y[0]) + 32'(product_y[1]) + 32'(product_y[2]) + 32'(product_y[3]);
+  assign sum_x = product_x[0] + product_x[1] + product_x[2] + product_x[3];
+  assign sum_y = product_y[0] + product_y[1] + product_y[2] + product_y[3];
 
   always_ff @(posedge stage_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
