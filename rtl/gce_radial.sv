@@ -153,11 +153,12 @@ module gce_radial
   // Stage 4: r to the fourth and first-order term
   // --------------------------------------------------------------------------
 
+  // k1 * r2 stays below 2^35 in magnitude, so term1 fits 20 bits
   logic [COEF_W-1:0]  coef_s4;
   logic [35:0]        r2_squared;
-  logic signed [36:0] k1_r2;
+  logic signed [35:0] k1_r2;
   logic [19:0]        r4;
-  logic signed [20:0] term1;
+  logic signed [19:0] term1;
 
   assign coef_s4    = set_s3 ? coef1 : coef0;
   assign r2_squared = 36'(r2) * 36'(r2);
@@ -177,7 +178,7 @@ module gce_radial
       dx_s4   <= dx_s3;
       dy_s4   <= dy_s3;
       r4      <= r2_squared[35:16];
-      term1   <= k1_r2[36:16];
+      term1   <= k1_r2[35:16];
     end
   end
 
@@ -186,22 +187,23 @@ module gce_radial
   // --------------------------------------------------------------------------
 
   // 2^16 + term1 enters the product as an addend, so the floor of the k2
-  // product and the sum come out of one tree
+  // product and the sum come out of one tree. The sum stays below 2^38 in
+  // magnitude.
   logic [COEF_W-1:0]  coef_s5;
-  logic signed [39:0] scale_full;
-  logic signed [23:0] scale_sum;
+  logic signed [38:0] scale_full;
+  logic signed [22:0] scale_sum;
   logic [17:0]        scale_next;
   logic [17:0]        scale;
 
   assign coef_s5    = set_s4 ? coef1 : coef0;
   assign scale_full = $signed(coef_s5[K2_LSB +: 18]) * $signed({1'b0, r4})
-                    + ((40'(term1) + 40'sd65536) <<< 16);
-  assign scale_sum = scale_full[39:16];
+                    + ((39'(term1) + 39'sd65536) <<< 16);
+  assign scale_sum = scale_full[38:16];
 
   always_comb begin
     if (scale_sum < 0) begin
       scale_next = '0;
-    end else if (scale_sum > 24'sd262143) begin
+    end else if (scale_sum > 23'sd262143) begin
       scale_next = 18'h3ffff;
     end else begin
       scale_next = scale_sum[17:0];
