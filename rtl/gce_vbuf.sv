@@ -96,11 +96,17 @@ module gce_vbuf
   logic              queue_push;
   logic              queue_pop;
   logic              out_free;
+  logic [VTX_W-1:0]  queue_head_data;
 
   // Macro data is taken on the second edge after its read (two-cycle path).
   assign queue_push = read_d2_q;
   assign out_free   = !vert_valid | vert_ready;
   assign queue_pop  = out_free & (queue_count_q != '0);
+
+  // Under a long stall all three entries fill behind the output register, so
+  // the queue keeps three. Its head wraps at 2, and the read is built as a
+  // three-way select so that no index passes the end.
+  assign queue_head_data = (queue_head_q == 2'd2) ? queue_q[2] : queue_q[queue_head_q[0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,7 +135,7 @@ module gce_vbuf
     end else if (out_free) begin
       vert_valid <= queue_count_q != '0;
       if (queue_count_q != '0) begin
-        vert_data <= queue_q[queue_head_q];
+        vert_data <= queue_head_data;
       end
     end
   end
