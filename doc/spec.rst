@@ -185,11 +185,15 @@ computes exactly the steps below.
    r0 = floor(2^25 / (257 + 2*i))             seed table, 128 entries
    t  = (m * r0) >> 16
    r1 = (r0 * (2^18 - t)) >> 17               one Newton step
-   u  = sat18((nx * r1) >> (e + 1))
-   v  = sat18((ny * r1) >> (e + 1))
+   sx = clamp((nx << 22) >> e, -2^24, 2^24 - 1)
+   sy = clamp((ny << 22) >> e, -2^24, 2^24 - 1)
+   u  = sat18((sx * r1) >> 23)
+   v  = sat18((sy * r1) >> 23)
 
 ``r1`` is an estimate of 2^33 / m, so ``u`` is nx / w with 16 fraction
-bits. The identity setting is a00 = a11 = 256, a22 = 65536 and the rest 0,
+bits. The numerators are scaled by the exponent of w before the product
+and limited to 25 bits. Where the limit acts, u and v saturate in any
+case. The identity setting is a00 = a11 = 256, a22 = 65536 and the rest 0,
 which gives u close to X / 256 (in units of 2^-16). The estimate is
 slightly low, so X = 256 gives u = 0 there. A denominator below 1 is
 clamped and raises IRQ_STATUS.DENOM_FAULT.

@@ -60,6 +60,10 @@ def reciprocal(wc):
     return e, r1
 
 
+def scale25(n, e):
+    return clamp((n << 22) >> e, -(1 << 24), (1 << 24) - 1)
+
+
 def keystone(coef, x, y):
     """Returns (u, v, fault)."""
     nx = (coef["a00"] * x + coef["a01"] * y + coef["a02"] * 65536) >> 8
@@ -68,8 +72,8 @@ def keystone(coef, x, y):
     fault = w < 1
     wc = clamp(w, 1, (1 << 40) - 1)
     e, r1 = reciprocal(wc)
-    u = sat18((nx * r1) >> (e + 1))
-    v = sat18((ny * r1) >> (e + 1))
+    u = sat18((scale25(nx, e) * r1) >> 23)
+    v = sat18((scale25(ny, e) * r1) >> 23)
     return u, v, fault
 
 

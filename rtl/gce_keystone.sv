@@ -212,22 +212,38 @@ module gce_keystone
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: normalization and seed
+  // Stage 4: normalization, seed and numerator scale
   // --------------------------------------------------------------------------
 
   // The mantissa and seed both lie in [2^16, 2^17), so their constant top
   // bits are not registered
   logic [39:0]        normalized;
   logic [6:0]         seed_index;
+  logic signed [62:0] nx_wide;
+  logic signed [62:0] ny_wide;
   logic               fault_s4;
   logic [15:0]        mantissa_s4;
   logic [15:0]        seed_s4;
-  logic [5:0]         exponent_s4;
-  logic signed [40:0] nx_s4;
-  logic signed [40:0] ny_s4;
+  logic signed [24:0] nx_s4;
+  logic signed [24:0] ny_s4;
 
   assign normalized = wc_s3 << (6'd39 - exponent_s3);
   assign seed_index = normalized[38:32];
+
+  // nx * 2^(22 - e) limited to 25 bits. Beyond that limit u saturates
+  // either way, so the limit changes no result.
+  assign nx_wide = $signed({nx_s3, 22'd0}) >>> exponent_s3;
+  assign ny_wide = $signed({ny_s3, 22'd0}) >>> exponent_s3;
+
+  function automatic logic [24:0] clamp25(logic signed [62:0] value);
+    if (value > 63'sd16777215) begin
+      return 25'h0ffffff;
+    end
+    if (value < -63'sd16777216) begin
+      return 25'h1000000;
+    end
+    return value[24:0];
+  endfunction
 
   always_ff @(posedge stage_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,7 +252,6 @@ module gce_keystone
       fault_s4    <= 1'b0;
       mantissa_s4 <= '0;
       seed_s4     <= '0;
-      exponent_s4 <= '0;
       nx_s4       <= '0;
       ny_s4       <= '0;
     end else begin
@@ -245,9 +260,8 @@ module gce_keystone
       fault_s4    <= fault_s3;
       mantissa_s4 <= normalized[38:23];
       seed_s4     <= SEED[seed_index*16 +: 16];
-      exponent_s4 <= exponent_s3;
-      nx_s4       <= nx_s3;
-      ny_s4       <= ny_s3;
+      nx_s4       <= clamp25(nx_wide);
+      ny_s4       <= clamp25(ny_wide);
     end
   end
 
@@ -263,9 +277,8 @@ module gce_keystone
   logic               fault_s5;
   logic signed [9:0]  residual_s5;
   logic [15:0]        seed_s5;
-  logic [5:0]         exponent_s5;
-  logic signed [40:0] nx_s5;
-  logic signed [40:0] ny_s5;
+  logic signed [24:0] nx_s5;
+  logic signed [24:0] ny_s5;
 
   assign residual_full = 26'hffff - 26'({1'b1, mantissa_s4}) * 26'({1'b1, seed_s4});
 
@@ -276,7 +289,6 @@ module gce_keystone
       fault_s5    <= 1'b0;
       residual_s5 <= '0;
       seed_s5     <= '0;
-      exponent_s5 <= '0;
       nx_s5       <= '0;
       ny_s5       <= '0;
     end else begin
@@ -285,7 +297,6 @@ module gce_keystone
       fault_s5    <= fault_s4;
       residual_s5 <= residual_full[25:16];
       seed_s5     <= seed_s4;
-      exponent_s5 <= exponent_s4;
       nx_s5       <= nx_s4;
       ny_s5       <= ny_s4;
     end
@@ -301,9 +312,8 @@ module gce_keystone
   logic [15:0]        reciprocal_next;
   logic               fault_s6;
   logic [15:0]        reciprocal_s6;
-  logic [5:0]         exponent_s6;
-  logic signed [40:0] nx_s6;
-  logic signed [40:0] ny_s6;
+  logic signed [24:0] nx_s6;
+  logic signed [24:0] ny_s6;
 
   assign correction_full = $signed({1'b0, 1'b1, seed_s5}) * residual_s5;
   assign reciprocal_next = seed_s5 + 16'(correction_full >>> 17);
@@ -314,7 +324,6 @@ module gce_keystone
       side_s6       <= '0;
       fault_s6      <= 1'b0;
       reciprocal_s6 <= '0;
-      exponent_s6   <= '0;
       nx_s6         <= '0;
       ny_s6         <= '0;
     end else begin
@@ -322,7 +331,6 @@ module gce_keystone
       side_s6       <= side_s5;
       fault_s6      <= fault_s5;
       reciprocal_s6 <= reciprocal_next;
-      exponent_s6   <= exponent_s5;
       nx_s6         <= nx_s5;
       ny_s6         <= ny_s5;
     end
@@ -332,22 +340,20 @@ module gce_keystone
   // Stage 7: scale by the low reciprocal bits
   // --------------------------------------------------------------------------
 
-  // The 41x17 scale products are split at reciprocal bit 9, and the upper part
+  // The 25x17 scale products are split at reciprocal bit 9, and the upper part
   // is added into the lower one in the next stage
   logic               fault_s7;
-  logic [5:0]         exponent_s7;
   logic [6:0]         reciprocal_high;
-  logic signed [49:0] px_low;
-  logic signed [49:0] py_low;
-  logic signed [40:0] nx_s7;
-  logic signed [40:0] ny_s7;
+  logic signed [33:0] px_low;
+  logic signed [33:0] py_low;
+  logic signed [24:0] nx_s7;
+  logic signed [24:0] ny_s7;
 
   always_ff @(posedge stage_clk[7] or negedge rst_n) begin
     if (!rst_n) begin
       set_s7          <= 1'b0;
       side_s7         <= '0;
       fault_s7        <= 1'b0;
-      exponent_s7     <= '0;
       reciprocal_high <= '0;
       px_low          <= '0;
       py_low          <= '0;
@@ -357,7 +363,6 @@ module gce_keystone
       set_s7          <= set_s6;
       side_s7         <= side_s6;
       fault_s7        <= fault_s6;
-      exponent_s7     <= exponent_s6;
       reciprocal_high <= reciprocal_s6[15:9];
       px_low          <= nx_s6 * $signed({1'b0, reciprocal_s6[8:0]});
       py_low          <= ny_s6 * $signed({1'b0, reciprocal_s6[8:0]});
@@ -371,46 +376,43 @@ module gce_keystone
   // --------------------------------------------------------------------------
 
   logic               fault_s8;
-  logic [5:0]         shift_s8;
-  logic signed [57:0] px_s8;
-  logic signed [57:0] py_s8;
+  logic signed [41:0] px_s8;
+  logic signed [41:0] py_s8;
 
   always_ff @(posedge stage_clk[8] or negedge rst_n) begin
     if (!rst_n) begin
       set_s8   <= 1'b0;
       side_s8  <= '0;
       fault_s8 <= 1'b0;
-      shift_s8 <= '0;
       px_s8    <= '0;
       py_s8    <= '0;
     end else begin
       set_s8   <= set_s7;
       side_s8  <= side_s7;
       fault_s8 <= fault_s7;
-      shift_s8 <= exponent_s7 + 6'd1;
-      px_s8    <= ((58'(nx_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 58'(px_low);
-      py_s8    <= ((58'(ny_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 58'(py_low);
+      px_s8    <= ((42'(nx_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 42'(px_low);
+      py_s8    <= ((42'(ny_s7) * $signed({2'b01, reciprocal_high})) <<< 9) + 42'(py_low);
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: exponent shift and range check
+  // Stage 9: scale shift and range check
   // --------------------------------------------------------------------------
 
   // Only the low 18 bits and the saturation flags are kept
-  logic signed [57:0] shifted_u;
-  logic signed [57:0] shifted_v;
+  logic signed [41:0] shifted_u;
+  logic signed [41:0] shifted_v;
   logic               fault_s9;
   logic [17:0]        low_u;
   logic [17:0]        low_v;
   logic [1:0]         clip_u;
   logic [1:0]         clip_v;
 
-  assign shifted_u = px_s8 >>> shift_s8;
-  assign shifted_v = py_s8 >>> shift_s8;
+  assign shifted_u = px_s8 >>> 23;
+  assign shifted_v = py_s8 >>> 23;
 
-  function automatic logic [1:0] clip(logic signed [57:0] value);
-    return {value > 58'sd131071, value < -58'sd131072};
+  function automatic logic [1:0] clip(logic signed [41:0] value);
+    return {value > 42'sd131071, value < -42'sd131072};
   endfunction
 
   always_ff @(posedge stage_clk[9] or negedge rst_n) begin
