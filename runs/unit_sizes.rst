@@ -106,9 +106,72 @@ Bicubic (1.9 times the flip-flops). The side band passes nine registers
 base codes pass eight registers (288), and the column weights are held
 twice (112) to halve their fan-out, which one lane does not need.
 
-4 Not covered
+4 After the width cuts
+======================
+
+The keystone, chord test, radial and bicubic were then cut to the widths
+that their values can take, and the vertex buffer's queue read was made
+to stay within its entries. Only the keystone scale (the last row below)
+changes results, and the specification and reference model changed with
+it. The cuts and their effect are given in the following table. Unit
+figures are from ``make synth_units`` before and after each cut, flat
+totals from ``make synth``.
+
+====================================  ==================  ================  ===========
+Cut                                   Unit cells          Unit flip-flops   Flat cells
+====================================  ==================  ================  ===========
+(main RTL)                                                                  184,492
+Keystone reciprocal widths            30,214 to 29,762    2,245 to 2,231    182,747
+Chord cross product square            11,980 to 11,380    767 to 751        183,126
+Bicubic weights and lane sums         19,895 to 19,760    2,440 to 2,364    182,652
+Radial term widths                    9,653 to 9,671      861 to 860        182,737
+Vertex buffer queue read              no change           no change         182,938
+Keystone numerator scale              29,934 to 26,594    2,231 to 1,945    179,611
+====================================  ==================  ================  ===========
+
+Because the build is timing driven, the cells of an unchanged unit moved
+by up to about 600 between runs (the keystone went from 29,327 to 29,934
+with the radial cut alone), and the flat total moved up after the chord
+and queue changes. Cuts smaller than that spread, such as the radial
+one, cannot be told from it, and only the flip-flop counts are exact.
+
+The size by unit after the last cut is given in the following table,
+against the estimates of section 2.
+
+=============  =======  ==========  ============  ==========  ==========
+Instance       Cells    Flip-flops  Area (um2)    Cell ratio  Flop ratio
+=============  =======  ==========  ============  ==========  ==========
+u_src_in           404         103       7,575.3        0.40        0.34
+u_vbuf_unit        995         238      18,261.1        0.66        0.79
+u_subdiv        91,665      22,914   1,791,548.2        3.82        2.18
+u_keystone      26,594       1,945     333,256.9        2.22        1.62
+u_radial         9,637         860     127,574.3        1.38        1.23
+u_bicubic       19,724       2,364     279,243.5        1.31        1.82
+u_chord         11,288         751     139,120.1        2.26        1.50
+u_rob_unit      17,271       6,512     430,029.1        1.23        1.21
+u_pt_out           193          67       4,407.8        0.39        0.45
+u_regs           5,016       1,196      92,036.9        1.00        0.50
+(top level)        134           8       1,444.3
+Total          182,921      36,958   3,224,497.5        2.15        1.64
+=============  =======  ==========  ============  ==========  ==========
+
+The flat build now has 179,611 cells, 36,958 of them flip-flops, and
+4,295,809 um2 with the macros, against 184,492, 37,351 and 4,356,688
+um2 on the main RTL. It meets the clock by the estimate with 0.07 ns to
+spare (0.17 ns on the main RTL). The keystone and chord test stay more
+than twice their estimates, because the matrix products, the reciprocal
+and the chord squares are needed at the widths of the number formats.
+
+The skid register of the source slice was kept. It fills whenever a beat
+arrives while the vertex buffer holds all 512 words and the output
+register waits, which happens under a long stall of the subdivision. No
+testbench run reaches that state, which is why coverage marks it.
+
+5 Not covered
 =============
 
 The subdivision rows stand for the present contexts only. The table is
 not a layout figure: clock gates, scan flip-flops and repair buffers come
-later.
+later. The cut RTL has not been placed, routed or proved equivalent, and
+the bicubic at four lanes, where each column weight now feeds eight
+multipliers, has not been timed.
