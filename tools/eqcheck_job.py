@@ -61,11 +61,9 @@ def main():
     with open(netlist) as source, open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(without_scan_out(source.read()))
 
-    # An x of the reference is a value that the RTL leaves open, such as the
-    # read past the end of a three-entry queue (SV-276). With golden_x free
-    # the stage ladder fails at that read, although its index never passes
-    # the end, and the search then runs out of time. So such values may take
-    # any value, and only where the findings name them.
+    # An x of the reference is a value that the RTL leaves open, such as a
+    # case default. Such values may take any value, and only where the
+    # findings name them.
     opened = open_values(os.path.join(reference_dir, "findings.txt"))
     golden_x = "dont_care" if opened else "free"
     for finding in opened:
