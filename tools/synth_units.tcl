@@ -41,10 +41,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Every unit under gce stays a module of its own, and so do the subdivision
-# contexts and the bicubic lanes. Constants still pass into a unit, so the
+# records, its entry store and the bicubic lanes. Constants still pass into a unit, so the
 # sum comes close to the flat build.
 set units {
-  gce_src_in gce_vbuf gce_subdiv gce_subdiv_context gce_keystone gce_radial
+  gce_src_in gce_vbuf gce_subdiv gce_subdiv_record gce_subdiv_store gce_keystone gce_radial
   gce_bicubic gce_bicubic_lane gce_chord gce_rob gce_pt_out gce_regs
 }
 set_keep_hierarchy {*}$units
