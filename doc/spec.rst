@@ -663,28 +663,34 @@ functional ones.
 10.5 RTL freeze and outline
 ---------------------------
 
-The RTL was frozen with the RTL of commit 7836e5a. A later RTL change needs
-a reason from a report, a review or a failing test. The outline was then
-derived from the measured area and is fixed, as the following table gives.
+The RTL was first frozen with the RTL of commit 7836e5a. Its outline came to
+8.055 mm2 against the 7 mm2 cap, as the goals check of sign-off run S5
+reported, and that report is the reason for the one change after that
+freeze: the subdivision contexts became small records with one shared entry
+store (section 6.4), and widths beyond the number formats were removed in
+the keystone, radial, bicubic and chord units (sections 5.1 and 6.2).
+
+The RTL is now frozen with the RTL of commit 9af0cfe. A later RTL change
+needs a reason from a report, a review or a failing test. The outline was
+derived from that netlist at one lane and is fixed, as the following table
+gives.
 
 ======================================  ==========================
 Quantity                                Value
 ======================================  ==========================
-Cells after scan insertion              3.808 mm2
+Cells at synthesis                      145,515 (26,281 flip-flops)
+Cells after scan insertion              2.818 mm2
 Macros (18)                             1.092 mm2
 Starting utilization                    62%
-Core                                    3,456.00 x 2,294.46 um
-Die (core 10 um inside it)              3,476.16 x 2,317.14 um
-Die area                                8.055 mm2
+Core                                    3,087.36 x 2,048.76 um
+Die (core 10 um inside it)              3,107.52 x 2,071.44 um
+Die area                                6.437 mm2
 ======================================  ==========================
 
-The die exceeds the 7 mm2 cap by 15%. The subdivision contexts hold 22,900
-flip-flops where 15,500 were planned, and the scan flip-flop (63.5 um2)
-makes up most of the cell area. Three area reductions (one lane, word links
-in the reorder window, fixed point slots in the contexts) did not reach the
-cap. The context records and the shared entry store of section 6.4 replace
-the per-context lists, and the outline is to be derived again from the
-layout of that RTL.
+The lane count was set again from the cell counts at synthesis: 145,515 at
+one lane, 156,106 at two and 176,674 at four, so one lane comes nearest the
+planned 100,000 cells. The cell area is under the budget of 3.0 mm2, and the
+die leaves 0.563 mm2 under the cap.
 
 10.6 Floorplan
 --------------

@@ -139,12 +139,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline was derived at RTL freeze (RTL of commit 7836e5a) from 3.808 mm2
+# The outline was derived at RTL freeze (RTL of commit 9af0cfe) from 2.818 mm2
 # of cells after scan insertion and 1.092 mm2 of macros at 62% utilization,
 # and is never grown. frozen_die is empty only to derive it again.
 set utilization          0.62
 set die_aspect           1.5
-set frozen_die           {3476.16 2317.14}
+set frozen_die           {3107.52 2071.44}
 
 # The core margins are the first multiples of the site width and the row
 # height above 10 um, so that rows and tracks line up with the die origin.

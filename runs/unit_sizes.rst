@@ -167,11 +167,70 @@ arrives while the vertex buffer holds all 512 words and the output
 register waits, which happens under a long stall of the subdivision. No
 testbench run reaches that state, which is why coverage marks it.
 
-5 Not covered
+5 After the entry store
+=======================
+
+The RTL of commit 9af0cfe joins the width cuts with the subdivision unit
+rebuilt as 32 context records and one store of 64 entries. It is the RTL
+of the second freeze. The size by unit from ``make synth_units`` on that
+RTL is given in the following table, against the estimates of section 2.
+
+==================  =======  ==========  ============  ==========  ==========
+Instance            Cells    Flip-flops  Area (um2)    Cell ratio  Flop ratio
+==================  =======  ==========  ============  ==========  ==========
+u_src_in                405         103       7,529.9        0.41        0.34
+u_vbuf_unit             999         238      18,413.6        0.67        0.79
+u_subdiv             57,105      11,865   1,016,124.1        2.38        1.13
+u_keystone           25,769       2,065     326,984.2        2.15        1.72
+u_radial              9,735         932     130,176.7        1.39        1.33
+u_bicubic            19,866       2,472     284,014.0        1.32        1.90
+u_chord              11,356         823     141,247.1        2.27        1.65
+u_rob_unit           17,250       6,512     430,190.7        1.23        1.21
+u_pt_out                189          67       4,318.9        0.38        0.45
+u_regs                5,026       1,196      91,820.0        1.01        0.50
+(top level)             149           8       1,545.9
+Total               147,849      26,281   2,452,365.0        1.74        1.17
+==================  =======  ==========  ============  ==========  ==========
+
+The subdivision unit splits as the following table gives.
+
+==================================  =======  ==========  ============
+Part                                Cells    Flip-flops  Area (um2)
+==================================  =======  ==========  ============
+32 context records                   23,193       7,552     510,698.6
+Entry store (64 entries)             12,109       3,008     239,444.1
+Issue, decision and emission         21,803       1,305     265,981.4
+==================================  =======  ==========  ============
+
+The subdivision unit now holds 11,865 flip-flops against 22,914, close to
+its estimate of 10,500. Its cells stay 2.4 times the estimate because of
+the issue, decision and emission logic: the 496-bit age matrix with three
+oldest-first searches (issue pick, emission candidate and oldest open
+context), the 32-way reads of the picked and emitted records, and the
+store's read ports (two 64-way reads at issue, one at emission and one at
+the decision register) and its first-free search.
+
+The keystone, radial, bicubic and chord test each gained about 70 to 120
+flip-flops, because the side band grew from 81 to 91 bits to carry the
+store indices of a test. Their causes are otherwise those of sections 3 and
+4: the keystone's matrix products and reciprocal, the chord test's cross
+products and squares, and the bicubic's 512 read registers and side band.
+The points carried in the side band (64 bits through every stage, about
+2,000 flip-flops) could be read from the record and store at the chord
+test instead; that was not done, since the cell area after scan insertion
+is under its budget.
+
+The flat build of this RTL has 145,515 cells, 26,281 of them flip-flops,
+and 3,527,271 um2 with the macros, and meets the clock by the estimate with
+0.007 ns to spare. At two and four lanes it has 156,106 and 176,674 cells,
+so one lane stays nearest the planned 100,000 cells. The layout's floorplan
+counts 2.818 mm2 of cells after scan insertion, under the budget of
+3.0 mm2.
+
+6 Not covered
 =============
 
-The subdivision rows stand for the present contexts only. The table is
-not a layout figure: clock gates, scan flip-flops and repair buffers come
+The table is not a layout figure: clock gates, scan flip-flops and repair buffers come
 later. The cut RTL has not been placed, routed or proved equivalent, and
 the bicubic at four lanes, where each column weight now feeds eight
 multipliers, has not been timed.
