@@ -1,0 +1,806 @@
+diff --git a/rtl/gce.sv b/rtl/gce.sv
+index 8bcdc41..c15bad0 100644
+--- a/rtl/gce.sv
++++ b/rtl/gce.sv
+@@ -169,6 +169,8 @@ module gce
+   logic [11:0]        gw_index;
+   logic [31:0]        gw_data;
+   logic               gw_ready;
++  logic               write_pending;
++  logic               stall;
+ 
+   // --------------------------------------------------------------------------
+   // Source side
+@@ -211,6 +213,8 @@ module gce
+     .clk            (clk),
+     .rst_n          (core_clear_n),
+     .scan_en        (scan_en),
++    .write_pending  (write_pending),
++    .stall          (stall),
+     .vert_valid     (vert_valid),
+     .vert_data      (vert_data),
+     .vert_ready     (vert_ready),
+@@ -248,6 +252,7 @@ module gce
+     .clk         (clk),
+     .rst_n       (core_clear_n),
+     .scan_en     (scan_en),
++    .stall       (stall),
+     .in_valid    (iss_valid),
+     .in_x        (iss_x),
+     .in_y        (iss_y),
+@@ -267,6 +272,7 @@ module gce
+     .clk       (clk),
+     .rst_n     (core_clear_n),
+     .scan_en   (scan_en),
++    .stall     (stall),
+     .in_valid  (key_valid),
+     .in_u      (key_u),
+     .in_v      (key_v),
+@@ -301,7 +307,9 @@ module gce
+     .gw_valid  (gw_valid),
+     .gw_index  (gw_index),
+     .gw_data   (gw_data),
+-    .gw_ready  (gw_ready)
++    .gw_ready  (gw_ready),
++    .write_pending (write_pending),
++    .stall     (stall)
+   );
+ 
+   gce_chord u_chord (
+diff --git a/rtl/gce_bicubic.sv b/rtl/gce_bicubic.sv
+index 99e09d1..ea4e5a3 100644
+--- a/rtl/gce_bicubic.sv
++++ b/rtl/gce_bicubic.sv
+@@ -27,7 +27,10 @@ module gce_bicubic
+   input  logic              gw_valid,
+   input  logic [11:0]       gw_index,
+   input  logic [31:0]       gw_data,
+-  output logic              gw_ready
++  output logic              gw_ready,
++
++  output logic              write_pending,
++  output logic              stall
+ );
+ 
+   localparam int PASSES = 4 / LANES;
+@@ -54,8 +57,10 @@ module gce_bicubic
+ 
+   assign pass_last = (32'(pass) == PASSES - 1);
+ 
+-  assign enable[ST_ADDRESS] = in_valid;
+-  assign enable[ST_WEIGHT]  = valid[ST_ADDRESS];
++  logic bank_read;
++
++  assign enable[ST_ADDRESS] = in_valid && !stall;
++  assign enable[ST_WEIGHT]  = bank_read;
+   assign enable[ST_READ]    = valid[ST_WEIGHT];
+   assign enable[ST_LANE1]   = valid[ST_READ];
+   for (genvar s = ST_LANE1 + 1; s <= ST_SUM; s++) begin : g_enable
+@@ -70,8 +75,8 @@ module gce_bicubic
+       valid <= '0;
+       pass  <= '0;
+     end else begin
+-      valid[ST_ADDRESS] <= in_valid;
+-      valid[ST_WEIGHT]  <= valid[ST_ADDRESS];
++      valid[ST_ADDRESS] <= stall ? valid[ST_ADDRESS] : in_valid;
++      valid[ST_WEIGHT]  <= bank_read;
+       valid[ST_READ]    <= valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
+       for (int s = ST_LANE1; s <= ST_SUM; s++) begin
+         valid[s] <= valid[s-1];
+@@ -189,18 +194,43 @@ module gce_bicubic
+   // --------------------------------------------------------------------------
+ 
+   // Grid words are written only in cycles without a window read
+-  logic              bank_read;
+   logic              grid_write;
+   logic [3:0]        write_bank;
+   logic [7:0]        write_word;
+   logic [15:0][31:0] bank_data;
+ 
+-  assign bank_read  = valid[ST_ADDRESS];
++  assign bank_read  = valid[ST_ADDRESS] && !stall;
+   assign gw_ready   = !bank_read && !block;
+   assign grid_write = gw_valid && gw_ready;
+   assign write_bank = {gw_index[7:6], gw_index[1:0]};
+   assign write_word = {gw_index[11:8], gw_index[5:2]};
+ 
++  // Write scheduler
++  // A word refused by a read sets write_pending, which holds the pick back,
++  // so the issue register is empty in every stalled cycle and no context is
++  // read a cycle late. If the word is refused again and a point would take
++  // the banks next, the front stages hold for one cycle and the word takes
++  // that cycle. Both flops are on the free-running clock, since they must
++  // capture while the stage clocks are off.
++  logic refused;
++  logic write_pending_q;
++  logic stall_q;
++
++  assign refused = gw_valid && bank_read && !block;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      write_pending_q <= 1'b0;
++      stall_q         <= 1'b0;
++    end else begin
++      write_pending_q <= refused;
++      stall_q         <= write_pending_q && refused && in_valid;
++    end
++  end
++
++  assign write_pending = write_pending_q;
++  assign stall         = stall_q;
++
+   logic [15:0]      bank_enable;
+   logic [15:0]      bank_write;
+   logic [15:0][7:0] bank_address;
+diff --git a/rtl/gce_keystone.sv b/rtl/gce_keystone.sv
+index c963fee..cb183af 100644
+--- a/rtl/gce_keystone.sv
++++ b/rtl/gce_keystone.sv
+@@ -9,6 +9,7 @@ module gce_keystone
+   input  logic              rst_n,
+   input  logic              scan_en,
+ 
++  input  logic              stall,
+   input  logic              in_valid,
+   input  logic [23:0]       in_x,
+   input  logic [23:0]       in_y,
+@@ -55,14 +56,14 @@ module gce_keystone
+     if (!rst_n) begin
+       valid[STAGES:1] <= '0;
+     end else begin
+-      valid[STAGES:1] <= valid[STAGES-1:0];
++      valid[STAGES:1] <= stall ? valid[STAGES:1] : valid[STAGES-1:0];
+     end
+   end
+ 
+   for (genvar s = 1; s <= STAGES; s++) begin : g_gate
+     gce_clock_gate u_gate (
+       .clk         (clk),
+-      .enable      (valid[s-1]),
++      .enable      (valid[s-1] && !stall),
+       .test_enable (scan_en),
+       .gated_clk   (stage_clk[s])
+     );
+@@ -454,7 +455,7 @@ module gce_keystone
+     if (!rst_n) begin
+       denom_fault <= 1'b0;
+     end else begin
+-      denom_fault <= valid[STAGES-1] && fault_s9;
++      denom_fault <= valid[STAGES-1] && fault_s9 && !stall;
+     end
+   end
+ 
+diff --git a/rtl/gce_radial.sv b/rtl/gce_radial.sv
+index 3593948..5f2e0d9 100644
+--- a/rtl/gce_radial.sv
++++ b/rtl/gce_radial.sv
+@@ -9,6 +9,7 @@ module gce_radial
+   input  logic              rst_n,
+   input  logic              scan_en,
+ 
++  input  logic              stall,
+   input  logic              in_valid,
+   input  logic [17:0]       in_u,
+   input  logic [17:0]       in_v,
+@@ -40,14 +41,14 @@ module gce_radial
+     if (!rst_n) begin
+       valid[STAGES:1] <= '0;
+     end else begin
+-      valid[STAGES:1] <= valid[STAGES-1:0];
++      valid[STAGES:1] <= stall ? valid[STAGES:1] : valid[STAGES-1:0];
+     end
+   end
+ 
+   for (genvar s = 1; s <= STAGES; s++) begin : g_gate
+     gce_clock_gate u_gate (
+       .clk         (clk),
+-      .enable      (valid[s-1]),
++      .enable      (valid[s-1] && !stall),
+       .test_enable (scan_en),
+       .gated_clk   (stage_clk[s])
+     );
+diff --git a/rtl/gce_regs.sv b/rtl/gce_regs.sv
+index bc13a54..3e9e61c 100644
+--- a/rtl/gce_regs.sv
++++ b/rtl/gce_regs.sv
+@@ -273,7 +273,7 @@ module gce_regs
+       write_error = block;
+       write_wait  = !block & commit_outstanding;
+     end else if (is_grid_data) begin
+-      write_error = block | !window_open_q | !ctrl_window_q;
++      write_error = block;
+       write_wait  = !write_error & grid_busy;
+     end else if (is_stage) begin
+       write_wait  = commit_outstanding;
+diff --git a/rtl/gce_subdiv.sv b/rtl/gce_subdiv.sv
+index 4476ff2..c569ca3 100644
+--- a/rtl/gce_subdiv.sv
++++ b/rtl/gce_subdiv.sv
+@@ -10,6 +10,8 @@ module gce_subdiv
+   input  logic                clk,
+   input  logic                rst_n,
+   input  logic                scan_en,
++  input  logic                write_pending,
++  input  logic                stall,
+ 
+   // Vertices
+   input  logic                vert_valid,
+@@ -439,9 +441,9 @@ module gce_subdiv
+       end
+     end
+ 
+-    assign slot_free = gap_q == '0;
++    assign slot_free = (gap_q == '0) && !write_pending;
+   end else begin : g_no_gap
+-    assign slot_free = 1'b1;
++    assign slot_free = !write_pending;
+   end
+ 
+   // Entry index as seen after this cycle's pop. A context that takes a
+@@ -570,7 +572,7 @@ module gce_subdiv
+ 
+   gce_clock_gate u_s2_gate (
+     .clk         (clk),
+-    .enable      (s1_valid),
++    .enable      (s1_valid && !stall),
+     .test_enable (scan_en),
+     .gated_clk   (s2_clk)
+   );
+@@ -579,7 +581,7 @@ module gce_subdiv
+     if (!rst_n) begin
+       s2_valid <= 1'b0;
+     end else begin
+-      s2_valid <= s1_valid;
++      s2_valid <= stall ? s2_valid : s1_valid;
+     end
+   end
+ 
+@@ -620,7 +622,7 @@ module gce_subdiv
+ 
+   gce_clock_gate u_s3_gate (
+     .clk         (clk),
+-    .enable      (s2_valid),
++    .enable      (s2_valid && !stall),
+     .test_enable (scan_en),
+     .gated_clk   (s3_clk)
+   );
+@@ -629,7 +631,7 @@ module gce_subdiv
+     if (!rst_n) begin
+       iss_valid <= 1'b0;
+     end else begin
+-      iss_valid <= s2_valid;
++      iss_valid <= stall ? iss_valid : s2_valid;
+     end
+   end
+ 
+@@ -730,7 +732,7 @@ module gce_subdiv
+   assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
+   assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
+   assign drained       = !(|started_open) & !current_busy;
+-  assign issue_pulse   = iss_valid;
++  assign issue_pulse   = iss_valid && !stall;
+   assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
+ 
+   // ==========================================================================
+@@ -741,4 +743,8 @@ module gce_subdiv
+     emit_valid |-> ctx_head_accepted[emit_ctx])
+     else $error("gce_subdiv: emission offered without an accepted head");
+ 
++  stall_after_idle_pick : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    stall |-> !s1_valid && !pick_valid)
++    else $error("gce_subdiv: front stall with a pick in the issue register");
++
+ endmodule
+diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
+index 4979eee..7973a58 100644
+--- a/tb/gce_tb.sv
++++ b/tb/gce_tb.sv
+@@ -4,8 +4,15 @@
+ 
+ `timescale 1ns/1ps
+ 
++`ifndef GCE_TB_LANES
++`define GCE_TB_LANES 1
++`endif
++
+ module gce_tb;
+ 
++  // Lane count of the design under test
++  localparam int LANES = `GCE_TB_LANES;
++
+   // ==========================================================================
+   // Register map
+   // ==========================================================================
+@@ -84,7 +91,9 @@ module gce_tb;
+   logic [15:0] scan_in = '0;
+   logic [15:0] scan_out;
+ 
+-  gce dut (
++  gce #(
++    .LANES (LANES)
++  ) dut (
+     .clk          (clk),
+     .ctl_phase    (ctl_phase),
+     .rst_n        (rst_n),
+@@ -130,7 +139,7 @@ module gce_tb;
+   logic [64:0] src_mem   [0:4095];
+   logic [64:0] pt_mem    [0:16383];
+   logic [31:0] pose_mem  [0:511];
+-  logic [31:0] grid_mem  [0:16383];
++  logic [31:0] grid_mem  [0:65535];
+   logic [31:0] load_mem  [0:1023];
+ 
+   string test_name = "frames";
+@@ -388,6 +397,14 @@ module gce_tb;
+   bit src_taking = 1'b0;
+   int src_blocked = 0;
+ 
++  // Step entries: source beats taken before the frame, and for each word
++  // written during it the first frame vertex accepted after its response
++  int step_low = 0;
++  int step_frame = -1;
++  bit step_started = 1'b0;
++  int step_base = 0;
++  int step_after[$];
++
+   initial begin
+     forever begin
+       @(tick);
+@@ -412,6 +429,10 @@ module gce_tb;
+       if (!src_active && src_queue.size() > 0) begin
+         int k;
+         k = src_queue.pop_front();
++        if (k == step_frame && !step_started) begin
++          step_base = beats_taken;
++          step_started = 1'b1;
++        end
+         src_index = f_src_first(k);
+         src_end = src_index + f_src_count(k);
+         src_active = 1'b1;
+@@ -439,13 +460,18 @@ module gce_tb;
+   // Point stream
+   // ==========================================================================
+   // Each expected entry lists up to four frames whose point lists are
+-  // acceptable; the first one that matches every beat is taken.
++  // acceptable; the first one that matches every beat is taken. A step
++  // entry (bit 36) instead names frames k0 to k0 + count - 1, the same
++  // source under the grid after 0, 1, ... of the words written during it.
++  // Each point may match any of them, but never an earlier one than the
++  // point before it, nor one before every word whose response came ahead
++  // of the point's source beat.
+ 
+   typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_STRETCH} ready_mode_t;
+ 
+-  logic [35:0] expect_queue[$];
++  logic [36:0] expect_queue[$];
+   bit current_valid = 1'b0;
+-  logic [35:0] current;
++  logic [36:0] current;
+   logic [3:0] alive;
+   int point_index = 0;
+   int frames_done = 0;
+@@ -463,16 +489,52 @@ module gce_tb;
+   longint vertex_point_cycle = 0;
+   longint last_segment_cycles = 0;
+ 
+-  function automatic int alt_frame(logic [35:0] entry, int a);
++  function automatic int alt_frame(logic [36:0] entry, int a);
+     return int'(entry[a*8 +: 8]);
+   endfunction
+ 
+-  function automatic int alt_count(logic [35:0] entry);
++  function automatic int alt_count(logic [36:0] entry);
+     return int'(entry[35:32]);
+   endfunction
+ 
+   bit skipping = 1'b0;
+ 
++  function automatic int steps_required(int vertex);
++    int required;
++    required = 0;
++    foreach (step_after[j])
++      if (vertex >= step_after[j]) required = j + 1;
++    return required;
++  endfunction
++
++  task automatic take_step_point(input logic [64:0] beat);
++    int k0;
++    int from;
++    int found;
++    k0 = alt_frame(current, 0);
++    from = steps_required(point_index);
++    if (from < step_low) from = step_low;
++    found = -1;
++    for (int a = from; a < alt_count(current) && found < 0; a++)
++      if (pt_mem[f_pt_first(k0 + a) + point_index] === beat) found = a;
++    if (found < 0) begin
++      fail($sformatf("frame %0d point %0d: %h last %b matches no grid from step %0d on",
++                     k0, point_index, beat[63:0], beat[64], from));
++      current_valid = 1'b0;
++      skipping = !beat[64];
++      if (beat[64]) frames_done++;
++      return;
++    end
++    step_low = found;
++    point_index++;
++    points_done++;
++    if (beat[64]) begin
++      last_match = k0 + found;
++      current_valid = 1'b0;
++      frames_done++;
++    end
++  endtask
++
+   task automatic take_point(input logic [64:0] beat);
+     logic [3:0] still;
+     int first_alive;
+@@ -494,6 +556,11 @@ module gce_tb;
+       alive = 4'b0;
+       for (int a = 0; a < alt_count(current); a++) alive[a] = 1'b1;
+       point_index = 0;
++      step_low = 0;
++    end
++    if (current[36]) begin
++      take_step_point(beat);
++      return;
+     end
+     still = 4'b0;
+     first_alive = -1;
+@@ -585,8 +652,8 @@ module gce_tb;
+   int frames_sent = 0;
+ 
+   task automatic send_frame_alts(input int k0, input int k1, input int k2, input int count);
+-    logic [35:0] entry;
+-    entry = {4'(count), 8'd0, 8'(k2), 8'(k1), 8'(k0)};
++    logic [36:0] entry;
++    entry = {1'b0, 4'(count), 8'd0, 8'(k2), 8'(k1), 8'(k0)};
+     correction_before[k0] = correction_sum;
+     correction_sum += f_corr(k0);
+     frames_sent++;
+@@ -598,6 +665,26 @@ module gce_tb;
+     send_frame_alts(k, 0, 0, 1);
+   endtask
+ 
++  // The source process notes the beats taken before a step frame when it
++  // starts to send it.
++  task automatic send_frame_steps(input int k0, input int count);
++    step_frame = k0;
++    step_started = 1'b0;
++    step_after.delete();
++    correction_before[k0] = correction_sum;
++    correction_sum += f_corr(k0);
++    frames_sent++;
++    expect_queue.push_back({1'b1, 4'(count), 24'd0, 8'(k0)});
++    src_queue.push_back(k0);
++  endtask
++
++  // Called once the write response of a grid word has been taken. A beat
++  // accepted at the response edge may not be counted yet, so one more is
++  // left out.
++  task automatic note_step_word();
++    step_after.push_back(beats_taken + 1 - step_base);
++  endtask
++
+   function automatic bit frames_idle();
+     return expect_queue.size() == 0 && !current_valid && src_queue.size() == 0 && !src_active;
+   endfunction
+@@ -1392,7 +1479,8 @@ module gce_tb;
+     ticks(400);
+     check_reg(STATUS_ADDR, 32'h0, 32'h1);
+     write_reg(GRID_INDEX_ADDR, 32'd5);
+-    write_reg(GRID_DATA_ADDR, 32'h7FFF_8000, SLVERR);
++    write_reg(GRID_DATA_ADDR, grid_mem[5]);
++    check_reg(GRID_INDEX_ADDR, 32'd6);
+     check_irq(1'b0);
+ 
+     // release; the window opens after A and B
+@@ -1415,11 +1503,13 @@ module gce_tb;
+     poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
+     wait_frames();
+ 
+-    // D: a word outside the window is dropped
++    // D: a word outside the window is written, then put back
+     write_reg(GRID_INDEX_ADDR, 32'(DROP_NODE));
+-    write_reg(GRID_DATA_ADDR, grid_mem[2*4096 + DROP_NODE], SLVERR);
+-    send_frame(4);
++    write_reg(GRID_DATA_ADDR, grid_mem[2*4096 + DROP_NODE]);
++    send_frame(5);
+     wait_frames();
++    write_reg(GRID_INDEX_ADDR, 32'(DROP_NODE));
++    write_reg(GRID_DATA_ADDR, grid_mem[4096 + DROP_NODE]);
+     check_counts();
+ 
+     // E pauses after its first vertex with every context closed. The window
+@@ -1432,7 +1522,7 @@ module gce_tb;
+     ticks(100);
+     check_reg(STATUS_ADDR, 32'h0, 32'h1);
+     write_reg(GRID_INDEX_ADDR, 32'd9);
+-    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
++    write_reg(GRID_DATA_ADDR, grid_mem[4096 + 9]);
+     src_stop_at = -1;
+     poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after E", 60000);
+     write_reg(CTRL_ADDR, 32'h0);
+@@ -1621,11 +1711,12 @@ module gce_tb;
+     mark_points();
+     ctl_reset(6);
+     check_reg(STATUS_ADDR, 32'h0, 32'h1);
+-    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
++    write_reg(GRID_DATA_ADDR, grid_mem[0]);
+     wait_frames();
+     check_reg(CTRL_ADDR, 0);
+     check_reg(STATUS_ADDR, 32'h0, 32'h1);
+-    write_reg(GRID_DATA_ADDR, 32'h1234_5678, SLVERR);
++    write_reg(GRID_DATA_ADDR, grid_mem[1]);
++    check_reg(GRID_INDEX_ADDR, 32'd2);
+ 
+     // The block withdraws the request at the edge where a CTRL write would,
+     // so the first point follows it by the same number of cycles.
+@@ -1759,6 +1850,154 @@ module gce_tb;
+     end
+   endtask
+ 
++  // --------------------------------------------------------------------------
++  // Grid words during frames
++  // --------------------------------------------------------------------------
++
++  localparam int ECO_FIRST_NODE = 21 * 64 + 24;
++  localparam int ECO_NODE       = 40 * 64 + 20;
++  localparam int ECO_NEW_GRID   = 5;
++  localparam int ECO_PROBE_GRID = 11;
++
++  // Probes of the write scheduler: stalled cycles, words that meet a
++  // context turning ready while the pick is held back (R17), and words to
++  // the bank and word that the point in the address stage reads
++  int stall_cycles = 0;
++  int pending_cycles = 0;
++  int read_cycles = 0;
++  int ready_meets = 0;
++  int address_meets = 0;
++  logic [31:0] ready_before = '0;
++
++  initial begin
++    forever begin
++      @(posedge clk);
++      if (rst_n && dut.core_clear_n) begin
++        if (dut.u_bicubic.stall_q) stall_cycles++;
++        if (dut.u_bicubic.write_pending_q) pending_cycles++;
++        if (dut.u_bicubic.bank_read) read_cycles++;
++        if (dut.u_bicubic.write_pending_q && |(dut.u_subdiv.ctx_ready & ~ready_before)) ready_meets++;
++        if (dut.u_bicubic.grid_write && dut.u_bicubic.valid[0]) begin
++          int b;
++          b = int'(dut.u_bicubic.write_bank);
++          if ({dut.u_bicubic.word_row[b / 4], dut.u_bicubic.word_col[b % 4]} == dut.u_bicubic.write_word)
++            address_meets++;
++        end
++      end
++      ready_before = dut.u_subdiv.ctx_ready;
++    end
++  end
++
++  task automatic check_probes(input bit words, input bit stalls);
++    $display("read cycles %0d, pending %0d", read_cycles, pending_cycles);
++    $display("stalled cycles %0d, words beside a context turning ready %0d, words to the read address %0d",
++             stall_cycles, ready_meets, address_meets);
++    if (stalls && stall_cycles == 0) fail("no grid word stalled the front stages");
++    if (words && ready_meets == 0) fail("no grid word met a context turning ready");
++    if (words && address_meets == 0) fail("no grid word met a read of its own bank word");
++  endtask
++
++  // Four words from ECO_FIRST_NODE while the word frame streams, toggled
++  // between grid 0 and the new grid in turn. Some rounds add a commit or a
++  // window request beside the words, or slow the responses.
++  task automatic test_eco_words();
++    logic [31:0] index;
++    int round_count;
++    write_reg(IRQ_ENABLE_ADDR, 32'h0);
++    load_grid(0);
++    stage_tracked = 1'b1;
++    staged = STAGE_RESET;
++    ready_mode = READY_ON;
++    src_gap_percent = 0;
++    round_count = 24;
++    for (int round = 0; round < round_count; round++) begin
++      bit back;
++      int source_grid;
++      back = round % 2 == 1;
++      source_grid = back ? 0 : ECO_NEW_GRID;
++      write_reg(GRID_INDEX_ADDR, 32'(ECO_FIRST_NODE));
++      src_gap_percent = round % 3 == 2 ? 30 : 0;
++      bready_percent = round % 4 == 3 ? 50 : 100;
++      commit_pose(2);
++      send_frame(12);
++      wait_started(12);
++      commit_pose(0);
++      send_frame_steps(back ? 5 : 0, 5);
++      while (!step_started || beats_taken - step_base < 1 + round % 6) @(tick);
++      ticks(round % 7);
++      if (round >= 8 && round < 12) write_reg(COMMIT_ADDR, rnd());
++      if (round >= 12 && round < 16) write_reg(CTRL_ADDR, 32'h1);
++      for (int i = 0; i < 4; i++) begin
++        write_reg(GRID_DATA_ADDR, grid_mem[source_grid * 4096 + ECO_FIRST_NODE + i]);
++        note_step_word();
++      end
++      if (round >= 12 && round < 16) begin
++        poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after the started frames", 400000);
++        write_reg(CTRL_ADDR, 32'h0);
++        poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
++      end
++      wait_frames();
++      check_reg(GRID_INDEX_ADDR, 32'(ECO_FIRST_NODE + 4));
++      if (last_match != (back ? 9 : 4))
++        fail($sformatf("round %0d: the frame's last point saw step %0d, not every word",
++                       round, last_match - (back ? 5 : 0)));
++    end
++    bready_percent = 100;
++    src_gap_percent = 0;
++    check_counts();
++    check_probes(LANES == 4, LANES == 4);
++  endtask
++
++  // A word at ECO_NODE while the probe frame streams, cut by a core, a
++  // control or both resets at each distance from its acceptance. A word
++  // answered SLVERR must not be written, and the first word after the
++  // reset must be.
++  task automatic test_eco_resets();
++    logic [1:0] resp;
++    bit done;
++    string kinds [3] = '{"core", "control", "both"};
++    string outcome;
++    write_reg(IRQ_ENABLE_ADDR, 32'h0);
++    load_grid(0);
++    stage_tracked = 1'b1;
++    staged = STAGE_RESET;
++    commit_pose(1);
++    ready_mode = READY_ON;
++    for (int kind = 0; kind < 3; kind++) begin
++      outcome = "";
++      for (int distance = 0; distance < 14; distance++) begin
++        write_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++        write_reg(GRID_DATA_ADDR, grid_mem[ECO_NODE]);
++        write_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++        send_frame_steps(10, 2);
++        while (!step_started || beats_taken - step_base < 3 + distance % 5) @(tick);
++        reset_after_write(GRID_DATA_ADDR, grid_mem[ECO_PROBE_GRID * 4096 + ECO_NODE], kind,
++                          distance, resp, done);
++        if (done && resp === OKAY && kind == 1) note_step_word();
++        wait_frames();
++        if (kind != 1) begin
++          correction_sum = 0;
++          read_counts(frame_base, correction_base);
++          frames_done = 0;
++        end
++        send_frame_alts(10, 11, 0, 2);
++        wait_frames();
++        if (done && resp === SLVERR && last_match == 11)
++          fail($sformatf("%s reset %0d cycles after a grid word: SLVERR, but the word was written",
++                         kinds[kind], distance));
++        outcome = {outcome, !done ? "-" : resp === SLVERR ? "E" : "",
++                   last_match == 10 ? "o" : "n", " "};
++        write_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++        write_reg(GRID_DATA_ADDR, grid_mem[ECO_PROBE_GRID * 4096 + ECO_NODE]);
++        send_frame(11);
++        wait_frames();
++      end
++      $display("%s reset after a grid word in a frame, by distance: %s", kinds[kind], outcome);
++    end
++    check_counts();
++    check_probes(1'b0, 1'b0);
++  endtask
++
+   task automatic test_workload();
+     logic [31:0] count;
+     logic [31:0] count0;
+@@ -1839,6 +2078,8 @@ module gce_tb;
+       "reset_ctl":    test_reset_ctl();
+       "reset_both":   test_reset_both();
+       "workload":     test_workload();
++      "eco_words":    test_eco_words();
++      "eco_resets":   test_eco_resets();
+       default:        fail($sformatf("unknown run %s", test_name));
+     endcase
+     ticks(20);
+diff --git a/tests/make_cases.py b/tests/make_cases.py
+index b42d9e5..dad17e9 100644
+--- a/tests/make_cases.py
++++ b/tests/make_cases.py
+@@ -735,12 +735,95 @@ def case_workload():
+     return case
+ 
+ 
++ECO_ROW = 21
++ECO_COLUMN = 24
++ECO_NODE = 40 * 64 + 20
++
++
++def eco_grid(base, replaced, count, value):
++    """Grid base with the first count of the four words from ECO_ROW,
++    ECO_COLUMN taken from value."""
++    words = list(base)
++    for offset in range(count):
++        node = ECO_ROW * 64 + ECO_COLUMN + offset
++        words[node] = value[node] if replaced else grid_word(-9000 + 5000 * offset, 8000 - 4000 * offset)
++    return words
++
++
++def case_eco_words(name="eco_words"):
++    # frames 0..4: the word source under grids 1..5, the four words from
++    # ECO_ROW, ECO_COLUMN replaced one by one; frames 5..9 the same with the
++    # old words put back one by one. Drawn segments with the largest
++    # tolerance emit their vertices only, so every point checks alone.
++    # frames 10, 11: jump probe of ECO_NODE under grid 0 and with that node
++    # replaced, on the reset pose
++    case = Case(name, 1212)
++    rng = case.rng
++    case.grid(smooth_grid(rng))
++    pose = case.pose(dict(RESET_POSE, a00=1024, a11=1024, k1=-6000, tol=4095))
++    changed = eco_grid(case.grids[0], False, 4, None)
++    for count in range(5):
++        case.grid(eco_grid(case.grids[0], False, count, None))
++    fractions = (20, 90, 160, 230)
++    vertices = []
++    for index in range(32):
++        column = ECO_COLUMN + (index % 4) - 1
++        row = ECO_ROW + (index // 4) % 3 - 1
++        x, y, _ = node_vertex(case, pose, row * 64 + column, fractions[(index * 3) % 4])
++        vertices.append((x, y, int(index % 5 != 0)))
++    first = case.frame(vertices, pose, 1)
++    for count in range(1, 5):
++        case.alternative(first, pose, 1 + count)
++    for count in range(5):
++        case.grids.append(eco_grid(changed, True, count, case.grids[0]))
++        case.alternative(first, pose, len(case.grids) - 1)
++    for frame in case.frames:
++        assert frame[3] == len(vertices), ("a drawn segment emitted a midpoint", frame)
++    for a in range(5):
++        for b in range(a + 1, 5):
++            pa, pb = case.frames[a][2], case.frames[b][2]
++            assert case.pt[pa:pa + frame[3]] != case.pt[pb:pb + frame[3]]
++
++    reset_pose = case.pose(RESET_POSE)
++    probe = [node_vertex(case, reset_pose, ECO_NODE, f) for f in (0, 70, 140, 210)]
++    probe += [(rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN), 0) for _ in range(12)]
++    probe += [node_vertex(case, reset_pose, ECO_NODE, f) for f in (35, 105, 175, 245)]
++    case.frame(probe, reset_pose, 0)
++    node_changed = list(case.grids[0])
++    node_changed[ECO_NODE] = grid_word(-30000, 30000)
++    case.grid(node_changed)
++    case.alternative(len(case.frames) - 1, reset_pose, len(case.grids) - 1)
++    pa, pb = case.frames[-2][2], case.frames[-1][2]
++    assert case.pt[pa:pa + 4] != case.pt[pb:pb + 4]
++
++    # frame 12: deep zero-tolerance segments whose windows miss every
++    # replaced node, run ahead of the word frame so that its tests crowd the
++    # pick and the bank reads fall in either clock phase
++    zero_pose = case.pose(dict(RESET_POSE, a00=760, a11=760, k1=-30000, k2=8000, tol=0))
++    while True:
++        busy = deep_chain(case, rng, zero_pose, 5, tests=(30, 60))
++        beats = [model.run_frame(busy, case.poses[zero_pose], grid)[0] for grid in case.grids]
++        if all(b == beats[0] for b in beats):
++            break
++    case.frame(busy, zero_pose, 0)
++    case.loads = {0: list(range(len(case.grids)))}
++    return case
++
++
++def case_eco_resets():
++    return case_eco_words("eco_resets")
++
++
+ def main():
+     os.makedirs(OUT, exist_ok=True)
+-    for build in (case_frames, case_grid_edges, case_deep, case_window_full,
+-                  case_backpressure, case_commits, case_grid_window, case_reset_core,
+-                  case_reset_ctl, case_reset_both, case_workload):
+-        build().write()
++    builds = (case_frames, case_grid_edges, case_deep, case_window_full,
++              case_backpressure, case_commits, case_grid_window, case_reset_core,
++              case_reset_ctl, case_reset_both, case_workload, case_eco_words,
++              case_eco_resets)
++    wanted = sys.argv[1:]
++    for build in builds:
++        if not wanted or build.__name__[len("case_"):] in wanted:
++            build().write()
+ 
+ 
+ if __name__ == "__main__":
