@@ -251,6 +251,68 @@ sim:
 	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
+# Changed revision gce_eco
+# ----------------------------------------------------------------------------
+
+# The changed revision is the frozen RTL, testbench and case generator with
+# the patch of eco/revision.json applied, in a copy under the build folder.
+# rtl/ itself stays the base. The copy is made again on every call, and a
+# patch that does not apply exactly (no fuzz, no rejected hunk) stops it.
+ECO_PATCH   := $(shell python3 -c "import json; print(json.load(open('eco/revision.json'))['patch'])")
+ECO_CASES   := $(shell python3 -c "import json; print(' '.join(json.load(open('eco/revision.json'))['cases']))")
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_SIM_DIR := $(ECO_DIR)/sim
+ECO_SYNTH   := $(ECO_DIR)/synth
+
+# Runs of the changed revision: every base run, then its own runs at their
+# lane counts (written RUN@LANES)
+ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
+              print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
+
+.PHONY: eco_src sim_eco synth_eco
+
+eco_src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb tests model design.json $(ECO_SRC)/
+	@patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch --dry-run -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log 2>&1 \
+	  && ! grep -q "offset\|fuzz\|FAILED\|reject" $(ECO_DIR)/patch.log \
+	  || { cat $(ECO_DIR)/patch.log; echo "eco_src: $(ECO_PATCH) does not apply cleanly"; exit 1; }
+	@patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch -i $(abspath $(ECO_PATCH)) > $(ECO_DIR)/patch.log 2>&1 \
+	  || { cat $(ECO_DIR)/patch.log; exit 1; }
+	@cd $(ECO_SRC) && python3 tests/make_cases.py $(ECO_CASES)
+	@echo "eco_src: $(ECO_PATCH) applied to $(ECO_SRC)"
+
+# Each run at its own lane count, with the base's four-state settings
+sim_eco: eco_src
+	@rm -rf $(ECO_SIM_DIR)
+	@mkdir -p $(ECO_SIM_DIR)
+	@for lanes in 1 4; do \
+	  { echo "+define+FUNCTIONAL"; echo "+define+GCE_TB_LANES=$$lanes"; \
+	    echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
+	    for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv; do echo $$file; done; } > $(ECO_SIM_DIR)/files_$$lanes.f; \
+	done
+	@failed=0; \
+	for entry in $(ECO_RUNS); do \
+	  run=$${entry%@*}; lanes=1; case $$entry in *@*) lanes=$${entry#*@};; esac; \
+	  log=$(abspath $(ECO_SIM_DIR))/$${run}_$$lanes.log; \
+	  ( cd $(ECO_SRC) && $(call simulate,$(abspath $(ECO_SIM_DIR))/files_$$lanes.f,1,+test=$$run +period_ns=7.5,$$log) ); \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "ERROR" $$log; then \
+	    echo "sim_eco: $$run at $$lanes lanes pass"; \
+	  else \
+	    echo "sim_eco: $$run at $$lanes lanes FAIL (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# Synthesis of the patched copy, for its cell count against the base
+synth_eco: eco_src
+	@mkdir -p $(ECO_SYNTH)
+	$(call synthesize,$(ECO_SYNTH),$(LANES),$(FUNC_SDC),$(addprefix $(ECO_SRC)/,$(RTL)))
+	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
 # Scan shift and four-state reset on the routed netlist
 # ----------------------------------------------------------------------------
 
