@@ -293,7 +293,7 @@ index 4476ff2..c569ca3 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index 4979eee..7973a58 100644
+index 4979eee..51a4cc1 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
@@ -536,7 +536,7 @@ index 4979eee..7973a58 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1759,6 +1850,154 @@ module gce_tb;
+@@ -1759,6 +1850,169 @@ module gce_tb;
      end
    endtask
  
@@ -555,6 +555,9 @@ index 4979eee..7973a58 100644
 +  int stall_cycles = 0;
 +  int pending_cycles = 0;
 +  int read_cycles = 0;
++  int word_latency = 0;
++  int word_edges = -1;
++  bit word_bvalid = 1'b0;
 +  int ready_meets = 0;
 +  int address_meets = 0;
 +  logic [31:0] ready_before = '0;
@@ -563,6 +566,14 @@ index 4979eee..7973a58 100644
 +    forever begin
 +      @(posedge clk);
 +      if (rst_n && dut.core_clear_n) begin
++        // edges from the rise of a GRID_DATA response to its bank write
++        if (word_edges >= 0) word_edges++;
++        if (axil_bvalid && !word_bvalid && write_addr == GRID_DATA_ADDR && axil_bresp == OKAY)
++          word_edges = 1;
++        if (dut.u_bicubic.grid_write && word_edges >= 0) begin
++          if (word_edges > word_latency) word_latency = word_edges;
++          word_edges = -1;
++        end
 +        if (dut.u_bicubic.stall_q) stall_cycles++;
 +        if (dut.u_bicubic.write_pending_q) pending_cycles++;
 +        if (dut.u_bicubic.bank_read) read_cycles++;
@@ -575,11 +586,15 @@ index 4979eee..7973a58 100644
 +        end
 +      end
 +      ready_before = dut.u_subdiv.ctx_ready;
++      word_bvalid = axil_bvalid;
++      if (!rst_n) word_edges = -1;
 +    end
 +  end
 +
 +  task automatic check_probes(input bit words, input bit stalls);
-+    $display("read cycles %0d, pending %0d", read_cycles, pending_cycles);
++    $display("read cycles %0d, pending %0d, longest word from BVALID to its bank %0d cycles",
++             read_cycles, pending_cycles, word_latency);
++    if (word_latency > 4) fail($sformatf("a grid word took %0d cycles from BVALID to its bank", word_latency));
 +    $display("stalled cycles %0d, words beside a context turning ready %0d, words to the read address %0d",
 +             stall_cycles, ready_meets, address_meets);
 +    if (stalls && stall_cycles == 0) fail("no grid word stalled the front stages");
@@ -691,7 +706,7 @@ index 4979eee..7973a58 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1839,6 +2078,8 @@ module gce_tb;
+@@ -1839,6 +2093,8 @@ module gce_tb;
        "reset_ctl":    test_reset_ctl();
        "reset_both":   test_reset_both();
        "workload":     test_workload();
