@@ -202,3 +202,25 @@ IRQ_STATUS clear and a new event in one cycle   the event wins, the bit stays se
 Source beat in core reset                       not accepted (``src_tready`` low)
 ``pt_tready`` low                               the point and its flags are held
 ==============================================  ==========================================================
+
+3.4 Changed revision
+--------------------
+
+The changed revision ``gce_eco`` has the same ports and register map. Only
+the answer to a GRID_DATA write differs, as the following table gives. The
+word's effect on the points of running frames is specified in the
+specification, section 11.
+
+==============================================  ==========================================================
+GRID_DATA write                                 Response and effect
+==============================================  ==========================================================
+Core out of reset, no window requested          OKAY, and the word is written while frames run
+Window requested but not yet open               OKAY, and the word is written at once
+Window open                                     OKAY, as in the base revision
+Holding register or crossing still busy         the response waits until the word before has left the
+                                                holding register, then as above
+Core in reset (CORE_RESET set)                  SLVERR, word dropped
+==============================================  ==========================================================
+
+BVALID rises at the control edge at which the word is sent to the core.
+GRID_INDEX increments with every word answered OKAY, in every row above.

@@ -728,7 +728,105 @@ grid fed only where those straps cross the TopMetal1 straps of their net.
 11 ECO revision
 ===============
 
-In ``gce_eco`` a grid word written during a frame is accepted. It takes its
-bank's next cycle by holding the front stages for one cycle with a
-registered stall, so the bank address stage repeats its point a cycle later
-and the write uses the freed bank cycle.
+11.1 Grid words during frames
+-----------------------------
+
+In ``gce_eco`` a grid word is accepted whenever the core is out of reset,
+inside or outside a load window, and is written into its bank while frames
+run. The register responses are given in Narberth-GCE ports and registers,
+section 3.4. Everything else is as in the base revision.
+
+A word in the holding register is written in the first cycle in which the
+banks have no window read. A word that finds a read in its first cycle sets
+a write-pending flag for the next cycle, in which no context is picked. If
+the banks are read in that cycle too and a point is due in the bank address
+stage in the following one, a registered stall holds the front stages of
+section 8 for one cycle. The bank address stage then keeps its point and
+reads one cycle later, and the word is written in the freed cycle. Because
+the pick was held in the cycle before, the issue register is empty in every
+stalled cycle, and the context read never falls a cycle behind its pick.
+Neither the stall nor the held pick has a side effect. No context is
+reserved, marked or counted in such a cycle, and CORRECTION_COUNT counts
+each correction once.
+
+A word is therefore in its bank at most four ``clk`` cycles after the
+control edge at which its BVALID rises. With ``LANES`` = 1 or 2 the banks
+are read at most every second cycle, so the stall never occurs there, and a
+word costs at most one held pick. With four lanes it costs at most two
+issue cycles.
+
+The ECO logic is listed in the following table.
+
+=====================  ============================================================
+Element                Function
+=====================  ============================================================
+write-pending flop     set after a refused word, holds the pick for one cycle
+stall flop             holds the front stages and moves the bank read one cycle on
+enable gates           one on the pick and one on each of the 19 stages after it,
+                       up to the bank address stage
+valid hold gates       one on each of those 19 stages
+write condition        the held word takes a cycle without a bank read
+=====================  ============================================================
+
+Both flops sit beside the bank channels on the free-running clock, since
+they must capture while the stage clocks are off.
+
+11.2 Old and new grid words
+---------------------------
+
+A correction reads its 16 grid words in one cycle, its bank read. The
+following rules hold and are checked by the testbench.
+
+- A correction whose bank read comes before the write of a word sees the
+  old word, and one whose bank read comes after it sees the new word.
+- Corrections reach the bank read in issue order, so in issue order they
+  switch once from the old word to the new one. For several words, each
+  correction sees the grid after the first k of them in the order written,
+  and k never decreases in issue order.
+- Every correction of a source vertex that is accepted on the source stream
+  after the control edge at which the word's BVALID rises sees the new word,
+  as does every midpoint test of a segment that such a vertex ends. A source
+  beat needs more than 20 cycles from its acceptance to its bank read.
+- The other points of a frame may see either word, so one frame may be
+  corrected with two grids. A grid that every point of a frame must see as a
+  whole is loaded in a load window.
+
+11.3 Load window
+----------------
+
+The load window works as in section 9.2. WINDOW_REQ holds every frame that
+has issued no correction, WINDOW_OPEN is set once the started frames have
+finished, and clearing WINDOW_REQ resumes issue. Words are accepted before,
+during and after the window alike, so the window is only needed where a
+frame must not see part of a load. As in the base revision, a frame issues
+no first correction while a grid word is on its way from the control domain
+to its bank.
+
+11.4 Where requests meet
+------------------------
+
+The outcomes where a grid word meets another request are given in the
+following table.
+
+=======================================  ===================================================
+Case                                     Outcome
+=======================================  ===================================================
+Word and a window request                The order is free. The word is written at once and
+                                         the window opens as in section 9.2.
+Word and a commit                        The order is free. The frame takes its set by
+                                         section 9.1 and each correction its words by
+                                         section 11.2.
+Word and a core reset                    SLVERR from the block cycle on. A word still on its
+                                         way when ``rst_n`` asserts is dropped, even one
+                                         answered OKAY. The banks keep their contents.
+Word and a control reset                 A word answered OKAY is written. A word whose
+                                         response is lost in the reset may be written or not.
+                                         GRID_INDEX returns to 0.
+Back-to-back words                       Written in order. The response of each waits until
+                                         the word before has left the holding register.
+Word while the holding register is full  The write response waits as for back-to-back words.
+Word in a cycle where a context turns    The pick is held for one cycle and made later, once,
+ready or would be picked                 with all its side effects.
+Word to the bank word of the next read   The point sees the old or the new word by
+                                         section 11.2.
+=======================================  ===================================================
