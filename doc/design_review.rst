@@ -40,8 +40,8 @@ R9    Reorder regions had no flow control against a loop that can't   serious   
       stall                                                                     issue only with list room; head reserve
 R10   Reorder port caps throughput where points cost fewer than two   serious   Bypass for the oldest segment                                 ``workload`` figure
       corrections
-R11   ECO freeze: full leaf clusters, gated leaves, a removed hold    serious   One enable net per front stage; ungated leaf with clusters    ECO run (open)
-      input, a bubble that reaches the banks too late                           of at most 6 near the channels; 60% local density
+R11   ECO freeze: full leaf clusters, gated leaves, a removed hold    serious   One enable net per front stage; ungated leaf with clusters    ``eco_words``; equivalence and sign-off
+      input, a bubble that reaches the banks too late                           of at most 6 near the channels; 60% local density             of the changed revision (open)
 R12   Subdivision region too small for its flip-flops                 serious   Regions sized from their own cells at 65%                      first placement's density and picture
 R13   Bank field height, macro snapping, region overlaps, the         minor     Corrected in the floorplan script                             floorplan check in CI
       outline ratio, the one-lane estimate, ``ctl_phase`` exemption
@@ -103,4 +103,16 @@ R18   The records and the store save about 12,980 flip-flops (0.82    serious   
       budget. The rest of the logic is about twice its estimate                 cut. The design stays one flat level
       (keystone 28,900 cells against 12,000, chord 12,100 against
       5,000)
+====  ==============================================================  ========  ============================================================  ==========================================
+
+The change of the ECO revision ``gce_eco`` is given in the following table.
+Its runs are made with ``make sim_eco``.
+
+====  ==============================================================  ========  ============================================================  ==========================================
+Item  Failing case                                                    Severity  Fix                                                           Covered by
+====  ==============================================================  ========  ============================================================  ==========================================
+E1    A grid word during a frame finds no free bank cycle at four     serious   A refused word holds the pick for one cycle, then a           ``eco_words`` and ``eco_resets`` at one
+      lanes, and a held issue register would read its context a                 registered stall holds the front stages for one cycle, so     and four lanes, with stalls, words beside
+      cycle late or keep a stalled pick's side effects (R17)                    the stall never meets a pick; points switch once from the     a context turning ready and words to the
+                                                                                old word to the new one in issue order                        read bank word counted
 ====  ==============================================================  ========  ============================================================  ==========================================
