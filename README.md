@@ -55,8 +55,11 @@ Open: the outline and die area (the context storage needs an architecture
 change, see specification section 10.5), which have rows in
 `signoff/pending`, and the overflow on global routes at the bank channel
 entries, which the detailed router and the routed ECO stage absorb but the
-first full pass asks to be zero. The functional ECO revision is not
-started. The flow's tools and which runs each step are in `tools/`.
+first full pass asks to be zero. The functional ECO revision `gce_eco`
+(specification section 11) is a patch on the frozen RTL, testbench and case
+generator in `eco/`. All its testbench runs pass in the simulator
+(`make sim_eco`), and its netlist change, equivalence check and sign-off
+run are not done. The flow's tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
 
@@ -70,6 +73,7 @@ started. The flow's tools and which runs each step are in `tools/`.
 | `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review |
+| `eco/` | the changed revision `gce_eco`: its patch and its list of runs |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -81,5 +85,7 @@ sign-off.
     make            # synthesis, layout to the routed GDS, views, picture and checks
     make signoff    # the project's own checks, then the whole sign-off run
     make ci         # the test command: what CI runs
+    make sim_eco    # the changed revision's testbench runs, on a patched copy under build/eco
+    make synth_eco  # synthesis of that copy
 
 `build/` is a link to a folder under /var/cache, made by hand.
