@@ -293,7 +293,7 @@ index 4476ff2..c569ca3 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index 4979eee..51a4cc1 100644
+index 4979eee..fb858f2 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
@@ -536,7 +536,7 @@ index 4979eee..51a4cc1 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1759,6 +1850,169 @@ module gce_tb;
+@@ -1759,6 +1850,189 @@ module gce_tb;
      end
    endtask
  
@@ -699,6 +699,26 @@ index 4979eee..51a4cc1 100644
 +      end
 +      $display("%s reset after a grid word in a frame, by distance: %s", kinds[kind], outcome);
 +    end
++
++    // words while the core is held in reset during a frame: SLVERR, no
++    // effect and GRID_INDEX unchanged
++    write_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++    write_reg(GRID_DATA_ADDR, grid_mem[ECO_NODE]);
++    write_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++    send_frame_steps(10, 2);
++    while (!step_started || beats_taken - step_base < 6) @(tick);
++    rst_n = 1'b0;
++    ticks(10);
++    write_reg(GRID_DATA_ADDR, grid_mem[ECO_PROBE_GRID * 4096 + ECO_NODE], SLVERR);
++    write_reg(GRID_DATA_ADDR, grid_mem[ECO_PROBE_GRID * 4096 + ECO_NODE], SLVERR);
++    check_reg(GRID_INDEX_ADDR, 32'(ECO_NODE));
++    rst_n = 1'b1;
++    wait_core_ready();
++    correction_sum = 0;
++    read_counts(frame_base, correction_base);
++    frames_done = 0;
++    send_frame(10);
++    wait_frames();
 +    check_counts();
 +    check_probes(1'b0, 1'b0);
 +  endtask
@@ -706,7 +726,7 @@ index 4979eee..51a4cc1 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1839,6 +2093,8 @@ module gce_tb;
+@@ -1839,6 +2113,8 @@ module gce_tb;
        "reset_ctl":    test_reset_ctl();
        "reset_both":   test_reset_both();
        "workload":     test_workload();
