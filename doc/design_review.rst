@@ -94,9 +94,9 @@ R16   A deep segment is oldest while a younger one stores its point   moderate  
       bypass, the next open segment has an empty chain, and a                   there, and the store and window reserves both belong to it    them), frame 4 (every context open,
       bypass would send its first point ahead of the waiting one                                                                              window full, oldest at depth 8)
 R17   The ECO's one-cycle stall holds the issue register while the    serious   Every side effect of a pick is enabled by the issue stage's   The end-of-run store check in every base
-      pick still reserves an entry and counts a test in flight for    (ECO)     enable net in the base revision                               run; the changed revision's run comes
-      a test that never enters the pipeline. The entry is never                                                                               with the ECO
-      freed and the context never closes
+      pick still reserves an entry and counts a test in flight for    (ECO)     enable net in the base revision                               run, and ``eco_words`` of the changed
+      a test that never enters the pipeline. The entry is never                                                                               revision at four lanes (words beside a
+      freed and the context never closes                                                                                                      context turning ready)
 R18   The records and the store save about 12,980 flip-flops (0.82    serious   Every unit is counted against its estimate at the next        Per-unit synthesis table of the run
       mm2), but the store's multiplexers give some of it back, so               synthesis, widths beyond the number formats' needs are        record of the first synthesis after the
       3.81 mm2 of cells falls to about 3.0 mm2 at best, at the                  removed with the model changed alike, and no function is      store change
@@ -105,8 +105,12 @@ R18   The records and the store save about 12,980 flip-flops (0.82    serious   
       5,000)
 ====  ==============================================================  ========  ============================================================  ==========================================
 
-The change of the ECO revision ``gce_eco`` is given in the following table.
-Its runs are made with ``make sim_eco``.
+4 Changed revision
+==================
+
+The ECO revision ``gce_eco`` accepts grid words during frames. The change
+is given in the following table, and its runs are made with
+``make sim_eco``.
 
 ====  ==============================================================  ========  ============================================================  ==========================================
 Item  Failing case                                                    Severity  Fix                                                           Covered by
