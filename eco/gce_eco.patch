@@ -214,10 +214,10 @@ index bc13a54..3e9e61c 100644
      end else if (is_stage) begin
        write_wait  = commit_outstanding;
 diff --git a/rtl/gce_subdiv.sv b/rtl/gce_subdiv.sv
-index 4476ff2..c569ca3 100644
+index edde7f4..6fd7045 100644
 --- a/rtl/gce_subdiv.sv
 +++ b/rtl/gce_subdiv.sv
-@@ -10,6 +10,8 @@ module gce_subdiv
+@@ -11,6 +11,8 @@ module gce_subdiv
    input  logic                clk,
    input  logic                rst_n,
    input  logic                scan_en,
@@ -226,19 +226,16 @@ index 4476ff2..c569ca3 100644
  
    // Vertices
    input  logic                vert_valid,
-@@ -439,9 +441,9 @@ module gce_subdiv
-       end
-     end
+@@ -752,7 +754,7 @@ module gce_subdiv
  
--    assign slot_free = gap_q == '0;
-+    assign slot_free = (gap_q == '0) && !write_pending;
-   end else begin : g_no_gap
--    assign slot_free = 1'b1;
-+    assign slot_free = !write_pending;
-   end
+   // Every side effect of a pick hangs on the stage enable, so holding that
+   // net for a cycle withdraws the pick as a whole.
+-  assign issue_enable = pick_valid;
++  assign issue_enable = pick_valid && !write_pending;
+   assign ctx_pick     = {CTX_N{issue_enable}} & grant;
+   assign reserve      = issue_enable & pick_test;
  
-   // Entry index as seen after this cycle's pop. A context that takes a
-@@ -570,7 +572,7 @@ module gce_subdiv
+@@ -944,7 +946,7 @@ module gce_subdiv
  
    gce_clock_gate u_s2_gate (
      .clk         (clk),
@@ -247,7 +244,7 @@ index 4476ff2..c569ca3 100644
      .test_enable (scan_en),
      .gated_clk   (s2_clk)
    );
-@@ -579,7 +581,7 @@ module gce_subdiv
+@@ -953,7 +955,7 @@ module gce_subdiv
      if (!rst_n) begin
        s2_valid <= 1'b0;
      end else begin
@@ -256,7 +253,7 @@ index 4476ff2..c569ca3 100644
      end
    end
  
-@@ -620,7 +622,7 @@ module gce_subdiv
+@@ -994,7 +996,7 @@ module gce_subdiv
  
    gce_clock_gate u_s3_gate (
      .clk         (clk),
@@ -265,7 +262,7 @@ index 4476ff2..c569ca3 100644
      .test_enable (scan_en),
      .gated_clk   (s3_clk)
    );
-@@ -629,7 +631,7 @@ module gce_subdiv
+@@ -1003,7 +1005,7 @@ module gce_subdiv
      if (!rst_n) begin
        iss_valid <= 1'b0;
      end else begin
@@ -274,7 +271,7 @@ index 4476ff2..c569ca3 100644
      end
    end
  
-@@ -730,7 +732,7 @@ module gce_subdiv
+@@ -1128,7 +1130,7 @@ module gce_subdiv
    assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
    assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
    assign drained       = !(|started_open) & !current_busy;
@@ -283,17 +280,17 @@ index 4476ff2..c569ca3 100644
    assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
  
    // ==========================================================================
-@@ -741,4 +743,8 @@ module gce_subdiv
-     emit_valid |-> ctx_head_accepted[emit_ctx])
-     else $error("gce_subdiv: emission offered without an accepted head");
+@@ -1157,4 +1159,8 @@ module gce_subdiv
+     (link && !dec_right_vertex_q) |-> (left_next == dec_right_q) && !store_free_q[dec_left_q])
+     else $error("gce_subdiv: predecessor does not lead to the tested entry");
  
 +  stall_after_idle_pick : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    stall |-> !s1_valid && !pick_valid)
++    stall |-> !s1_valid && !issue_enable)
 +    else $error("gce_subdiv: front stall with a pick in the issue register");
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index 4979eee..fb858f2 100644
+index f44710c..b7ff663 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
@@ -370,7 +367,7 @@ index 4979eee..fb858f2 100644
 +  // point before it, nor one before every word whose response came ahead
 +  // of the point's source beat.
  
-   typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_STRETCH} ready_mode_t;
+   typedef enum int {READY_ON, READY_RANDOM, READY_OFF, READY_STRETCH, READY_SWEEP} ready_mode_t;
  
 -  logic [35:0] expect_queue[$];
 +  logic [36:0] expect_queue[$];
@@ -380,9 +377,9 @@ index 4979eee..fb858f2 100644
    logic [3:0] alive;
    int point_index = 0;
    int frames_done = 0;
-@@ -463,16 +489,52 @@ module gce_tb;
-   longint vertex_point_cycle = 0;
-   longint last_segment_cycles = 0;
+@@ -469,16 +495,52 @@ module gce_tb;
+   int watch_beats = 0;
+   longint watch_cycle = -1;
  
 -  function automatic int alt_frame(logic [35:0] entry, int a);
 +  function automatic int alt_frame(logic [36:0] entry, int a);
@@ -435,7 +432,7 @@ index 4979eee..fb858f2 100644
    task automatic take_point(input logic [64:0] beat);
      logic [3:0] still;
      int first_alive;
-@@ -494,6 +556,11 @@ module gce_tb;
+@@ -500,6 +562,11 @@ module gce_tb;
        alive = 4'b0;
        for (int a = 0; a < alt_count(current); a++) alive[a] = 1'b1;
        point_index = 0;
@@ -447,7 +444,7 @@ index 4979eee..fb858f2 100644
      end
      still = 4'b0;
      first_alive = -1;
-@@ -585,8 +652,8 @@ module gce_tb;
+@@ -607,8 +674,8 @@ module gce_tb;
    int frames_sent = 0;
  
    task automatic send_frame_alts(input int k0, input int k1, input int k2, input int count);
@@ -458,7 +455,7 @@ index 4979eee..fb858f2 100644
      correction_before[k0] = correction_sum;
      correction_sum += f_corr(k0);
      frames_sent++;
-@@ -598,6 +665,26 @@ module gce_tb;
+@@ -620,6 +687,26 @@ module gce_tb;
      send_frame_alts(k, 0, 0, 1);
    endtask
  
@@ -485,7 +482,7 @@ index 4979eee..fb858f2 100644
    function automatic bit frames_idle();
      return expect_queue.size() == 0 && !current_valid && src_queue.size() == 0 && !src_active;
    endfunction
-@@ -1392,7 +1479,8 @@ module gce_tb;
+@@ -1493,7 +1580,8 @@ module gce_tb;
      ticks(400);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd5);
@@ -495,7 +492,7 @@ index 4979eee..fb858f2 100644
      check_irq(1'b0);
  
      // release; the window opens after A and B
-@@ -1415,11 +1503,13 @@ module gce_tb;
+@@ -1516,11 +1604,13 @@ module gce_tb;
      poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
      wait_frames();
  
@@ -512,7 +509,7 @@ index 4979eee..fb858f2 100644
      check_counts();
  
      // E pauses after its first vertex with every context closed. The window
-@@ -1432,7 +1522,7 @@ module gce_tb;
+@@ -1533,7 +1623,7 @@ module gce_tb;
      ticks(100);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd9);
@@ -521,7 +518,7 @@ index 4979eee..fb858f2 100644
      src_stop_at = -1;
      poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after E", 60000);
      write_reg(CTRL_ADDR, 32'h0);
-@@ -1621,11 +1711,12 @@ module gce_tb;
+@@ -1722,11 +1812,12 @@ module gce_tb;
      mark_points();
      ctl_reset(6);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
@@ -536,7 +533,7 @@ index 4979eee..fb858f2 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1759,6 +1850,189 @@ module gce_tb;
+@@ -1860,6 +1951,189 @@ module gce_tb;
      end
    endtask
  
@@ -614,7 +611,7 @@ index 4979eee..fb858f2 100644
 +    staged = STAGE_RESET;
 +    ready_mode = READY_ON;
 +    src_gap_percent = 0;
-+    round_count = 24;
++    round_count = 40;
 +    for (int round = 0; round < round_count; round++) begin
 +      bit back;
 +      int source_grid;
@@ -726,20 +723,20 @@ index 4979eee..fb858f2 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1839,6 +2113,8 @@ module gce_tb;
-       "reset_ctl":    test_reset_ctl();
+@@ -1941,6 +2215,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
+       "collision":    test_collision();
 +      "eco_words":    test_eco_words();
 +      "eco_resets":   test_eco_resets();
        default:        fail($sformatf("unknown run %s", test_name));
      endcase
      ticks(20);
 diff --git a/tests/make_cases.py b/tests/make_cases.py
-index b42d9e5..dad17e9 100644
+index 1018e82..ac4cc08 100644
 --- a/tests/make_cases.py
 +++ b/tests/make_cases.py
-@@ -735,12 +735,95 @@ def case_workload():
+@@ -834,12 +834,95 @@ def case_workload():
      return case
  
  
@@ -826,12 +823,12 @@ index b42d9e5..dad17e9 100644
      os.makedirs(OUT, exist_ok=True)
 -    for build in (case_frames, case_grid_edges, case_deep, case_window_full,
 -                  case_backpressure, case_commits, case_grid_window, case_reset_core,
--                  case_reset_ctl, case_reset_both, case_workload):
+-                  case_reset_ctl, case_reset_both, case_workload, case_collision):
 -        build().write()
 +    builds = (case_frames, case_grid_edges, case_deep, case_window_full,
 +              case_backpressure, case_commits, case_grid_window, case_reset_core,
-+              case_reset_ctl, case_reset_both, case_workload, case_eco_words,
-+              case_eco_resets)
++              case_reset_ctl, case_reset_both, case_workload, case_collision,
++              case_eco_words, case_eco_resets)
 +    wanted = sys.argv[1:]
 +    for build in builds:
 +        if not wanted or build.__name__[len("case_"):] in wanted:
