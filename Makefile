@@ -284,15 +284,16 @@ eco_src:
 	@cd $(ECO_SRC) && python3 tests/make_cases.py $(ECO_CASES)
 	@echo "eco_src: $(ECO_PATCH) applied to $(ECO_SRC)"
 
-# Each run at its own lane count, with the base's four-state settings and
-# entry store checks
+# Each run at its own lane count, with the base's four-state settings, its
+# entry store checks and the grid write probes of tb/gce_tb_eco.sv
 sim_eco: eco_src
 	@rm -rf $(ECO_SIM_DIR)
 	@mkdir -p $(ECO_SIM_DIR)
 	@for lanes in 1 4; do \
 	  { echo "+define+FUNCTIONAL"; echo "+define+GCE_TB_LANES=$$lanes"; \
 	    echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
-	    for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv tb/gce_tb_store.sv; do echo $$file; done; } > $(ECO_SIM_DIR)/files_$$lanes.f; \
+	    for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv tb/gce_tb_store.sv tb/gce_tb_eco.sv; do \
+	      echo $$file; done; } > $(ECO_SIM_DIR)/files_$$lanes.f; \
 	done
 	@failed=0; \
 	for entry in $(ECO_RUNS); do \

@@ -290,7 +290,7 @@ index edde7f4..6fd7045 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index f44710c..b7ff663 100644
+index f44710c..b471d1d 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
@@ -533,7 +533,7 @@ index f44710c..b7ff663 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1860,6 +1951,189 @@ module gce_tb;
+@@ -1860,6 +1951,134 @@ module gce_tb;
      end
    endtask
  
@@ -545,59 +545,6 @@ index f44710c..b7ff663 100644
 +  localparam int ECO_NODE       = 40 * 64 + 20;
 +  localparam int ECO_NEW_GRID   = 5;
 +  localparam int ECO_PROBE_GRID = 11;
-+
-+  // Probes of the write scheduler: stalled cycles, words that meet a
-+  // context turning ready while the pick is held back (R17), and words to
-+  // the bank and word that the point in the address stage reads
-+  int stall_cycles = 0;
-+  int pending_cycles = 0;
-+  int read_cycles = 0;
-+  int word_latency = 0;
-+  int word_edges = -1;
-+  bit word_bvalid = 1'b0;
-+  int ready_meets = 0;
-+  int address_meets = 0;
-+  logic [31:0] ready_before = '0;
-+
-+  initial begin
-+    forever begin
-+      @(posedge clk);
-+      if (rst_n && dut.core_clear_n) begin
-+        // edges from the rise of a GRID_DATA response to its bank write
-+        if (word_edges >= 0) word_edges++;
-+        if (axil_bvalid && !word_bvalid && write_addr == GRID_DATA_ADDR && axil_bresp == OKAY)
-+          word_edges = 1;
-+        if (dut.u_bicubic.grid_write && word_edges >= 0) begin
-+          if (word_edges > word_latency) word_latency = word_edges;
-+          word_edges = -1;
-+        end
-+        if (dut.u_bicubic.stall_q) stall_cycles++;
-+        if (dut.u_bicubic.write_pending_q) pending_cycles++;
-+        if (dut.u_bicubic.bank_read) read_cycles++;
-+        if (dut.u_bicubic.write_pending_q && |(dut.u_subdiv.ctx_ready & ~ready_before)) ready_meets++;
-+        if (dut.u_bicubic.grid_write && dut.u_bicubic.valid[0]) begin
-+          int b;
-+          b = int'(dut.u_bicubic.write_bank);
-+          if ({dut.u_bicubic.word_row[b / 4], dut.u_bicubic.word_col[b % 4]} == dut.u_bicubic.write_word)
-+            address_meets++;
-+        end
-+      end
-+      ready_before = dut.u_subdiv.ctx_ready;
-+      word_bvalid = axil_bvalid;
-+      if (!rst_n) word_edges = -1;
-+    end
-+  end
-+
-+  task automatic check_probes(input bit words, input bit stalls);
-+    $display("read cycles %0d, pending %0d, longest word from BVALID to its bank %0d cycles",
-+             read_cycles, pending_cycles, word_latency);
-+    if (word_latency > 4) fail($sformatf("a grid word took %0d cycles from BVALID to its bank", word_latency));
-+    $display("stalled cycles %0d, words beside a context turning ready %0d, words to the read address %0d",
-+             stall_cycles, ready_meets, address_meets);
-+    if (stalls && stall_cycles == 0) fail("no grid word stalled the front stages");
-+    if (words && ready_meets == 0) fail("no grid word met a context turning ready");
-+    if (words && address_meets == 0) fail("no grid word met a read of its own bank word");
-+  endtask
 +
 +  // Four words from ECO_FIRST_NODE while the word frame streams, toggled
 +  // between grid 0 and the new grid in turn. Some rounds add a commit or a
@@ -647,7 +594,6 @@ index f44710c..b7ff663 100644
 +    bready_percent = 100;
 +    src_gap_percent = 0;
 +    check_counts();
-+    check_probes(LANES == 4, LANES == 4);
 +  endtask
 +
 +  // A word at ECO_NODE while the probe frame streams, cut by a core, a
@@ -717,13 +663,12 @@ index f44710c..b7ff663 100644
 +    send_frame(10);
 +    wait_frames();
 +    check_counts();
-+    check_probes(1'b0, 1'b0);
 +  endtask
 +
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1941,6 +2215,8 @@ module gce_tb;
+@@ -1941,6 +2160,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();
@@ -732,6 +677,138 @@ index f44710c..b7ff663 100644
        default:        fail($sformatf("unknown run %s", test_name));
      endcase
      ticks(20);
+diff --git a/tb/gce_tb_eco.sv b/tb/gce_tb_eco.sv
+new file mode 100644
+index 0000000..6a5805f
+--- /dev/null
++++ b/tb/gce_tb_eco.sv
+@@ -0,0 +1,126 @@
++// ============================================================================
++// gce_tb_eco.sv: grid write probes of the changed revision's runs
++// ============================================================================
++
++// Bound into the top level like the entry store checks, so that the
++// testbench itself does not reach inside the design.
++module gce_tb_eco #(
++  parameter int LANES    = 1,
++  parameter int CONTEXTS = 32
++) (
++  input logic                clk,
++  input logic                core_clear_n,
++  input logic                stall,
++  input logic                write_pending,
++  input logic                bank_read,
++  input logic                grid_write,
++  input logic                address_valid,
++  input logic [3:0]          write_bank,
++  input logic [7:0]          write_word,
++  input logic [3:0][3:0]     word_row,
++  input logic [3:0][3:0]     word_col,
++  input logic [CONTEXTS-1:0] ctx_ready,
++  input logic                bvalid,
++  input logic [1:0]          bresp,
++  input logic                grid_response
++);
++
++  localparam int WORD_CYCLES = 4;
++
++  int stall_cycles = 0;
++  int pending_cycles = 0;
++  int read_cycles = 0;
++  int ready_meets = 0;
++  int address_meets = 0;
++  int word_latency = 0;
++  int word_edges = -1;
++  bit bvalid_before = 1'b0;
++  logic [CONTEXTS-1:0] ready_before = '0;
++
++  // Counts
++  // A word meets a context turning ready where the pick is held back in the
++  // cycle in which that context's ready flag rises (R17), and meets a read of
++  // its own bank word where it is written while the address stage holds a
++  // point that reads that word.
++  always @(posedge clk) begin
++    if (core_clear_n === 1'b1) begin
++      if (word_edges >= 0) word_edges++;
++      if (bvalid && !bvalid_before && grid_response && bresp == 2'd0) word_edges = 1;
++      if (grid_write && word_edges >= 0) begin
++        if (word_edges > word_latency) word_latency = word_edges;
++        word_edges = -1;
++      end
++      if (stall) stall_cycles++;
++      if (write_pending) pending_cycles++;
++      if (bank_read) read_cycles++;
++      if (write_pending && |(ctx_ready & ~ready_before)) ready_meets++;
++      if (grid_write && address_valid &&
++          {word_row[write_bank / 4], word_col[write_bank % 4]} == write_word)
++        address_meets++;
++    end else begin
++      word_edges = -1;
++    end
++    ready_before = ctx_ready;
++    bvalid_before = bvalid;
++  end
++
++  // End of run
++  // Every run bounds the time from a word's response to its bank write. The
++  // word run at four lanes must also have stalled, held a pick while a
++  // context turned ready and written a word that the held point reads.
++  final begin
++    string test_name;
++    int errors;
++    errors = 0;
++    if (!$value$plusargs("test=%s", test_name)) test_name = "frames";
++    if (word_latency > WORD_CYCLES) begin
++      $display("ERROR %s: a grid word took %0d cycles from BVALID to its bank", test_name, word_latency);
++      errors++;
++    end
++    if (test_name == "eco_words" && LANES == 4) begin
++      if (stall_cycles == 0) begin
++        $display("ERROR %s: no grid word stalled the front stages", test_name);
++        errors++;
++      end
++      if (ready_meets == 0) begin
++        $display("ERROR %s: no grid word met a context turning ready", test_name);
++        errors++;
++      end
++      if (address_meets == 0) begin
++        $display("ERROR %s: no grid word met a read of its own bank word", test_name);
++        errors++;
++      end
++    end
++    // The verdict line must stay last, so the counts are printed only on a
++    // failure or when asked for
++    if (errors > 0 || $test$plusargs("word_counts"))
++      $display("grid words: %0d read cycles, %0d held picks, %0d stalls, longest %0d cycles from BVALID, %0d beside a context turning ready, %0d to the held point's bank word",
++               read_cycles, pending_cycles, stall_cycles, word_latency, ready_meets, address_meets);
++    if (errors > 0) begin
++      $error("%s: grid write probe failed", test_name);
++      $display("BENCH FAIL");
++    end
++  end
++
++endmodule
++
++bind gce gce_tb_eco #(
++  .LANES    (LANES),
++  .CONTEXTS (gce_pkg::CTX_N)
++) u_eco_check (
++  .clk           (clk),
++  .core_clear_n  (core_clear_n),
++  .stall         (u_bicubic.stall_q),
++  .write_pending (u_bicubic.write_pending_q),
++  .bank_read     (u_bicubic.bank_read),
++  .grid_write    (u_bicubic.grid_write),
++  .address_valid (u_bicubic.valid[0]),
++  .write_bank    (u_bicubic.write_bank),
++  .write_word    (u_bicubic.write_word),
++  .word_row      (u_bicubic.word_row),
++  .word_col      (u_bicubic.word_col),
++  .ctx_ready     (u_subdiv.ctx_ready),
++  .bvalid        (u_regs.bvalid_q),
++  .bresp         (u_regs.bresp_q),
++  .grid_response (u_regs.is_grid_data)
++);
 diff --git a/tests/make_cases.py b/tests/make_cases.py
 index 1018e82..ac4cc08 100644
 --- a/tests/make_cases.py
