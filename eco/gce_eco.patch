@@ -48,7 +48,7 @@ index 8bcdc41..c15bad0 100644
  
    gce_chord u_chord (
 diff --git a/rtl/gce_bicubic.sv b/rtl/gce_bicubic.sv
-index 99e09d1..ea4e5a3 100644
+index f475ea6..efba0e9 100644
 --- a/rtl/gce_bicubic.sv
 +++ b/rtl/gce_bicubic.sv
 @@ -27,7 +27,10 @@ module gce_bicubic
@@ -134,7 +134,7 @@ index 99e09d1..ea4e5a3 100644
    logic [15:0]      bank_write;
    logic [15:0][7:0] bank_address;
 diff --git a/rtl/gce_keystone.sv b/rtl/gce_keystone.sv
-index c963fee..cb183af 100644
+index 7e0e8eb..3d7a7ac 100644
 --- a/rtl/gce_keystone.sv
 +++ b/rtl/gce_keystone.sv
 @@ -9,6 +9,7 @@ module gce_keystone
@@ -145,7 +145,7 @@ index c963fee..cb183af 100644
    input  logic              in_valid,
    input  logic [23:0]       in_x,
    input  logic [23:0]       in_y,
-@@ -55,14 +56,14 @@ module gce_keystone
+@@ -58,14 +59,14 @@ module gce_keystone
      if (!rst_n) begin
        valid[STAGES:1] <= '0;
      end else begin
@@ -162,7 +162,7 @@ index c963fee..cb183af 100644
        .test_enable (scan_en),
        .gated_clk   (stage_clk[s])
      );
-@@ -454,7 +455,7 @@ module gce_keystone
+@@ -467,7 +468,7 @@ module gce_keystone
      if (!rst_n) begin
        denom_fault <= 1'b0;
      end else begin
@@ -172,7 +172,7 @@ index c963fee..cb183af 100644
    end
  
 diff --git a/rtl/gce_radial.sv b/rtl/gce_radial.sv
-index 3593948..5f2e0d9 100644
+index f9ed1aa..a969431 100644
 --- a/rtl/gce_radial.sv
 +++ b/rtl/gce_radial.sv
 @@ -9,6 +9,7 @@ module gce_radial
@@ -290,7 +290,7 @@ index edde7f4..6fd7045 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index f44710c..b471d1d 100644
+index f44710c..d016df3 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
@@ -533,7 +533,7 @@ index f44710c..b471d1d 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1860,6 +1951,134 @@ module gce_tb;
+@@ -1860,6 +1951,133 @@ module gce_tb;
      end
    endtask
  
@@ -550,7 +550,6 @@ index f44710c..b471d1d 100644
 +  // between grid 0 and the new grid in turn. Some rounds add a commit or a
 +  // window request beside the words, or slow the responses.
 +  task automatic test_eco_words();
-+    logic [31:0] index;
 +    int round_count;
 +    write_reg(IRQ_ENABLE_ADDR, 32'h0);
 +    load_grid(0);
@@ -668,7 +667,7 @@ index f44710c..b471d1d 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1941,6 +2160,8 @@ module gce_tb;
+@@ -1941,6 +2159,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();
