@@ -40,8 +40,8 @@ R9    Reorder regions had no flow control against a loop that can't   serious   
       stall                                                                     issue only with list room; head reserve
 R10   Reorder port caps throughput where points cost fewer than two   serious   Bypass for the oldest segment                                 ``workload`` figure
       corrections
-R11   ECO freeze: full leaf clusters, gated leaves, a removed hold    serious   One enable net per front stage; ungated leaf with clusters    ECO run (open)
-      input, a bubble that reaches the banks too late                           of at most 6 near the channels; 60% local density
+R11   ECO freeze: full leaf clusters, gated leaves, a removed hold    serious   One enable net per front stage; ungated leaf with clusters    ``eco_words``; equivalence and sign-off
+      input, a bubble that reaches the banks too late                           of at most 6 near the channels; 60% local density             of the changed revision (open)
 R12   Subdivision region too small for its flip-flops                 serious   Regions sized from their own cells at 65%                      first placement's density and picture
 R13   Bank field height, macro snapping, region overlaps, the         minor     Corrected in the floorplan script                             floorplan check in CI
       outline ratio, the one-lane estimate, ``ctl_phase`` exemption
@@ -94,13 +94,29 @@ R16   A deep segment is oldest while a younger one stores its point   moderate  
       bypass, the next open segment has an empty chain, and a                   there, and the store and window reserves both belong to it    them), frame 4 (every context open,
       bypass would send its first point ahead of the waiting one                                                                              window full, oldest at depth 8)
 R17   The ECO's one-cycle stall holds the issue register while the    serious   Every side effect of a pick is enabled by the issue stage's   The end-of-run store check in every base
-      pick still reserves an entry and counts a test in flight for    (ECO)     enable net in the base revision                               run; the changed revision's run comes
-      a test that never enters the pipeline. The entry is never                                                                               with the ECO
-      freed and the context never closes
+      pick still reserves an entry and counts a test in flight for    (ECO)     enable net in the base revision                               run, and ``eco_words`` of the changed
+      a test that never enters the pipeline. The entry is never                                                                               revision at four lanes (words beside a
+      freed and the context never closes                                                                                                      context turning ready)
 R18   The records and the store save about 12,980 flip-flops (0.82    serious   Every unit is counted against its estimate at the next        Per-unit synthesis table of the run
       mm2), but the store's multiplexers give some of it back, so               synthesis, widths beyond the number formats' needs are        record of the first synthesis after the
       3.81 mm2 of cells falls to about 3.0 mm2 at best, at the                  removed with the model changed alike, and no function is      store change
       budget. The rest of the logic is about twice its estimate                 cut. The design stays one flat level
       (keystone 28,900 cells against 12,000, chord 12,100 against
       5,000)
+====  ==============================================================  ========  ============================================================  ==========================================
+
+4 Changed revision
+==================
+
+The ECO revision ``gce_eco`` accepts grid words during frames. The change
+is given in the following table, and its runs are made with
+``make sim_eco``.
+
+====  ==============================================================  ========  ============================================================  ==========================================
+Item  Failing case                                                    Severity  Fix                                                           Covered by
+====  ==============================================================  ========  ============================================================  ==========================================
+E1    A grid word during a frame finds no free bank cycle at four     serious   A refused word holds the pick for one cycle, then a           ``eco_words`` and ``eco_resets`` at one
+      lanes, and a held issue register would read its context a                 registered stall holds the front stages for one cycle, so     and four lanes, with stalls, words beside
+      cycle late or keep a stalled pick's side effects (R17)                    the stall never meets a pick; points switch once from the     a context turning ready and words to the
+                                                                                old word to the new one in issue order                        read bank word counted
 ====  ==============================================================  ========  ============================================================  ==========================================
