@@ -460,9 +460,11 @@ module gce_bicubic
   // --------------------------------------------------------------------------
 
   // Bank phase p holds window column (p - origin) mod 4, and likewise rows.
-  // With fewer lanes the rows move down by LANES slots after each pass, so that
-  // lane l always reads slot l and no pass multiplexer feeds its multipliers.
-  // The top slots reload in every pass, as they are not read again.
+  // The read registers load once per point and hold for its passes. With
+  // fewer lanes a pass multiplexer beside the lanes picks the rows, because
+  // moving rows between registers joined the bank channels, and their
+  // entries could not carry those wires (global route of the first placement
+  // of commit 9af0cfe: 782 nets through one channel entry of 553 tracks).
   logic              row_load;
   logic              row_enable;
   logic              row_clk;
@@ -475,7 +477,7 @@ module gce_bicubic
   logic [SIDE_W-1:0] side_r;
 
   assign row_load   = valid[ST_WEIGHT];
-  assign row_enable = valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
+  assign row_enable = row_load;
 
   gce_clock_gate u_row_gate (
     .clk         (clk),
@@ -489,14 +491,9 @@ module gce_bicubic
       read_data  <= '0;
       row_weight <= '0;
     end else begin
+      read_data <= bank_data;
       for (int r = 0; r < 4; r++) begin
-        if (row_load || r >= 4 - LANES) begin
-          read_data[4*r +: 4] <= bank_data[4*r +: 4];
-          row_weight[r]       <= weight_row_w[2'(r) - phase_row_w];
-        end else begin
-          read_data[4*r +: 4] <= read_data[4*((r + LANES) % 4) +: 4];
-          row_weight[r]       <= row_weight[(r + LANES) % 4];
-        end
+        row_weight[r] <= weight_row_w[2'(r) - phase_row_w];
       end
     end
   end
@@ -527,14 +524,18 @@ module gce_bicubic
   logic signed [32:0] vertical_y [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [1:0] lane_row;
+
+    assign lane_row = 2'(l + LANES * 32'(pass));
+
     gce_bicubic_lane u_lane (
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
       .enable          (enable[ST_LANE1+2:ST_LANE1]),
-      .row             (read_data[4*l +: 4]),
+      .row             (read_data[4*lane_row +: 4]),
       .column_weight   (column_weight),
-      .row_weight      (row_weight[l]),
+      .row_weight      (row_weight[lane_row]),
       .vertical_x      (vertical_x[l]),
       .vertical_y      (vertical_y[l])
     );
