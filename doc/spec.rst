@@ -57,13 +57,13 @@ first correction to its last.
 
 The clocks are listed in the following table.
 
-============  ==========================================  =========  ==========================================
-Clock         Source                                      Period     Loads
-============  ==========================================  =========  ==========================================
-``clk``       port ``clk``, the DDR2-266 memory clock     7.5 ns     every register and macro of the core
+============  ===========================================  =========  ==========================================
+Clock         Source                                       Period     Loads
+============  ===========================================  =========  ==========================================
+``clk``       port ``clk``, the DDR2-266 memory clock      7.5 ns     every register and macro of the core
 ``ctl_clk``   clock gate on ``clk``, enable ``ctl_phase``  15.0 ns    AXI4-Lite slave and control registers
-``clk``       port ``clk`` in shift mode                  40 ns      every scan flip-flop
-============  ==========================================  =========  ==========================================
+``clk``       port ``clk`` in shift mode                   40 ns      every scan flip-flop
+============  ===========================================  =========  ==========================================
 
 ``ctl_phase`` is high in the ``clk`` cycle before each control clock edge.
 It drives the enable of one clock gate (``sg13g2_slgcp_1``), so ``ctl_clk``
@@ -99,12 +99,12 @@ The minimum reset lengths are given in the following table. Each covers
 the two synchronizer stages, the block cycle, one clear cycle and one sample
 of the block by the other domain.
 
-=============  ==========================  ===========================================
-Reset          Minimum length              Reason
-=============  ==========================  ===========================================
-``rst_n``      6 ``clk`` cycles (45 ns)    2 sync, 1 block, 1 clear, 2 for one control edge
+=============  ============================  ================================================
+Reset          Minimum length                Reason
+=============  ============================  ================================================
+``rst_n``      6 ``clk`` cycles (45 ns)      2 sync, 1 block, 1 clear, 2 for one control edge
 ``ctl_rst_n``  6 ``ctl_clk`` cycles (90 ns)  2 sync, 1 block, 1 clear, 2 margin
-=============  ==========================  ===========================================
+=============  ============================  ================================================
 
 What each reset does alone is given in the following table.
 
@@ -149,19 +149,19 @@ shift right, so it rounds toward minus infinity. ``clamp(v, lo, hi)`` limits
 Intermediate values are exact, and every register that holds one is wide
 enough for its range.
 
-=====================  ===============  =========================================
-Quantity               Format           Meaning
-=====================  ===============  =========================================
-Source X, Y            signed 24 bits   source units
-Normalized u, v        signed 18 bits   16 fraction bits, range [-2, 2)
-Galvo code X, Y        unsigned 16 bits 0 to 65535 across the scan field
-Grid offset X, Y       signed 16 bits   quarter galvo codes
-Matrix a00 to a22      signed 24 bits   integer, scaled as in section 5.1
-cx, cy                 signed 18 bits   as u, v
-k1, k2                 signed 18 bits   16 fraction bits
-Tolerance              unsigned 12 bits galvo codes
-Subdivision position   9 bits           0 to 256 along the segment
-=====================  ===============  =========================================
+=====================  ================  =========================================
+Quantity               Format            Meaning
+=====================  ================  =========================================
+Source X, Y            signed 24 bits    source units
+Normalized u, v        signed 18 bits    16 fraction bits, range [-2, 2)
+Galvo code X, Y        unsigned 16 bits  0 to 65535 across the scan field
+Grid offset X, Y       signed 16 bits    quarter galvo codes
+Matrix a00 to a22      signed 24 bits    integer, scaled as in section 5.1
+cx, cy                 signed 18 bits    as u, v
+k1, k2                 signed 18 bits    16 fraction bits
+Tolerance              unsigned 12 bits  galvo codes
+Subdivision position   9 bits            0 to 256 along the segment
+=====================  ================  =========================================
 
 5 Correction
 ============
@@ -527,21 +527,21 @@ macro read, and a one-point segment takes one word.
 The following table gives the stages from the issue register to the
 decision at ``LANES`` = 4.
 
-=============================================  ======
-Stage                                          Cycles
-=============================================  ======
-Issue pick, record and store read              2
-Midpoint source coordinate                     1
-Keystone products, reciprocal, scale           10
-Radial                                         6
-Grid address, weights, bank address            2
-Bank read into the channel registers           1
-Lane filter and vertical weight                4
-Lane sum, offset add, saturation to galvo code 2
-Chord test and decision                        6
-Decision register and list update              2
-Total                                          36
-=============================================  ======
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+Issue pick, record and store read               2
+Midpoint source coordinate                      1
+Keystone products, reciprocal, scale            10
+Radial                                          6
+Grid address, weights, bank address             2
+Bank read into the channel registers            1
+Lane filter and vertical weight                 4
+Lane sum, offset add, saturation to galvo code  2
+Chord test and decision                         6
+Decision register and list update               2
+Total                                           36
+==============================================  ======
 
 With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
 the issue stage issues at most once in that many cycles, so the loop is 39

@@ -15,15 +15,15 @@ own extraction. The worst path, into ``u_bicubic.read_data[330]``, was
 timed in the layout tool on the same database twice, once with the flow's
 SPEF and once with the SPEF that sign-off had extracted in S2:
 
-==========================================  ===========  ==================
-Quantity                                    Flow's SPEF  Sign-off's SPEF
-==========================================  ===========  ==================
-Hold slack of the path, fast corner         +0.214 ns    -0.137 ns
+===========================================  ===========  ==================
+Quantity                                     Flow's SPEF  Sign-off's SPEF
+===========================================  ===========  ==================
+Hold slack of the path, fast corner          +0.214 ns    -0.137 ns
 Gated clock stage ``clkbuf_2_2_0__001893_``  0.401 ns     0.774 ns
-Resistance of the net ahead of it           1.62 kohm    4.48 kohm (flow's
-                                                         extraction with
-                                                         the kit's cuts)
-==========================================  ===========  ==================
+Resistance of the net ahead of it            1.62 kohm    4.48 kohm (flow's
+                                                          extraction with
+                                                          the kit's cuts)
+===========================================  ===========  ==================
 
 The capture clock runs through a long gated clock net, and its resistance
 nearly tripled once the vias were priced as the kit prices them. The

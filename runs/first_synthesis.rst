@@ -2,9 +2,9 @@
 .. first_synthesis.rst: first synthesis of the complete RTL
 .. ============================================================================
 
-=====================================
+======================================
 R01 and R02: first synthesis, by LANES
-=====================================
+======================================
 
 1 Result
 ========

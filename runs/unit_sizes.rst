@@ -27,33 +27,33 @@ architecture, section 4, taken at one lane (one bicubic lane), in the
 following table. A ratio above 1.5 is given a
 cause in section 3.
 
-=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
-Instance       Module          Cells    Flip-flops  Area (um2)    Est. cells Est. flops  Cell ratio  Flop ratio
-=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
-u_src_in       gce_src_in          406         103       7,599.3      1,000         300        0.41        0.34
-u_vbuf_unit    gce_vbuf            992         238      18,233.8      1,500         300        0.66        0.79
-u_subdiv       gce_subdiv       91,962      22,914   1,793,720.1     24,000      10,500        3.83        2.18
-u_keystone     gce_keystone     30,214       2,245     380,901.7     12,000       1,200        2.52        1.87
-u_radial       gce_radial        9,753         861     128,541.3      7,000         700        1.39        1.23
-u_bicubic      gce_bicubic      19,831       2,440     282,982.9     15,000       1,300        1.32        1.88
-u_chord        gce_chord        11,961         767     146,806.5      5,000         500        2.39        1.53
-u_rob_unit     gce_rob          17,297       6,512     430,209.4     14,000       5,400        1.24        1.21
-u_pt_out       gce_pt_out          192          67       4,427.9        500         150        0.38        0.45
-u_regs         gce_regs          5,077       1,196      92,796.9      5,000       2,400        1.02        0.50
+=============  ==============  =======  ==========  ============  ==========  ==========  ==========  ==========
+Instance       Module          Cells    Flip-flops  Area (um2)    Est. cells  Est. flops  Cell ratio  Flop ratio
+=============  ==============  =======  ==========  ============  ==========  ==========  ==========  ==========
+u_src_in       gce_src_in          406         103       7,599.3       1,000         300        0.41        0.34
+u_vbuf_unit    gce_vbuf            992         238      18,233.8       1,500         300        0.66        0.79
+u_subdiv       gce_subdiv       91,962      22,914   1,793,720.1      24,000      10,500        3.83        2.18
+u_keystone     gce_keystone     30,214       2,245     380,901.7      12,000       1,200        2.52        1.87
+u_radial       gce_radial        9,753         861     128,541.3       7,000         700        1.39        1.23
+u_bicubic      gce_bicubic      19,831       2,440     282,982.9      15,000       1,300        1.32        1.88
+u_chord        gce_chord        11,961         767     146,806.5       5,000         500        2.39        1.53
+u_rob_unit     gce_rob          17,297       6,512     430,209.4      14,000       5,400        1.24        1.21
+u_pt_out       gce_pt_out          192          67       4,427.9         500         150        0.38        0.45
+u_regs         gce_regs          5,077       1,196      92,796.9       5,000       2,400        1.02        0.50
 (top level)    gce                 140           8       1,475.1
-Total                          187,825      37,351   3,287,694.8     85,000      22,500        2.21        1.66
-=============  ==============  =======  ==========  ============  =========  ==========  ==========  ==========
+Total                          187,825      37,351   3,287,694.8      85,000      22,500        2.21        1.66
+=============  ==============  =======  ==========  ============  ==========  ==========  ==========  ==========
 
 Two units are split further in the following table.
 
-================================  =======  ==========  ============
-Part                              Cells    Flip-flops  Area (um2)
-================================  =======  ==========  ============
-Subdivision, 32 contexts           73,472      21,824   1,572,457.0
-Subdivision, issue and allocation  18,490       1,090     221,263.1
-Bicubic, one lane                  10,857         372     120,532.8
-Bicubic, address, banks, sum        8,974       2,068     162,450.1
-================================  =======  ==========  ============
+=================================  =======  ==========  ============
+Part                               Cells    Flip-flops  Area (um2)
+=================================  =======  ==========  ============
+Subdivision, 32 contexts            73,472      21,824   1,572,457.0
+Subdivision, issue and allocation   18,490       1,090     221,263.1
+Bicubic, one lane                   10,857         372     120,532.8
+Bicubic, address, banks, sum         8,974       2,068     162,450.1
+=================================  =======  ==========  ============
 
 The totals report of the run reads:
 

@@ -2,9 +2,9 @@
 .. workload_mix.rst: throughput of the sustained workload
 .. ============================================================================
 
-==================================
+=========================================
 R04: throughput of the sustained workload
-==================================
+=========================================
 
 1 Result
 ========
