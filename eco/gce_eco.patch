@@ -533,7 +533,7 @@ index f44710c..d016df3 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1860,6 +1951,133 @@ module gce_tb;
+@@ -1873,6 +1964,133 @@ module gce_tb;
      end
    endtask
  
@@ -667,7 +667,7 @@ index f44710c..d016df3 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1941,6 +2159,8 @@ module gce_tb;
+@@ -1954,6 +2172,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();

@@ -1745,6 +1745,8 @@ module gce_tb;
     check_counts();
   endtask
 
+  longint core_reset_cycle = 0;
+
   // One operation with a reset at a given distance from its acceptance.
   // kind 0: core, 1: control, 2: both.
   task automatic reset_after_write(input logic [11:0] addr, input logic [31:0] data,
@@ -1755,7 +1757,10 @@ module gce_tb;
       begin
         @(write_accepted);
         ticks(distance);
-        if (kind != 1) rst_n = 1'b0;
+        if (kind != 1) begin
+          rst_n = 1'b0;
+          core_reset_cycle = cycle;
+        end
         if (kind != 0) ctl_rst_n = 1'b0;
         ticks(kind == 0 ? 6 : 12);
         rst_n = 1'b1;
@@ -1775,6 +1780,7 @@ module gce_tb;
     bit done;
     string kinds [3] = '{"core", "control", "both"};
     string outcome;
+    bit sent_late;
 
     write_reg(IRQ_ENABLE_ADDR, 32'h0);
     load_grid(0);
@@ -1834,6 +1840,10 @@ module gce_tb;
         write_reg(GRID_DATA_ADDR, grid_mem[BOTH_NODE]);
         write_reg(GRID_INDEX_ADDR, 32'(BOTH_NODE));
         reset_after_write(GRID_DATA_ADDR, grid_mem[4096 + BOTH_NODE], kind, distance, resp, done);
+
+        // A word sent after the first edge that samples rst_n low would reach
+        // the core no earlier than its block cycle, so it must be dropped.
+        sent_late = kind != 1 && done && write_response_cycle >= core_reset_cycle + 2;
         write_reg(CTRL_ADDR, 32'h0);
         poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
         commit_and_wait(1);
@@ -1841,6 +1851,9 @@ module gce_tb;
         wait_frames();
         if (done && resp === SLVERR && last_match == 6)
           fail($sformatf("%s reset %0d cycles after a grid word: SLVERR, but the word was written",
+                         kinds[kind], distance));
+        if (sent_late && last_match != 5)
+          fail($sformatf("%s reset %0d cycles after a grid word: sent after the reset, but written",
                          kinds[kind], distance));
         outcome = {outcome, !done ? "-" : resp === SLVERR ? "E" : "",
                    last_match == 5 ? "o" : "n", " "};
