@@ -6,6 +6,9 @@
 Surviving mutants
 =========================
 
+1 Draw on commit 9deb6f0
+========================
+
 The sign-off draw of 30 mutants over all modules and 20 in control logic
 left seven survivors with the shortened testbench (commit 9deb6f0). Two got
 better tests in commit 8cfa4a2. For the other five no input was found that
@@ -14,9 +17,9 @@ and were backed by assertions on each invariant in a scratch copy of the
 RTL over all eleven testbench runs, none of which fired. They are not
 formal proofs.
 
-==  ===============================================  ==========================================
+=== ===============================================  ==========================================
 #   Change                                           Verdict
-==  ===============================================  ==========================================
+=== ===============================================  ==========================================
 0   list count of context 4 off by one               caught by ``deep`` (lone segment timing)
 8   radial clamp compare, bit 5 inverted             no input exposes it
 29  ``last_q`` of context 7 without reset            no input exposes it
@@ -27,7 +30,7 @@ formal proofs.
     context 10
 107 ``pop`` stuck at 1 in ``take_right[9]``,         no input exposes it
     context 6
-==  ===============================================  ==========================================
+=== ===============================================  ==========================================
 
 Mutants 0 and 101 change only timing, never the points that leave. With
 mutant 0 a context can issue one test more than specification section 6.4
@@ -50,3 +53,108 @@ entries and decisions return in order, so a split lands at index 2 at most
 and never matches entry 3. Mutant 107: entry 9 is never valid, because the
 list never holds more than nine entries (an exhaustive exploration of one
 context under the issue rules), and an invalid entry is never read.
+
+2 Draw on the RTL of commit 9af0cfe
+===================================
+
+The draw on the RTL of commit 9af0cfe left the three survivors of the
+following table. Each was applied by hand to a copy of the RTL outside the
+repository and passed all twelve runs of ``make sim`` with the testbench of
+that commit, so all three were reproduced.
+
+===  ==================================================  ==========================================
+#    Change                                              Verdict
+===  ==================================================  ==========================================
+7    a link write to store entry 53 clears its           no input exposes it
+     accepted bit (``entry_accept_q`` stuck at 0 in
+     the link branch)
+98   ``close_oldest_q`` of the reorder window without    no input exposes it
+     reset
+109  ``grid_ack_q`` of the grid crossing without reset   caught by ``reset_both`` (grid word cut
+                                                         by a core reset)
+===  ==================================================  ==========================================
+
+2.1 Grid acknowledge without reset
+----------------------------------
+
+The core acknowledges each grid word by copying the control domain's toggle
+into ``grid_ack_q``. A core reset clears the toggle through the block, but
+without its own reset the acknowledge keeps its old value. After a reset
+that follows an odd number of words, the core then sees a new toggle and
+writes the last word once more. A word cut by the core reset, which must be
+dropped (Narberth-GCE ports and registers, section 3.2), is thereby written
+after all. The grid loop of ``reset_both`` showed this, but only printed
+it.
+
+``reset_both`` now also records the cycle in which ``rst_n`` goes low. A
+word whose BVALID rises after the first ``clk`` edge that samples ``rst_n``
+low could reach the core no earlier than its block cycle, in which the core
+ignores control strobes (the specification, section 3.2). Such a word must
+be dropped. The check applies at distances 0 and 1 of the core reset. It
+makes no claim where the word is sent at the sampling edge itself. The
+outcome lines of the run with the RTL and with the mutant are given below
+(o is the old word, n the new one).
+
+::
+
+    core reset after a grid word, by distance: o o n n n n n n n n n n n n    (RTL)
+    core reset after a grid word, by distance: n n n n n n n n n n n n n n    (mutant 109)
+    ERROR reset_both cycle 14798 (110985000): core reset 0 cycles after a grid word: sent after the reset, but written
+    ERROR reset_both cycle 15087 (113153000): core reset 1 cycles after a grid word: sent after the reset, but written
+
+2.2 Arguments
+-------------
+
+Mutant 7 changes only the store's accepted bit, and that bit is read in one
+place only. When an emission moves the third entry of a list up to second
+place, the bit is ORed with the one-position test. A link write goes to the
+predecessor L of a tested entry R after R fails. R was second when its test
+issued, so L was first then. Decisions return in issue order, so up to R's
+decision at most one test of L can land, the one already in flight. If it
+passes, L is accepted and stays first until it is emitted, and the first
+entry is never read through the store bit again. If it fails, L moves back
+but has no set bit, because a set bit comes only from a pass or from a fill
+at depth 8, which leaves nothing to test. So the bit is 0 at every link
+write into an entry that can still reach the third place, and the mutant
+writes the value that is already there. Entry 53 is reached in four runs
+(up to 60 entries in use in ``deep``), so occupancy is not the gap.
+
+Mutant 98 is the register argued under 97 in section 1. Every read of
+``close_oldest_q`` is gated by ``captured_q``, ``step_trail_q`` or
+``step_final_q``, which reset and are set on the edge that loads it. This
+holds through a reset in mid-traffic, since those flags are cleared while
+the register keeps its value. A random start does not expose it either.
+The mutant passed ``reset_core``, ``reset_ctl``, ``reset_both`` and
+``deep`` from random register starts of two seeds.
+
+Both arguments were backed by checks in a scratch copy of the RTL over the
+twelve runs, none of which fired. The copy kept a second set of accepted
+bits that follows the mutant's rule for all 64 entries, and compared the
+refill flag against the real one at every refill that moves a store entry
+into second place (16,279 refills, 1,383 of them decided by the bit alone).
+It also required every link write into an accepted entry to go to the first
+entry of its list (36 such writes). For the reorder window, a copy of
+``close_oldest_q`` without reset and with a random start was compared at
+every gated read (70,296 reads). These checks are not formal proofs.
+
+2.3 Runs
+--------
+
+The runs of ``make sim`` before and after the new check, and of the
+sign-off bench after it, are given in the following table.
+
+===========  ====================  ====================  ==============================
+RTL          ``make sim`` before    ``make sim`` after    Sign-off bench after
+===========  ====================  ====================  ==============================
+as is        12 of 12 pass         12 of 12 pass         12 of 12 pass
+mutant 7     12 of 12 pass         12 of 12 pass         12 of 12 pass
+mutant 98    12 of 12 pass         12 of 12 pass         12 of 12 pass
+mutant 109   12 of 12 pass         ``reset_both`` fails  ``reset_both`` fails
+===========  ====================  ====================  ==============================
+
+The sign-off bench was built by hand with the sign-off's simulator
+(Verilator) and options, without assertions, and its twelve runs were timed
+one after another on one core. Two timings gave 14.7 s and 15.3 s in
+total, against 15.8 s and 15.3 s with the testbench of commit 9af0cfe, so
+the check adds no measurable time. The sign-off's own mutant check was not
+run.
