@@ -19,17 +19,24 @@ buffer_ports -inputs -outputs
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Channel entries
+# Channels and their entries
 set partial_blockages {}
+set channel_count 0
 set record [open $build_dir/floorplan.txt]
 foreach line [split [read $record] "\n"] {
-  if {[lindex $line 0] eq "entry"} {
-    lappend partial_blockages [create_blockage -region [lrange $line 1 4] -max_density $entry_max_density]
+  switch [lindex $line 0] {
+    entry {
+      lappend partial_blockages [create_blockage -region [lrange $line 1 4] -max_density $entry_max_density]
+    }
+    channel {
+      lappend partial_blockages [create_blockage -region [lrange $line 1 4] -max_density $channel_max_density]
+      incr channel_count
+    }
   }
 }
 close $record
-if {[llength $partial_blockages] != 4} {
-  error "place: [llength $partial_blockages] channel entries in floorplan.txt, expected 4"
+if {[llength $partial_blockages] != 8 || $channel_count != 4} {
+  error "place: [llength $partial_blockages] channels and entries in floorplan.txt, expected 4 of each"
 }
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed

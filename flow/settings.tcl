@@ -239,6 +239,13 @@ set picture_width 900
 # front_reach windows of them) for a second, incremental pass. After the
 # repairs, detailed placement pads the cells of windows still over the limit.
 set entry_reach        150.0
+
+# A bank channel holds its pair's read registers, bank address registers and
+# the banks' input gates, about 16% of its area. Without a blockage the
+# placer filled the channels to 55% with lane and reorder logic, and 782 nets
+# had to leave one channel through 553 tracks at its west end (first
+# placement of the RTL of commit 9af0cfe). A maximum of 60 leaves about 20%.
+set channel_max_density 60
 set entry_max_density  80
 set front_max_density  85
 set front_reach        2
@@ -283,7 +290,7 @@ proc front_stage_windows {block} {
 set cts_root_buffer   sg13g2_buf_16
 set cts_buffers       {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size  6
-set cts_cluster_span  60
+set cts_cluster_span  150
 set hold_margin       0.10
 set setup_margin      0.05
 
