@@ -670,10 +670,14 @@ freeze: the subdivision contexts became small records with one shared entry
 store (section 6.4), and widths beyond the number formats were removed in
 the keystone, radial, bicubic and chord units (sections 5.1 and 6.2).
 
-The RTL is now frozen with the RTL of commit 9af0cfe. A later RTL change
-needs a reason from a report, a review or a failing test. The outline was
-derived from that netlist at one lane and is fixed, as the following table
-gives.
+The outline was derived from the netlist of the RTL of commit 9af0cfe at
+one lane and is fixed, as the following table gives. The global route of
+its first placement then showed the read registers of neighbouring bank
+channels joined through the channel entries, so the bicubic read registers
+were made to hold their rows for all passes of a point (commit 100fe71,
+145,007 cells). The RTL is frozen with the RTL of that commit, in the
+same outline. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 ======================================  ==========================
 Quantity                                Value
