@@ -703,7 +703,9 @@ The 16 grid banks form a field on the east edge, two columns of eight rows
 grouped as four facing pairs. The banks of a pair face a channel of 110 um
 with their pins, and the channel holds the read registers and the address
 fan-out. Each channel is entered from its west end, where placement density
-is held at 60% or less for the ECO. The reorder macro sits in the southeast
+is held at 60% or less for the ECO. Global placement keeps other logic out
+of the channels with a partial blockage that leaves room for about 20% of
+cells, since every wire of a channel leaves through that entry. The reorder macro sits in the southeast
 corner and the vertex buffer macro in the northwest corner. Source stream
 pins are on the west edge, point stream pins on the east edge below the
 bank field, and the control bus, clock and resets at the southwest corner.
@@ -714,8 +716,10 @@ bank field, and the control bus, clock and resets at the southwest corner.
 The clock enters at the southwest corner. The tree is built from a buffered
 trunk to the die centre and an H-tree to the leaf clusters, through the
 clock gates and the control clock gate, on Metal4 and Metal5. Leaf clusters
-have at most six sinks, which keeps the library's fanout limit of eight
-after the ECO adds its two flip-flops near the channel entries. Insertion
+have at most six sinks within a span of 150 um, which keeps the library's
+fanout limit of eight after the ECO adds its two flip-flops near the
+channel entries. Scan chains join the flops of one clock net in a row, so
+that few shift paths run between branches of the tree. Insertion
 delay must stay within 3.0 ns and skew within 0.6 ns at the slow and fast
 corners, macro clock pins included. The first four levels from the corner
 use the largest buffer, and clock nets are routed on Metal4 and Metal5.
