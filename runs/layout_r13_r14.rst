@@ -53,7 +53,7 @@ A span of 150 um was taken into the flow. Larger clusters need stronger
 leaf drivers and slower edges, which gave back the latency.
 
 3 First layouts in the outline of 6.437 mm2 (R14a to R14d)
-=========================================================
+==========================================================
 
 The netlist of commit 9af0cfe (145,515 cells) was placed in the outline
 derived from it. R14a used the placement of R11's flow with the two changes

@@ -31,6 +31,13 @@ R11  306c0ac     1      routed ECO     +0.106    0          +0.105   34        0
 R12a 58006e9+    1      global route   -2.775    -37.7      -0.007   44        n/a    8.055 mm2 die, 71% util    route trials r12
 R12b 58006e9+    1      global route   -1.389    -43.9      -0.271   49        n/a    8.055 mm2 die, 70% util    route trials r12
 R12c 58006e9+    1      global route   -6.136    -57.2      -0.134   17        n/a    8.055 mm2 die, 70% util    route trials r12
+R13a a64cb41     1      global route   -3.515    -43.3      +0.099   24        n/a    8.055 mm2 die, 70% util    layout r13 r14
+R13b a64cb41+    1      clock tree     n/a       n/a        n/a      n/a       n/a    8.055 mm2 die              layout r13 r14
+R13c a64cb41+    1      clock tree     n/a       n/a        n/a      n/a       n/a    8.055 mm2 die              layout r13 r14
+R14a 9af0cfe+    1      global route   -3.585    -332.7     -1.053   658       n/a    6.437 mm2 die, 68% util    layout r13 r14
+R14b 9af0cfe+    1      global route   -1.552    -41.8      -0.048   42        n/a    6.437 mm2 die, 69% util    layout r13 r14
+R14c eed8dcd     1      routed ECO     -1.148    -452.2     +0.109   133       0      6.437 mm2 die, 72% util    layout r13 r14
+R14d eed8dcd+    1      global route   n/a       n/a        n/a      failed    n/a    6.437 mm2 die              layout r13 r14
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -44,7 +51,13 @@ global routes. Overflow counts gcell edges with more wires than free
 tracks after the global route, and DRC the router's violations. R07 ran
 the flow of 2727e69 with the settings that its record gives, and R12a to
 R12c the flow of 58006e9 with the changes that theirs gives (+); none of
-these was taken into the flow.
+these was taken into the flow. R13a ran R11's placement with the scan
+order of a64cb41, R13b and R13c its tree with leaf spans of 150 and 300 um,
+R14a and R14b the netlist of 9af0cfe without and with the channel
+blockage, and R14d a region for the reorder logic (+); R14c is the flow of
+eed8dcd. TNS of R13a and R14a to R14c is at the end of the global-route
+stage for R13a, before its repair for R14a, and at the end for R14b and
+R14c.
 
 2 CI trial
 ==========
