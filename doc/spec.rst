@@ -464,11 +464,18 @@ pick and emission          Both take effect. The pick is taken as seen after
 all three                  The decision takes effect alone, as above.
 =========================  ===================================================
 
-An emitted entry may be reserved again from the next cycle on. Its point is
-written only by a later decision, so a test that reads the entry as its left
-end point in the emission cycle still finds it. Per cycle a fail writes the reserved
-entry and the predecessor's next index, and a pass one accepted bit, so no
-store entry is written twice in a cycle.
+The issue stage reads the record in the cycle after the pick. The end points
+that lie in the store are read one cycle later, in the midpoint stage, at
+the indices taken from the record. An entry listed at the record read leaves
+the list only as an emitted first entry. It returns to the free map at the
+end of that cycle and may be reserved again in the store read cycle, but its
+point is written only by the decision of the test that reserved it, at least
+a loop length later. A fail in the store read cycle writes an entry that was
+reserved a loop length earlier and so was not listed at the record read.
+The store read therefore finds the points that were listed at the record
+read. Per cycle a fail writes the reserved entry and the
+predecessor's next index, and a pass one accepted bit, so no store entry is
+written twice in a cycle.
 
 Every side effect of a pick (the reservation, the in-test marks, the count
 F, the vertex-issued flag and the frame start) is enabled by the issue
@@ -530,8 +537,8 @@ decision at ``LANES`` = 4.
 ==============================================  ======
 Stage                                           Cycles
 ==============================================  ======
-Issue pick, record and store read               2
-Midpoint source coordinate                      1
+Issue pick and record read                      2
+Midpoint source coordinate and store read       1
 Keystone products, reciprocal, scale            10
 Radial                                          6
 Grid address, weights, bank address             2

@@ -141,10 +141,10 @@ module gce_subdiv
   logic                fill;
   logic                link;
   logic                accept;
-  logic [ENTRY_W-1:0]  read_head_index;
-  logic [ENTRY_W-1:0]  read_second_index;
-  logic [2*CODE_W-1:0] read_head_store;
-  logic [2*CODE_W-1:0] read_second_store;
+  logic [ENTRY_W-1:0]  s2_left_index;
+  logic [ENTRY_W-1:0]  s2_right_index;
+  logic [2*CODE_W-1:0] issue_left_store;
+  logic [2*CODE_W-1:0] issue_right_store;
   logic [ENTRY_W-1:0]  emit_head_index;
   logic [ENTRY_W-1:0]  emit_second_index;
   logic [2*CODE_W-1:0] emit_head_store;
@@ -356,10 +356,10 @@ module gce_subdiv
     .link_next          (dec_mid_q),
     .accept             (accept),
     .accept_index       (dec_right_q),
-    .head_index         (read_head_index),
-    .head_point         (read_head_store),
-    .second_index       (read_second_index),
-    .second_point       (read_second_store),
+    .left_index         (s2_left_index),
+    .left_point         (issue_left_store),
+    .right_index        (s2_right_index),
+    .right_point        (issue_right_store),
     .emit_index         (emit_head_index),
     .emit_point         (emit_head_store),
     .follow_index       (emit_second_index),
@@ -832,8 +832,11 @@ module gce_subdiv
   end
 
   // ==========================================================================
-  // Stage 2: record and store read
+  // Stage 2: record read
   // ==========================================================================
+
+  // End points that lie in the store are read in stage 3, from the indices
+  // registered here, because only the side band needs them.
 
   logic [2*SRC_W-1:0]  read_source_start;
   logic [2*SRC_W+1:0]  read_source_diff;
@@ -843,6 +846,8 @@ module gce_subdiv
   logic [EPOS_W-1:0]   read_first_pos;
   logic [EPOS_W-1:0]   read_second_pos;
   logic [3:0]          read_length;
+  logic [ENTRY_W-1:0]  read_head_index;
+  logic [ENTRY_W-1:0]  read_second_index;
   logic                read_set;
 
   // One-hot record select
@@ -875,13 +880,10 @@ module gce_subdiv
 
   logic                read_right_vertex;
   logic [ENTRY_W-1:0]  read_right_index;
-  logic [2*CODE_W-1:0] read_left_point;
-  logic [2*CODE_W-1:0] read_right_point;
   logic [POS_W-1:0]    read_left_pos;
   logic [POS_W-1:0]    read_right_pos;
   logic [POS_W:0]      read_pos_sum;
   logic [POS_W-1:0]    read_mid_pos;
-  logic [2:0]          read_half;
   logic [SRC_W:0]      read_diff_x;
   logic [SRC_W:0]      read_diff_y;
   logic [SIDE_W-1:0]   read_side;
@@ -889,25 +891,12 @@ module gce_subdiv
   assign read_right_vertex = s1_entry ? (read_length == 4'd2) : (read_length == 4'd1);
   assign read_right_index  = s1_entry ? read_second_index : read_head_index;
 
-  assign read_left_point  = s1_entry ? read_head_store : read_start_point;
-  assign read_right_point = read_right_vertex ? read_vertex_point
-                          : (s1_entry ? read_second_store : read_head_store);
-  assign read_left_pos    = POS_W'(s1_entry ? read_first_pos : read_start_pos);
-  assign read_right_pos   = read_right_vertex ? POS_W'(256)
-                          : POS_W'(s1_entry ? read_second_pos : read_first_pos);
+  assign read_left_pos  = POS_W'(s1_entry ? read_first_pos : read_start_pos);
+  assign read_right_pos = read_right_vertex ? POS_W'(256)
+                        : POS_W'(s1_entry ? read_second_pos : read_first_pos);
 
   assign read_pos_sum = {1'b0, read_left_pos} + {1'b0, read_right_pos};
   assign read_mid_pos = s1_vertex ? POS_W'(256) : read_pos_sum[POS_W:1];
-
-  // Half span of the tested sub-segment, the lowest set bit of the midpoint
-  always_comb begin
-    read_half = 3'd0;
-    for (int b = EPOS_W - 1; b >= 0; b--) begin
-      if (read_mid_pos[b]) begin
-        read_half = 3'(b);
-      end
-    end
-  end
 
   assign read_diff_x = read_source_diff[SRC_W:0];
   assign read_diff_y = read_source_diff[2*SRC_W+1:SRC_W+1];
@@ -920,11 +909,10 @@ module gce_subdiv
       read_side[SIDE_TAG_LSB + TAG_RIGHT_LSB +: ENTRY_W] = read_right_vertex ? s1_mid : read_right_index;
       read_side[SIDE_TAG_LSB + TAG_LEFT_LSB +: ENTRY_W]  = read_head_index;
       read_side[SIDE_TAG_LSB + TAG_MID_LSB +: ENTRY_W]   = s1_mid;
-      read_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3]        = read_half;
-      read_side[SIDE_LX_LSB +: CODE_W] = read_left_point[CODE_W-1:0];
-      read_side[SIDE_LY_LSB +: CODE_W] = read_left_point[2*CODE_W-1:CODE_W];
-      read_side[SIDE_RX_LSB +: CODE_W] = read_right_point[CODE_W-1:0];
-      read_side[SIDE_RY_LSB +: CODE_W] = read_right_point[2*CODE_W-1:CODE_W];
+      read_side[SIDE_LX_LSB +: CODE_W] = read_start_point[CODE_W-1:0];
+      read_side[SIDE_LY_LSB +: CODE_W] = read_start_point[2*CODE_W-1:CODE_W];
+      read_side[SIDE_RX_LSB +: CODE_W] = read_vertex_point[CODE_W-1:0];
+      read_side[SIDE_RY_LSB +: CODE_W] = read_vertex_point[2*CODE_W-1:CODE_W];
     end
   end
 
@@ -940,6 +928,8 @@ module gce_subdiv
   logic [POS_W-1:0]    s2_pos;
   logic                s2_set;
   logic [SIDE_W-1:0]   s2_side;
+  logic                s2_left_entry;
+  logic                s2_right_entry;
   logic                s2_clk;
 
   gce_clock_gate u_s2_gate (
@@ -959,26 +949,34 @@ module gce_subdiv
 
   always_ff @(posedge s2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_start_x <= '0;
-      s2_start_y <= '0;
-      s2_diff_x  <= '0;
-      s2_diff_y  <= '0;
-      s2_pos     <= '0;
-      s2_set     <= 1'b0;
-      s2_side    <= '0;
+      s2_start_x     <= '0;
+      s2_start_y     <= '0;
+      s2_diff_x      <= '0;
+      s2_diff_y      <= '0;
+      s2_pos         <= '0;
+      s2_set         <= 1'b0;
+      s2_side        <= '0;
+      s2_left_entry  <= 1'b0;
+      s2_left_index  <= '0;
+      s2_right_entry <= 1'b0;
+      s2_right_index <= '0;
     end else begin
-      s2_start_x <= read_source_start[SRC_W-1:0];
-      s2_start_y <= read_source_start[2*SRC_W-1:SRC_W];
-      s2_diff_x  <= read_diff_x;
-      s2_diff_y  <= read_diff_y;
-      s2_pos     <= read_mid_pos;
-      s2_set     <= read_set;
-      s2_side    <= read_side;
+      s2_start_x     <= read_source_start[SRC_W-1:0];
+      s2_start_y     <= read_source_start[2*SRC_W-1:SRC_W];
+      s2_diff_x      <= read_diff_x;
+      s2_diff_y      <= read_diff_y;
+      s2_pos         <= read_mid_pos;
+      s2_set         <= read_set;
+      s2_side        <= read_side;
+      s2_left_entry  <= !s1_vertex & s1_entry;
+      s2_left_index  <= read_head_index;
+      s2_right_entry <= !s1_vertex & !read_right_vertex;
+      s2_right_index <= read_right_index;
     end
   end
 
   // ==========================================================================
-  // Stage 3: midpoint source coordinate
+  // Stage 3: midpoint source coordinate and store read
   // ==========================================================================
 
   // S(p) = S0 + (((S1 - S0) * p) >> 8), with S0 folded into the product sum
@@ -989,6 +987,34 @@ module gce_subdiv
 
   assign mid_sum_x = (MID_W'($signed(s2_start_x)) <<< 8) + $signed(s2_diff_x) * $signed({1'b0, s2_pos});
   assign mid_sum_y = (MID_W'($signed(s2_start_y)) <<< 8) + $signed(s2_diff_y) * $signed({1'b0, s2_pos});
+
+  // The entries read here were listed in the last cycle. An entry emitted
+  // since then may be reserved again, but only its own decision writes it.
+  logic [2:0]          issue_half;
+  logic [SIDE_W-1:0]   issue_side;
+
+  // Half span, the lowest set bit of the midpoint
+  always_comb begin
+    issue_half = 3'd0;
+    for (int b = EPOS_W - 1; b >= 0; b--) begin
+      if (s2_pos[b]) begin
+        issue_half = 3'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    issue_side = s2_side;
+    issue_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3] = issue_half;
+    if (s2_left_entry) begin
+      issue_side[SIDE_LX_LSB +: CODE_W] = issue_left_store[CODE_W-1:0];
+      issue_side[SIDE_LY_LSB +: CODE_W] = issue_left_store[2*CODE_W-1:CODE_W];
+    end
+    if (s2_right_entry) begin
+      issue_side[SIDE_RX_LSB +: CODE_W] = issue_right_store[CODE_W-1:0];
+      issue_side[SIDE_RY_LSB +: CODE_W] = issue_right_store[2*CODE_W-1:CODE_W];
+    end
+  end
 
   logic                s3_clk;
 
@@ -1017,7 +1043,7 @@ module gce_subdiv
       iss_x    <= mid_sum_x[SRC_W+7:8];
       iss_y    <= mid_sum_y[SRC_W+7:8];
       iss_set  <= s2_set;
-      iss_side <= s2_side;
+      iss_side <= issue_side;
     end
   end
 

@@ -28,11 +28,11 @@ module gce_subdiv_store
   input  logic                 accept,
   input  logic [ENTRY_W-1:0]   accept_index,
 
-  // Issue reads
-  input  logic [ENTRY_W-1:0]   head_index,
-  output logic [2*CODE_W-1:0]  head_point,
-  input  logic [ENTRY_W-1:0]   second_index,
-  output logic [2*CODE_W-1:0]  second_point,
+  // Issue reads of the end points
+  input  logic [ENTRY_W-1:0]   left_index,
+  output logic [2*CODE_W-1:0]  left_point,
+  input  logic [ENTRY_W-1:0]   right_index,
+  output logic [2*CODE_W-1:0]  right_point,
 
   // Emission reads
   input  logic [ENTRY_W-1:0]   emit_index,
@@ -126,8 +126,8 @@ module gce_subdiv_store
   // Reads
   // ==========================================================================
 
-  assign head_point         = point_q[head_index];
-  assign second_point       = point_q[second_index];
+  assign left_point         = point_q[left_index];
+  assign right_point        = point_q[right_index];
   assign emit_point         = point_q[emit_index];
   assign follow_next        = next_q[follow_index];
   assign follow_next_pos    = pos_q[follow_next];
