@@ -427,10 +427,14 @@ through the record. For the same reason more than two tests of one context
 can be in flight, within the rules above.
 
 An accepted first entry is emitted from the left of the list, so points stay
-in path order. Its entry returns to the free map in the emission cycle, its
-point becomes the start point, the second entry moves up, and the new second
-entry is read through the old second entry's next index. When S1 is emitted
-the context closes.
+in path order. Its entry returns to the free map in the emission cycle and
+the second entry moves up. The index of the new second entry is read through
+the old second entry's next index and registered with the emitted point. In
+the following refill cycle the store is read at that index, and the record
+takes the new second entry and the emitted point as its start point. When S1
+is emitted the context closes and no refill follows. A context is not offered
+for emission in its refill cycle, and like any written record it is not
+picked in the two cycles after the emission.
 
 The oldest open context is the oldest context, by the age matrix, that is
 not yet closed. It may sit behind closed segments whose points still wait in
@@ -446,9 +450,9 @@ can always test, emit and close, and the others follow in turn. The oldest
 open context is held in a register, so a context that has just become the
 oldest waits one cycle for the reserve, which only delays it.
 
-At most one decision, one pick and one emission happen in a cycle. Where
-they meet at one context in one cycle, the outcome is given in the
-following table.
+At most one decision, one pick, one emission and one refill happen in a
+cycle. Where they meet at one context in one cycle, the outcome is given in
+the following table.
 
 =========================  ===================================================
 Meeting                    Outcome
@@ -461,7 +465,12 @@ decision and emission      The emission offer is withdrawn for that cycle and
 pick and emission          Both take effect. The pick is taken as seen after
                            the emission, so a second-entry test becomes a
                            test of the first entry, on the same sub-segment.
+                           Its record read falls in the refill cycle and
+                           takes the start point from the refill register.
 all three                  The decision takes effect alone, as above.
+decision and refill        The decision takes the new second entry from the
+                           refill read instead of the record, which is
+                           written once with the result.
 =========================  ===================================================
 
 The issue stage reads the record in the cycle after the pick. The end points
@@ -553,7 +562,8 @@ Total                                           36
 With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
 the issue stage issues at most once in that many cycles, so the loop is 39
 cycles at one lane. The loop length is at most 40 cycles without
-contention.
+contention. The refill after an emission (section 6.4) lies outside the
+loop.
 
 The stages from the issue pick to the bank address each have one enable
 net. It feeds the stage's clock gates and its valid register.

@@ -214,7 +214,7 @@ index bc13a54..3e9e61c 100644
      end else if (is_stage) begin
        write_wait  = commit_outstanding;
 diff --git a/rtl/gce_subdiv.sv b/rtl/gce_subdiv.sv
-index 5af3b7d..8431e7f 100644
+index dbaf5c7..0266df0 100644
 --- a/rtl/gce_subdiv.sv
 +++ b/rtl/gce_subdiv.sv
 @@ -11,6 +11,8 @@ module gce_subdiv
@@ -226,7 +226,7 @@ index 5af3b7d..8431e7f 100644
  
    // Vertices
    input  logic                vert_valid,
-@@ -752,7 +754,7 @@ module gce_subdiv
+@@ -762,7 +764,7 @@ module gce_subdiv
  
    // Every side effect of a pick hangs on the stage enable, so holding that
    // net for a cycle withdraws the pick as a whole.
@@ -235,7 +235,7 @@ index 5af3b7d..8431e7f 100644
    assign ctx_pick     = {CTX_N{issue_enable}} & grant;
    assign reserve      = issue_enable & pick_test;
  
-@@ -934,7 +936,7 @@ module gce_subdiv
+@@ -948,7 +950,7 @@ module gce_subdiv
  
    gce_clock_gate u_s2_gate (
      .clk         (clk),
@@ -244,7 +244,7 @@ index 5af3b7d..8431e7f 100644
      .test_enable (scan_en),
      .gated_clk   (s2_clk)
    );
-@@ -943,7 +945,7 @@ module gce_subdiv
+@@ -957,7 +959,7 @@ module gce_subdiv
      if (!rst_n) begin
        s2_valid <= 1'b0;
      end else begin
@@ -253,7 +253,7 @@ index 5af3b7d..8431e7f 100644
      end
    end
  
-@@ -1020,7 +1022,7 @@ module gce_subdiv
+@@ -1034,7 +1036,7 @@ module gce_subdiv
  
    gce_clock_gate u_s3_gate (
      .clk         (clk),
@@ -262,7 +262,7 @@ index 5af3b7d..8431e7f 100644
      .test_enable (scan_en),
      .gated_clk   (s3_clk)
    );
-@@ -1029,7 +1031,7 @@ module gce_subdiv
+@@ -1043,7 +1045,7 @@ module gce_subdiv
      if (!rst_n) begin
        iss_valid <= 1'b0;
      end else begin
@@ -271,7 +271,7 @@ index 5af3b7d..8431e7f 100644
      end
    end
  
-@@ -1154,7 +1156,7 @@ module gce_subdiv
+@@ -1199,7 +1201,7 @@ module gce_subdiv
    assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
    assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
    assign drained       = !(|started_open) & !current_busy;
@@ -280,7 +280,7 @@ index 5af3b7d..8431e7f 100644
    assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
  
    // ==========================================================================
-@@ -1183,4 +1185,8 @@ module gce_subdiv
+@@ -1228,4 +1230,8 @@ module gce_subdiv
      (link && !dec_right_vertex_q) |-> (left_next == dec_right_q) && !store_free_q[dec_left_q])
      else $error("gce_subdiv: predecessor does not lead to the tested entry");
  

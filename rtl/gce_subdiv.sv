@@ -74,7 +74,6 @@ module gce_subdiv
   logic [CTX_N-1:0]    ctx_work_vertex;
   logic [CTX_N-1:0]    ctx_touched;
   logic [CTX_N-1:0]    ctx_head_accepted;
-  logic [CTX_N-1:0]    ctx_second_accepted;
   logic [CTX_N-1:0]    ctx_head_vertex;
   logic [CTX_N-1:0]    ctx_started;
   logic [CTX_N-1:0]    ctx_set;
@@ -116,9 +115,11 @@ module gce_subdiv
   // Pick broadcast
   logic                pick_entry;
 
-  // Emission broadcast
-  logic [2*CODE_W-1:0] pop_point;
-  logic [ENTRY_W-1:0]  refill_index;
+  // Refill broadcast, one cycle after an emission
+  logic [CTX_N-1:0]    refill_q;
+  logic [2*CODE_W-1:0] pop_point_q;
+  logic [ENTRY_W-1:0]  refill_index_q;
+  logic [EPOS_W-1:0]   refill_base_pos_q;
   logic [EPOS_W-1:0]   refill_pos;
   logic                refill_accept;
   logic                refill_test;
@@ -149,8 +150,7 @@ module gce_subdiv
   logic [ENTRY_W-1:0]  emit_second_index;
   logic [2*CODE_W-1:0] emit_head_store;
   logic [ENTRY_W-1:0]  follow_next;
-  logic [EPOS_W-1:0]   follow_next_pos;
-  logic                follow_next_accept;
+  logic                refill_store_accept;
   logic [EPOS_W-1:0]   tested_pos;
   logic [ENTRY_W-1:0]  left_next;
 
@@ -272,8 +272,9 @@ module gce_subdiv
       .pick               (ctx_pick[c]),
       .pick_second        (pick_entry),
       .pop                (ctx_pop[c]),
-      .pop_point          (pop_point),
-      .refill_index       (refill_index),
+      .refill             (refill_q[c]),
+      .pop_point          (pop_point_q),
+      .refill_index       (refill_index_q),
       .refill_pos         (refill_pos),
       .refill_accept      (refill_accept),
       .refill_test        (refill_test),
@@ -302,7 +303,6 @@ module gce_subdiv
       .work_vertex        (ctx_work_vertex[c]),
       .touched            (ctx_touched[c]),
       .head_accepted      (ctx_head_accepted[c]),
-      .second_accepted    (ctx_second_accepted[c]),
       .head_vertex        (ctx_head_vertex[c]),
       .frame              (ctx_frame[c]),
       .started            (ctx_started[c]),
@@ -364,8 +364,9 @@ module gce_subdiv
     .emit_point         (emit_head_store),
     .follow_index       (emit_second_index),
     .follow_next        (follow_next),
-    .follow_next_pos    (follow_next_pos),
-    .follow_next_accept (follow_next_accept),
+    .refill_index       (refill_index_q),
+    .refill_pos         (refill_pos),
+    .refill_accept      (refill_store_accept),
     .right_pos_index    (dec_tag_right),
     .right_pos          (tested_pos),
     .check_index        (dec_left_q),
@@ -588,6 +589,15 @@ module gce_subdiv
       dec_second_test   = dec_second_test   | (dec_hit_q[c] & ctx_second_test[c]);
       dec_vertex_accept = dec_vertex_accept | (dec_hit_q[c] & ctx_vertex_accept[c]);
       dec_vertex_test   = dec_vertex_test   | (dec_hit_q[c] & ctx_vertex_test[c]);
+    end
+
+    // The record of a context that emitted in the last cycle does not hold
+    // its second entry yet, so a decision there takes it from the refill read.
+    if ((dec_hit_q & refill_q) != '0) begin
+      dec_second_index  = refill_index_q;
+      dec_second_pos    = refill_pos;
+      dec_second_accept = refill_accept;
+      dec_second_test   = refill_test;
     end
   end
 
@@ -880,6 +890,7 @@ module gce_subdiv
 
   logic                read_right_vertex;
   logic [ENTRY_W-1:0]  read_right_index;
+  logic [2*CODE_W-1:0] read_left_point;
   logic [POS_W-1:0]    read_left_pos;
   logic [POS_W-1:0]    read_right_pos;
   logic [POS_W:0]      read_pos_sum;
@@ -891,9 +902,12 @@ module gce_subdiv
   assign read_right_vertex = s1_entry ? (read_length == 4'd2) : (read_length == 4'd1);
   assign read_right_index  = s1_entry ? read_second_index : read_head_index;
 
-  assign read_left_pos  = POS_W'(s1_entry ? read_first_pos : read_start_pos);
-  assign read_right_pos = read_right_vertex ? POS_W'(256)
-                        : POS_W'(s1_entry ? read_second_pos : read_first_pos);
+  // A context picked in its emission cycle refills in this cycle, and its
+  // start point is still on the way to the record.
+  assign read_left_point = ((s1_grant & refill_q) != '0) ? pop_point_q : read_start_point;
+  assign read_left_pos   = POS_W'(s1_entry ? read_first_pos : read_start_pos);
+  assign read_right_pos  = read_right_vertex ? POS_W'(256)
+                         : POS_W'(s1_entry ? read_second_pos : read_first_pos);
 
   assign read_pos_sum = {1'b0, read_left_pos} + {1'b0, read_right_pos};
   assign read_mid_pos = s1_vertex ? POS_W'(256) : read_pos_sum[POS_W:1];
@@ -909,8 +923,8 @@ module gce_subdiv
       read_side[SIDE_TAG_LSB + TAG_RIGHT_LSB +: ENTRY_W] = read_right_vertex ? s1_mid : read_right_index;
       read_side[SIDE_TAG_LSB + TAG_LEFT_LSB +: ENTRY_W]  = read_head_index;
       read_side[SIDE_TAG_LSB + TAG_MID_LSB +: ENTRY_W]   = s1_mid;
-      read_side[SIDE_LX_LSB +: CODE_W] = read_start_point[CODE_W-1:0];
-      read_side[SIDE_LY_LSB +: CODE_W] = read_start_point[2*CODE_W-1:CODE_W];
+      read_side[SIDE_LX_LSB +: CODE_W] = read_left_point[CODE_W-1:0];
+      read_side[SIDE_LY_LSB +: CODE_W] = read_left_point[2*CODE_W-1:CODE_W];
       read_side[SIDE_RX_LSB +: CODE_W] = read_vertex_point[CODE_W-1:0];
       read_side[SIDE_RY_LSB +: CODE_W] = read_vertex_point[2*CODE_W-1:CODE_W];
     end
@@ -1069,8 +1083,10 @@ module gce_subdiv
   // together.
   assign decision_meets_emission = candidate_valid_q & |(candidate_onehot & dec_hit_q);
 
+  // A context refills its second entry in the cycle after its emission, so
+  // it is not offered again in that cycle.
   assign flags_kept  = ctx_head_accepted;
-  assign flags_taken = (ctx_head_accepted & ~candidate_onehot) | (ctx_second_accepted & candidate_onehot);
+  assign flags_taken = ctx_head_accepted & ~candidate_onehot;
   assign grant_kept  = oldest_of(flags_kept, older);
   assign grant_taken = oldest_of(flags_taken, older);
   assign taken       = candidate_valid_q & !decision_meets_emission & emit_ready;
@@ -1131,15 +1147,44 @@ module gce_subdiv
                        emit_draw,
                        emit_xy};
 
-  // The emitted entry returns to the free map, the second entry moves up and
-  // the third is read through the second entry's link. A third entry is
-  // accepted when its bit is set or its sub-segment spans one position.
-  assign pop_free      = taken & !emit_vertex;
-  assign pop_point     = emit_xy;
-  assign refill_index  = follow_next;
-  assign refill_pos    = follow_next_pos;
-  assign refill_accept = follow_next_accept | (follow_next_pos - emit_second_pos == EPOS_W'(1));
-  assign refill_test   = store_test_q[follow_next];
+  // The emitted entry returns to the free map and the second entry moves up.
+  // The third entry's index is read through the second entry's link and
+  // registered, and its fields reach the record in the next cycle together
+  // with the new start point. It is accepted when its bit is set or its
+  // sub-segment spans one position.
+  logic                refill_clk;
+
+  assign pop_free = taken & !emit_vertex;
+
+  gce_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (pop_free),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_q <= '0;
+    end else begin
+      refill_q <= pop_free ? candidate_onehot : '0;
+    end
+  end
+
+  always_ff @(posedge refill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_point_q       <= '0;
+      refill_index_q    <= '0;
+      refill_base_pos_q <= '0;
+    end else begin
+      pop_point_q       <= emit_head_store;
+      refill_index_q    <= follow_next;
+      refill_base_pos_q <= emit_second_pos;
+    end
+  end
+
+  assign refill_accept = refill_store_accept | (refill_pos - refill_base_pos_q == EPOS_W'(1));
+  assign refill_test   = store_test_q[refill_index_q];
 
   // ==========================================================================
   // Frame status

@@ -29,8 +29,9 @@ module gce_subdiv_record
   input  logic                 pick,
   input  logic                 pick_second,
 
-  // Emission
+  // Emission, and the refill of the second entry one cycle later
   input  logic                 pop,
+  input  logic                 refill,
   input  logic [2*CODE_W-1:0]  pop_point,
   input  logic [ENTRY_W-1:0]   refill_index,
   input  logic [POS_W-2:0]     refill_pos,
@@ -69,7 +70,6 @@ module gce_subdiv_record
   output logic                 work_vertex,
   output logic                 touched,
   output logic                 head_accepted,
-  output logic                 second_accepted,
   output logic                 head_vertex,
 
   // Frame
@@ -160,10 +160,6 @@ module gce_subdiv_record
   logic [POS_W-2:0]     first_pos_pop;
   logic                 first_accept_pop;
   logic                 first_test_pop;
-  logic [ENTRY_W-1:0]   second_index_pop;
-  logic [POS_W-2:0]     second_pos_pop;
-  logic                 second_accept_pop;
-  logic                 second_test_pop;
   logic                 mark_first;
   logic                 mark_second;
   logic                 mark_vertex;
@@ -174,20 +170,12 @@ module gce_subdiv_record
     first_pos_pop     = first_pos_q;
     first_accept_pop  = first_accept_q;
     first_test_pop    = first_test_q;
-    second_index_pop  = second_index_q;
-    second_pos_pop    = second_pos_q;
-    second_accept_pop = second_accept_q;
-    second_test_pop   = second_test_q;
     if (pop) begin
       length_pop        = length_q - 4'd1;
       first_index_pop   = second_index_q;
       first_pos_pop     = second_pos_q;
       first_accept_pop  = second_accept_q;
       first_test_pop    = second_test_q;
-      second_index_pop  = refill_index;
-      second_pos_pop    = refill_pos;
-      second_accept_pop = refill_accept;
-      second_test_pop   = refill_test;
     end
   end
 
@@ -209,7 +197,7 @@ module gce_subdiv_record
   logic start_clk;
   logic vertex_clk;
 
-  assign write_enable = alloc | pick | pop | dec_hit;
+  assign write_enable = alloc | pick | pop | refill | dec_hit;
 
   gce_clock_gate u_list_gate (
     .clk         (clk),
@@ -294,6 +282,11 @@ module gce_subdiv_record
       second_test_q   <= new_second_test;
       vertex_accept_q <= new_vertex_accept;
       vertex_test_q   <= new_vertex_test;
+    end else if (refill) begin
+      second_index_q  <= refill_index;
+      second_pos_q    <= refill_pos;
+      second_accept_q <= refill_accept;
+      second_test_q   <= refill_test;
     end else begin
       if (pop) begin
         start_pos_q <= first_pos_q;
@@ -310,10 +303,7 @@ module gce_subdiv_record
       first_pos_q     <= first_pos_pop;
       first_accept_q  <= first_accept_pop;
       first_test_q    <= first_test_pop | mark_first;
-      second_index_q  <= second_index_pop;
-      second_pos_q    <= second_pos_pop;
-      second_accept_q <= second_accept_pop;
-      second_test_q   <= second_test_pop | mark_second;
+      second_test_q   <= second_test_q | mark_second;
       vertex_test_q   <= vertex_test_q | mark_vertex;
     end
   end
@@ -337,7 +327,7 @@ module gce_subdiv_record
   // Start point
   gce_clock_gate u_start_gate (
     .clk         (clk),
-    .enable      (alloc | forward | pop),
+    .enable      (alloc | forward | refill),
     .test_enable (scan_en),
     .gated_clk   (start_clk)
   );
@@ -347,7 +337,7 @@ module gce_subdiv_record
       start_point_q <= '0;
     end else if (alloc) begin
       start_point_q <= alloc_start_point;
-    end else if (pop) begin
+    end else if (refill) begin
       start_point_q <= pop_point;
     end else begin
       start_point_q <= dec_point;
@@ -448,14 +438,13 @@ module gce_subdiv_record
   // Outputs
   // ==========================================================================
 
-  assign open            = open_q;
-  assign ready           = ready_q;
-  assign work_second     = work_second_q;
-  assign work_vertex     = work_vertex_q;
-  assign touched         = touched_q;
-  assign head_accepted   = open_q & head_accept;
-  assign second_accepted = !head_is_vertex & (second_is_vertex ? vertex_accept_q : second_accept_q);
-  assign head_vertex     = head_is_vertex;
+  assign open          = open_q;
+  assign ready         = ready_q;
+  assign work_second   = work_second_q;
+  assign work_vertex   = work_vertex_q;
+  assign touched       = touched_q;
+  assign head_accepted = open_q & head_accept;
+  assign head_vertex   = head_is_vertex;
 
   assign frame         = frame_q;
   assign started       = started_q;
@@ -492,5 +481,9 @@ module gce_subdiv_record
   one_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     dec_hit |-> !(pick | pop | alloc))
     else $error("gce_subdiv_record: decision meets a pick or an emission");
+
+  refill_alone : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    refill |-> !(pick | pop | alloc | store_vertex) && open_q)
+    else $error("gce_subdiv_record: refill meets another write");
 
 endmodule

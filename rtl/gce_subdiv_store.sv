@@ -39,8 +39,11 @@ module gce_subdiv_store
   output logic [2*CODE_W-1:0]  emit_point,
   input  logic [ENTRY_W-1:0]   follow_index,
   output logic [ENTRY_W-1:0]   follow_next,
-  output logic [POS_W-2:0]     follow_next_pos,
-  output logic                 follow_next_accept,
+
+  // Refill read
+  input  logic [ENTRY_W-1:0]   refill_index,
+  output logic [POS_W-2:0]     refill_pos,
+  output logic                 refill_accept,
 
   // Decision reads
   input  logic [ENTRY_W-1:0]   right_pos_index,
@@ -126,14 +129,14 @@ module gce_subdiv_store
   // Reads
   // ==========================================================================
 
-  assign left_point         = point_q[left_index];
-  assign right_point        = point_q[right_index];
-  assign emit_point         = point_q[emit_index];
-  assign follow_next        = next_q[follow_index];
-  assign follow_next_pos    = pos_q[follow_next];
-  assign follow_next_accept = accept_q[follow_next];
-  assign right_pos          = pos_q[right_pos_index];
-  assign check_next         = next_q[check_index];
+  assign left_point    = point_q[left_index];
+  assign right_point   = point_q[right_index];
+  assign emit_point    = point_q[emit_index];
+  assign follow_next   = next_q[follow_index];
+  assign refill_pos    = pos_q[refill_index];
+  assign refill_accept = accept_q[refill_index];
+  assign right_pos     = pos_q[right_pos_index];
+  assign check_next    = next_q[check_index];
 
   // ==========================================================================
   // Checks
