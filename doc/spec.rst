@@ -427,10 +427,14 @@ through the record. For the same reason more than two tests of one context
 can be in flight, within the rules above.
 
 An accepted first entry is emitted from the left of the list, so points stay
-in path order. Its entry returns to the free map in the emission cycle, its
-point becomes the start point, the second entry moves up, and the new second
-entry is read through the old second entry's next index. When S1 is emitted
-the context closes.
+in path order. Its entry returns to the free map in the emission cycle and
+the second entry moves up. The index of the new second entry is read through
+the old second entry's next index and registered with the emitted point. In
+the following refill cycle the store is read at that index, and the record
+takes the new second entry and the emitted point as its start point. When S1
+is emitted the context closes and no refill follows. A context is not offered
+for emission in its refill cycle, and like any written record it is not
+picked in the two cycles after the emission.
 
 The oldest open context is the oldest context, by the age matrix, that is
 not yet closed. It may sit behind closed segments whose points still wait in
@@ -446,9 +450,9 @@ can always test, emit and close, and the others follow in turn. The oldest
 open context is held in a register, so a context that has just become the
 oldest waits one cycle for the reserve, which only delays it.
 
-At most one decision, one pick and one emission happen in a cycle. Where
-they meet at one context in one cycle, the outcome is given in the
-following table.
+At most one decision, one pick, one emission and one refill happen in a
+cycle. Where they meet at one context in one cycle, the outcome is given in
+the following table.
 
 =========================  ===================================================
 Meeting                    Outcome
@@ -461,14 +465,26 @@ decision and emission      The emission offer is withdrawn for that cycle and
 pick and emission          Both take effect. The pick is taken as seen after
                            the emission, so a second-entry test becomes a
                            test of the first entry, on the same sub-segment.
+                           Its record read falls in the refill cycle and
+                           takes the start point from the refill register.
 all three                  The decision takes effect alone, as above.
+decision and refill        The decision takes the new second entry from the
+                           refill read instead of the record, which is
+                           written once with the result.
 =========================  ===================================================
 
-An emitted entry may be reserved again from the next cycle on. Its point is
-written only by a later decision, so a test that reads the entry as its left
-end point in the emission cycle still finds it. Per cycle a fail writes the reserved
-entry and the predecessor's next index, and a pass one accepted bit, so no
-store entry is written twice in a cycle.
+The issue stage reads the record in the cycle after the pick. The end points
+that lie in the store are read one cycle later, in the midpoint stage, at
+the indices taken from the record. An entry listed at the record read leaves
+the list only as an emitted first entry. It returns to the free map at the
+end of that cycle and may be reserved again in the store read cycle, but its
+point is written only by the decision of the test that reserved it, at least
+a loop length later. A fail in the store read cycle writes an entry that was
+reserved a loop length earlier and so was not listed at the record read.
+The store read therefore finds the points that were listed at the record
+read. Per cycle a fail writes the reserved entry and the
+predecessor's next index, and a pass one accepted bit, so no store entry is
+written twice in a cycle.
 
 Every side effect of a pick (the reservation, the in-test marks, the count
 F, the vertex-issued flag and the frame start) is enabled by the issue
@@ -530,8 +546,8 @@ decision at ``LANES`` = 4.
 ==============================================  ======
 Stage                                           Cycles
 ==============================================  ======
-Issue pick, record and store read               2
-Midpoint source coordinate                      1
+Issue pick and record read                      2
+Midpoint source coordinate and store read       1
 Keystone products, reciprocal, scale            10
 Radial                                          6
 Grid address, weights, bank address             2
@@ -546,7 +562,8 @@ Total                                           36
 With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
 the issue stage issues at most once in that many cycles, so the loop is 39
 cycles at one lane. The loop length is at most 40 cycles without
-contention.
+contention. The refill after an emission (section 6.4) lies outside the
+loop.
 
 The stages from the issue pick to the bank address each have one enable
 net. It feeds the stage's clock gates and its valid register.

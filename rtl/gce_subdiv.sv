@@ -74,7 +74,6 @@ module gce_subdiv
   logic [CTX_N-1:0]    ctx_work_vertex;
   logic [CTX_N-1:0]    ctx_touched;
   logic [CTX_N-1:0]    ctx_head_accepted;
-  logic [CTX_N-1:0]    ctx_second_accepted;
   logic [CTX_N-1:0]    ctx_head_vertex;
   logic [CTX_N-1:0]    ctx_started;
   logic [CTX_N-1:0]    ctx_set;
@@ -116,9 +115,11 @@ module gce_subdiv
   // Pick broadcast
   logic                pick_entry;
 
-  // Emission broadcast
-  logic [2*CODE_W-1:0] pop_point;
-  logic [ENTRY_W-1:0]  refill_index;
+  // Refill broadcast, one cycle after an emission
+  logic [CTX_N-1:0]    refill_q;
+  logic [2*CODE_W-1:0] pop_point_q;
+  logic [ENTRY_W-1:0]  refill_index_q;
+  logic [EPOS_W-1:0]   refill_base_pos_q;
   logic [EPOS_W-1:0]   refill_pos;
   logic                refill_accept;
   logic                refill_test;
@@ -141,16 +142,15 @@ module gce_subdiv
   logic                fill;
   logic                link;
   logic                accept;
-  logic [ENTRY_W-1:0]  read_head_index;
-  logic [ENTRY_W-1:0]  read_second_index;
-  logic [2*CODE_W-1:0] read_head_store;
-  logic [2*CODE_W-1:0] read_second_store;
+  logic [ENTRY_W-1:0]  s2_left_index;
+  logic [ENTRY_W-1:0]  s2_right_index;
+  logic [2*CODE_W-1:0] issue_left_store;
+  logic [2*CODE_W-1:0] issue_right_store;
   logic [ENTRY_W-1:0]  emit_head_index;
   logic [ENTRY_W-1:0]  emit_second_index;
   logic [2*CODE_W-1:0] emit_head_store;
   logic [ENTRY_W-1:0]  follow_next;
-  logic [EPOS_W-1:0]   follow_next_pos;
-  logic                follow_next_accept;
+  logic                refill_store_accept;
   logic [EPOS_W-1:0]   tested_pos;
   logic [ENTRY_W-1:0]  left_next;
 
@@ -272,8 +272,9 @@ module gce_subdiv
       .pick               (ctx_pick[c]),
       .pick_second        (pick_entry),
       .pop                (ctx_pop[c]),
-      .pop_point          (pop_point),
-      .refill_index       (refill_index),
+      .refill             (refill_q[c]),
+      .pop_point          (pop_point_q),
+      .refill_index       (refill_index_q),
       .refill_pos         (refill_pos),
       .refill_accept      (refill_accept),
       .refill_test        (refill_test),
@@ -302,7 +303,6 @@ module gce_subdiv
       .work_vertex        (ctx_work_vertex[c]),
       .touched            (ctx_touched[c]),
       .head_accepted      (ctx_head_accepted[c]),
-      .second_accepted    (ctx_second_accepted[c]),
       .head_vertex        (ctx_head_vertex[c]),
       .frame              (ctx_frame[c]),
       .started            (ctx_started[c]),
@@ -356,16 +356,17 @@ module gce_subdiv
     .link_next          (dec_mid_q),
     .accept             (accept),
     .accept_index       (dec_right_q),
-    .head_index         (read_head_index),
-    .head_point         (read_head_store),
-    .second_index       (read_second_index),
-    .second_point       (read_second_store),
+    .left_index         (s2_left_index),
+    .left_point         (issue_left_store),
+    .right_index        (s2_right_index),
+    .right_point        (issue_right_store),
     .emit_index         (emit_head_index),
     .emit_point         (emit_head_store),
     .follow_index       (emit_second_index),
     .follow_next        (follow_next),
-    .follow_next_pos    (follow_next_pos),
-    .follow_next_accept (follow_next_accept),
+    .refill_index       (refill_index_q),
+    .refill_pos         (refill_pos),
+    .refill_accept      (refill_store_accept),
     .right_pos_index    (dec_tag_right),
     .right_pos          (tested_pos),
     .check_index        (dec_left_q),
@@ -588,6 +589,15 @@ module gce_subdiv
       dec_second_test   = dec_second_test   | (dec_hit_q[c] & ctx_second_test[c]);
       dec_vertex_accept = dec_vertex_accept | (dec_hit_q[c] & ctx_vertex_accept[c]);
       dec_vertex_test   = dec_vertex_test   | (dec_hit_q[c] & ctx_vertex_test[c]);
+    end
+
+    // The record of a context that emitted in the last cycle does not hold
+    // its second entry yet, so a decision there takes it from the refill read.
+    if ((dec_hit_q & refill_q) != '0) begin
+      dec_second_index  = refill_index_q;
+      dec_second_pos    = refill_pos;
+      dec_second_accept = refill_accept;
+      dec_second_test   = refill_test;
     end
   end
 
@@ -832,8 +842,11 @@ module gce_subdiv
   end
 
   // ==========================================================================
-  // Stage 2: record and store read
+  // Stage 2: record read
   // ==========================================================================
+
+  // End points that lie in the store are read in stage 3, from the indices
+  // registered here, because only the side band needs them.
 
   logic [2*SRC_W-1:0]  read_source_start;
   logic [2*SRC_W+1:0]  read_source_diff;
@@ -843,6 +856,8 @@ module gce_subdiv
   logic [EPOS_W-1:0]   read_first_pos;
   logic [EPOS_W-1:0]   read_second_pos;
   logic [3:0]          read_length;
+  logic [ENTRY_W-1:0]  read_head_index;
+  logic [ENTRY_W-1:0]  read_second_index;
   logic                read_set;
 
   // One-hot record select
@@ -876,12 +891,10 @@ module gce_subdiv
   logic                read_right_vertex;
   logic [ENTRY_W-1:0]  read_right_index;
   logic [2*CODE_W-1:0] read_left_point;
-  logic [2*CODE_W-1:0] read_right_point;
   logic [POS_W-1:0]    read_left_pos;
   logic [POS_W-1:0]    read_right_pos;
   logic [POS_W:0]      read_pos_sum;
   logic [POS_W-1:0]    read_mid_pos;
-  logic [2:0]          read_half;
   logic [SRC_W:0]      read_diff_x;
   logic [SRC_W:0]      read_diff_y;
   logic [SIDE_W-1:0]   read_side;
@@ -889,25 +902,15 @@ module gce_subdiv
   assign read_right_vertex = s1_entry ? (read_length == 4'd2) : (read_length == 4'd1);
   assign read_right_index  = s1_entry ? read_second_index : read_head_index;
 
-  assign read_left_point  = s1_entry ? read_head_store : read_start_point;
-  assign read_right_point = read_right_vertex ? read_vertex_point
-                          : (s1_entry ? read_second_store : read_head_store);
-  assign read_left_pos    = POS_W'(s1_entry ? read_first_pos : read_start_pos);
-  assign read_right_pos   = read_right_vertex ? POS_W'(256)
-                          : POS_W'(s1_entry ? read_second_pos : read_first_pos);
+  // A context picked in its emission cycle refills in this cycle, and its
+  // start point is still on the way to the record.
+  assign read_left_point = ((s1_grant & refill_q) != '0) ? pop_point_q : read_start_point;
+  assign read_left_pos   = POS_W'(s1_entry ? read_first_pos : read_start_pos);
+  assign read_right_pos  = read_right_vertex ? POS_W'(256)
+                         : POS_W'(s1_entry ? read_second_pos : read_first_pos);
 
   assign read_pos_sum = {1'b0, read_left_pos} + {1'b0, read_right_pos};
   assign read_mid_pos = s1_vertex ? POS_W'(256) : read_pos_sum[POS_W:1];
-
-  // Half span of the tested sub-segment, the lowest set bit of the midpoint
-  always_comb begin
-    read_half = 3'd0;
-    for (int b = EPOS_W - 1; b >= 0; b--) begin
-      if (read_mid_pos[b]) begin
-        read_half = 3'(b);
-      end
-    end
-  end
 
   assign read_diff_x = read_source_diff[SRC_W:0];
   assign read_diff_y = read_source_diff[2*SRC_W+1:SRC_W+1];
@@ -920,11 +923,10 @@ module gce_subdiv
       read_side[SIDE_TAG_LSB + TAG_RIGHT_LSB +: ENTRY_W] = read_right_vertex ? s1_mid : read_right_index;
       read_side[SIDE_TAG_LSB + TAG_LEFT_LSB +: ENTRY_W]  = read_head_index;
       read_side[SIDE_TAG_LSB + TAG_MID_LSB +: ENTRY_W]   = s1_mid;
-      read_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3]        = read_half;
       read_side[SIDE_LX_LSB +: CODE_W] = read_left_point[CODE_W-1:0];
       read_side[SIDE_LY_LSB +: CODE_W] = read_left_point[2*CODE_W-1:CODE_W];
-      read_side[SIDE_RX_LSB +: CODE_W] = read_right_point[CODE_W-1:0];
-      read_side[SIDE_RY_LSB +: CODE_W] = read_right_point[2*CODE_W-1:CODE_W];
+      read_side[SIDE_RX_LSB +: CODE_W] = read_vertex_point[CODE_W-1:0];
+      read_side[SIDE_RY_LSB +: CODE_W] = read_vertex_point[2*CODE_W-1:CODE_W];
     end
   end
 
@@ -940,6 +942,8 @@ module gce_subdiv
   logic [POS_W-1:0]    s2_pos;
   logic                s2_set;
   logic [SIDE_W-1:0]   s2_side;
+  logic                s2_left_entry;
+  logic                s2_right_entry;
   logic                s2_clk;
 
   gce_clock_gate u_s2_gate (
@@ -959,26 +963,34 @@ module gce_subdiv
 
   always_ff @(posedge s2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_start_x <= '0;
-      s2_start_y <= '0;
-      s2_diff_x  <= '0;
-      s2_diff_y  <= '0;
-      s2_pos     <= '0;
-      s2_set     <= 1'b0;
-      s2_side    <= '0;
+      s2_start_x     <= '0;
+      s2_start_y     <= '0;
+      s2_diff_x      <= '0;
+      s2_diff_y      <= '0;
+      s2_pos         <= '0;
+      s2_set         <= 1'b0;
+      s2_side        <= '0;
+      s2_left_entry  <= 1'b0;
+      s2_left_index  <= '0;
+      s2_right_entry <= 1'b0;
+      s2_right_index <= '0;
     end else begin
-      s2_start_x <= read_source_start[SRC_W-1:0];
-      s2_start_y <= read_source_start[2*SRC_W-1:SRC_W];
-      s2_diff_x  <= read_diff_x;
-      s2_diff_y  <= read_diff_y;
-      s2_pos     <= read_mid_pos;
-      s2_set     <= read_set;
-      s2_side    <= read_side;
+      s2_start_x     <= read_source_start[SRC_W-1:0];
+      s2_start_y     <= read_source_start[2*SRC_W-1:SRC_W];
+      s2_diff_x      <= read_diff_x;
+      s2_diff_y      <= read_diff_y;
+      s2_pos         <= read_mid_pos;
+      s2_set         <= read_set;
+      s2_side        <= read_side;
+      s2_left_entry  <= !s1_vertex & s1_entry;
+      s2_left_index  <= read_head_index;
+      s2_right_entry <= !s1_vertex & !read_right_vertex;
+      s2_right_index <= read_right_index;
     end
   end
 
   // ==========================================================================
-  // Stage 3: midpoint source coordinate
+  // Stage 3: midpoint source coordinate and store read
   // ==========================================================================
 
   // S(p) = S0 + (((S1 - S0) * p) >> 8), with S0 folded into the product sum
@@ -989,6 +1001,34 @@ module gce_subdiv
 
   assign mid_sum_x = (MID_W'($signed(s2_start_x)) <<< 8) + $signed(s2_diff_x) * $signed({1'b0, s2_pos});
   assign mid_sum_y = (MID_W'($signed(s2_start_y)) <<< 8) + $signed(s2_diff_y) * $signed({1'b0, s2_pos});
+
+  // The entries read here were listed in the last cycle. An entry emitted
+  // since then may be reserved again, but only its own decision writes it.
+  logic [2:0]          issue_half;
+  logic [SIDE_W-1:0]   issue_side;
+
+  // Half span, the lowest set bit of the midpoint
+  always_comb begin
+    issue_half = 3'd0;
+    for (int b = EPOS_W - 1; b >= 0; b--) begin
+      if (s2_pos[b]) begin
+        issue_half = 3'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    issue_side = s2_side;
+    issue_side[SIDE_TAG_LSB + TAG_HALF_LSB +: 3] = issue_half;
+    if (s2_left_entry) begin
+      issue_side[SIDE_LX_LSB +: CODE_W] = issue_left_store[CODE_W-1:0];
+      issue_side[SIDE_LY_LSB +: CODE_W] = issue_left_store[2*CODE_W-1:CODE_W];
+    end
+    if (s2_right_entry) begin
+      issue_side[SIDE_RX_LSB +: CODE_W] = issue_right_store[CODE_W-1:0];
+      issue_side[SIDE_RY_LSB +: CODE_W] = issue_right_store[2*CODE_W-1:CODE_W];
+    end
+  end
 
   logic                s3_clk;
 
@@ -1017,7 +1057,7 @@ module gce_subdiv
       iss_x    <= mid_sum_x[SRC_W+7:8];
       iss_y    <= mid_sum_y[SRC_W+7:8];
       iss_set  <= s2_set;
-      iss_side <= s2_side;
+      iss_side <= issue_side;
     end
   end
 
@@ -1043,8 +1083,10 @@ module gce_subdiv
   // together.
   assign decision_meets_emission = candidate_valid_q & |(candidate_onehot & dec_hit_q);
 
+  // A context refills its second entry in the cycle after its emission, so
+  // it is not offered again in that cycle.
   assign flags_kept  = ctx_head_accepted;
-  assign flags_taken = (ctx_head_accepted & ~candidate_onehot) | (ctx_second_accepted & candidate_onehot);
+  assign flags_taken = ctx_head_accepted & ~candidate_onehot;
   assign grant_kept  = oldest_of(flags_kept, older);
   assign grant_taken = oldest_of(flags_taken, older);
   assign taken       = candidate_valid_q & !decision_meets_emission & emit_ready;
@@ -1105,15 +1147,44 @@ module gce_subdiv
                        emit_draw,
                        emit_xy};
 
-  // The emitted entry returns to the free map, the second entry moves up and
-  // the third is read through the second entry's link. A third entry is
-  // accepted when its bit is set or its sub-segment spans one position.
-  assign pop_free      = taken & !emit_vertex;
-  assign pop_point     = emit_xy;
-  assign refill_index  = follow_next;
-  assign refill_pos    = follow_next_pos;
-  assign refill_accept = follow_next_accept | (follow_next_pos - emit_second_pos == EPOS_W'(1));
-  assign refill_test   = store_test_q[follow_next];
+  // The emitted entry returns to the free map and the second entry moves up.
+  // The third entry's index is read through the second entry's link and
+  // registered, and its fields reach the record in the next cycle together
+  // with the new start point. It is accepted when its bit is set or its
+  // sub-segment spans one position.
+  logic                refill_clk;
+
+  assign pop_free = taken & !emit_vertex;
+
+  gce_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (pop_free),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refill_q <= '0;
+    end else begin
+      refill_q <= pop_free ? candidate_onehot : '0;
+    end
+  end
+
+  always_ff @(posedge refill_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop_point_q       <= '0;
+      refill_index_q    <= '0;
+      refill_base_pos_q <= '0;
+    end else begin
+      pop_point_q       <= emit_head_store;
+      refill_index_q    <= follow_next;
+      refill_base_pos_q <= emit_second_pos;
+    end
+  end
+
+  assign refill_accept = refill_store_accept | (refill_pos - refill_base_pos_q == EPOS_W'(1));
+  assign refill_test   = store_test_q[refill_index_q];
 
   // ==========================================================================
   // Frame status
