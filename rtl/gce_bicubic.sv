@@ -30,35 +30,36 @@ module gce_bicubic
   output logic              gw_ready
 );
 
-  localparam int PASSES = 4 / LANES;
+  localparam int PASSES  = 4 / LANES;
+  localparam int SELECTS = (PASSES > 1) ? 1 : 0;
 
   // --------------------------------------------------------------------------
   // Stage clocks
   // --------------------------------------------------------------------------
 
-  // Stage indices
+  // Stage indices. The select stage exists only below four lanes.
   localparam int ST_ADDRESS = 0;
   localparam int ST_WEIGHT  = 1;
   localparam int ST_READ    = 2;
-  localparam int ST_LANE1   = 3;
-  localparam int ST_LANE4   = 6;
-  localparam int ST_SUM     = 7;
-  localparam int ST_CODE    = 8;
+  localparam int ST_SELECT  = 3;
+  localparam int ST_LANE1   = ST_READ + 1 + SELECTS;
+  localparam int ST_LANE4   = ST_LANE1 + 3;
+  localparam int ST_SUM     = ST_LANE4 + 1;
+  localparam int ST_CODE    = ST_SUM + 1;
 
-  logic [ST_CODE:0] valid;
-  logic [ST_CODE:0] enable;
-  logic [ST_CODE:0] stage_clk;
-  logic             last_s;
-  logic [1:0]       pass;
-  logic             pass_last;
+  logic [ST_CODE:0]  valid;
+  logic [ST_CODE:0]  enable;
+  logic [ST_CODE:0]  stage_clk;
+  logic              last_s;
+  logic [PASSES-1:0] pass_select;
+  logic              pass_last;
 
-  assign pass_last = (32'(pass) == PASSES - 1);
+  assign pass_last = pass_select[PASSES-1];
 
   assign enable[ST_ADDRESS] = in_valid;
   assign enable[ST_WEIGHT]  = valid[ST_ADDRESS];
   assign enable[ST_READ]    = valid[ST_WEIGHT];
-  assign enable[ST_LANE1]   = valid[ST_READ];
-  for (genvar s = ST_LANE1 + 1; s <= ST_SUM; s++) begin : g_enable
+  for (genvar s = ST_READ + 1; s <= ST_SUM; s++) begin : g_enable
     assign enable[s] = valid[s-1];
   end
   assign enable[ST_CODE] = valid[ST_SUM] && last_s;
@@ -68,21 +69,31 @@ module gce_bicubic
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      pass  <= '0;
     end else begin
       valid[ST_ADDRESS] <= in_valid;
       valid[ST_WEIGHT]  <= valid[ST_ADDRESS];
       valid[ST_READ]    <= valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
-      for (int s = ST_LANE1; s <= ST_SUM; s++) begin
+      for (int s = ST_READ + 1; s <= ST_SUM; s++) begin
         valid[s] <= valid[s-1];
       end
       valid[ST_CODE] <= enable[ST_CODE];
-      if (valid[ST_WEIGHT]) begin
-        pass <= '0;
+    end
+  end
+
+  // Pass select, one-hot. Bit p picks the rows of pass p, and each bit only
+  // reaches the channels of its own rows.
+  if (PASSES > 1) begin : g_pass
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pass_select <= PASSES'(1);
+      end else if (valid[ST_WEIGHT]) begin
+        pass_select <= PASSES'(1);
       end else if (valid[ST_READ] && !pass_last) begin
-        pass <= pass + 2'd1;
+        pass_select <= pass_select << 1;
       end
     end
+  end else begin : g_one_pass
+    assign pass_select = 1'b1;
   end
 
   for (genvar s = 0; s <= ST_CODE; s++) begin : g_gate
@@ -461,10 +472,10 @@ module gce_bicubic
 
   // Bank phase p holds window column (p - origin) mod 4, and likewise rows.
   // The read registers load once per point and hold for its passes. With
-  // fewer lanes a pass multiplexer beside the lanes picks the rows, because
-  // moving rows between registers joined the bank channels, and their
-  // entries could not carry those wires (global route of the first placement
-  // of commit 9af0cfe: 782 nets through one channel entry of 553 tracks).
+  // fewer lanes a pass multiplexer picks the rows, because moving rows
+  // between registers joined the bank channels, and their entries could not
+  // carry those wires (global route of the first placement of commit
+  // 9af0cfe: 782 nets through one channel entry of 553 tracks).
   logic              row_load;
   logic              row_enable;
   logic              row_clk;
@@ -517,29 +528,8 @@ module gce_bicubic
   end
 
   // --------------------------------------------------------------------------
-  // Lanes
+  // Pass select
   // --------------------------------------------------------------------------
-
-  logic signed [32:0] vertical_x [LANES];
-  logic signed [32:0] vertical_y [LANES];
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [1:0] lane_row;
-
-    assign lane_row = 2'(l + LANES * 32'(pass));
-
-    gce_bicubic_lane u_lane (
-      .clk             (clk),
-      .rst_n           (rst_n),
-      .scan_en         (scan_en),
-      .enable          (enable[ST_LANE1+2:ST_LANE1]),
-      .row             (read_data[4*lane_row +: 4]),
-      .column_weight   (column_weight),
-      .row_weight      (row_weight[lane_row]),
-      .vertical_x      (vertical_x[l]),
-      .vertical_y      (vertical_y[l])
-    );
-  end
 
   // Pass flags, base codes and side band beside the lanes
   typedef struct packed {
@@ -551,14 +541,14 @@ module gce_bicubic
     logic [SIDE_W-1:0] side;
   } lane_meta_t;
 
-  lane_meta_t meta_read;
-  lane_meta_t meta_l1;
-  lane_meta_t meta_l2;
-  lane_meta_t meta_l3;
-  lane_meta_t meta_l4;
+  lane_meta_t                  meta_read;
+  lane_meta_t                  meta_lane;
+  logic [LANES-1:0][3:0][31:0] lane_row;
+  logic [LANES-1:0][13:0]      lane_row_weight;
+  logic [3:0][13:0]            lane_column_weight;
 
   assign meta_read = '{
-    first:  (pass == 2'd0),
+    first:  pass_select[0],
     last:   pass_last,
     base_x: base_x_r,
     base_y: base_y_r,
@@ -566,11 +556,78 @@ module gce_bicubic
     side:   side_r
   };
 
+  // Below four lanes the selected rows are registered beside the lanes,
+  // together with every value that must stay aligned with them. The wires
+  // from the far channels and the multiplexer then take a cycle of their
+  // own instead of preceding the multipliers. This costs one cycle of loop.
+  if (PASSES > 1) begin : g_select
+    logic [LANES-1:0][3:0][31:0] row_pick;
+    logic [LANES-1:0][13:0]      row_weight_pick;
+
+    always_comb begin
+      row_pick        = '0;
+      row_weight_pick = '0;
+      for (int l = 0; l < LANES; l++) begin
+        for (int p = 0; p < PASSES; p++) begin
+          row_pick[l]        |= read_data[4*(l + LANES*p) +: 4] & {128{pass_select[p]}};
+          row_weight_pick[l] |= row_weight[l + LANES*p] & {14{pass_select[p]}};
+        end
+      end
+    end
+
+    always_ff @(posedge stage_clk[ST_SELECT] or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_row           <= '0;
+        lane_row_weight    <= '0;
+        lane_column_weight <= '0;
+        meta_lane          <= '0;
+      end else begin
+        lane_row           <= row_pick;
+        lane_row_weight    <= row_weight_pick;
+        lane_column_weight <= column_weight;
+        meta_lane          <= meta_read;
+      end
+    end
+  end else begin : g_direct
+    for (genvar l = 0; l < LANES; l++) begin : g_row
+      assign lane_row[l]        = read_data[4*l +: 4];
+      assign lane_row_weight[l] = row_weight[l];
+    end
+    assign lane_column_weight = column_weight;
+    assign meta_lane          = meta_read;
+  end
+
+  // --------------------------------------------------------------------------
+  // Lanes
+  // --------------------------------------------------------------------------
+
+  logic signed [32:0] vertical_x [LANES];
+  logic signed [32:0] vertical_y [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    gce_bicubic_lane u_lane (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .enable          (enable[ST_LANE1+2:ST_LANE1]),
+      .row             (lane_row[l]),
+      .column_weight   (lane_column_weight),
+      .row_weight      (lane_row_weight[l]),
+      .vertical_x      (vertical_x[l]),
+      .vertical_y      (vertical_y[l])
+    );
+  end
+
+  lane_meta_t meta_l1;
+  lane_meta_t meta_l2;
+  lane_meta_t meta_l3;
+  lane_meta_t meta_l4;
+
   always_ff @(posedge stage_clk[ST_LANE1] or negedge rst_n) begin
     if (!rst_n) begin
       meta_l1 <= '0;
     end else begin
-      meta_l1 <= meta_read;
+      meta_l1 <= meta_lane;
     end
   end
 
