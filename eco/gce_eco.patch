@@ -48,7 +48,7 @@ index 8bcdc41..c15bad0 100644
  
    gce_chord u_chord (
 diff --git a/rtl/gce_bicubic.sv b/rtl/gce_bicubic.sv
-index f475ea6..efba0e9 100644
+index 9c63bc4..0756f3a 100644
 --- a/rtl/gce_bicubic.sv
 +++ b/rtl/gce_bicubic.sv
 @@ -27,7 +27,10 @@ module gce_bicubic
@@ -62,10 +62,10 @@ index f475ea6..efba0e9 100644
 +  output logic              stall
  );
  
-   localparam int PASSES = 4 / LANES;
-@@ -54,8 +57,10 @@ module gce_bicubic
+   localparam int PASSES  = 4 / LANES;
+@@ -56,8 +59,10 @@ module gce_bicubic
  
-   assign pass_last = (32'(pass) == PASSES - 1);
+   assign pass_last = pass_select[PASSES-1];
  
 -  assign enable[ST_ADDRESS] = in_valid;
 -  assign enable[ST_WEIGHT]  = valid[ST_ADDRESS];
@@ -74,20 +74,20 @@ index f475ea6..efba0e9 100644
 +  assign enable[ST_ADDRESS] = in_valid && !stall;
 +  assign enable[ST_WEIGHT]  = bank_read;
    assign enable[ST_READ]    = valid[ST_WEIGHT];
-   assign enable[ST_LANE1]   = valid[ST_READ];
-   for (genvar s = ST_LANE1 + 1; s <= ST_SUM; s++) begin : g_enable
+   for (genvar s = ST_READ + 1; s <= ST_SUM; s++) begin : g_enable
+     assign enable[s] = valid[s-1];
 @@ -70,8 +75,8 @@ module gce_bicubic
+     if (!rst_n) begin
        valid <= '0;
-       pass  <= '0;
      end else begin
 -      valid[ST_ADDRESS] <= in_valid;
 -      valid[ST_WEIGHT]  <= valid[ST_ADDRESS];
 +      valid[ST_ADDRESS] <= stall ? valid[ST_ADDRESS] : in_valid;
 +      valid[ST_WEIGHT]  <= bank_read;
        valid[ST_READ]    <= valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
-       for (int s = ST_LANE1; s <= ST_SUM; s++) begin
+       for (int s = ST_READ + 1; s <= ST_SUM; s++) begin
          valid[s] <= valid[s-1];
-@@ -189,18 +194,43 @@ module gce_bicubic
+@@ -200,18 +205,43 @@ module gce_bicubic
    // --------------------------------------------------------------------------
  
    // Grid words are written only in cycles without a window read
@@ -290,7 +290,7 @@ index edde7f4..6fd7045 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index f44710c..d016df3 100644
+index eb7a55b..9064d4f 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -4,8 +4,15 @@
