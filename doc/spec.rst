@@ -525,28 +525,29 @@ macro read, and a one-point segment takes one word.
 ==========
 
 The following table gives the stages from the issue register to the
-decision at ``LANES`` = 4.
+decision, in cycles, for each lane count.
 
-==============================================  ======
-Stage                                           Cycles
-==============================================  ======
-Issue pick, record and store read               2
-Midpoint source coordinate                      1
-Keystone products, reciprocal, scale            10
-Radial                                          6
-Grid address, weights, bank address             2
-Bank read into the channel registers            1
-Lane filter and vertical weight                 4
-Lane sum, offset add, saturation to galvo code  2
-Chord test and decision                         6
-Decision register and list update               2
-Total                                           36
-==============================================  ======
+==============================================  =========  =========  =========
+Stage                                           LANES = 4  LANES = 2  LANES = 1
+==============================================  =========  =========  =========
+Issue pick, record and store read               2          2          2
+Midpoint source coordinate                      1          1          1
+Keystone products, reciprocal, scale            10         10         10
+Radial                                          6          6          6
+Grid address, weights, bank address             2          2          2
+Bank read into the channel registers            1          1          1
+Row select beside the lanes                     0          1          1
+Lane filter and vertical weight                 4          5          7
+Lane sum, offset add, saturation to galvo code  2          2          2
+Chord test and decision                         6          6          6
+Decision register and list update               2          2          2
+Total                                           36         38         40
+==============================================  =========  =========  =========
 
-With fewer lanes each point spends 4 / ``LANES`` cycles in the lanes and
-the issue stage issues at most once in that many cycles, so the loop is 39
-cycles at one lane. The loop length is at most 40 cycles without
-contention.
+With fewer lanes each point makes 4 / ``LANES`` passes through the lanes,
+one per cycle, and the issue stage issues at most once in that many cycles.
+The row select stage exists only with fewer lanes (section 9.3). The loop
+length is at most 40 cycles without contention.
 
 The stages from the issue pick to the bank address each have one enable
 net. It feeds the stage's clock gates and its valid register.
@@ -596,6 +597,14 @@ word address (row / 4) * 16 + (col / 4), as {gy, gx} with gx in bits 15:0.
 Any 4 by 4 window therefore reads one word from each of the 16 banks in one
 cycle. Lane i is wired to the four banks of row phase i, and the window's
 row and column phases are applied by rotating the weights.
+
+With fewer lanes the read registers in the bank channels hold the window
+for all passes of a point, and lane i takes row phase i + ``LANES`` * p in
+pass p. A one-hot pass select picks the rows, and a select register beside
+the lanes takes them together with their row weights, the column weights,
+the base codes and the side band. The multipliers therefore start from a
+register beside the lane, and the wires from the far channels have a cycle
+of their own. Rows never move between channels.
 
 10 Implementation
 =================
@@ -678,6 +687,13 @@ were made to hold their rows for all passes of a point (commit 100fe71,
 145,007 cells). The RTL is frozen with the RTL of that commit, in the
 same outline. A later RTL change needs a reason from a report, a review
 or a failing test.
+
+The first routed layout of that RTL missed setup by up to 1.11 ns from the
+pass counter and the read registers into the first lane products, since the
+channel wires, the select fan-out and the pass multiplexer preceded the
+multipliers in one cycle. The row select stage of section 9.3 was added for
+that reason (145,655 cells at synthesis, one cycle more in the loop at one
+and two lanes).
 
 ======================================  ==========================
 Quantity                                Value
