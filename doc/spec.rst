@@ -701,16 +701,19 @@ one lane and is fixed, as the following table gives. The global route of
 its first placement then showed the read registers of neighbouring bank
 channels joined through the channel entries, so the bicubic read registers
 were made to hold their rows for all passes of a point (commit 100fe71,
-145,007 cells). The RTL is frozen with the RTL of that commit, in the
-same outline. A later RTL change needs a reason from a report, a review
+145,007 cells). A later RTL change needs a reason from a report, a review
 or a failing test.
 
-The first routed layout of that RTL missed setup by up to 1.11 ns from the
-pass counter and the read registers into the first lane products, since the
-channel wires, the select fan-out and the pass multiplexer preceded the
-multipliers in one cycle. The row select stage of section 9.3 was added for
-that reason (145,655 cells at synthesis, one cycle more in the loop at one
-and two lanes).
+The first routed layout of that RTL (run R14c) missed setup by up to
+1.15 ns in three places: the emission of a context's first entry, which
+fetched the new second entry by two chained store reads; the issue stage's
+record read followed by a store read; and the pass multiplexer in front of
+the lane multipliers. For that reason the store's point read moved to the
+midpoint stage and the second-entry refill to the cycle after an emission
+(section 6.4), and the row select stage of section 9.3 was added, with one
+cycle more in the loop at one and two lanes (section 8). The RTL is frozen
+with the RTL of commit fabe782 (144,695 cells and 26,701 flip-flops at
+synthesis), in the same outline.
 
 ======================================  ==========================
 Quantity                                Value
