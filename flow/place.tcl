@@ -39,6 +39,78 @@ if {[llength $partial_blockages] != 8 || $channel_count != 4} {
   error "place: [llength $partial_blockages] channels and entries in floorplan.txt, expected 4 of each"
 }
 
+# Lanes
+# The lane registers are held west of the bank field during global
+# placement, beside the channel entries, so that the lanes' multipliers
+# stay out of the channels (a trial of the RTL of fabe782 placed the lane
+# inside a channel, and two long nets inside its multiplier cost 1.5 ns).
+set field {}
+set record [open $build_dir/floorplan.txt]
+foreach line [split [read $record] "\n"] {
+  if {[lindex $line 0] eq "field"} { set field [lrange $line 1 4] }
+}
+close $record
+if {![llength $field]} {
+  error "place: no bank field in floorplan.txt"
+}
+lassign $field field_west field_bottom
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set lane_region [odb::dbRegion_create $block lane_region]
+odb::dbBox_create $lane_region [expr {int(($field_west - $lane_region_width) * $dbu)}] [expr {int($field_bottom * $dbu)}] \
+  [expr {int(($field_west - $macro_halo) * $dbu)}] [$core yMax]
+$lane_region setRegionType INCLUSIVE
+set lane_group [odb::dbGroup_create $lane_region lane_group]
+set lane_members 0
+foreach inst [$block getInsts] {
+  if {[regexp $lane_cells [$inst getName]]} {
+    $lane_group addInst $inst
+    incr lane_members
+  }
+}
+if {!$lane_members} {
+  error "place: no lane register matches $lane_cells"
+}
+puts "place: $lane_members lane cells held west of the bank field"
+
+# Channel contents
+# Each bank's read registers are held in the channel of its pair during
+# global placement. Left free, the placer moved them into other channels
+# and filled their own with side band and keystone registers, so that one
+# channel entry had to carry 803 nets across 526 tracks (same trial).
+set channel_boxes {}
+set record [open $build_dir/floorplan.txt]
+foreach line [split [read $record] "\n"] {
+  if {[lindex $line 0] eq "channel"} { lappend channel_boxes [lrange $line 1 4] }
+}
+close $record
+set channel_groups {}
+set channel_regions {}
+set pair 0
+foreach box $channel_boxes {
+  lassign $box x1 y1 x2 y2
+  set region [odb::dbRegion_create $block channel_region_$pair]
+  odb::dbBox_create $region [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  lappend channel_regions $region
+  lappend channel_groups [odb::dbGroup_create $region channel_group_$pair]
+  incr pair
+}
+set channel_members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set bank -1
+  if {[regexp {^u_bicubic[.]read_data\\?\[(\d+)\\?\]} $name -> bit]} {
+    set bank [expr {$bit / 32}]
+  }
+  if {$bank >= 0} {
+    [lindex $channel_groups [expr {$bank / 4}]] addInst $inst
+    incr channel_members
+  }
+}
+puts "place: $channel_members read registers held in their channels"
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
@@ -46,9 +118,6 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # ----------------------------------------------------------------------------
 
 # Runs of windows along each window row become one partial blockage each.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set dbu   [$block getDbUnitsPerMicron]
 set front {}
 dict for {key _} [front_stage_windows $block] {
   lassign $key i j
@@ -92,5 +161,13 @@ global_placement -incremental -density $place_density -random_seed $place_seed
 foreach blockage $partial_blockages {
   odb::dbBlockage_destroy $blockage
 }
+
+# The region guides global placement only. Kept, it would hold the clock
+# tree's and the repairs' cells out of it (a region for the reorder logic,
+# kept through the tree stage, gave 1.35 ns of estimated skew).
+odb::dbGroup_destroy $lane_group
+odb::dbRegion_destroy $lane_region
+foreach group $channel_groups { odb::dbGroup_destroy $group }
+foreach region $channel_regions { odb::dbRegion_destroy $region }
 
 write_db $build_dir/4_place.odb

@@ -223,6 +223,11 @@ set sync_ports     {rst_n ctl_rst_n}
 set place_density 0.60
 set place_seed    1
 
+# The lane takes about 0.2 mm2 at 65%, so a strip of 250 um along the
+# height of the bank field holds it.
+set lane_region_width 250.0
+set lane_cells        {^u_bicubic[.](g_lane|lane_)}
+
 set picture_width 900
 
 # ----------------------------------------------------------------------------
