@@ -228,7 +228,7 @@ set place_seed    1
 set lane_region_width 250.0
 set lane_cells        {^u_bicubic[.](g_lane|lane_)}
 
-set picture_width 900
+set picture_width 640
 
 # ----------------------------------------------------------------------------
 # Local density
