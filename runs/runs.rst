@@ -38,6 +38,7 @@ R14a 9af0cfe+    1      global route   -3.585    -332.7     -1.053   658       n
 R14b 9af0cfe+    1      global route   -1.552    -41.8      -0.048   42        n/a    6.437 mm2 die, 69% util    layout r13 r14
 R14c eed8dcd     1      routed ECO     -1.148    -452.2     +0.109   133       0      6.437 mm2 die, 72% util    layout r13 r14
 R14d eed8dcd+    1      global route   n/a       n/a        n/a      failed    n/a    6.437 mm2 die              layout r13 r14
+R15  f4766a8     1      routed ECO     +0.172    0          +0.111   0         0      6.437 mm2 die, 75% util    layout r15
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
