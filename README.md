@@ -13,53 +13,58 @@ grid loads use AXI4-Lite at half the core clock.
 
 ## Status
 
-The first full pass is done: the design is routed, merged into a GDS and
-run through the whole sign-off in both modes. Sign-off run S5 ended
-**SIGNOFF OPEN**: 28 checks passed, and the only open item is the die
-area, which exceeds its cap and stands in `signoff/pending`. The RTL is
-frozen at the RTL of commit 7836e5a, and the outline is fixed at
-3,476.16 x 2,317.14 um (8.055 mm2), which exceeds the 7 mm2 cap. Layout
-figures come from run R11 (commit 306c0ac, `runs/eco_r11.rst`), rebuilt
-with the same figures at commit b7a8260; the sign-off figures come from
-run S5 on that rebuild (`runs/signoff_s5.rst`, `runs/signoff.csv`); the
-testbench figures are from commit 8cfa4a2.
+The subdivision contexts were rebuilt as 32 small records with one shared
+store of 64 midpoints, widths beyond the number formats were cut, and the
+RTL was frozen again with the RTL of commit fabe782. The outline, derived
+from the netlist of 9af0cfe at 62% starting utilization, is fixed at
+3,107.52 x 2,071.44 um (6.437 mm2, within the 7 mm2 cap). Run R15 (flow of
+commit f4766a8, `runs/layout_r15.rst`) routes it with no gcell edge over
+its tracks and meets timing; sign-off run S7 on R15 passed all 22 groups
+that it ran, but it left out the bench, gate simulation and RTL check to
+end within the session, so **the design is not signed off**. Figures
+below name their run; testbench figures are from commit fabe782.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.5 ns, setup met | +0.196 ns (sign-off, slow corner); met in both modes at every corner (36 of 36); flow +0.106 ns at the RC corners | S5, R11 |
-| Hold, fast corner | met | +0.128 ns in func, +0.134 ns in shift (sign-off); flow +0.105 ns at the RC corners | S5, R11 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss | S5 |
-| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S5 |
-| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.150% VDD, 0.183% VSS | S5 |
-| Routing check | no rule violation, open or short | 0, 0, 0; 15.71 m of wire | S5 |
-| RTL match, equivalence, gate simulation | pass | pass (RTL match: 1,658 of its compare points rest on random runs, not a proof) | S5 |
-| Power on the workload | reported | 97.49 mW at the typical corner | S5 |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 249 at LANES = 1 | S5 |
-| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 | R02 |
-| Cells after synthesis | about 100,000 | 184,492 (37,351 flip-flops) | R05 |
-| Die area | <= 7 mm2, 1.5:1, 62% start | 8.055 mm2 (3,476.16 x 2,317.14 um), open | R05, frozen, S5 |
-| Macro area | 1.092 mm2 | 1.092 mm2 (18 macros) | S5 |
-| Local density at channel entries | <= 60% | densest window 59.7% | R11 |
-| Global route before detailed routing | no overflow | 34 gcell edges over their tracks after the repairs (16 before), open; three trials did not cure it (`runs/route_trials_r12.rst`) | R11, R12a-c |
-| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 2,334 and 2,335, all pass the shift run; a broken copy fails | R11, `make scan_shift` |
-| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R11, `make reset_x` |
-| Clock insertion, slow / fast | <= 3.0 ns | 2.890 / 1.424 ns | R11, `make clock_report` |
-| Clock skew, slow / fast | <= 0.6 ns | 0.547 / 0.343 ns | R11, `make clock_report` |
-| Router violations, unrouted nets | none | 0, 0 | R11, `make route_check` |
-| Equivalence of the routed netlist with the RTL | proved | proved | R11, `make equivalence` |
-| Coverage | 90% of lines and branches | 99.87% and 99.81% | S5 |
-| Mutants | 85% over all modules, 70% in control | 93.3% (28 of 30) and 85% (17 of 20); survivors in `runs/mutant_survivors.rst` | S5 |
-| CI | under 180 min, flow through detailed routing | passed in 2,514 s on the landing of commit b7a8260; a trial through the CI entry point in a clean clone of commit 4a5cf33, with an empty home folder, passed in 1,325 s (all 14 steps, the ECO stage met in its second round) | `make ci` |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.282 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.172 ns at the RC corners | S7, R15 |
+| Hold, fast corner | met | +0.130 ns (sign-off); flow +0.111 ns | S7, R15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S7 |
+| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S7 |
+| IR drop, fed at the SoC's strap crossings | 3% per rail | pass (2 of 2) | S7 |
+| Routing check | no rule violation, open or short | pass (6 of 6) | S7 |
+| Antennas | none | pass | S7 |
+| RTL match, gate simulation | pass | not run on R15 (S6 on R14c: RTL match passed, 1,376 of 81,901 compare points on random runs) | S6 |
+| Equivalence of the routed netlist | proved | proved | S7, R15 `make equivalence` |
+| Power on the workload | reported | 87.56 mW | S7 |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at LANES = 1 (store of 64 entries) | `make sim`, fabe782 |
+| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,515 / 156,106 / 176,674 cells at 1 / 2 / 4 lanes) | 9af0cfe, `runs/unit_sizes.rst` |
+| Cells after synthesis | about 100,000 | 144,695 (26,701 flip-flops) | fabe782 |
+| Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.818 mm2 at the freeze of the outline | 9af0cfe |
+| Die area | <= 7 mm2, 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um) | fixed at freeze, S7 |
+| Global route before detailed routing | no overflow | 0 gcell edges over their tracks, first route and after repair | R15 |
+| Local density at channel entries | <= 60% | densest window 45.0% | R15 `make check_floorplan` |
+| Local density along the front stages | <= 60% | 52 of 547 windows over, densest 84.8%, **open** (pending) | R15 `make check_floorplan` |
+| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,668 and 1,669, all pass; a broken copy fails | R15 `make scan_shift` |
+| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R15 `make reset_x` |
+| Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.404 / 1.146 ns | R15 `make clock_report` |
+| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.302 / 0.201 ns | R15 `make clock_report` |
+| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | passed in CI's sign-off lane on 9af0cfe (survivors in `runs/mutant_survivors.rst`) | CI lane |
+| CI | aims at 30 minutes, at most 180 | last landing passed in 1,199 s; not timed on this commit | `make ci` |
 
-Open: the outline and die area (the context storage needs an architecture
-change, see specification section 10.5), which have rows in
-`signoff/pending`, and the overflow on global routes at the bank channel
-entries, which the detailed router and the routed ECO stage absorb but the
-first full pass asks to be zero. The functional ECO revision `gce_eco`
-(specification section 11) is a patch on the frozen RTL, testbench and case
-generator in `eco/`. All its testbench runs pass in the simulator
-(`make sim_eco`), and its netlist change, equivalence check and sign-off
-run are not done. The flow's tools and which runs each step are in `tools/`.
+Closed: the shared entry store with its review findings R14 to R18 and
+their tests (`doc/design_review.rst`), the size record by unit
+(`runs/unit_sizes.rst`), the new freeze and outline, global routing
+without overflow, and the clock budgets of the plan.
+
+Open: a whole sign-off run on R15 (S7 left out the bench, coverage,
+mutants, gate simulation and RTL check, and its goals group could not
+judge throughput without the bench); the front stage density for the ECO
+(pending row). The changed revision `gce_eco` (specification section 11)
+is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its
+scripted ECO on the routed database, equivalence, sign-off, the hand-off
+views of both revisions, `doc/integration.rst` and release 1.0 are not
+done. Run S6 on the earlier layout R14c is recorded in
+`runs/signoff_s6.rst`. The tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
 
