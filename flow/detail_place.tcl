@@ -68,10 +68,6 @@ foreach line [split [read $record] "\n"] {
 }
 close $record
 
-dict for {key _} [front_stage_windows $block] {
-  dict set watched $key 1
-}
-
 # Free area of each watched window: inside the core, off macros and hard blockages
 set blocked {}
 foreach inst [$block getInsts] {
@@ -80,14 +76,14 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend blocked [$blockage getBBox] }
 }
-set free {}
-dict for {key _} $watched {
+proc free_area {key} {
+  global core blocked
   lassign $key i j
   set area [overlap [$core xMin] [$core yMin] [$core xMax] [$core yMax] $i $j]
   foreach box $blocked {
     set area [expr {$area - [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $i $j]}]
   }
-  dict set free $key $area
+  return $area
 }
 
 # Cell area and the cells centred in each watched window
@@ -124,7 +120,16 @@ proc window_load {} {
 # pass, up to density_max_sites, and are placed again.
 set padding {}
 set least_free [expr {0.25 * $step * $step}]
-for {set pass 1} {$pass <= $density_passes} {incr pass} {
+# Padding moves front stage registers into windows that held none, so the
+# watched set grows by the windows that hold them after each pass.
+set free {}
+for {set pass 1} {$pass <= $density_passes + 1} {incr pass} {
+  dict for {key _} [front_stage_windows $block] {
+    dict set watched $key 1
+  }
+  dict for {key _} $watched {
+    if {![dict exists $free $key]} { dict set free $key [free_area $key] }
+  }
   lassign [window_load] load members
   set over {}
   set worst 0.0
@@ -137,7 +142,7 @@ for {set pass 1} {$pass <= $density_passes} {incr pass} {
   }
   puts [format "local density: pass %d, %d of %d windows over %.0f%%, densest %.1f%%" \
     $pass [llength $over] [dict size $watched] [expr {100 * $local_max_density}] [expr {100 * $worst}]]
-  if {![llength $over]} break
+  if {![llength $over] || $pass > $density_passes} break
   foreach key $over {
     if {![dict exists $members $key]} continue
     foreach name [dict get $members $key] {

@@ -256,7 +256,7 @@ set front_max_density  85
 set front_reach        2
 set local_window       40.0
 set local_max_density  0.60
-set density_passes     12
+set density_passes     20
 set density_max_sites  6
 
 # Front stage registers by name pattern (regular expressions)
