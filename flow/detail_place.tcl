@@ -56,8 +56,12 @@ proc overlap {x1 y1 x2 y2 i j} {
 
 # Watched windows
 set watched {}
+set halos {}
 set record [open $build_dir/floorplan.txt]
 foreach line [split [read $record] "\n"] {
+  if {[lindex $line 0] eq "halo"} {
+    lappend halos [lmap value [lrange $line 1 4] { expr {int(round($value * $dbu))} }]
+  }
   if {[lindex $line 0] ne "entry"} continue
   lassign [lmap value [lrange $line 1 4] { expr {int(round($value * $dbu))} }] x1 y1 x2 y2
   lassign [window_range $x1 $x2 $grid_x] i1 i2
@@ -68,20 +72,27 @@ foreach line [split [read $record] "\n"] {
 }
 close $record
 
-# Free area of each watched window: inside the core, off macros and hard blockages
-set blocked {}
+# Free area of each watched window: inside the core, off macros, their halos
+# and hard blockages
+set blocked $halos
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend blocked [$inst getBBox] }
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend blocked [$blockage getBBox] }
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 proc free_area {key} {
   global core blocked
   lassign $key i j
   set area [overlap [$core xMin] [$core yMin] [$core xMax] [$core yMax] $i $j]
   foreach box $blocked {
-    set area [expr {$area - [overlap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $i $j]}]
+    set area [expr {$area - [overlap {*}$box $i $j]}]
   }
   return $area
 }

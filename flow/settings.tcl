@@ -252,12 +252,18 @@ set entry_reach        150.0
 # placement of the RTL of commit 9af0cfe). A maximum of 60 leaves about 20%.
 set channel_max_density 60
 set entry_max_density  80
-set front_max_density  85
-set front_reach        2
+
+# The cells need 65% of the free area at placement, so the placer raises its
+# target to what is left over. Blocking two windows around each front stage
+# window (1,615 windows at 85) raised it to 0.71 everywhere, and 248 front
+# windows came out over the limit. One window around them at 70 leaves 43
+# over, which padding of up to 12 sites clears (run R16).
+set front_max_density  70
+set front_reach        1
 set local_window       40.0
 set local_max_density  0.60
-set density_passes     20
-set density_max_sites  6
+set density_passes     30
+set density_max_sites  12
 
 # Front stage registers by name pattern (regular expressions)
 set front_stage_cells  {^u_subdiv[.](iss|s1)_ ^u_keystone[.] ^u_radial[.] ^u_bicubic[.][a-z_]+_a([^a-z_0-9]|$)}
