@@ -24,7 +24,7 @@ export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
 .PHONY: all synth synth_units floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
         equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
-        scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views
+        scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views views_bad
 
 all: gds views picture check_floorplan route_check clock_report
 
@@ -196,28 +196,57 @@ feed_points: $(GDS_DEF)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing model is written in a session of its own, because with
-# several corners loaded the fast model takes the slow clock-to-output times.
-# The abstract, netlist, SDC and SPEF come from one more session, and OpenSTA
-# then reads the models back.
-VIEWS        := $(BUILD)/views
-VIEW_CORNERS := slow typ fast
+# Views of one revision from its routed layout folder VIEW_LAYOUT, which
+# holds the database of VIEW_STAGE, its SPEF by corner and the GDS. The
+# changed revision's are written with VIEW_REVISION=gce_eco and its own
+# folder. Each corner's timing model is written in a session of its own,
+# because with several corners loaded the fast model takes the slow
+# clock-to-output times. The abstract, netlist, SPEF and functional SDC come
+# from one more session and the shift mode SDC from another. OpenSTA then
+# reads the models back, and the last check holds the files to each other.
+VIEW_REVISION ?= gce
+VIEW_LAYOUT   ?= $(FLOW)
+VIEW_STAGE    ?= $(FINAL)
+VIEW_GDS      ?= $(VIEW_LAYOUT)/gce.gds
+VIEWS         := $(BUILD)/views/$(VIEW_REVISION)
+VIEW_CORNERS  := slow typ fast
 
-views: $(FLOW)/$(FINAL).odb
-	@mkdir -p $(VIEWS)
+views: $(VIEW_LAYOUT)/$(VIEW_STAGE).odb $(VIEW_GDS)
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/logs
 	@failed=0; \
-	for view in $(VIEW_CORNERS) block; do \
-	  case $$view in block) kind=block; corner=slow;; *) kind=timing; corner=$$view;; esac; \
-	  VIEW_SET=$$kind VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(VIEWS)/views_$$view.log) || failed=1; \
-	  grep -h "^FAIL\|^PASS views [a-z]" $(VIEWS)/views_$$view.log || tail -n 5 $(VIEWS)/views_$$view.log; \
+	for view in $(VIEW_CORNERS) block shift; do \
+	  VIEW_SET=$$view VIEW_DIR=$(abspath $(VIEWS)) VIEW_LAYOUT=$(abspath $(VIEW_LAYOUT)) VIEW_STAGE=$(VIEW_STAGE) \
+	    $(call layout,flow/views.tcl,$(VIEWS)/logs/views_$$view.log) || failed=1; \
+	  grep -h "^FAIL\|^PASS views [a-z]" $(VIEWS)/logs/views_$$view.log || tail -n 5 $(VIEWS)/logs/views_$$view.log; \
 	done; \
+	cp $(VIEW_GDS) $(VIEWS)/gce.gds || failed=1; \
 	for corner in $(VIEW_CORNERS); do \
 	  echo "read_liberty $(VIEWS)/gce_$$corner.lib"; echo "get_lib_cells gce_$$corner/gce"; \
-	done | sta -no_splash -exit /dev/stdin > $(VIEWS)/read_back.log 2>&1 \
-	  && ! grep -q "^Warning\|^Error" $(VIEWS)/read_back.log \
+	done | sta -no_splash -exit /dev/stdin > $(VIEWS)/logs/read_back.log 2>&1 \
+	  && ! grep -q "^Warning\|^Error" $(VIEWS)/logs/read_back.log \
 	  && echo "PASS views: OpenSTA reads the $(VIEW_CORNERS) models back" \
-	  || { echo "FAIL views: OpenSTA does not read the models back"; cat $(VIEWS)/read_back.log; failed=1; }; \
+	  || { echo "FAIL views: OpenSTA does not read the models back"; cat $(VIEWS)/logs/read_back.log; failed=1; }; \
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def || failed=1; \
 	test $$failed -eq 0
+
+# A fast model that carries the slow clock-to-output must be caught, so the
+# file check has to fail on a copy of the views with such a model.
+VIEWS_BAD := $(BUILD)/views_bad/$(VIEW_REVISION)
+
+views_bad:
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(dir $(VIEWS_BAD))
+	@cp -r $(VIEWS) $(VIEWS_BAD)
+	@sed 's/^library (gce_slow)/library (gce_fast)/' $(VIEWS)/gce_slow.lib > $(VIEWS_BAD)/gce_fast.lib
+	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_BAD) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def \
+	  > $(VIEWS_BAD)/check_views.log 2>&1; status=$$?; \
+	grep "^FAIL views: clock-to-output" $(VIEWS_BAD)/check_views.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL views: clock-to-output" $(VIEWS_BAD)/check_views.log; then \
+	  echo "check_views rejected the fast model with the slow delays"; \
+	else \
+	  echo "check_views passed a fast model with the slow delays"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Four-state simulation of the testbench

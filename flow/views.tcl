@@ -15,28 +15,39 @@ proc option {name default} {
 # Run settings
 # ----------------------------------------------------------------------------
 
-# VIEW_SET timing writes the Liberty model of VIEW_CORNER. VIEW_SET block
-# writes the views that are the same at every corner (abstract, netlist, SDC
-# and SPEF), once, with the slow corner loaded.
-set view_set  [option VIEW_SET timing]
-set corner    [option VIEW_CORNER slow]
-set view_dir  [option VIEW_DIR [file join [file dirname $build_dir] views]]
-set database  $build_dir/11_eco.odb
-# The slow and fast views take the SPEF of their RC corner, typical the
-# nominal one, which is also the hand-off copy.
-set nominal_spef $build_dir/11_eco.spef
-set spef_file [expr {$corner in {slow fast} ? "$build_dir/11_eco_$corner.spef" : $nominal_spef}]
+# VIEW_SET slow, typ or fast writes that corner's Liberty model. VIEW_SET
+# block writes the views that are the same at every corner (abstract,
+# netlist, functional SDC and the SPEF of each corner), and VIEW_SET shift
+# the shift mode SDC, both with the slow corner loaded.
+set view_set [option VIEW_SET slow]
+set layout   [option VIEW_LAYOUT $build_dir]
+set stage    [option VIEW_STAGE 11_eco]
+set view_dir [option VIEW_DIR [file join [file dirname $build_dir] views gce]]
+set database $layout/$stage.odb
 
+# The slow and fast models take the SPEF of their RC corner, typical the
+# nominal extraction.
 dict set corner_views typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+set spef_files [dict create \
+  slow $layout/${stage}_slow.spef \
+  typ  $layout/$stage.spef \
+  fast $layout/${stage}_fast.spef]
 
-if {$view_set ni {timing block}} {
-  error "VIEW_SET is $view_set, not timing or block"
+if {$view_set in {block shift}} {
+  set corner slow
+} elseif {[dict exists $corner_views $view_set]} {
+  set corner $view_set
+} else {
+  error "VIEW_SET is $view_set, not one of [dict keys $corner_views] block shift"
 }
-if {![dict exists $corner_views $corner]} {
-  error "VIEW_CORNER is $corner, not one of [dict keys $corner_views]"
-}
+set mode_sdc [expr {$view_set eq "shift" ? $shift_sdc : $func_sdc}]
+set spef_file [dict get $spef_files $corner]
+
 lassign [dict get $corner_views $corner] cell_view macro_view
-set inputs [list $database $spef_file $func_sdc $kit_dir/sg13g2_stdcell/lib/$cell_view.lib]
+set inputs [list $database $spef_file $mode_sdc $kit_dir/sg13g2_stdcell/lib/$cell_view.lib]
+if {$view_set eq "block"} {
+  lappend inputs {*}[dict values $spef_files]
+}
 foreach macro $macro_masters {
   lappend inputs $kit_dir/sg13g2_sram/lib/${macro}_$macro_view.lib
 }
@@ -44,6 +55,7 @@ foreach file $inputs {
   if {![file exists $file]} { error "missing $file" }
 }
 file mkdir $view_dir
+puts "views: $view_set from $database"
 
 set failures 0
 proc verdict {ok text} {
@@ -82,12 +94,12 @@ report_parasitic_annotation
 # top counts only its own drivers at the block's inputs. No command takes a
 # driving cell off a port once it is set, so a copy of the constraints without
 # those lines is written for the session.
-set constraints $func_sdc
-if {$view_set eq "timing"} {
+set constraints $mode_sdc
+if {$view_set in {slow typ fast}} {
   set kept {}
   set dropped 0
   set continued 0
-  foreach line [split [file_text $func_sdc] "\n"] {
+  foreach line [split [file_text $mode_sdc] "\n"] {
     if {$continued || [regexp {^\s*set_driving_cell\s} $line]} {
       incr dropped [expr {!$continued}]
       set continued [regexp {\\\s*$} $line]
@@ -95,7 +107,8 @@ if {$view_set eq "timing"} {
     }
     lappend kept $line
   }
-  set constraints $view_dir/gce_func_$corner.sdc
+  file mkdir $view_dir/logs
+  set constraints $view_dir/logs/gce_func_$corner.sdc
   set channel [open $constraints w]
   puts -nonewline $channel [join $kept "\n"]
   close $channel
@@ -160,7 +173,7 @@ proc check_liberty {file library} {
     "$library has arcs on [expr {$clocked - [llength $untimed]}] of $clocked clocked ports ([lrange $untimed 0 9])"
 }
 
-if {$view_set eq "timing"} {
+if {$view_set in {slow typ fast}} {
   set library      gce_$corner
   set liberty_file $view_dir/$library.lib
   file delete -force $liberty_file
@@ -180,11 +193,28 @@ proc within {a b margin} {
         && [$a yMin] >= [$b yMin] - $margin && [$a yMax] <= [$b yMax] + $margin}
 }
 
+# Edge of a port and where along it the floorplan puts it: source stream in
+# the upper half of the west edge, point stream on the east edge, control
+# bus, clock and resets within corner_reach of the southwest corner, scan
+# ports on the west half of the south edge.
+proc pin_edge {name} {
+  global corner_pins
+  foreach pattern $corner_pins {
+    if {[string match $pattern $name]} { return {west corner} }
+  }
+  switch -glob $name {
+    src_*   { return {west upper} }
+    pt_*    { return {east any} }
+    scan_*  { return {south left} }
+  }
+  return {none any}
+}
+
 # The block leaves TopMetal2 to the top, which joins the supply pins on
 # TopMetal1 from there, so obstructions end at the top signal layer. Strap
 # ends beyond a supply pin are the only other metal allowed above it.
 proc check_abstract {file} {
-  global frozen_die pin_layer_horizontal pin_layer_vertical signal_layer_top
+  global frozen_die pin_layer_horizontal pin_layer_vertical signal_layer_top corner_reach unused_layers
   set db [ord::get_db]
   set block [ord::get_db_block]
   foreach lib [$db getLibs] {
@@ -245,6 +275,58 @@ proc check_abstract {file} {
   verdict [expr {![llength $misplaced]}] \
     "signal pins on [join $pin_layers { and }], supply pins on TopMetal1 ([lrange $misplaced 0 9])"
 
+  # Edges
+  set width_units  [$master getWidth]
+  set height_units [$master getHeight]
+  set reach [expr {int($corner_reach * $units)}]
+  set sides {}
+  set astray {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set name [$mterm getName]
+    set side inside
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL"} continue
+        if {[$box xMin] <= 0} {
+          set side west
+        } elseif {[$box xMax] >= $width_units} {
+          set side east
+        } elseif {[$box yMin] <= 0} {
+          set side south
+        } elseif {[$box yMax] >= $height_units} {
+          set side north
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    dict incr sides $side
+    set expected [pin_edge $name]
+    set ok [expr {$side eq [lindex $expected 0]}]
+    switch [lindex $expected 1] {
+      upper  { set ok [expr {$ok && $y >= $height_units / 2}] }
+      corner { set ok [expr {$ok && $y <= $reach}] }
+      left   { set ok [expr {$ok && $x >= $reach && $x <= $width_units / 2}] }
+    }
+    if {!$ok} { lappend astray "$name $side" }
+  }
+  puts "views: signal pins by edge: $sides"
+  verdict [expr {![llength $astray]}] "every signal pin on its edge ([lrange $astray 0 9])"
+
+  set unused_shapes 0
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $unused_layers} { incr unused_shapes }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in $unused_layers} { incr unused_shapes }
+  }
+  verdict [expr {$unused_shapes == 0}] "$unused_shapes pin or obstruction shapes on [join $unused_layers]"
+
   # Obstructions
   set routing [lmap layer [[$db getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
@@ -303,34 +385,49 @@ if {$view_set eq "block"} {
 # Netlist, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-# The SDC is written from the constraints as they stand, driving cells and
-# all, and the SPEF is the nominal one of the last routed stage.
+# Each mode's SDC is written from its constraints as they stand, driving
+# cells and all. The SPEF of each corner is copied from the routed stage.
+proc check_sdc {file commands} {
+  if {![written $file]} return
+  set text [file_text $file]
+  set counts {}
+  foreach command $commands {
+    dict set counts $command [regexp -all -line "^$command\\s" $text]
+  }
+  verdict [expr {0 ni [dict values $counts]}] \
+    "[file tail $file] holds [join [lmap {command count} $counts { list $count $command }] {, }]"
+}
+
+set mode_commands {create_clock set_input_delay set_output_delay set_driving_cell set_load set_case_analysis}
+
 if {$view_set eq "block"} {
   set netlist_file $view_dir/gce.v
-  set sdc_file     $view_dir/gce.sdc
-  set spef_copy    $view_dir/gce.spef
-  file delete -force $netlist_file $sdc_file $spef_copy
+  set sdc_file     $view_dir/gce_func.sdc
+  file delete -force $netlist_file $sdc_file
 
   write_verilog $netlist_file
   write_sdc $sdc_file
-  file copy $nominal_spef $spef_copy
 
   if {[written $netlist_file]} {
     verdict [regexp {module\s+gce\s*\(} [file_text $netlist_file 4096]] "gce.v holds the module gce"
   }
-  if {[written $sdc_file]} {
-    set text [file_text $sdc_file]
-    set counts {}
-    foreach command {create_clock create_generated_clock set_input_delay set_output_delay
-                     set_driving_cell set_load set_case_analysis set_multicycle_path} {
-      dict set counts $command [regexp -all -line "^$command\\s" $text]
+  check_sdc $sdc_file [concat $mode_commands create_generated_clock set_multicycle_path]
+
+  dict for {spef_corner source} $spef_files {
+    set copy $view_dir/gce_$spef_corner.spef
+    file delete -force $copy
+    file copy $source $copy
+    if {[written $copy]} {
+      verdict [expr {[file size $copy] == [file size $source]}] "[file tail $copy] is a copy of [file tail $source]"
     }
-    verdict [expr {0 ni [dict values $counts]}] \
-      "gce.sdc holds [join [lmap {command count} $counts { list $count $command }] {, }]"
   }
-  if {[written $spef_copy]} {
-    verdict [expr {[file size $spef_copy] == [file size $nominal_spef]}] "gce.spef is a copy of [file tail $nominal_spef]"
-  }
+}
+
+if {$view_set eq "shift"} {
+  set sdc_file $view_dir/gce_shift.sdc
+  file delete -force $sdc_file
+  write_sdc $sdc_file
+  check_sdc $sdc_file $mode_commands
 }
 
 # ----------------------------------------------------------------------------
