@@ -155,15 +155,20 @@ route_check: $(FLOW)/$(FINAL).odb
 
 # Insertion delay and skew at the slow and fast corners, one corner a
 # session, on the routed database with its extracted parasitics. A failure
-# is accepted only while signoff/pending has a row clock_report.
-CLOCK_STAGE ?= $(FINAL)
+# is accepted only while signoff/pending has a row clock_report. The typical
+# corner, which takes the nominal SPEF, can be added for the hand-off figures
+# with CLOCK_CORNERS="slow typ fast".
+CLOCK_STAGE   ?= $(FINAL)
+CLOCK_CORNERS ?= slow fast
 
 clock_report: $(FLOW)/$(CLOCK_STAGE).odb
 	@mkdir -p $(FLOW)/reports
 	@failed=0; \
-	for corner in slow fast; do \
+	for corner in $(CLOCK_CORNERS); do \
 	  rm -f $(FLOW)/reports/clock_$$corner.rpt; \
-	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$(abspath $(FLOW))/$(CLOCK_STAGE)_$$corner.spef \
+	  spef=$(abspath $(FLOW))/$(CLOCK_STAGE)_$$corner.spef; \
+	  if [ $$corner = typ ]; then spef=$(abspath $(FLOW))/$(CLOCK_STAGE).spef; fi; \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner CLOCK_SPEF=$$spef \
 	  CLOCK_REPORT=$(abspath $(FLOW))/reports/clock_$$corner.rpt \
 	    $(call layout,flow/clock_report.tcl,$(FLOW)/clock_$$corner.log) || failed=1; \
 	  grep -h "^FAIL\|^PASS clock" $(FLOW)/reports/clock_$$corner.rpt 2>/dev/null || tail -n 5 $(FLOW)/clock_$$corner.log; \

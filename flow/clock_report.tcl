@@ -34,6 +34,7 @@ set port_names      {src_* pt_* axil_* irq ctl_phase}
 # The kit has no fast SRAM view at -40 C, so the macros take the -55 C one.
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}
 }
 if {![dict exists $corner_views $corner]} {
