@@ -48,6 +48,7 @@ below name their run; testbench figures are from commit fabe782.
 | Reset | no control output unknown after reset | none on the RTL and the routed netlist | R15 `make reset_x` |
 | Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.404 / 1.146 ns | R15 `make clock_report` |
 | Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.302 / 0.201 ns | R15 `make clock_report` |
+| Hand-off views of `gce` | every view written and held to the layout | all pass; a fast model with the slow delays fails | R15 `make views`, `make views_bad` |
 | Coverage, mutants | 90% lines and branches; 85% / 70% mutants | passed in CI's sign-off lane on 9af0cfe (survivors in `runs/mutant_survivors.rst`) | CI lane |
 | CI | aims at 30 minutes, at most 180 | last landing passed in 1,199 s; not timed on this commit | `make ci` |
 
@@ -61,9 +62,8 @@ mutants, gate simulation and RTL check, and its goals group could not
 judge throughput without the bench); the front stage density for the ECO
 (pending row). The changed revision `gce_eco` (specification section 11)
 is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its
-scripted ECO on the routed database, equivalence, sign-off, the hand-off
-views of both revisions, `doc/integration.rst` and release 1.0 are not
-done. Run S6 on the earlier layout R14c is recorded in
+scripted ECO on the routed database, equivalence, sign-off, its hand-off
+views and release 1.0 are not done. Run S6 on the earlier layout R14c is recorded in
 `runs/signoff_s6.rst`. The tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
@@ -75,9 +75,9 @@ done. Run S6 on the earlier layout R14c is recorded in
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout stage scripts (OpenROAD commands) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their notes |
-| `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points |
+| `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points, the views check |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `eco/` | the changed revision `gce_eco`: its patch and its list of runs |
 | `runs/` | run table and run records |
 
@@ -92,5 +92,18 @@ sign-off.
     make ci         # the test command: what CI runs
     make sim_eco    # the changed revision's testbench runs, on a patched copy under build/eco
     make synth_eco  # synthesis of that copy
+    make views      # hand-off views of gce under build/views/gce
 
 `build/` is a link to a folder under /var/cache, made by hand.
+
+## Hand-off views
+
+`make views` writes the GDS, the abstract (LEF), the netlist, the SDC of
+each mode, and Liberty and SPEF at the slow, typical and fast corners.
+`make views VIEW_REVISION=gce_eco VIEW_LAYOUT=FOLDER` writes those of the
+changed revision from its routed layout folder. The abstract is an
+estimate of the routing it covers. The slow and fast SPEF files scale the
+nominal extraction by 12% for the RC corners, so they and the slow and
+fast Liberty models that rest on them are estimates too. No view rests on
+a typical-only SRAM model. Pins, clock, budgets, resets, scan and the power feed are given in
+the Narberth-GCE integration notes.
