@@ -216,6 +216,9 @@ VIEW_GDS      ?= $(VIEW_LAYOUT)/gce.gds
 VIEWS         := $(BUILD)/views/$(VIEW_REVISION)
 VIEW_CORNERS  := slow typ fast
 
+# Another revision must keep the pins of gce, whose views are written first.
+VIEW_BASE := $(if $(filter gce,$(VIEW_REVISION)),,$(BUILD)/views/gce)
+
 views: $(VIEW_LAYOUT)/$(VIEW_STAGE).odb $(VIEW_GDS)
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)/logs
@@ -232,11 +235,13 @@ views: $(VIEW_LAYOUT)/$(VIEW_STAGE).odb $(VIEW_GDS)
 	  && ! grep -q "^Warning\|^Error" $(VIEWS)/logs/read_back.log \
 	  && echo "PASS views: OpenSTA reads the $(VIEW_CORNERS) models back" \
 	  || { echo "FAIL views: OpenSTA does not read the models back"; cat $(VIEWS)/logs/read_back.log; failed=1; }; \
-	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def || failed=1; \
+	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def \
+	  $(if $(VIEW_BASE),--same-pins-as $(VIEW_BASE)) || failed=1; \
 	test $$failed -eq 0
 
-# A fast model that carries the slow clock-to-output must be caught, so the
-# file check has to fail on a copy of the views with such a model.
+# A fast model that carries the slow clock-to-output and an abstract with a
+# moved pin must both be caught, so the file check has to fail on a copy of
+# the views with both.
 VIEWS_BAD := $(BUILD)/views_bad/$(VIEW_REVISION)
 
 views_bad:
@@ -244,13 +249,15 @@ views_bad:
 	@mkdir -p $(dir $(VIEWS_BAD))
 	@cp -r $(VIEWS) $(VIEWS_BAD)
 	@sed 's/^library (gce_slow)/library (gce_fast)/' $(VIEWS)/gce_slow.lib > $(VIEWS_BAD)/gce_fast.lib
+	@sed '/^  PIN clk$$/,/^  END clk$$/s/RECT  0 /RECT  0.48 /' $(VIEWS)/gce.lef > $(VIEWS_BAD)/gce.lef
 	@$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS_BAD) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def \
-	  > $(VIEWS_BAD)/check_views.log 2>&1; status=$$?; \
-	grep "^FAIL views: clock-to-output" $(VIEWS_BAD)/check_views.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL views: clock-to-output" $(VIEWS_BAD)/check_views.log; then \
-	  echo "check_views rejected the fast model with the slow delays"; \
+	  --same-pins-as $(VIEWS) > $(VIEWS_BAD)/check_views.log 2>&1; status=$$?; \
+	grep "^FAIL views: clock-to-output\|^FAIL views: gce.lef has the" $(VIEWS_BAD)/check_views.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL views: clock-to-output" $(VIEWS_BAD)/check_views.log \
+	   && grep -q "^FAIL views: gce.lef has the" $(VIEWS_BAD)/check_views.log; then \
+	  echo "check_views rejected the fast model with the slow delays and the moved pin"; \
 	else \
-	  echo "check_views passed a fast model with the slow delays"; exit 1; \
+	  echo "check_views passed a broken copy of the views"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

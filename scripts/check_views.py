@@ -240,6 +240,41 @@ def check_lef(views, die):
                 f"gce.lef is {width} x {height} um, the die {die[0]:.2f} x {die[1]:.2f} um")
 
 
+def lef_pins(path):
+    """Pin shapes of the macro gce: {pin: sorted (layer, x1, y1, x2, y2)}."""
+    pins = {}
+    pin = layer = None
+    inside = False
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if words[:2] == ["MACRO", "gce"]:
+                inside = True
+            elif not inside:
+                continue
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+                pins[pin] = []
+            elif pin and words == ["END", pin]:
+                pin = None
+            elif pin and words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif pin and words[:1] == ["RECT"]:
+                pins[pin].append((layer, *(round(float(word), 3) for word in words[1:5])))
+            elif words == ["END", "gce"]:
+                break
+    return {name: sorted(shapes) for name, shapes in pins.items()}
+
+
+def check_same_pins(views, base):
+    """The revision must fit the base revision's place in the SoC."""
+    ours = lef_pins(views / "gce.lef")
+    theirs = lef_pins(base / "gce.lef")
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    verdict(ours and not moved, f"gce.lef has the {len(theirs)} pins of {base} with the same shapes "
+                                f"({' '.join(moved[:10])})")
+
+
 def check_netlist(views, ports):
     text = (views / "gce.v").read_text()
     module = re.search(r"module\s+gce\s*\((.*?)\);", text, re.S)
@@ -266,6 +301,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--same-pins-as", dest="base", help="views of the revision whose pins these must keep")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -281,6 +317,8 @@ def main():
         ("gce_slow.lib", lambda: check_liberty(views, ports)),
         ("gce_slow.spef", lambda: check_spef(views)),
     ]
+    if args.base:
+        checks.append(("gce.lef", lambda: check_same_pins(views, Path(args.base))))
     for name, check in checks:
         if name in missing:
             continue
