@@ -317,5 +317,6 @@ beside the bank channels, on an ungated clock leaf, by a script on the
 routed base layout that leaves the macros, clock tree and power grid as
 they are. The two flip-flops join existing scan chains, so the chain count
 and the ports do not change. The views of ``gce_eco`` are written by the
-same target from the layout of that script. Its timing, power and IR drop
+same target from the layout of that script, which also checks that its
+abstract keeps every pin of ``gce`` with the same shapes. Its timing, power and IR drop
 are not yet measured, so the figures above hold for the base revision only.
