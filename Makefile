@@ -24,7 +24,7 @@ export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
 .PHONY: all synth synth_units floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
         equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
-        scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views views_bad
+        scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views views_eco views_bad
 
 all: gds views picture check_floorplan route_check clock_report
 
@@ -238,6 +238,10 @@ views: $(VIEW_LAYOUT)/$(VIEW_STAGE).odb $(VIEW_GDS)
 	$(PYTHON_EXE) scripts/check_views.py --views $(VIEWS) --def $(VIEW_LAYOUT)/$(VIEW_STAGE).def \
 	  $(if $(VIEW_BASE),--same-pins-as $(VIEW_BASE)) || failed=1; \
 	test $$failed -eq 0
+
+# The changed revision's views, from the routed layout of its ECO
+views_eco:
+	@$(MAKE) --no-print-directory views VIEW_REVISION=gce_eco VIEW_LAYOUT=$(BUILD)/eco_layout
 
 # A fast model that carries the slow clock-to-output and an abstract with a
 # moved pin must both be caught, so the file check has to fail on a copy of

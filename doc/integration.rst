@@ -27,10 +27,10 @@ from its rebuilt layout, which gave the same values as the run record.
 2 Views
 =======
 
-``make views`` writes the views of one revision into ``build/views/gce``,
-and with ``VIEW_REVISION=gce_eco VIEW_LAYOUT=FOLDER`` those of the changed
-revision from its routed layout folder into ``build/views/gce_eco``. The
-views are listed in the following table.
+``make views`` writes the views of the base revision into
+``build/views/gce``, and ``make views_eco`` those of the changed revision
+from the routed layout of its ECO into ``build/views/gce_eco``. The views
+are listed in the following table.
 
 =========================  ============================================================
 File                       Content

@@ -93,6 +93,7 @@ sign-off.
     make sim_eco    # the changed revision's testbench runs, on a patched copy under build/eco
     make synth_eco  # synthesis of that copy
     make views      # hand-off views of gce under build/views/gce
+    make views_eco  # those of gce_eco under build/views/gce_eco
 
 `build/` is a link to a folder under /var/cache, made by hand.
 
@@ -100,8 +101,9 @@ sign-off.
 
 `make views` writes the GDS, the abstract (LEF), the netlist, the SDC of
 each mode, and Liberty and SPEF at the slow, typical and fast corners.
-`make views VIEW_REVISION=gce_eco VIEW_LAYOUT=FOLDER` writes those of the
-changed revision from its routed layout folder. The abstract is an
+`make views_eco` writes those of the changed revision from the routed
+layout of its ECO in `build/eco_layout`, and holds its pins to those of
+`gce`. The abstract is an
 estimate of the routing it covers. The slow and fast SPEF files scale the
 nominal extraction by 12% for the RC corners, so they and the slow and
 fast Liberty models that rest on them are estimates too. No view rests on
