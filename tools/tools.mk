@@ -37,6 +37,15 @@ EQUIV_LOG    := eqcheck.log
 equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) && \
               cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
 
+# Changed compare points of the functional ECO, and the check of a patched
+# netlist against the changed one (exit 0 proved, 1 differs with a trace,
+# 2 no answer); both run in the real build folder.
+# $(call eco_points,DIR,BASE_NETLIST,CHANGED_NETLIST,BOXES,POINTS)
+# $(call eco_check,DIR,PATCHED_NETLIST,CHANGED_NETLIST,BOXES,TRACE)
+ECO_EQUIV_INPUTS := tools/eqcheck_eco.py tools/eqcheck_job.py
+eco_points = python3 tools/eqcheck_eco.py points $(1) $(2) $(3) $(4) $(5)
+eco_check  = python3 tools/eqcheck_eco.py check $(1) $(2) $(3) $(4) $(5)
+
 # Picture of a layout: $(call picture,SCRIPT,LOG)
 picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit -no_splash $(1) > $(2) 2>&1
 
