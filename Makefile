@@ -270,7 +270,8 @@ ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
               print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
 
-.PHONY: eco_src sim_eco synth_eco
+.PHONY: eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad equivalence_eco eco_checks \
+        scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco signoff_eco
 
 eco_src:
 	@rm -rf $(ECO_SRC)
@@ -308,11 +309,155 @@ sim_eco: eco_src
 	done; \
 	test $$failed -eq 0
 
-# Synthesis of the patched copy, for its cell count against the base
+# Synthesis of the patched copy, with the base's script so that register
+# names match the base netlist, and its equivalence reference
 synth_eco: eco_src
 	@mkdir -p $(ECO_SYNTH)
 	$(call synthesize,$(ECO_SYNTH),$(LANES),$(FUNC_SDC),$(addprefix $(ECO_SRC)/,$(RTL)))
+	$(call reference,$(ECO_SYNTH),$(LANES),$(addprefix $(ECO_SRC)/,$(RTL)))
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+# ----------------------------------------------------------------------------
+# Functional ECO of gce_eco on the routed base database
+# ----------------------------------------------------------------------------
+
+# The changed revision is patched into the routed, signed-off base database.
+# ECO_BASE is the folder of that database (11_eco.odb, .def and .v, the SPEF
+# of each corner, scan_chains.txt), by default the one that this build
+# routes; give another folder to take the ECO onto a later base layout.
+ECO_BASE   ?= $(FLOW)
+ECO_LAYOUT := $(BUILD)/eco_layout
+ECO_ROUNDS := 30
+
+# The equivalence checker lists the compare points that the change moves,
+# and the patch is found first on the base's synthesized netlist, then on
+# its routed one. Each round that the checker refutes leaves a trace, whose
+# states join the values of the next round.
+eco_patch: synth_eco $(SYNTH)/gce.v
+	@mkdir -p $(ECO_LAYOUT)/traces
+	@rm -f $(ECO_LAYOUT)/traces/*.vcd $(ECO_LAYOUT)/patch.txt
+	@echo 'source flow/settings.tcl; dict for {plain scan} $$scan_twins { puts "$$plain $$scan" }' \
+	  | LAYOUT_HOOKS= tclsh > $(ECO_LAYOUT)/twins.txt
+	@real=$$(realpath $(BUILD)); \
+	$(call eco_points,$$real/eco_layout/points,$$real/synth/gce.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/points.txt) \
+	  || { echo "eco_patch: no list of changed points"; exit 1; }; \
+	for level in synth routed; do \
+	  if [ $$level = synth ]; then base=$(SYNTH)/gce.v; else base=$(ECO_BASE)/11_eco.v; fi; \
+	  proved=0; \
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    log=$(ECO_LAYOUT)/patch_$${level}_$$round.log; \
+	    python3 scripts/eco_patch.py --base $$base --changed $(ECO_SYNTH)/gce.v --points $(ECO_LAYOUT)/points.txt \
+	      --twins $(ECO_LAYOUT)/twins.txt --out $(ECO_LAYOUT)/patch_$$level.txt \
+	      --netlist $(ECO_LAYOUT)/patched_$$level.v --traces $$(ls $(ECO_LAYOUT)/traces/*.vcd 2>/dev/null) > $$log 2>&1 \
+	      || { tail -n 5 $$log; exit 1; }; \
+	    echo "eco_patch: $$level round $$round: $$(grep -h 'cells and' $$log | sed 's/^eco_patch: //')"; \
+	    $(call eco_check,$$real/eco_layout/check_$$level,$$real/eco_layout/patched_$$level.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/traces/$${level}_$$round.vcd); \
+	    status=$$?; \
+	    if [ $$status = 0 ]; then proved=1; break; fi; \
+	    if [ $$status != 1 ]; then echo "eco_patch: the check gave no answer"; exit 1; fi; \
+	  done; \
+	  test $$proved = 1 || { echo "eco_patch: no proof at the $$level level in $(ECO_ROUNDS) rounds"; exit 1; }; \
+	done
+	@cp $(ECO_LAYOUT)/patch_routed.txt $(ECO_LAYOUT)/patch.txt
+	@grep -h "rewire\|cells and\|still differ" $$(ls -t $(ECO_LAYOUT)/patch_routed_*.log | head -n 1)
+
+# The layout stage writes its database, DEF, netlist, SPEF by corner and
+# chain list under the base's names, so that the base's checks read it.
+eco_layout: eco_patch
+	@ECO_BASE_DIR=$(abspath $(ECO_BASE)) ECO_PATCH=$(abspath $(ECO_LAYOUT))/patch.txt ECO_OUT=$(abspath $(ECO_LAYOUT)) \
+	  $(call layout,flow/functional_eco.tcl,$(ECO_LAYOUT)/functional_eco.log) \
+	  || { tail -n 20 $(ECO_LAYOUT)/functional_eco.log; exit 1; }
+	@grep -h "^functional_eco:\|^worst\|^tns" $(ECO_LAYOUT)/functional_eco.log
+	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/11_eco.def $(ECO_LAYOUT)/gce.gds > $(ECO_LAYOUT)/merge_gds.log 2>&1 \
+	  || { tail -n 20 $(ECO_LAYOUT)/merge_gds.log; exit 1; }
+	@grep -h "^PASS" $(ECO_LAYOUT)/merge_gds.log
+
+# Cells added, removed, moved or resized against the base DEF, at most 150.
+# The bad case moves 151 cells of a small DEF and must fail.
+eco_cells:
+	python3 scripts/eco_cells.py --base $(ECO_BASE)/11_eco.def --eco $(ECO_LAYOUT)/11_eco.def --list $(ECO_LAYOUT)/cells.txt
+
+eco_cells_bad:
+	@if python3 scripts/eco_cells.py --base tests/cases/eco_cells_bad/base.def \
+	    --eco tests/cases/eco_cells_bad/eco.def > $(BUILD)/eco_cells_bad.log 2>&1; then \
+	  cat $(BUILD)/eco_cells_bad.log; echo "eco_cells passed a bad change"; exit 1; \
+	else \
+	  grep "^FAIL" $(BUILD)/eco_cells_bad.log; echo "eco_cells rejected the bad change"; \
+	fi
+
+# The routed netlist of the changed revision against its own RTL. Only a
+# proof passes.
+ECO_EQUIV := $(BUILD)/eco_equivalence
+
+equivalence_eco:
+	@mkdir -p $(ECO_EQUIV)
+	@if ( $(call equivalence,$$(realpath $(BUILD))/eco_equivalence,$(ECO_LAYOUT)/11_eco.v,$(ECO_SYNTH)) ); then \
+	  echo "equivalence_eco: proved"; \
+	else \
+	  tail -n 4 $(ECO_EQUIV)/$(EQUIV_LOG); echo "equivalence_eco: FAIL, not proved"; exit 1; \
+	fi
+
+# The base's own checks on the changed revision's database: scan shift
+# through every chain, four-state reset on its RTL and netlist, the routed
+# database check, the clock report and the floorplan and scan check.
+ECO_CHECKS := scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco
+
+scan_shift_eco:
+	python3 scripts/scan_shift.py prepare --netlist $(ECO_LAYOUT)/11_eco.v --chains $(ECO_LAYOUT)/scan_chains.txt \
+	  --out $(ECO_LAYOUT)/scan_shift
+	$(call simulate_netlist,scan_shift_tb,$(ECO_LAYOUT)/scan_shift/files.f,+stimulus=$(ECO_LAYOUT)/scan_shift/stimulus.hex,$(ECO_LAYOUT)/scan_shift/sim.log); \
+	python3 scripts/scan_shift.py judge --chains $(ECO_LAYOUT)/scan_chains.txt --out $(ECO_LAYOUT)/scan_shift --status $$?
+
+reset_x_eco:
+	@rm -rf $(ECO_LAYOUT)/reset_x
+	@mkdir -p $(ECO_LAYOUT)/reset_x
+	@{ echo "+define+FUNCTIONAL"; \
+	   for file in tb/sg13g2_slgcp_1.sv tb/sg13g2_mux2_1.sv $(SRAM_SIMS) $(addprefix $(ECO_SRC)/,$(RTL)) tb/reset_x_tb.sv; do \
+	     echo $$file; done; } > $(ECO_LAYOUT)/reset_x/rtl.f
+	@{ echo "+define+FUNCTIONAL"; \
+	   for file in $(CELL_SIMS) $(SRAM_SIMS) $(ECO_LAYOUT)/11_eco.v tb/reset_x_tb.sv; do echo $$file; done; \
+	 } > $(ECO_LAYOUT)/reset_x/netlist.f
+	@failed=0; \
+	$(call simulate_top,reset_x_tb,$(ECO_LAYOUT)/reset_x/rtl.f,,$(ECO_LAYOUT)/reset_x/rtl.log); $(call reset_x_eco_check,rtl); \
+	$(call simulate_netlist,reset_x_tb,$(ECO_LAYOUT)/reset_x/netlist.f,,$(ECO_LAYOUT)/reset_x/netlist.log); $(call reset_x_eco_check,netlist); \
+	test $$failed -eq 0
+
+define reset_x_eco_check
+status=$$?; grep "^RESET_X\|^ERROR" $(ECO_LAYOUT)/reset_x/$(1).log | sed "s/^/$(1): /"; \
+if [ $$status -eq 0 ] && grep -qx "RESET_X PASS" $(ECO_LAYOUT)/reset_x/$(1).log; then \
+  echo "reset_x_eco: $(1) pass"; else echo "reset_x_eco: $(1) FAIL (see $(ECO_LAYOUT)/reset_x/$(1).log)"; failed=1; fi
+endef
+
+route_check_eco:
+	@FLOW_BUILD=$(abspath $(ECO_LAYOUT)) $(call layout,flow/route_check.tcl,$(ECO_LAYOUT)/route_check.log) \
+	  || { tail -n 20 $(ECO_LAYOUT)/route_check.log; exit 1; }
+	@grep "^PASS route_check\|^FAIL route_check" $(ECO_LAYOUT)/route_check.log; \
+	test $$(grep -c "^PASS route_check" $(ECO_LAYOUT)/route_check.log) -eq 12 \
+	  || { echo "route_check_eco: not every check passed"; exit 1; }
+
+clock_report_eco:
+	@mkdir -p $(ECO_LAYOUT)/reports
+	@failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(ECO_LAYOUT)/reports/clock_$$corner.rpt; \
+	  FLOW_BUILD=$(abspath $(ECO_LAYOUT)) CLOCK_STAGE=11_eco CLOCK_CORNER=$$corner \
+	  CLOCK_SPEF=$(abspath $(ECO_LAYOUT))/11_eco_$$corner.spef CLOCK_REPORT=$(abspath $(ECO_LAYOUT))/reports/clock_$$corner.rpt \
+	    $(call layout,flow/clock_report.tcl,$(ECO_LAYOUT)/clock_$$corner.log) || failed=1; \
+	  grep -h "^FAIL\|^PASS clock" $(ECO_LAYOUT)/reports/clock_$$corner.rpt 2>/dev/null || tail -n 5 $(ECO_LAYOUT)/clock_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+check_floorplan_eco:
+	python3 scripts/check_floorplan.py --routed --def $(ECO_LAYOUT)/11_eco.def --settings $(SETTINGS) \
+	  --chains $(ECO_LAYOUT)/scan_chains.txt --pending signoff/pending
+
+eco_checks:
+	@failed=0; \
+	for check in eco_cells eco_cells_bad equivalence_eco $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(ECO_LAYOUT)/$$check.log 2>&1; then result=pass; else result=fail; failed=1; fi; \
+	  echo "$$check $$result"; \
+	done; \
+	test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset on the routed netlist
@@ -433,6 +578,15 @@ signoff: gds feed_points
 	signoff run signoff/gce.toml -j 3 --out $(SIGNOFF_OUT) > $(BUILD)/signoff/full.log 2>&1; \
 	status=$$?; tail -n 40 $(BUILD)/signoff/full.log; \
 	! grep -q " fail$$" $(BUILD)/signoff/own_results && test $$status -eq 0
+
+# The changed revision: its ECO on the base database, its own checks, then
+# the whole sign-off command on it.
+signoff_eco: eco_layout
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) --no-print-directory eco_checks ECO_BASE=$(ECO_BASE) | tee $(BUILD)/signoff/eco_own_results
+	signoff run signoff/gce_eco.toml -j 3 -D base=$(ECO_BASE) --out $(BUILD)/signoff/eco_full > $(BUILD)/signoff/eco_full.log 2>&1; \
+	status=$$?; tail -n 40 $(BUILD)/signoff/eco_full.log; \
+	! grep -q " fail$$" $(BUILD)/signoff/eco_own_results && test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # CI

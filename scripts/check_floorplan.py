@@ -30,6 +30,10 @@ PENDING_PREFIX = "check_floorplan/"
 # Readers
 # ----------------------------------------------------------------------------
 
+# Fill cells of a routed database take no part in the checks.
+FILL = re.compile(r"^sg13g2_(fill|decap)_\d+$")
+ROUTED = False
+
 def read_settings(path):
     values = {}
     pattern = re.compile(r"^\s*set\s+(\w+)\s+(.+?)\s*$")
@@ -128,6 +132,11 @@ class Report:
         self.failures = 0
         self.pending = pending
         self.covered = set()
+        self.unjudged = set()
+
+    def not_judged(self, name, detail):
+        self.unjudged.add(name.replace(" ", "_"))
+        print(f"NOTE {name}: not judged, {detail}")
 
     def result(self, name, passed, detail):
         key = name.replace(" ", "_")
@@ -141,7 +150,7 @@ class Report:
             self.failures += 1
 
     def stale_rows(self):
-        for key in sorted(set(self.pending) - self.covered):
+        for key in sorted(set(self.pending) - self.covered - self.unjudged):
             print(f"FAIL pending row {PENDING_PREFIX}{key}: nothing fails under it, so it must be removed")
             self.failures += 1
 
@@ -217,7 +226,7 @@ def halo_boxes(boxes, halo):
 def cell_boxes(design, sizes):
     cells = []
     for name, (master, x, y, orient) in design.components.items():
-        if master in (BANK, BUFFER) or master not in sizes or x is None:
+        if master in (BANK, BUFFER) or master not in sizes or x is None or FILL.match(master):
             continue
         width, height = sizes[master]
         cells.append((name, master, (x, y, x + width, y + height)))
@@ -256,9 +265,12 @@ def check_utilization(design, sizes, cells, boxes, report):
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in boxes.values())
     value = 100.0 * (cell_area + macro_area) / core_area
     low, high = UTILIZATION_RANGE
-    report.result("utilization", low <= value <= high,
-                  f"{value:.1f}% ({cell_area / 1e6:.3f} mm2 cells, {macro_area / 1e6:.3f} mm2 macros, "
-                  f"{core_area / 1e6:.3f} mm2 core), allowed {low:g} to {high:g}%")
+    detail = (f"{value:.1f}% ({cell_area / 1e6:.3f} mm2 cells, {macro_area / 1e6:.3f} mm2 macros, "
+              f"{core_area / 1e6:.3f} mm2 core)")
+    if ROUTED:
+        report.not_judged("utilization", f"{detail}; the range is the placement's")
+    else:
+        report.result("utilization", low <= value <= high, f"{detail}, allowed {low:g} to {high:g}%")
     aspect = (x2 - x1) / (y2 - y1)
     report.result("outline", abs(aspect - float(SETTINGS["die_aspect"])) < 0.01 and (x2 - x1) * (y2 - y1) <= 7.0e6,
                   f"die {x2 - x1:.1f} x {y2 - y1:.1f} um, aspect {aspect:.3f}, {(x2 - x1) * (y2 - y1) / 1e6:.3f} mm2 of at most 7")
@@ -503,9 +515,13 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--pending")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed database, such as the ECO's: fill cells are left out, and the "
+                             "utilization and the density windows of placement are not judged")
     args = parser.parse_args()
 
-    global SETTINGS
+    global SETTINGS, ROUTED
+    ROUTED = args.routed
     SETTINGS = read_settings(args.settings)
     sizes = read_lef_sizes(LEFS)
     design = Design(args.def_path)
@@ -515,7 +531,12 @@ def main():
     cells = cell_boxes(design, sizes)
     check_keepouts(cells, boxes, float(SETTINGS["macro_halo"]), report)
     check_utilization(design, sizes, cells, boxes, report)
-    check_density(design, cells, boxes, report)
+    if ROUTED:
+        for item in ("channel entry density", "front stage density"):
+            report.not_judged(item, "the windows hold the placement's room for the ECO, and a routed "
+                                    "database holds the repairs that came after it")
+    else:
+        check_density(design, cells, boxes, report)
     check_pins(design, boxes, report)
     check_layers(design, report)
     trace_chains(design, report)
