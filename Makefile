@@ -332,10 +332,11 @@ ECO_ROUNDS := 30
 # The equivalence checker lists the compare points that the change moves,
 # and the patch is found first on the base's synthesized netlist, then on
 # its routed one. Each round that the checker refutes leaves a trace, whose
-# states join the values of the next round.
+# states join the values of the next round. Traces of earlier runs are kept,
+# since any state is a fair value, and they save rounds.
 eco_patch: synth_eco $(SYNTH)/gce.v
 	@mkdir -p $(ECO_LAYOUT)/traces
-	@rm -f $(ECO_LAYOUT)/traces/*.vcd $(ECO_LAYOUT)/patch.txt
+	@rm -f $(ECO_LAYOUT)/patch.txt
 	@echo 'source flow/settings.tcl; dict for {plain scan} $$scan_twins { puts "$$plain $$scan" }' \
 	  | LAYOUT_HOOKS= tclsh > $(ECO_LAYOUT)/twins.txt
 	@real=$$(realpath $(BUILD)); \
@@ -351,7 +352,7 @@ eco_patch: synth_eco $(SYNTH)/gce.v
 	      --netlist $(ECO_LAYOUT)/patched_$$level.v --traces $$(ls $(ECO_LAYOUT)/traces/*.vcd 2>/dev/null) > $$log 2>&1 \
 	      || { tail -n 5 $$log; exit 1; }; \
 	    echo "eco_patch: $$level round $$round: $$(grep -h 'cells and' $$log | sed 's/^eco_patch: //')"; \
-	    $(call eco_check,$$real/eco_layout/check_$$level,$$real/eco_layout/patched_$$level.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/traces/$${level}_$$round.vcd); \
+	    $(call eco_check,$$real/eco_layout/check_$$level,$$real/eco_layout/patched_$$level.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/traces/$${level}_$$(date +%s).vcd); \
 	    status=$$?; \
 	    if [ $$status = 0 ]; then proved=1; break; fi; \
 	    if [ $$status != 1 ]; then echo "eco_patch: the check gave no answer"; exit 1; fi; \
