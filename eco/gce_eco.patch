@@ -290,37 +290,25 @@ index dbaf5c7..0266df0 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index eb7a55b..9064d4f 100644
+index eb7a55b..902b6c4 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
-@@ -4,8 +4,15 @@
- 
- `timescale 1ns/1ps
- 
-+`ifndef GCE_TB_LANES
-+`define GCE_TB_LANES 1
-+`endif
-+
- module gce_tb;
- 
-+  // Lane count of the design under test
-+  localparam int LANES = `GCE_TB_LANES;
-+
-   // ==========================================================================
-   // Register map
-   // ==========================================================================
-@@ -84,7 +91,9 @@ module gce_tb;
+@@ -84,7 +84,14 @@ module gce_tb;
    logic [15:0] scan_in = '0;
    logic [15:0] scan_out;
  
--  gce dut (
++  // Runs at another lane count set GCE_TB_LANES; sign-off runs the default.
++`ifdef GCE_TB_LANES
 +  gce #(
-+    .LANES (LANES)
++    .LANES (`GCE_TB_LANES)
 +  ) dut (
++`else
+   gce dut (
++`endif
      .clk          (clk),
      .ctl_phase    (ctl_phase),
      .rst_n        (rst_n),
-@@ -130,7 +139,7 @@ module gce_tb;
+@@ -130,7 +137,7 @@ module gce_tb;
    logic [64:0] src_mem   [0:4095];
    logic [64:0] pt_mem    [0:16383];
    logic [31:0] pose_mem  [0:511];
@@ -329,7 +317,7 @@ index eb7a55b..9064d4f 100644
    logic [31:0] load_mem  [0:1023];
  
    string test_name = "frames";
-@@ -388,6 +397,14 @@ module gce_tb;
+@@ -388,6 +395,14 @@ module gce_tb;
    bit src_taking = 1'b0;
    int src_blocked = 0;
  
@@ -344,7 +332,7 @@ index eb7a55b..9064d4f 100644
    initial begin
      forever begin
        @(tick);
-@@ -412,6 +429,10 @@ module gce_tb;
+@@ -412,6 +427,10 @@ module gce_tb;
        if (!src_active && src_queue.size() > 0) begin
          int k;
          k = src_queue.pop_front();
@@ -355,7 +343,7 @@ index eb7a55b..9064d4f 100644
          src_index = f_src_first(k);
          src_end = src_index + f_src_count(k);
          src_active = 1'b1;
-@@ -439,13 +460,18 @@ module gce_tb;
+@@ -439,13 +458,18 @@ module gce_tb;
    // Point stream
    // ==========================================================================
    // Each expected entry lists up to four frames whose point lists are
@@ -377,7 +365,7 @@ index eb7a55b..9064d4f 100644
    logic [3:0] alive;
    int point_index = 0;
    int frames_done = 0;
-@@ -469,16 +495,52 @@ module gce_tb;
+@@ -469,16 +493,52 @@ module gce_tb;
    int watch_beats = 0;
    longint watch_cycle = -1;
  
@@ -432,7 +420,7 @@ index eb7a55b..9064d4f 100644
    task automatic take_point(input logic [64:0] beat);
      logic [3:0] still;
      int first_alive;
-@@ -500,6 +562,11 @@ module gce_tb;
+@@ -500,6 +560,11 @@ module gce_tb;
        alive = 4'b0;
        for (int a = 0; a < alt_count(current); a++) alive[a] = 1'b1;
        point_index = 0;
@@ -444,7 +432,7 @@ index eb7a55b..9064d4f 100644
      end
      still = 4'b0;
      first_alive = -1;
-@@ -607,8 +674,8 @@ module gce_tb;
+@@ -607,8 +672,8 @@ module gce_tb;
    int frames_sent = 0;
  
    task automatic send_frame_alts(input int k0, input int k1, input int k2, input int count);
@@ -455,7 +443,7 @@ index eb7a55b..9064d4f 100644
      correction_before[k0] = correction_sum;
      correction_sum += f_corr(k0);
      frames_sent++;
-@@ -620,6 +687,26 @@ module gce_tb;
+@@ -620,6 +685,26 @@ module gce_tb;
      send_frame_alts(k, 0, 0, 1);
    endtask
  
@@ -482,7 +470,7 @@ index eb7a55b..9064d4f 100644
    function automatic bit frames_idle();
      return expect_queue.size() == 0 && !current_valid && src_queue.size() == 0 && !src_active;
    endfunction
-@@ -1493,7 +1580,8 @@ module gce_tb;
+@@ -1493,7 +1578,8 @@ module gce_tb;
      ticks(400);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd5);
@@ -492,7 +480,7 @@ index eb7a55b..9064d4f 100644
      check_irq(1'b0);
  
      // release; the window opens after A and B
-@@ -1516,11 +1604,13 @@ module gce_tb;
+@@ -1516,11 +1602,13 @@ module gce_tb;
      poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
      wait_frames();
  
@@ -509,7 +497,7 @@ index eb7a55b..9064d4f 100644
      check_counts();
  
      // E pauses after its first vertex with every context closed. The window
-@@ -1533,7 +1623,7 @@ module gce_tb;
+@@ -1533,7 +1621,7 @@ module gce_tb;
      ticks(100);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd9);
@@ -518,7 +506,7 @@ index eb7a55b..9064d4f 100644
      src_stop_at = -1;
      poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after E", 60000);
      write_reg(CTRL_ADDR, 32'h0);
-@@ -1722,11 +1812,12 @@ module gce_tb;
+@@ -1722,11 +1810,12 @@ module gce_tb;
      mark_points();
      ctl_reset(6);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
@@ -533,7 +521,7 @@ index eb7a55b..9064d4f 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1873,6 +1964,133 @@ module gce_tb;
+@@ -1873,6 +1962,133 @@ module gce_tb;
      end
    endtask
  
@@ -667,7 +655,7 @@ index eb7a55b..9064d4f 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1954,6 +2172,8 @@ module gce_tb;
+@@ -1954,6 +2170,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();
