@@ -48,6 +48,7 @@
       "build/eco/src/tb/gce_tb.sv"
     ],
     "inc": [],
+    "defines": ["GCE_TB_ECO_CASES"],
     "data": [
       "build/eco/src/tests/cases"
     ],

@@ -290,7 +290,7 @@ index dbaf5c7..0266df0 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index eb7a55b..902b6c4 100644
+index eb7a55b..587bcf5 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -84,7 +84,14 @@ module gce_tb;
@@ -655,7 +655,21 @@ index eb7a55b..902b6c4 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1954,6 +2170,8 @@ module gce_tb;
+@@ -1926,7 +2142,13 @@ module gce_tb;
+     void'($value$plusargs("period_ns=%f", period_ns));
+     rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
+     if (rng_state == 0) rng_state = 1;
++    // Sign-off runs the changed revision from the project's root, where its
++    // cases lie under the patched copy.
++`ifdef GCE_TB_ECO_CASES
++    prefix = {"build/eco/src/tests/cases/", test_name};
++`else
+     prefix = {"tests/cases/", test_name};
++`endif
+     $readmemh({prefix, "_info.hex"}, info_mem);
+     $readmemh({prefix, "_frame.hex"}, frame_mem);
+     $readmemh({prefix, "_src.hex"}, src_mem);
+@@ -1954,6 +2176,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();
