@@ -13,58 +13,59 @@ grid loads use AXI4-Lite at half the core clock.
 
 ## Status
 
-The subdivision contexts were rebuilt as 32 small records with one shared
-store of 64 midpoints, widths beyond the number formats were cut, and the
-RTL was frozen again with the RTL of commit fabe782. The outline, derived
-from the netlist of 9af0cfe at 62% starting utilization, is fixed at
-3,107.52 x 2,071.44 um (6.437 mm2, within the 7 mm2 cap). Run R15 (flow of
-commit f4766a8, `runs/layout_r15.rst`) routes it with no gcell edge over
-its tracks and meets timing; sign-off run S7 on R15 passed all 22 groups
-that it ran, but it left out the bench, gate simulation and RTL check to
-end within the session, so **the design is not signed off**. Figures
-below name their run; testbench figures are from commit fabe782.
+The RTL of commit fabe782 is frozen: 32 subdivision context records with one
+shared store of 64 midpoints, at LANES = 1. The outline, derived from the
+netlist of 9af0cfe at 62% starting utilization, is fixed at 3,107.52 x
+2,071.44 um (6.437 mm2, within the 7 mm2 cap). Run R16 (flow of commit
+196db23, `runs/layout_r16.rst`) routes it with no gcell edge over its
+tracks, meets timing, and leaves every front stage window at 60% or less
+for the ECO. **Sign-off run S8 on R16 ended SIGNOFF PASS of `gce`**
+(`runs/signoff_s8.rst`, figures in `runs/signoff.csv`, commit ea7a84f),
+with `signoff/pending` empty. Figures below name their run; testbench
+figures are from commit fabe782.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed | 7.5 ns, setup met | +0.282 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.172 ns at the RC corners | S7, R15 |
-| Hold, fast corner | met | +0.130 ns (sign-off); flow +0.111 ns | S7, R15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss (19 of 19) | S7 |
-| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S7 |
-| IR drop, fed at the SoC's strap crossings | 3% per rail | pass (2 of 2) | S7 |
-| Routing check | no rule violation, open or short | pass (6 of 6) | S7 |
-| Antennas | none | pass | S7 |
-| RTL match, gate simulation | pass | not run on R15 (S6 on R14c: RTL match passed, 1,376 of 81,901 compare points on random runs) | S6 |
-| Equivalence of the routed netlist | proved | proved | S7, R15 `make equivalence` |
-| Power on the workload | reported | 87.56 mW | S7 |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at LANES = 1 (store of 64 entries) | `make sim`, fabe782 |
+| Sign-off of `gce` | SIGNOFF PASS | SIGNOFF PASS, 29 groups | S8 on R16 |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.244 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.106 ns at the RC corners | S8, R16 |
+| Hold | met at every corner | +0.129 ns (sign-off); flow +0.114 ns | S8, R16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | S8 |
+| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S8 |
+| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.118% VDD, 0.083% VSS (static) | S8 |
+| Routing check | no rule violation, open or short | pass (6 of 6) | S8 |
+| Antennas | none | pass | S8 |
+| RTL match, gate simulation | pass | pass (1,463 of 83,250 compare points on random cycles), 24 of 24 | S8 |
+| Equivalence of the routed netlist | proved | proved | R16 `make equivalence` |
+| Power on the workload | reported | 85.08 mW (typical corner) | S8 |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at LANES = 1 (store of 64 entries) | S8 bench |
 | Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,515 / 156,106 / 176,674 cells at 1 / 2 / 4 lanes) | 9af0cfe, `runs/unit_sizes.rst` |
-| Cells after synthesis | about 100,000 | 144,695 (26,701 flip-flops) | fabe782 |
+| Cells after synthesis | about 100,000 | 144,677 (26,701 flip-flops) | S8 |
 | Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.818 mm2 at the freeze of the outline | 9af0cfe |
-| Die area | <= 7 mm2, 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um) | fixed at freeze, S7 |
-| Global route before detailed routing | no overflow | 0 gcell edges over their tracks, first route and after repair | R15 |
-| Local density at channel entries | <= 60% | densest window 45.0% | R15 `make check_floorplan` |
-| Local density along the front stages | <= 60% | 52 of 547 windows over, densest 84.8%, **open** (pending) | R15 `make check_floorplan` |
-| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,668 and 1,669, all pass; a broken copy fails | R15 `make scan_shift` |
-| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R15 `make reset_x` |
-| Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.404 / 1.146 ns | R15 `make clock_report` |
-| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.302 / 0.201 ns | R15 `make clock_report` |
-| Hand-off views of `gce` | every view written and held to the layout | all pass; a fast model with the slow delays fails | R15 `make views`, `make views_bad` |
-| Coverage, mutants | 90% lines and branches; 85% / 70% mutants | passed in CI's sign-off lane on 9af0cfe (survivors in `runs/mutant_survivors.rst`) | CI lane |
-| CI | aims at 30 minutes, at most 180 | last landing passed in 1,199 s; not timed on this commit | `make ci` |
+| Die area | <= 7 mm2, 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um) | fixed at freeze, S8 |
+| Global route before detailed routing | no overflow | 0 gcell edges over their tracks, first route and after repair | R16 |
+| Local density at channel entries | <= 60% | densest window 37.4% | R16 `make check_floorplan` |
+| Local density along the front stages | <= 60% | 0 of 585 windows over, densest 59.9% | R16 `make check_floorplan` |
+| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,668 and 1,669, all pass; a broken copy fails | R16 `make scan_shift` |
+| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R16 `make reset_x` |
+| Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.551 / 1.159 ns; **over the plan's 2.5 ns by 51 ps** | R16 `make clock_report` |
+| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.393 / 0.202 ns | R16 `make clock_report` |
+| Hand-off views of `gce` | every view written and held to the layout | all pass on R16; a broken copy (a fast model with the slow delays, a moved pin) fails on R15 | R16 `make views`, R15 `make views_bad` |
+| Coverage | 90% lines and branches | 99.887% lines, 99.826% branches | S8 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20; survivors 7, 90, 97 (`runs/mutant_survivors.rst`) | S8 |
+| CI | aims at 30 minutes, at most 180 | last landing passed in 1,061 s; not timed on this commit | `make ci` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
 (`runs/unit_sizes.rst`), the new freeze and outline, global routing
-without overflow, and the clock budgets of the plan.
+without overflow, the local density reserve for the ECO, and SIGNOFF PASS
+of `gce` (S8).
 
-Open: a whole sign-off run on R15 (S7 left out the bench, coverage,
-mutants, gate simulation and RTL check, and its goals group could not
-judge throughput without the bench); the front stage density for the ECO
-(pending row). The changed revision `gce_eco` (specification section 11)
-is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its
-scripted ECO on the routed database, equivalence, sign-off, its hand-off
-views and release 1.0 are not done. Run S6 on the earlier layout R14c is recorded in
-`runs/signoff_s6.rst`. The tools and which runs each step are in `tools/`.
+Open: the clock insertion delay at the slow corner is 51 ps over the
+plan's budget of 2.5 ns (within the specification's 3.0 ns; three retune
+trials in `runs/layout_r16.rst` did not bring it under). Survivor 90 of
+the S8 mutant draw is new and not yet argued or caught. The changed
+revision `gce_eco` (specification section 11): is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its scripted ECO on the routed R16 database adds 119 cells and removes 1 (within 150), is proved equal to the patched RTL and passes its own checks, and its sign-off run is in progress. Release 1.0
+is not made. The tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
 
