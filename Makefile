@@ -315,7 +315,7 @@ ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
               print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
 
-.PHONY: eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad equivalence_eco eco_checks \
+.PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad equivalence_eco eco_checks \
         scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco signoff_eco
 
 eco_src:
@@ -607,13 +607,21 @@ signoff_ci:
 
 # Three checks at a time: with more, the decks, the timing sessions and the
 # RTL reader ran the 48 GB machine out of memory at this size (runs S1, S2).
-# The project's own checks run first, then the whole sign-off command. A
+# The project's own checks run first, then the whole sign-off command, for
+# the base and then for the changed revision on the base's database. A
 # failing own check is accepted only while signoff/pending has a row under
 # its name; the command takes its own rows from the same file.
 SIGNOFF_OUT := $(BUILD)/signoff/full
-OWN_CHECKS  := scan_shift scan_shift_bad reset_x clock_report check_floorplan route_check
+OWN_CHECKS  := scan_shift scan_shift_bad reset_x clock_report check_floorplan route_check equivalence
 
-signoff: gds feed_points
+signoff:
+	@base=pass; eco=pass; \
+	$(MAKE) --no-print-directory signoff_base || base=fail; \
+	$(MAKE) --no-print-directory signoff_eco || eco=fail; \
+	echo "signoff: gce $$base, gce_eco $$eco"; \
+	test $$base = pass && test $$eco = pass
+
+signoff_base: gds feed_points
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/own_results
 	@for check in $(OWN_CHECKS); do \

@@ -89,7 +89,7 @@ kit in `$PDK_ROOT`, and the `signoff` command, which is the project's
 sign-off.
 
     make            # synthesis, layout to the routed GDS, views, picture and checks
-    make signoff    # the project's own checks, then the whole sign-off run
+    make signoff    # own checks and the whole sign-off run of gce, then the ECO, its checks and the run of gce_eco
     make ci         # the test command: what CI runs
     make sim_eco    # the changed revision's testbench runs, on a patched copy under build/eco
     make synth_eco  # synthesis of that copy
