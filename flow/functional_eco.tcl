@@ -162,7 +162,7 @@ foreach net [signal_nets] {
 }
 set placed_before {}
 foreach inst [$block getInsts] {
-  dict set placed_before [$inst getName] [$inst getPlacementStatus]
+  dict set placed_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -526,9 +526,13 @@ global_connect
 route_changes
 
 # Fill: the base's cells where nothing new stands, the kit's filler elsewhere
+# A base cell that the repair resized or moved counts as new here.
 set occupied {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [dict exists $placed_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] &&
+      [dict get $placed_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
