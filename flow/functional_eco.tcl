@@ -439,7 +439,7 @@ close $record
 
 # Cells of the base are locked, so that only new and repair cells are
 # legalized; the base's own cells then keep their places.
-proc legalize {} {
+proc lock_base {} {
   global block placed_before
   set locked {}
   foreach inst [$block getInsts] {
@@ -448,10 +448,19 @@ proc legalize {} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  return $locked
+}
+
+proc unlock {locked} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+proc legalize {} {
+  set locked [lock_base]
+  detailed_placement
+  unlock $locked
 }
 
 proc changed_nets {} {
@@ -478,7 +487,9 @@ proc route_changes {} {
   }
   puts "functional_eco: $rerouted routed nets changed and are routed again"
   global_route -end_incremental
+  set locked [lock_base]
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
+  unlock $locked
   detailed_route -output_drc $reports/11_route_drc.rpt \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
 }
@@ -513,6 +524,10 @@ foreach net [signal_nets] {
   if {[dict exists $eco_names [$net getName]]} continue
   lappend fixed_nets [$net getName]
 }
+# The repair places its buffers at once and may shift a base cell beside
+# them (three on R15). Locked through the repair, the base left a bank
+# enable path 0.122 ns short on R15, so the repair runs unlocked and the
+# cell count holds any such move against the limit.
 set_dont_touch [get_cells $fixed_insts]
 set_dont_touch [get_nets $fixed_nets]
 repair_design -slew_margin 10 -cap_margin 10
