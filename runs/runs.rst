@@ -39,6 +39,7 @@ R14b 9af0cfe+    1      global route   -1.552    -41.8      -0.048   42        n
 R14c eed8dcd     1      routed ECO     -1.148    -452.2     +0.109   133       0      6.437 mm2 die, 72% util    layout r13 r14
 R14d eed8dcd+    1      global route   n/a       n/a        n/a      failed    n/a    6.437 mm2 die              layout r13 r14
 R15  f4766a8     1      routed ECO     +0.172    0          +0.111   0         0      6.437 mm2 die, 75% util    layout r15
+E1   b340309     1      gce_eco ECO    +0.081    0          +0.111   n/a       0      6.437 mm2 die, 75% util    functional eco e1
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -58,7 +59,8 @@ R14a and R14b the netlist of 9af0cfe without and with the channel
 blockage, and R14d a region for the reorder logic (+); R14c is the flow of
 eed8dcd. TNS of R13a and R14a to R14c is at the end of the global-route
 stage for R13a, before its repair for R14a, and at the end for R14b and
-R14c.
+R14c. E1 is the functional ECO of ``gce_eco`` on the routed database of R15,
+timed at the RC corners of R15's last stage.
 
 2 CI trial
 ==========
