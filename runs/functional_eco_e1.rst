@@ -200,3 +200,54 @@ own extraction:
   where the changed revision's two cases (``eco_words``, ``eco_resets``) are
   not generated, and its design JSON names twelve runs, leaving out
   ``window_full`` and ``reset_ctl``, because sign-off takes twelve at most.
+
+6 Run E2 on R16
+===============
+
+E2 ran the same ECO on the routed database of R16 (``make eco_layout`` at
+commit 710d29b, with the stage script of 97aca71, that is without the fill
+and antenna lock changes that E1 was run with), in the main build. Traces
+from E1 were copied into its trace folder. The patch was proved at the
+synthesized level in the first round and on R16's routed netlist in the
+second. It has 72 cells and 2 registers, moves 86 pins and removes one gate
+(``_141213_``). The whole stage took 13 min 53 s. Its figures are given in
+the following table, at the RC corners of R16's last stage.
+
+==============================  ==========  ===============  ==========
+Figure                          Base (R16)  Patched, before  After
+                                            repair           repair
+==============================  ==========  ===============  ==========
+Setup slack (ns)                +0.106      -5.142           +0.029
+Setup TNS (ns)                  0           -586.3           0
+Hold slack (ns)                 +0.114      +0.114           +0.114
+Router violations               0           0                0
+Utilization                     70%         70%              70%
+==============================  ==========  ===============  ==========
+
+The two flops went onto the ungated leaf ``clknet_leaf_353_clk`` (42 and
+44 um from its driver), and into chains 13 and 14. The cell count against
+the base DEF gave:
+
+.. code-block:: text
+
+   eco_cells: added 119, removed 1, moved 0, resized 0
+   eco_cells: fill cells taken out 455, put in 81 (not counted)
+   PASS eco_cells: 120 cells added, removed, moved or resized, within 150
+
+The repair on R16 added 45 buffers and inverters to the 74 cells of the
+patch, against 19 on R15. No base cell moved, so the frozen list of
+``signoff/gce_eco.toml`` names only the swept gate and the two new flops
+(``--only frozen``: 8 of 8). Every check of ``make eco_checks`` passed:
+the equivalence proof, scan shift through 16 chains of 1,668 and 1,669
+flops, the four-state reset run on the RTL and the netlist, the routed
+database check (12 of 12, setup +0.029 ns, hold +0.114 ns), the clock
+report (insertion 2.552 / 1.159 ns, skew 0.393 / 0.201 ns, slow / fast)
+and the floorplan and scan check on the routed database.
+
+The bench of the whole sign-off run now reads the changed revision's cases
+from ``build/eco/src/tests/cases`` through the bench define
+``GCE_TB_ECO_CASES`` (commit ce813cc), and the patched testbench sets the
+lane count only where ``GCE_TB_LANES`` is defined, since sign-off refuses a
+bench that overrides the design's parameters (commit 4896fc5). The sign-off
+bench keeps twelve runs, the most it takes, so ``window_full`` and
+``reset_ctl`` run only in ``make sim_eco`` (16 runs, all pass).
