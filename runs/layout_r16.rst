@@ -103,5 +103,12 @@ G      no skew spent on data paths                     2.551           0.393
 H      one round                                       2.520           0.355
 =====  ==============================================  ==============  ========
 
-The cause lies in the tree to the north bank pairs, which is 0.11 ns
-longer than R15's from the tree stage on, and was not found in this run.
+The rest lies in the tree to the north bank pairs, which is 0.11 ns
+longer than R15's from the tree stage on. Both trees reach bank 3 through
+ten buffers, but R16's branch to the banks leaves the trunk at (2031, 427)
+um, runs to a buffer at (2674, 839) south of the bank field and climbs
+from there through (2662, 1474) to bank 3 at the north edge, about
+1,000 um. R15's left the trunk at (1914, 1202) and reached the banks from
+(2606, 1561). Fixing it needs the banks' clock pins on a branch of their
+own from the trunk near the field's middle, which is left to the next
+layout run.
