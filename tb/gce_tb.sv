@@ -1243,6 +1243,25 @@ module gce_tb;
       $display("frame %0d with the depth-8 segment: %0d cycles", k, cycle - begin_cycle);
     end
     check_counts();
+
+    // Frames 11 and 12 reopen context 19 with itself as predecessor. The
+    // first deep segment is held until the move before it has closed, so the
+    // deep segments take contexts 0 to 18 and the move of frame 12 takes
+    // context 19. The move closes about 400 cycles after its beat, and the
+    // first deep segment some 1,700 cycles after the move. The drawn segment
+    // is held for 1,000 cycles after the move's beat, so it opens in context
+    // 19 between the two. Its start point is the move's point, which its own
+    // end vertex must not overwrite.
+    load_grid(1);
+    src_stop_at = f_src_first(11) + 1;
+    run_plan(11, 12);
+    ticks(200);
+    src_stop_at = f_src_first(12) + 1;
+    while (src_index != src_stop_at) @(tick);
+    ticks(1000);
+    src_stop_at = -1;
+    wait_frames();
+    check_counts();
   endtask
 
   // head, stored words, other contexts, vertex buffer with read registers

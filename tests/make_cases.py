@@ -489,7 +489,34 @@ def case_deep():
     after = deep_chain(case, rng, zero_pose, 3)
     after[0] = (end[0], end[1], 0)
     case.frame(before + [start, end] + after[1:], zero_pose, 0)
+
+    # frames 11 and 12, on grid 1 (a copy of grid 0): deep segments in
+    # contexts 0 to 18, then a move in context 19 and a drawn segment that
+    # reopens context 19 after the move has closed
+    case.grid(case.grids[0])
+    case.frame(deep_chain(case, rng, zero_pose, REUSE_CONTEXT), zero_pose, 1)
+    reuse_pose = case.pose(dict(RESET_POSE, a00=760, a11=760, k1=-30000, k2=8000, tol=4))
+    case.frame(reuse_segment(case, rng, reuse_pose), reuse_pose, 1)
+    case.loads = {0: [0], 1: [1]}
     return case
+
+
+REUSE_CONTEXT = 19
+
+
+def reuse_segment(case, rng, pose):
+    """A move and a short drawn segment that passes its one test, but fails
+    it when the start point is taken from its own end vertex."""
+    corrector = model.Corrector(case.poses[pose], case.grids[0])
+    while True:
+        start = (rng.randint(-SPAN, SPAN), rng.randint(-SPAN, SPAN))
+        end = (clip24(start[0] + rng.randint(-40000, 40000)),
+               clip24(start[1] + rng.randint(-40000, 40000)))
+        start_code, end_code = corrector(start), corrector(end)
+        points, tests = model.subdivide(corrector, start, end, start_code, end_code)
+        wrong, _ = model.subdivide(corrector, start, end, end_code, end_code)
+        if tests == 1 and wrong != points:
+            return [(start[0], start[1], 0), (end[0], end[1], 1)]
 
 
 def depth8_fails(log):
