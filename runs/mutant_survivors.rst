@@ -158,3 +158,105 @@ one after another on one core. Two timings gave 14.7 s and 15.3 s in
 total, against 15.8 s and 15.3 s with the testbench of commit 9af0cfe, so
 the check adds no measurable time. The sign-off's own mutant check was not
 run.
+
+3 Draw of sign-off run S8
+=========================
+
+The mutation check of sign-off run S8 (RTL of commit fabe782) drew 30
+mutants over all modules and 20 in control logic and left the three
+survivors of the following table. Survivors 7 and 97 change the same
+registers as 7 and 98 of section 2, and the arguments of section 2.2 stand
+for them. Survivor 90 is new and got a better test.
+
+===  ==================================================  ==========================================
+#    Change                                              Verdict
+===  ==================================================  ==========================================
+7    a link write to store entry 53 clears its           no input exposes it (section 2.2, there 7)
+     accepted bit (``entry_accept_q`` stuck at 0 in
+     the link branch)
+97   ``close_oldest_q`` of the reorder window without    no input exposes it (section 2.2, there 98)
+     reset
+90   ``start_valid_q`` of context 19 stuck at 0 in       caught by ``deep`` (frames 11 and 12)
+     ``!start_valid_q`` of the record's ``forward``
+===  ==================================================  ==========================================
+
+3.1 Start point forward
+-----------------------
+
+A record whose start point is still pending takes it from the decision on
+the end vertex of its previous context, named by ``pred_q``. With mutant 90
+the ``!start_valid_q`` term is lost, so any later end vertex decided in that
+context rewrites a start point that is already valid. ``pred_q`` keeps its
+value after the previous context has closed. The rewrite corrupts a start
+point that is still needed in two cases:
+
+- The previous context is reused by a later vertex, and that vertex's end
+  vertex is decided before the record's first emission, while a test of
+  its first entry is still to issue.
+- The record reuses its own previous context, because that context closed
+  before the vertex arrived and was the lowest free one. Its own end vertex
+  then becomes its start point, and the first test of a drawn segment
+  compares the midpoint with a chord of zero length.
+
+The mutant was planted by hand in a copy of the RTL, with the context
+chosen at run time, and the twelve runs of the sign-off bench were run on
+it with the sign-off's simulator. With the change in all 32 contexts, nine
+of the twelve runs fail. With it in context 19 alone, all twelve pass. A
+count in the copy showed why. Over the twelve runs the rewrite condition
+(start point valid and an end vertex decided in the previous context) held
+321 times, in every context but 19 and 29. Either case needs contexts 0 to
+18 open at once before context 19 is reopened, and no run met it there.
+
+3.2 New test
+------------
+
+``deep`` now ends with two frames on a grid of their own (grid 1, a copy of
+grid 0, loaded only with the nodes that they read). Its first eleven frames
+and their checks are unchanged, and the case generator appends the new
+frames after every random draw of the old ones.
+
+- Frame 11 is a move and 19 zero-tolerance segments of 40 to 90 tests. The
+  testbench holds the first segment until the move has closed, so the
+  segments take contexts 0 to 18.
+- Frame 12 is a move, which takes context 19, and a short drawn segment
+  with a tolerance of 4 codes whose one test passes. The testbench holds
+  the segment for 1,000 cycles after the move's beat. The move closes
+  after about 400 cycles and the first deep segment about 1,100 cycles
+  after the segment is sent, so the segment reopens context 19 with itself
+  as its previous context.
+
+With the mutant the segment's end vertex replaces its start point, the
+test fails, and the segment is split. The run then reports these lines.
+
+::
+
+    ERROR deep cycle 95906 (719295000): frame 12 point 1: expected 0000000383d6674b last 1, got 0000000183e06723 last 0
+    ERROR deep cycle 95920 (719400000): CORRECTION_COUNT 13113, expected 13111
+
+The same lines came from the copy of the RTL in the four-state simulator,
+and from the sign-off's own mutated netlist of S8 (``+signoff_mutant=90``),
+which the sign-off bench was built on by hand with the new testbench.
+
+3.3 Runs
+--------
+
+The runs before and after the new frames are given in the following table.
+
+=====================  ====================  ====================  ==============================
+RTL                    ``make sim`` before   ``make sim`` after    Sign-off bench after
+=====================  ====================  ====================  ==============================
+as is                  12 of 12 pass         12 of 12 pass         12 of 12 pass
+mutant 90, context 19  12 of 12 pass         ``deep`` fails        ``deep`` fails
+=====================  ====================  ====================  ==============================
+
+The new frames add 9,378 cycles to ``deep`` (86,566 before, 95,944 after).
+The sign-off bench was built by hand with the sign-off's simulator and
+options, and its runs were timed one after another on one core while
+another sign-off run shared the machine. ``deep`` took 6.1 s before and
+7.8 s after, and the twelve runs 27.5 s and 30.0 s, within the 40 s that
+the bench may take. The other eleven runs print the same lines as before.
+
+Context 29 meets the rewrite condition in no run either, so the same
+change there would survive a draw that picks it. A frame pair like 11 and
+12 with 29 deep segments should reach it, but was not tried. The sign-off's
+own mutant check was not run.
