@@ -290,7 +290,7 @@ index dbaf5c7..0266df0 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index eb7a55b..587bcf5 100644
+index 1e4dc33..faa210b 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -84,7 +84,14 @@ module gce_tb;
@@ -470,7 +470,7 @@ index eb7a55b..587bcf5 100644
    function automatic bit frames_idle();
      return expect_queue.size() == 0 && !current_valid && src_queue.size() == 0 && !src_active;
    endfunction
-@@ -1493,7 +1578,8 @@ module gce_tb;
+@@ -1512,7 +1597,8 @@ module gce_tb;
      ticks(400);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd5);
@@ -480,7 +480,7 @@ index eb7a55b..587bcf5 100644
      check_irq(1'b0);
  
      // release; the window opens after A and B
-@@ -1516,11 +1602,13 @@ module gce_tb;
+@@ -1535,11 +1621,13 @@ module gce_tb;
      poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
      wait_frames();
  
@@ -497,7 +497,7 @@ index eb7a55b..587bcf5 100644
      check_counts();
  
      // E pauses after its first vertex with every context closed. The window
-@@ -1533,7 +1621,7 @@ module gce_tb;
+@@ -1552,7 +1640,7 @@ module gce_tb;
      ticks(100);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
      write_reg(GRID_INDEX_ADDR, 32'd9);
@@ -506,7 +506,7 @@ index eb7a55b..587bcf5 100644
      src_stop_at = -1;
      poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open after E", 60000);
      write_reg(CTRL_ADDR, 32'h0);
-@@ -1722,11 +1810,12 @@ module gce_tb;
+@@ -1741,11 +1829,12 @@ module gce_tb;
      mark_points();
      ctl_reset(6);
      check_reg(STATUS_ADDR, 32'h0, 32'h1);
@@ -521,7 +521,7 @@ index eb7a55b..587bcf5 100644
  
      // The block withdraws the request at the edge where a CTRL write would,
      // so the first point follows it by the same number of cycles.
-@@ -1873,6 +1962,133 @@ module gce_tb;
+@@ -1892,6 +1981,133 @@ module gce_tb;
      end
    endtask
  
@@ -655,7 +655,7 @@ index eb7a55b..587bcf5 100644
    task automatic test_workload();
      logic [31:0] count;
      logic [31:0] count0;
-@@ -1926,7 +2142,13 @@ module gce_tb;
+@@ -1945,7 +2161,13 @@ module gce_tb;
      void'($value$plusargs("period_ns=%f", period_ns));
      rng_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
      if (rng_state == 0) rng_state = 1;
@@ -669,7 +669,7 @@ index eb7a55b..587bcf5 100644
      $readmemh({prefix, "_info.hex"}, info_mem);
      $readmemh({prefix, "_frame.hex"}, frame_mem);
      $readmemh({prefix, "_src.hex"}, src_mem);
-@@ -1954,6 +2176,8 @@ module gce_tb;
+@@ -1973,6 +2195,8 @@ module gce_tb;
        "reset_both":   test_reset_both();
        "workload":     test_workload();
        "collision":    test_collision();
@@ -811,10 +811,10 @@ index 0000000..6a5805f
 +  .grid_response (u_regs.is_grid_data)
 +);
 diff --git a/tests/make_cases.py b/tests/make_cases.py
-index 1018e82..ac4cc08 100644
+index ae0d211..774f95a 100644
 --- a/tests/make_cases.py
 +++ b/tests/make_cases.py
-@@ -834,12 +834,95 @@ def case_workload():
+@@ -861,12 +861,95 @@ def case_workload():
      return case
  
  
