@@ -91,4 +91,6 @@ The following were not judged by S8 and are written down here.
 * The mutation check left survivors 7 and 97, the store link and the
   reorder window registers argued in ``runs/mutant_survivors.rst``, and
   survivor 90, ``start_valid_q`` of context 19 stuck at 0 in the record's
-  forward logic, which is new in this draw.
+  forward logic, which is new in this draw. Two frames added to ``deep``
+  after the run (commit 291ad85) catch it; S8's bench did not have them
+  (``runs/mutant_survivors.rst``, section 3).

@@ -51,7 +51,7 @@ figures are from commit fabe782.
 | Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.393 / 0.202 ns | R16 `make clock_report` |
 | Hand-off views of `gce` | every view written and held to the layout | all pass on R16; a broken copy (a fast model with the slow delays, a moved pin) fails on R15 | R16 `make views`, R15 `make views_bad` |
 | Coverage | 90% lines and branches | 99.887% lines, 99.826% branches | S8 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20; survivors 7, 90, 97 (`runs/mutant_survivors.rst`) | S8 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20; survivors 7 and 97 argued, 90 caught by two frames added to `deep` after the run (`runs/mutant_survivors.rst`) | S8, 291ad85 |
 | CI | aims at 30 minutes, at most 180 | last landing passed in 1,061 s; not timed on this commit | `make ci` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
@@ -62,8 +62,7 @@ of `gce` (S8).
 
 Open: the clock insertion delay at the slow corner is 51 ps over the
 plan's budget of 2.5 ns (within the specification's 3.0 ns; three retune
-trials in `runs/layout_r16.rst` did not bring it under). Survivor 90 of
-the S8 mutant draw is new and not yet argued or caught. The changed
+trials in `runs/layout_r16.rst` did not bring it under). The changed
 revision `gce_eco` (specification section 11): is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its scripted ECO on the routed R16 database adds 119 cells and removes 1 (within 150), is proved equal to the patched RTL and passes its own checks, and its sign-off run is in progress. Release 1.0
 is not made. The tools and which runs each step are in `tools/`.
 
