@@ -27,6 +27,8 @@ figures are from commit fabe782.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off of `gce` | SIGNOFF PASS | SIGNOFF PASS, 29 groups | S8 on R16 |
+| ECO of `gce_eco` | at most 150 cells added or moved | 119 added, 1 removed, 0 moved; proved equal to the patched RTL | E2 on R16 |
+| Sign-off of `gce_eco` | SIGNOFF PASS | S9 running; every group ended so far passed | S9 on E2 |
 | Core clock, slow corner, routed | 7.5 ns, setup met | +0.244 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.106 ns at the RC corners | S8, R16 |
 | Hold | met at every corner | +0.129 ns (sign-off); flow +0.114 ns | S8, R16 |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | S8 |
@@ -52,7 +54,7 @@ figures are from commit fabe782.
 | Hand-off views of `gce` | every view written and held to the layout | all pass on R16; a broken copy (a fast model with the slow delays, a moved pin) fails on R15 | R16 `make views`, R15 `make views_bad` |
 | Coverage | 90% lines and branches | 99.887% lines, 99.826% branches | S8 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20; survivors 7 and 97 argued, 90 caught by two frames added to `deep` after the run (`runs/mutant_survivors.rst`) | S8, 291ad85 |
-| CI | aims at 30 minutes, at most 180 | last landing passed in 1,061 s; not timed on this commit | `make ci` |
+| CI | aims at 30 minutes, at most 180 | 834 s in a clean clone of c8c8f3d with an empty home folder, all 14 steps pass | `.ci/run` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
@@ -62,9 +64,20 @@ of `gce` (S8).
 
 Open: the clock insertion delay at the slow corner is 51 ps over the
 plan's budget of 2.5 ns (within the specification's 3.0 ns; three retune
-trials in `runs/layout_r16.rst` did not bring it under). The changed
-revision `gce_eco` (specification section 11): is a patch in `eco/` whose testbench runs pass (`make sim_eco`); its scripted ECO on the routed R16 database adds 119 cells and removes 1 (within 150), is proved equal to the patched RTL and passes its own checks, and its sign-off run is in progress. Release 1.0
-is not made. The tools and which runs each step are in `tools/`.
+trials and the cause, the tree's branch to the north banks, are in
+`runs/layout_r16.rst`). The changed revision `gce_eco` (specification
+section 11) is a patch in `eco/` whose 16 testbench runs pass
+(`make sim_eco`). Its scripted ECO on the routed R16 database (run E2,
+`runs/functional_eco_e1.rst` section 6) adds 119 cells and removes 1
+(limit 150, no base cell moved), is proved equal to the patched RTL,
+passes its own checks (`make eco_checks`) and its views (`make views_eco`).
+Its whole sign-off run S9 was started on E2 and had passed every group
+that had ended when this README was written (up to the SDC group, 4,720
+s); its verdict is not recorded here. Release 1.0 (`--release` runs of
+both revisions) is not made. The sign-off runs S8 and S9 used the
+testbench from before the two frames that `deep` gained for survivor 90;
+CI's sign-off lane runs the bench, coverage and mutants on the new one.
+The tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
 
@@ -94,6 +107,8 @@ sign-off.
     make synth_eco  # synthesis of that copy
     make views      # hand-off views of gce under build/views/gce
     make views_eco  # those of gce_eco under build/views/gce_eco
+    make eco_layout # the ECO of gce_eco on the routed base in build/flow
+    make eco_checks # its cell count, equivalence and own checks
 
 `build/` is a link to a folder under /var/cache, made by hand.
 
