@@ -28,7 +28,7 @@ figures are from commit fabe782.
 |---|---|---|---|
 | Sign-off of `gce` | SIGNOFF PASS | SIGNOFF PASS, 29 groups | S8 on R16 |
 | ECO of `gce_eco` | at most 150 cells added or moved | 119 added, 1 removed, 0 moved; proved equal to the patched RTL | E2 on R16 |
-| Sign-off of `gce_eco` | SIGNOFF PASS | S9 running; every group ended so far passed | S9 on E2 |
+| Sign-off of `gce_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 groups; setup +0.243 ns, hold +0.129 ns, 119 ECO cells (`runs/signoff_s9.rst`) | S9 on E2 |
 | Core clock, slow corner, routed | 7.5 ns, setup met | +0.244 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.106 ns at the RC corners | S8, R16 |
 | Hold | met at every corner | +0.129 ns (sign-off); flow +0.114 ns | S8, R16 |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | S8 |
@@ -71,9 +71,9 @@ section 11) is a patch in `eco/` whose 16 testbench runs pass
 `runs/functional_eco_e1.rst` section 6) adds 119 cells and removes 1
 (limit 150, no base cell moved), is proved equal to the patched RTL,
 passes its own checks (`make eco_checks`) and its views (`make views_eco`).
-Its whole sign-off run S9 was started on E2 and had passed every group
-that had ended when this README was written (up to the SDC group, 4,720
-s); its verdict is not recorded here. Release 1.0 (`--release` runs of
+Its whole sign-off run S9 ended SIGNOFF PASS of `gce_eco`
+(`runs/signoff_s9.rst`); survivor 97 of its mutant draw (bank 0's
+`!block` in the patched bicubic unit) is new and not yet analysed. Release 1.0 (`--release` runs of
 both revisions) is not made. The sign-off runs S8 and S9 used the
 testbench from before the two frames that `deep` gained for survivor 90;
 CI's sign-off lane runs the bench, coverage and mutants on the new one.
