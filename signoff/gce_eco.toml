@@ -20,8 +20,8 @@ synth = "build/eco/synth/gce.v"
 def   = "build/eco_layout/11_eco.def"
 gds   = "build/eco_layout/gce.gds"
 
-# The extra rules run on one core and take over an hour on this die; the
-# release run adds them.
+# The extra rules run on one core and take over an hour on this die. A
+# release run of a block over 10,000 cells leaves them out as well.
 [decks]
 extra_rules = false
 
