@@ -260,3 +260,71 @@ Context 29 meets the rewrite condition in no run either, so the same
 change there would survive a draw that picks it. A frame pair like 11 and
 12 with 29 deep segments should reach it, but was not tried. The sign-off's
 own mutant check was not run.
+
+4 Draw of sign-off run S9
+=========================
+
+The mutation check of sign-off run S9 (revision ``gce_eco``) drew 30
+mutants over all modules and 20 in control logic and left the four
+survivors of the following table. Survivors 7, 90 and 100 change the same
+logic as 7, 90 and 97 of section 3, and the outcomes given there stand.
+Survivor 97 is new.
+
+===  ==================================================  ==========================================
+#    Change                                              Verdict
+===  ==================================================  ==========================================
+7    a link write to store entry 53 clears its           no input exposes it (section 2.2)
+     accepted bit
+90   ``start_valid_q`` of context 19 stuck at 0 in       caught by ``deep`` (section 3.2)
+     ``!start_valid_q`` of the record's ``forward``
+100  ``close_oldest_q`` of the reorder window without    no input exposes it (section 2.2, there 98)
+     reset
+97   ``block`` stuck at 0 in ``refused`` of the grid     no legal input exposes it
+     write scheduler (``gce_bicubic.sv``)
+===  ==================================================  ==========================================
+
+4.1 Refused word in a block cycle
+---------------------------------
+
+With mutant 97 a word that meets a bank read in a block cycle still sets
+``write_pending_q`` and can set ``stall_q``. Both flops are cleared by the
+core clear. With a core reset of at least the minimum length, a block cycle
+without the clear is either the entry cycle, whose next edge asserts the
+clear and so clears what the mutant set at that edge, or the exit cycle
+after the clear, in which the bank address stage is empty and no read
+takes place. In scan mode the block is the inverted port and the clear the
+port itself, so both never hold together. A reset pulse of one sampled
+cycle gives a block cycle without a clear, which exposes the mutant, but
+such a pulse is shorter than the minimum of the Narberth-GCE design
+specification, section 3.2.
+
+The mutant was planted by hand in a copy of the patched RTL and passed all
+16 runs of ``make sim_eco``. A second copy of the patched RTL checked at
+every block cycle outside the clear that the clear follows at the next
+edge or that the address stage is empty, and kept a copy of both flops
+with the mutant's rule that was compared with the real ones in every cycle
+out of the clear. Over the 16 runs the counts of the following table were
+found, and no check fired.
+
+==========================================  ==========
+Count                                       Value
+==========================================  ==========
+cycles                                      531,420
+block cycles outside the clear              250
+ of them followed by the clear (entry)      117
+ of them with an empty address stage (exit) 133
+entry cycles with a point in the address    6
+stage
+entry cycles in which the mutant refuses    0
+cycles with the flops compared              529,944
+==========================================  ==========
+
+With a one-cycle pulse on ``rst_n`` every 37 cycles during ``eco_words``
+at four lanes, the check fired once (a block cycle with a point in the
+address stage and no clear after it), so it was seen to fail.
+
+No run reaches an entry cycle in which a word is refused, so the mutant's
+changed value is never produced, and the masking by the clear is argued
+from the RTL rather than seen. No test was added, since a test with a
+legal reset cannot fail on the mutant. The argument is not a formal proof,
+and the scan capture of a shifted state was not considered.
