@@ -306,18 +306,17 @@ with the mutant's rule that was compared with the real ones in every cycle
 out of the clear. Over the 16 runs the counts of the following table were
 found, and no check fired.
 
-==========================================  ==========
-Count                                       Value
-==========================================  ==========
-cycles                                      531,420
-block cycles outside the clear              250
- of them followed by the clear (entry)      117
- of them with an empty address stage (exit) 133
-entry cycles with a point in the address    6
-stage
-entry cycles in which the mutant refuses    0
-cycles with the flops compared              529,944
-==========================================  ==========
+================================================  ========
+Count                                             Value
+================================================  ========
+Cycles                                            531,420
+Block cycles outside the clear                    250
+Entry cycles (the clear follows)                  117
+Exit cycles (the address stage is empty)          133
+Entry cycles with a point in the address stage    6
+Entry cycles in which the mutant refuses a word   0
+Cycles with the flops compared                    529,944
+================================================  ========
 
 With a one-cycle pulse on ``rst_n`` every 37 cycles during ``eco_words``
 at four lanes, the check fired once (a block cycle with a point in the
