@@ -13,70 +13,82 @@ grid loads use AXI4-Lite at half the core clock.
 
 ## Status
 
+**Release 1.0 is commit c930de9: SIGNOFF PASS of both revisions.** The
+release runs S10 (`gce` on layout R16) and S11 (`gce_eco` on ECO run E2)
+passed every release bar and held every recorded figure
+(`runs/release_1_0.rst`). `signoff/pending` is empty. The figures below
+come from those runs and from the project's own checks on the same
+layouts, as the last column says. This README was last brought up to date
+after the release runs; its figures are from the sources of commit c930de9.
+
 The RTL of commit fabe782 is frozen: 32 subdivision context records with one
 shared store of 64 midpoints, at LANES = 1. The outline, derived from the
 netlist of 9af0cfe at 62% starting utilization, is fixed at 3,107.52 x
 2,071.44 um (6.437 mm2, within the 7 mm2 cap). Run R16 (flow of commit
-196db23, `runs/layout_r16.rst`) routes it with no gcell edge over its
-tracks, meets timing, and leaves every front stage window at 60% or less
-for the ECO. **Sign-off run S8 on R16 ended SIGNOFF PASS of `gce`**
-(`runs/signoff_s8.rst`, figures in `runs/signoff.csv`, commit ea7a84f),
-with `signoff/pending` empty. Figures below name their run; testbench
-figures are from commit fabe782.
+196db23, `runs/layout_r16.rst`) routes it. The changed revision `gce_eco`
+(specification section 11) is a patch in `eco/`, and its scripted ECO on the
+routed R16 database is run E2 (`runs/functional_eco_e1.rst`, section 6).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off of `gce` | SIGNOFF PASS | SIGNOFF PASS, 29 groups | S8 on R16 |
-| ECO of `gce_eco` | at most 150 cells added or moved | 119 added, 1 removed, 0 moved; proved equal to the patched RTL | E2 on R16 |
-| Sign-off of `gce_eco` | SIGNOFF PASS | SIGNOFF PASS, 30 groups; setup +0.243 ns, hold +0.129 ns, 119 ECO cells (`runs/signoff_s9.rst`) | S9 on E2 |
-| Core clock, slow corner, routed | 7.5 ns, setup met | +0.244 ns (sign-off, 36 of 36 slack items in both modes at every corner); flow +0.106 ns at the RC corners | S8, R16 |
-| Hold | met at every corner | +0.129 ns (sign-off); flow +0.114 ns | S8, R16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | S8 |
-| DRC, LVS | clean | pass (590 rules of the kit's deck; its extra rules and density not run), pass | S8 |
-| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.118% VDD, 0.083% VSS (static) | S8 |
-| Routing check | no rule violation, open or short | pass (6 of 6) | S8 |
-| Antennas | none | pass | S8 |
-| RTL match, gate simulation | pass | pass (1,463 of 83,250 compare points on random cycles), 24 of 24 | S8 |
-| Equivalence of the routed netlist | proved | proved | R16 `make equivalence` |
-| Power on the workload | reported | 85.08 mW (typical corner) | S8 |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at LANES = 1 (store of 64 entries) | S8 bench |
-| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,515 / 156,106 / 176,674 cells at 1 / 2 / 4 lanes) | 9af0cfe, `runs/unit_sizes.rst` |
-| Cells after synthesis | about 100,000 | 144,677 (26,701 flip-flops) | S8 |
-| Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.818 mm2 at the freeze of the outline | 9af0cfe |
-| Die area | <= 7 mm2, 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um) | fixed at freeze, S8 |
-| Global route before detailed routing | no overflow | 0 gcell edges over their tracks, first route and after repair | R16 |
-| Local density at channel entries | <= 60% | densest window 37.4% | R16 `make check_floorplan` |
-| Local density along the front stages | <= 60% | 0 of 585 windows over, densest 59.9% | R16 `make check_floorplan` |
-| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,668 and 1,669, all pass; a broken copy fails | R16 `make scan_shift` |
-| Reset | no control output unknown after reset | none on the RTL and the routed netlist | R16 `make reset_x` |
-| Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.551 / 1.159 ns; **over the plan's 2.5 ns by 51 ps** | R16 `make clock_report` |
-| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.393 / 0.202 ns | R16 `make clock_report` |
-| Hand-off views of `gce` | every view written and held to the layout | all pass on R16; a broken copy (a fast model with the slow delays, a moved pin) fails on R15 | R16 `make views`, R15 `make views_bad` |
-| Coverage | 90% lines and branches | 99.887% lines, 99.826% branches | S8 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 18 of 20; survivors 7 and 97 argued, 90 caught by two frames added to `deep` after the run (`runs/mutant_survivors.rst`) | S8, 291ad85 |
-| CI | aims at 30 minutes, at most 180 | 834 s in a clean clone of c8c8f3d with an empty home folder, all 14 steps pass | `.ci/run` |
+The targets and the measured results of both revisions are given in the
+following table.
+
+| Target | Limit | `gce` | `gce_eco` | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups | SIGNOFF PASS, 31 groups | S10, S11 (`--release`) |
+| ECO cells | at most 150 added or moved | n/a | 119 added, 0 moved, 1 removed; proved equal to the patched RTL | S11, E2 |
+| Frozen base | macros, clock tree, pins, outline, TopMetal1 grid | n/a | 8 of 8 unchanged | S11 |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.244 ns | +0.243 ns | S10, S11 (36 of 36 slack items) |
+| Hold | met at every corner | +0.129 ns | +0.129 ns | S10, S11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | no pin over (19 of 19) | S10, S11 |
+| DRC, LVS | clean | pass, pass | pass, pass | S10, S11 (590 rules of the kit's deck; its extra rules and density not run) |
+| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.118% VDD, 0.083% VSS | 0.118% VDD, 0.083% VSS | S10, S11 (static) |
+| Routing check, antennas | clean | pass, pass | pass, pass | S10, S11 |
+| RTL match, gate simulation | pass | pass, 24 of 24 | pass, 24 of 24 | S10, S11 |
+| Equivalence of the routed netlist | proved | proved | proved | R16 `make equivalence`, E2 `make equivalence_eco` |
+| Power on the workload | reported | 85.08 mW | 85.18 mW | S10, S11 (typical corner) |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 | 250 | S10, S11 (store of 64 entries) |
+| Coverage | 90% lines and branches | 99.887% lines, 99.826% branches | 99.887% lines, 98.976% branches | S10, S11 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | S10, S11; survivors in `runs/mutant_survivors.rst` |
+| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,515 / 156,106 / 176,674 cells at 1 / 2 / 4 lanes) | LANES = 1 | 9af0cfe, `runs/unit_sizes.rst` |
+| Cells after synthesis | about 100,000 | 144,677 (26,701 flip-flops) | 144,914 | S10, S11 |
+| Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.818 mm2 at the freeze of the outline | n/a | 9af0cfe |
+| Die area | <= 7 mm2, 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um), 70.4% used | the same outline, 70.4% used | S10, S11 |
+| Global route before detailed routing | no overflow | 0 gcell edges over their tracks | routed incrementally, 0 router violations | R16, E2 |
+| Local density at channel entries | <= 60% | densest window 37.4% | n/a | R16 `make check_floorplan` |
+| Local density along the front stages | <= 60% | 0 of 585 windows over, densest 59.9% | n/a | R16 `make check_floorplan` |
+| Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,668 and 1,669, all pass; a broken copy fails | new flops in chains 13 and 14, all pass | R16 `make scan_shift`, E2 `make scan_shift_eco` |
+| Reset | no control output unknown after reset | none on the RTL and the routed netlist | none | R16 `make reset_x`, E2 `make reset_x_eco` |
+| Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.551 / 1.159 ns; **over the plan's 2.5 ns by 51 ps** | the same tree | R16 `make clock_report` |
+| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.393 / 0.202 ns | the same tree | R16 `make clock_report` |
+| Hand-off views | every view written and held to the layout | all pass; a broken copy fails | all pass, pins held to those of `gce` | R16 `make views`, E2 `make views_eco`, R15 `make views_bad` |
+| CI | aims at 30 minutes, at most 180 | 1,215 s in CI on commit 0f82429; 834 s in a clean clone of c8c8f3d with an empty home folder; all 14 steps pass | | `.ci/run` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
 (`runs/unit_sizes.rst`), the new freeze and outline, global routing
-without overflow, the local density reserve for the ECO, and SIGNOFF PASS
-of `gce` (S8).
+without overflow, the local density reserve for the ECO, the changed
+revision `gce_eco` with its scripted ECO, hand-off views and integration
+notes, and release 1.0 with SIGNOFF PASS of both revisions.
 
 Open: the clock insertion delay at the slow corner is 51 ps over the
-plan's budget of 2.5 ns (within the specification's 3.0 ns; three retune
-trials and the cause, the tree's branch to the north banks, are in
-`runs/layout_r16.rst`). The changed revision `gce_eco` (specification
-section 11) is a patch in `eco/` whose 16 testbench runs pass
-(`make sim_eco`). Its scripted ECO on the routed R16 database (run E2,
-`runs/functional_eco_e1.rst` section 6) adds 119 cells and removes 1
-(limit 150, no base cell moved), is proved equal to the patched RTL,
-passes its own checks (`make eco_checks`) and its views (`make views_eco`).
-Its whole sign-off run S9 ended SIGNOFF PASS of `gce_eco`
-(`runs/signoff_s9.rst`); survivor 97 of its mutant draw (bank 0's
-`!block` in the patched bicubic unit) is new and not yet analysed. Release 1.0 (`--release` runs of
-both revisions) is not made. The sign-off runs S8 and S9 used the
-testbench from before the two frames that `deep` gained for survivor 90;
-CI's sign-off lane runs the bench, coverage and mutants on the new one.
+plan's budget of 2.5 ns. It is within the specification's 3.0 ns, which
+is the limit that sign-off holds it to. Three retune trials missed, and
+their cause is the tree's branch to the north banks, which leaves the trunk
+south of the bank field and climbs about 1,000 um (`runs/layout_r16.rst`).
+A fix in the tree stage means a new layout and new sign-off runs of both
+revisions.
+
+Noted, not changed: two survivors of both release draws (7, the store's
+accepted bit, and the reorder window's `close_oldest_q` without reset, 97
+in S10 and 100 in S11) change registers whose every read is gated, and
+survivor 97 of S11 changes a term of the grid write scheduler that a legal
+core reset masks. All three are argued in
+`runs/mutant_survivors.rst`, backed by scratch checks over the testbench
+runs, not by formal proofs. In survivor 97's case no run reaches the
+cycle in which the changed value would be produced. The timing models
+have one clock pin, so the AXI4-Lite ports are characterised against
+every `clk` edge, which makes their setup pessimistic.
+
 The tools and which runs each step are in `tools/`.
 
 ## Layout of the repository
