@@ -61,7 +61,7 @@ following table.
 | Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.551 / 1.159 ns; **over the plan's 2.5 ns by 51 ps** | the same tree | R16 `make clock_report` |
 | Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.393 / 0.202 ns | the same tree | R16 `make clock_report` |
 | Hand-off views | every view written and held to the layout | all pass; a broken copy fails | all pass, pins held to those of `gce` | R16 `make views`, E2 `make views_eco`, R15 `make views_bad` |
-| CI | aims at 30 minutes, at most 180 | 1,215 s in CI on commit 0f82429; 834 s in a clean clone of c8c8f3d with an empty home folder; all 14 steps pass | | `.ci/run` |
+| CI | aims at 30 minutes, at most 180 | 1,046 s in a clean clone of efc8dd9 with an empty home folder, all 14 steps pass; 1,215 s in CI on 0f82429 | | `.ci/run` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
