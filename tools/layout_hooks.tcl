@@ -2,11 +2,20 @@
 # layout_hooks.tcl: options of the layout tool beyond OpenROAD's
 # ============================================================================
 
-# Skew bound inside the 0.4 ns skew budget. The builder's default slew aim
-# at the registers (92 ps) cost four levels and 0.6 ns of insertion delay;
+# Skew bound of the tree builder. It expects routing to add about 0.11 ns of
+# skew, so the bound leaves that much room under the 0.35 ns that the
+# routed retune below holds: with 0.35 here (run R16) the routed skew came to
+# 0.446 ns, and the retune's rounds evened it by delaying the latest sinks by
+# 0.11 ns, to 2.551 ns of insertion at the slow corner. With 0.27 the tree
+# comes out as late (2.097 ns against 2.103 ns) with 0.19 ns of skew instead
+# of 0.30, and routes to 0.29 ns, which the retune leaves alone. With 0.22
+# the builder held back 0.23 ns for routing and built the tree 0.12 ns
+# later; with 0.30 it kept 0.30 ns of skew, as with 0.35; 0.25 routed 26 ps
+# later with more skew than 0.27. The builder's default slew aim at
+# the registers (92 ps) cost four levels and 0.6 ns of insertion delay;
 # 160 ps at the slow corner stays under the 150 ps limit at typical.
 proc hook_cts_options {} {
-  list -max_skew 0.35 -max_slew 0.16
+  list -max_skew 0.27 -max_slew 0.16
 }
 
 # Routed repair: the clock tree is evened out on the extracted wires first,
