@@ -30,3 +30,16 @@ proc hook_route_repair {} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
 }
+
+# Wiring faults found by metal alone (opens, dead ends, rings of wire), as a
+# count; the route check fails on any.
+proc hook_wiring_faults {} {
+  check_wiring
+}
+
+# The router can leave a ring of wire on a net (run R17: two on Metal1,
+# kept through the routed repair), which counts as a wiring fault. The last
+# routed stage opens them and mends the markers that remain.
+proc hook_mend_wiring {} {
+  finish_route
+}
