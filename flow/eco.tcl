@@ -210,6 +210,9 @@ global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_route -output_drc $reports/11_route_drc.rpt \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+# Rings of wire that routing left are opened by the layout tool's own step
+# where it has one (tools/); the route check counts what remains.
+hook mend_wiring
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -481,6 +481,8 @@ proc route_changes {} {
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_route -output_drc $reports/11_route_drc.rpt \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
+  # Rings of wire on the routed changes are opened as on the base (tools/).
+  hook mend_wiring
 }
 
 legalize

@@ -88,8 +88,14 @@ foreach net [$block getNets] {
 }
 verdict unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 
-set opens [check_wiring]
-verdict opens [expr {$opens == 0}] "$opens wiring faults"
+# Wiring faults by metal alone are counted by the layout tool's own check
+# (tools/); without one the item fails, since nothing was checked.
+set opens [hook wiring_faults]
+if {$opens eq ""} {
+  verdict opens 0 "no wiring check in this layout tool"
+} else {
+  verdict opens [expr {$opens == 0}] "$opens wiring faults"
+}
 
 set drc_report $build_dir/reports/11_route_drc.rpt
 set markers 0
