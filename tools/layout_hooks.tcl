@@ -37,9 +37,27 @@ proc hook_wiring_faults {} {
   check_wiring
 }
 
-# The router can leave a ring of wire on a net (run R17: two on Metal1,
-# kept through the routed repair), which counts as a wiring fault. The last
-# routed stage opens them and mends the markers that remain.
-proc hook_mend_wiring {} {
-  finish_route
+# Nets with wiring faults found by metal alone, by name, read from the
+# check's list of faults ("Loop NET LAYER (X, Y)" and the like). The router
+# can leave a ring of wire on a net (run R17: two on Metal1, kept through the
+# routed repair); the last routed stages route such nets again.
+proc hook_wiring_fault_nets {} {
+  set log [file join $::build_dir reports wiring_faults.log]
+  file mkdir [file dirname $log]
+  log_begin $log
+  set count [check_wiring -verbose]
+  log_end
+  set names {}
+  set source [open $log]
+  foreach line [split [read $source] "\n"] {
+    if {[regexp {^([A-Z][a-z]+) (\S+) \S+ \(} $line -> kind name]} {
+      lappend names $name
+    }
+  }
+  close $source
+  set names [lsort -unique $names]
+  if {$count > 0 && ![llength $names]} {
+    error "check_wiring found $count faults, and none of its lines names a net ($log)"
+  }
+  return $names
 }
