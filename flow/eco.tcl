@@ -206,13 +206,25 @@ foreach net [signal_nets $block] {
 }
 puts "eco: $rerouted routed nets changed and are routed again"
 
+# Nets with wiring faults found by metal alone, such as a ring of wire that
+# the router left, lose their wires too. The layout tool names them where it
+# can (tools/); the route check counts what remains.
+set faulty 0
+foreach name [hook wiring_fault_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr faulty
+  }
+}
+puts "eco: $faulty nets with wiring faults are routed again"
+
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_route -output_drc $reports/11_route_drc.rpt \
   -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-# Rings of wire that routing left are opened by the layout tool's own step
-# where it has one (tools/); the route check counts what remains.
-hook mend_wiring
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -477,12 +477,23 @@ proc route_changes {} {
     }
   }
   puts "functional_eco: $rerouted routed nets changed and are routed again"
+  # Nets with wiring faults are routed again as in the base's ECO stage.
+  set block [ord::get_db_block]
+  set faulty 0
+  foreach name [hook wiring_fault_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr faulty
+    }
+  }
+  puts "functional_eco: $faulty nets with wiring faults are routed again"
   global_route -end_incremental
   repair_antennas $antenna_cell -ratio_margin $antenna_margin
   detailed_route -output_drc $reports/11_route_drc.rpt \
     -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top -verbose 1
-  # Rings of wire on the routed changes are opened as on the base (tools/).
-  hook mend_wiring
 }
 
 legalize
