@@ -206,20 +206,90 @@ foreach net [signal_nets $block] {
 }
 puts "eco: $rerouted routed nets changed and are routed again"
 
-# Nets with wiring faults found by metal alone, such as a ring of wire that
-# the router left, lose their wires too. The layout tool names them where it
-# can (tools/); the route check counts what remains.
-set faulty 0
+# Nets with wiring faults found by metal alone lose their wires too, and are
+# routed again. The layout tool names them where it can (tools/); the route
+# check counts what remains. On R17 the router joined an antenna diode's pin
+# and the gate input that abuts the diode by a Metal1 strip over the diode's
+# pin and a Metal2 jog between two vias on that pin (a ring of wire), and
+# did so again when the net alone was routed again, or with the diode
+# mirrored. Such a diode therefore moves away from the gate into the free
+# sites on its other side, or, where the row is full, swaps places with the
+# cell that abuts it there, which then stands between the diode and the
+# gate; the nets of both are routed again.
+# The nearest cell on one side of a box in its row, and the gap to it.
+proc nearest_in_row {block box side} {
+  set nearest NULL
+  set gap ""
+  foreach inst [$block getInsts] {
+    set near [$inst getBBox]
+    if {[$near yMin] != [$box yMin]} continue
+    if {$side eq "left" && [$near xMax] <= [$box xMin]} {
+      set distance [expr {[$box xMin] - [$near xMax]}]
+    } elseif {$side eq "right" && [$near xMin] >= [$box xMax]} {
+      set distance [expr {[$near xMin] - [$box xMax]}]
+    } else {
+      continue
+    }
+    if {$gap eq "" || $distance < $gap} {
+      set nearest $inst
+      set gap $distance
+    }
+  }
+  return [list $nearest $gap]
+}
+set freed {}
+set swapped 0
 foreach name [hook wiring_fault_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
-  set wire [$net getWire]
+  dict set freed $name 1
+  foreach iterm [$net getITerms] {
+    set diode [$iterm getInst]
+    if {[[$diode getMaster] getName] ne $antenna_cell} continue
+    set box [$diode getBBox]
+    set gate_side ""
+    foreach other [$net getITerms] {
+      set near [[$other getInst] getBBox]
+      if {[$other getInst] eq $diode || [$near yMin] != [$box yMin]} continue
+      if {[$near xMin] == [$box xMax]} { set gate_side right }
+      if {[$near xMax] == [$box xMin]} { set gate_side left }
+    }
+    if {$gate_side eq ""} continue
+    lassign [nearest_in_row $block $box [expr {$gate_side eq "right" ? "left" : "right"}]] far gap
+    lassign [$diode getLocation] x y
+    if {$gap ne "" && $gap > 0} {
+      # Free sites on the other side: the diode moves into them.
+      $diode setLocation [expr {$gate_side eq "right" ? $x - $gap : $x + $gap}] $y
+      incr swapped
+      continue
+    }
+    if {$far eq "NULL" || [$far isFixed] || [[$far getMaster] isBlock]} continue
+    set far_box [$far getBBox]
+    lassign [$far getLocation] far_x far_y
+    if {$gate_side eq "right"} {
+      $diode setLocation $far_x $y
+      $far setLocation [expr {$far_x + [$box dx]}] $far_y
+    } else {
+      $far setLocation $x $far_y
+      $diode setLocation [expr {$x + [$far_box dx]}] $y
+    }
+    incr swapped
+    foreach pin [$far getITerms] {
+      set other [$pin getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
+      dict set freed [$other getName] 1
+    }
+  }
+}
+set faulty 0
+foreach name [dict keys $freed] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr faulty
   }
 }
-puts "eco: $faulty nets with wiring faults are routed again"
+puts "eco: $faulty nets with wiring faults or on moved cells are routed again, $swapped antenna diodes moved"
 
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
