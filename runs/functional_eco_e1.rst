@@ -251,3 +251,49 @@ lane count only where ``GCE_TB_LANES`` is defined, since sign-off refuses a
 bench that overrides the design's parameters (commit 4896fc5). The sign-off
 bench keeps twelve runs, the most it takes, so ``window_full`` and
 ``reset_ctl`` run only in ``make sim_eco`` (16 runs, all pass).
+
+7 Run E3 on R17
+===============
+
+E3 ran the same ECO on the routed database of R17 (``make eco_layout`` and
+``make eco_checks`` at commit 10c2e24, whose stage script also routes again
+any net that the wiring check names), in R17's build. The build started
+with no traces, and the patch was refuted at the synthesized level in the
+first five rounds; the 23 traces of E2 were copied into the trace folder
+during the fifth, and the sixth round was proved. On R17's routed netlist
+the first round was proved. The patch has 63 cells and 2 registers, moves
+74 pins and removes the same gate (``_141213_``). The whole stage took
+25 min 16 s. Its figures are given in the following table, at the RC
+corners of R17's last stage.
+
+==============================  ==========  ===============  ==========
+Figure                          Base (R17)  Patched, before  After
+                                            repair           repair
+==============================  ==========  ===============  ==========
+Setup slack (ns)                +0.106      -4.411           +0.106
+Setup TNS (ns)                  0           -416.1           0
+Hold slack (ns)                 +0.115      +0.114           +0.114
+Router violations               0           0                0
+Wiring faults                   0           0                0
+Utilization                     72%         72%              72%
+==============================  ==========  ===============  ==========
+
+The two flops went onto the ungated leaf ``clknet_leaf_600_clk`` (55 and
+57 um from its driver), and into chains 13 and 14. The cell count against
+the base DEF gave:
+
+.. code-block:: text
+
+   eco_cells: added 86, removed 1, moved 0, resized 0
+   eco_cells: fill cells taken out 340, put in 61 (not counted)
+   PASS eco_cells: 87 cells added, removed, moved or resized, within 150
+
+The repair added 21 buffers to the 65 cells of the patch, against 45 on
+R16. No base cell moved, and the swept gate and the two new flops have the
+names that the frozen list of ``signoff/gce_eco.toml`` gives. Every check
+of ``make eco_checks`` passed: the cell count and its broken copy, the
+equivalence proof, scan shift through 16 chains of 1,668 and 1,669 flops,
+the four-state reset run on the RTL and the netlist, the routed database
+check (12 of 12, setup +0.106 ns, hold +0.114 ns, no wiring fault), the
+clock report (insertion 2.406 / 1.097 ns, skew 0.306 / 0.143 ns, slow /
+fast) and the floorplan and scan check on the routed database.

@@ -42,6 +42,11 @@ R15  f4766a8     1      routed ECO     +0.172    0          +0.111   0         0
 R16  196db23     1      routed ECO     +0.106    0          +0.114   0         0      6.437 mm2 die, 70% util    layout r16
 E1   b340309     1      gce_eco ECO    +0.081    0          +0.111   n/a       0      6.437 mm2 die, 75% util    functional eco e1
 E2   710d29b     1      gce_eco ECO    +0.029    0          +0.114   n/a       0      6.437 mm2 die, 70% util    functional eco e1
+R17a 925d5eb+    1      global route   +0.229    0          +0.099   0         n/a    6.437 mm2 die, 69% util    layout r17       
+R17b 925d5eb+    1      routed ECO     +0.109    0          +0.110   0         0      6.437 mm2 die, 70% util    layout r17       
+R17c 925d5eb+    1      routed ECO     +0.106    0          +0.115   0         0      6.437 mm2 die, 72% util    layout r17       
+R17d 925d5eb+    1      global route   +0.335    0          +0.098   0         n/a    6.437 mm2 die, 69% util    layout r17       
+R17  10c2e24     1      routed ECO     +0.106    0          +0.115   0         0      6.437 mm2 die, 72% util    layout r17       
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -66,6 +71,10 @@ R14c. E1 is the functional ECO of ``gce_eco`` on the routed database of R15,
 timed at the RC corners of R15's last stage, and E2 the same ECO on R16,
 the database that gce_eco's sign-off reads, with the stage script of
 97aca71 (record section 6).
+R17a to R17d ran the tree stage from R16's placement with the flow of
+925d5eb and the clock tree builder's skew bound of their record (+); R17b
+and R17c went on to the routed ECO stage in scratch folders, and R17 is
+the whole flow of 10c2e24, whose tree and global route repeat R17c.
 
 2 CI trial
 ==========
