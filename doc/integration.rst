@@ -10,7 +10,7 @@ Narberth-GCE integration notes
 =======
 
 ``gce`` is delivered as one hard block of 3,107.52 x 2,071.44 um
-(6.437 mm2, R16) in IHP SG13G2, with 18 SRAM macros inside it, clocked at
+(6.437 mm2, R17) in IHP SG13G2, with 18 SRAM macros inside it, clocked at
 133 MHz. It uses the signal layers Metal1 to Metal5 and TopMetal1 for its
 supply straps, and leaves TopMetal2 and TopVia2 to the SoC. The core lies
 10.08 um inside the die in x and 11.34 um in y. Both revisions, the base
@@ -21,11 +21,11 @@ floorplan.
 Function, ports and registers are specified in Narberth-GCE ports and
 registers, and timing, resets and modes in the Narberth-GCE design
 specification. This document gives what the SoC needs around them. Each
-figure names the run that gave it. R16 is the routed layout of the base
-revision and S8 the sign-off run on it, which ended with SIGNOFF PASS. The
+figure names the run that gave it. R17 is the routed layout of the base
+revision and S12 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
-and scan chain list of R16, and the power and drop figures from the report
-of S8.
+and scan chain list of R17, and the power and drop figures from the report
+of S12.
 
 2 Views
 =======
@@ -71,7 +71,7 @@ fast models, so no view rests on a typical-only model.
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep that touches
 the die edge, at a pitch of at least 0.84 um. The pin groups are given in the
 following table, with their positions along the edge from the southwest
-corner of the die (R16).
+corner of the die (R17).
 
 =========================================  ======  =========  ==================
 Pins                                       Edge    Layer      Position (um)
@@ -105,21 +105,21 @@ The clock enters at ``clk`` on the west edge, 176 um above the southwest
 corner. The tree inside the block reaches 26,701 flip-flops and the 18 SRAM
 clock pins, and the control clock ``ctl_clk`` branches off it through one
 clock gate. Its insertion delay from the ``clk`` pin, at each corner, is
-given in the following table (R16, ``make clock_report`` with the typical
+given in the following table (R17, ``make clock_report`` with the typical
 corner added).
 
 ==========  ============  =============  =========  ===================
 Corner      Mean (ns)     Latest (ns)    Skew (ns)  Port registers (ns)
 ==========  ============  =============  =========  ===================
-slow        2.309         2.551          0.393      2.175
-typical     1.487         1.666          0.261      1.397
-fast        1.015         1.159          0.202      0.950
+slow        2.232         2.404          0.305      2.098
+typical     1.467         1.570          0.193      1.375
+fast        1.019         1.096          0.142      0.951
 ==========  ============  =============  =========  ===================
 
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew at the slow and
 fast corners, macro clock pins included. The last column is the mean
 arrival at the 175 ``clk`` registers on port paths, which lie within
-0.10 ns of it at every corner. The SoC's tree should take the ``clk`` pin
+0.12 ns of it at every corner. The SoC's tree should take the ``clk`` pin
 as a sink with the mean of the table as its insertion delay, so that the
 SoC's registers and the block's are balanced.
 
@@ -135,15 +135,15 @@ the two domains is timed in one 7.5 ns cycle.
 
 ``ctl_phase`` is a ``clk`` input with a budget of 3.75 ns. At the block's
 ``clk`` pin its window is given in the following table, from the timing
-models at 0.1 ns transitions on both pins (R16, ``make views``). A positive
+models at 0.1 ns transitions on both pins (R17, ``make views``). A positive
 setup time is before the edge and a positive hold time after it.
 
 ==========  ==========  =========
 Corner      Setup (ns)  Hold (ns)
 ==========  ==========  =========
-slow        -0.163      0.470
-typical     -0.172      0.377
-fast        -0.176      0.304
+slow        -0.204      0.498
+typical     -0.226      0.428
+fast        -0.222      0.356
 ==========  ==========  =========
 
 ``ctl_phase`` must change only between the hold time after one ``clk``
@@ -186,23 +186,23 @@ in shift mode both resets are held high.
 
 The worst setup, hold and clock-to-output times of each group are given in
 the following table, at the ``clk`` pin, with 0.1 ns transitions and a load
-of 20 fF (R16, ``make views``). Clock-to-output is given as its early and
+of 20 fF (R17, ``make views``). Clock-to-output is given as its early and
 late values.
 
 =============================  ===============  ===============  ===============
 Ports                          slow (ns)        typical (ns)     fast (ns)
 =============================  ===============  ===============  ===============
-``src_*`` inputs, setup/hold   0.816 / 1.307    0.439 / 0.882    0.236 / 0.634
-``pt_tready``, setup/hold      1.159 / 1.137    0.589 / 0.827    0.296 / 0.628
-``axil_*`` inputs, setup/hold  0.599 / 1.593    0.281 / 1.048    0.146 / 0.726
-``rst_n``, setup/hold          -0.457 / 1.023   -0.328 / 0.672   -0.228 / 0.467
-``ctl_rst_n``, setup/hold      -0.524 / 1.027   -0.357 / 0.700   -0.263 / 0.491
-``scan_in``, setup/hold        -0.410 / 1.470   -0.319 / 0.985   -0.253 / 0.696
-``src_tready``                 3.324 to 3.429   2.112 to 2.187   1.423 to 1.476
-``pt_*`` outputs               2.784 to 3.406   1.810 to 2.197   1.241 to 1.502
-``axil_*`` outputs             2.628 to 3.450   1.685 to 2.177   1.137 to 1.445
-``irq``                        2.783 to 2.857   1.768 to 1.825   1.187 to 1.229
-``scan_out``                   3.033 to 3.743   1.936 to 2.422   1.306 to 1.653
+``src_*`` inputs, setup/hold   1.216 / 1.132    0.631 / 0.818    0.333 / 0.627
+``pt_tready``, setup/hold      1.343 / 1.017    0.720 / 0.721    0.413 / 0.534
+``axil_*`` inputs, setup/hold  1.255 / 1.176    0.641 / 0.811    0.323 / 0.583
+``rst_n``, setup/hold          -0.612 / 1.105   -0.463 / 0.772   -0.362 / 0.585
+``ctl_rst_n``, setup/hold      -0.460 / 0.983   -0.355 / 0.684   -0.271 / 0.507
+``scan_in``, setup/hold        -0.177 / 1.119   -0.202 / 0.796   -0.184 / 0.601
+``src_tready``                 3.221 to 3.338   2.079 to 2.161   1.423 to 1.485
+``pt_*`` outputs               2.719 to 3.451   1.757 to 2.225   1.194 to 1.522
+``axil_*`` outputs             2.590 to 3.351   1.685 to 2.153   1.158 to 1.458
+``irq``                        2.720 to 2.796   1.753 to 1.811   1.196 to 1.241
+``scan_out``                   2.856 to 3.615   1.842 to 2.292   1.253 to 1.526
 =============================  ===============  ===============  ===============
 
 The hold times are large because they include the block's insertion delay.
@@ -248,7 +248,7 @@ bypassed.
 
 Every flip-flop is a scan flip-flop. The 16 chains run from ``scan_in[i]``
 to ``scan_out[i]`` and hold 1,669 flip-flops each in chains 0 to 12 and
-1,668 in chains 13 to 15 (R16). Each chain is stitched by location and
+1,668 in chains 13 to 15 (R17). Each chain is stitched by location and
 enters through a buffer at its pin. The test modes are given in the
 following table.
 
@@ -263,7 +263,7 @@ While ``scan_en`` is high every clock gate is open, so the control domain
 shifts on ``clk`` and the chains need no lockup latch, and every SRAM is
 disabled. ``scan_out`` comes straight from the last flip-flop of its
 chain. The SRAMs are not on the chains, and the wrappers tie their
-built-in test inputs off. R16's ``make scan_shift`` passes a
+built-in test inputs off. R17's ``make scan_shift`` passes a
 pattern through all 16 chains of the routed netlist, and a copy with
 broken chains fails in exactly those chains.
 
@@ -277,7 +277,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.20 V nominal. Its
 supply pins are its vertical TopMetal1 straps, 2.2 um wide, from
 y = 11.12 um to y = 2,060.32 um. The straps of one net are 75.6 um apart,
 and the two nets alternate 37.8 um apart. The first and last straps are
-given in the following table (R16).
+given in the following table (R17).
 
 =====  ======  ==================  =================
 Net    Straps  First strap x (um)  Last strap x (um)
