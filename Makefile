@@ -101,7 +101,7 @@ $(STAMPS)/11_eco.sha: $(FLOW)/10_repair.odb FORCE
 
 $(FLOW)/11_eco.odb: $(STAMPS)/11_eco.sha
 	@mkdir -p $(FLOW)
-	@rm -f $@ $(FLOW)/11_eco.status
+	@rm -f $@ $(FLOW)/11_eco.status $(FLOW)/11_eco.def $(FLOW)/11_eco.v
 	@for round in 1 2 3; do \
 	  if [ $$round = 1 ]; then input=10_repair; else input=11_eco; fi; \
 	  echo "eco: round $$round on $$input"; \
@@ -184,8 +184,11 @@ GDS        := $(FLOW)/gce.gds
 
 $(GDS_DEF): $(FLOW)/$(FINAL).odb
 
-$(GDS): $(GDS_DEF) flow/merge_gds.py $(SETTINGS)
-	$(PYTHON_EXE) flow/merge_gds.py $< $@ > $(FLOW)/merge_gds.log 2>&1 || { tail -n 20 $(FLOW)/merge_gds.log; exit 1; }
+# The stage writes the DEF beside its database, so the GDS follows the
+# database: make keeps the date that it first read for a file without a
+# recipe, and a GDS made from an earlier round's DEF stood in run R17.
+$(GDS): $(FLOW)/$(FINAL).odb flow/merge_gds.py $(SETTINGS)
+	$(PYTHON_EXE) flow/merge_gds.py $(GDS_DEF) $@ > $(FLOW)/merge_gds.log 2>&1 || { tail -n 20 $(FLOW)/merge_gds.log; exit 1; }
 	@grep -h "^PASS" $(FLOW)/merge_gds.log
 
 gds: $(GDS)
