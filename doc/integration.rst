@@ -22,10 +22,10 @@ Function, ports and registers are specified in Narberth-GCE ports and
 registers, and timing, resets and modes in the Narberth-GCE design
 specification. This document gives what the SoC needs around them. Each
 figure names the run that gave it. R17 is the routed layout of the base
-revision and S12 the sign-off run on it, which ended with SIGNOFF PASS. The
+revision and S13 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
 and scan chain list of R17, and the power and drop figures from the report
-of S12.
+of S13.
 
 2 Views
 =======
@@ -289,7 +289,7 @@ VSS    41      23.68               3,047.68
 The block assumes that the SoC crosses these straps with horizontal
 TopMetal2 straps, one VDD and one VSS strap every 250 um, and joins each
 to the TopMetal1 straps of its net with TopVia2 where they cross. The IR
-drop of the block was judged in S8 with the grid fed only at those
+drop of the block was judged in S13 with the grid fed only at those
 crossings, 328 a net in eight rows from y = 136 um, at the SoC's strap
 pitch. A SoC grid with fewer or narrower straps over the block must be
 checked again.
@@ -297,17 +297,17 @@ checked again.
 8.2 Current and IR drop
 -----------------------
 
-The power on the testbench's sustained workload is 85.08 mW at the typical
-corner (S8). The limit of the static IR drop is 3% of the supply on each
+The power on the testbench's sustained workload is 86.55 mW at the typical
+corner (S13). The limit of the static IR drop is 3% of the supply on each
 rail (36 mV at 1.20 V), from the TopVia2 crossings to any cell or macro,
-and S8 passed it on both rails. The current at the nominal 1.20 V and the
-static drop of each rail are given in the following table (S8).
+and S13 passed it on both rails. The current at the nominal 1.20 V and the
+static drop of each rail are given in the following table (S13).
 
 =====  ============  ==========  =========
 Rail   Current (mA)  Drop (%)    Drop (mV)
 =====  ============  ==========  =========
-VDD    70.9          0.118       1.42
-VSS    70.9          0.083       1.0
+VDD    72.1          0.092       1.10
+VSS    72.1          0.080       0.96
 =====  ============  ==========  =========
 
 The SoC's own drop, from its supply to the crossings, adds to the block's.
@@ -331,5 +331,8 @@ routed base layout that leaves the macros, clock tree and power grid as
 they are. The two flip-flops join existing scan chains, so the chain count
 and the ports do not change. The views of ``gce_eco`` are written by the
 same target from the layout of that script, which also checks that its
-abstract keeps every pin of ``gce`` with the same shapes. Its timing, power and IR drop
-are not yet measured, so the figures above hold for the base revision only.
+abstract keeps every pin of ``gce`` with the same shapes. On R17 the
+change is ECO run E3, whose own checks pass. The changed revision's last
+sign-off runs were made on R16 (S9, and S11 with setup +0.243 ns, hold
++0.129 ns, 85.18 mW and IR drop 0.118% and 0.083%). It has not yet had one
+on R17, so the figures above hold for the base revision only.
