@@ -70,7 +70,12 @@ load_ff = 20
 # Goals
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 7000000                       # the 7 mm2 cap
+
+# Outline fixed at RTL freeze: 3,107.52 x 2,071.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 6437042
 
 [[goal]]
 figure = "macro_area_um2"
