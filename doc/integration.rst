@@ -185,9 +185,15 @@ in shift mode both resets are held high.
 -----------------
 
 The worst setup, hold and clock-to-output times of each group are given in
-the following table, at the ``clk`` pin, with 0.1 ns transitions and a load
-of 20 fF (R17, ``make views``). Clock-to-output is given as its early and
-late values.
+the following table, at the ``clk`` pin and with 0.1 ns transitions on the
+clock and data pins. Clock-to-output is given as its early and late values
+at a load of the output pin's capacitance in the model plus the 20 fF of
+section 5.1. That capacitance is the block's wire to the pin and the first
+load index of the pin's tables. It reaches 0.162 pF at the slow corner
+(``axil_rdata[17]`` and ``irq``), so a load of 20 fF alone would lie below
+the tables. Every figure is read inside the tables by bilinear
+interpolation, with ``scripts/port_times.py --views build/views/gce`` on the
+models of R17 (``make views``).
 
 =============================  ===============  ===============  ===============
 Ports                          slow (ns)        typical (ns)     fast (ns)
@@ -198,12 +204,17 @@ Ports                          slow (ns)        typical (ns)     fast (ns)
 ``rst_n``, setup/hold          -0.612 / 1.105   -0.463 / 0.772   -0.362 / 0.585
 ``ctl_rst_n``, setup/hold      -0.460 / 0.983   -0.355 / 0.684   -0.271 / 0.507
 ``scan_in``, setup/hold        -0.177 / 1.119   -0.202 / 0.796   -0.184 / 0.601
-``src_tready``                 3.221 to 3.338   2.079 to 2.161   1.423 to 1.485
-``pt_*`` outputs               2.719 to 3.451   1.757 to 2.225   1.194 to 1.522
-``axil_*`` outputs             2.590 to 3.351   1.685 to 2.153   1.158 to 1.458
-``irq``                        2.720 to 2.796   1.753 to 1.811   1.196 to 1.241
-``scan_out``                   2.856 to 3.615   1.842 to 2.292   1.253 to 1.526
+``src_tready``                 3.257 to 3.378   2.098 to 2.185   1.435 to 1.498
+``pt_*`` outputs               2.796 to 3.469   1.824 to 2.235   1.249 to 1.528
+``axil_*`` outputs             3.080 to 3.527   1.976 to 2.250   1.335 to 1.503
+``irq``                        3.357 to 3.543   2.108 to 2.250   1.409 to 1.495
+``scan_out``                   2.870 to 3.628   1.850 to 2.300   1.258 to 1.530
 =============================  ===============  ===============  ===============
+
+The 0.1 ns transitions lie inside the index ranges of the setup and hold
+tables too, which run from 0 to about 2.5 ns on both pins. Inputs that
+reach no register have no arcs in the models (``axil_araddr[1:0]``,
+``axil_awaddr[1:0]`` and ``src_tdata[63:49]``).
 
 The hold times are large because they include the block's insertion delay.
 A top whose tree meets the ``clk`` pin earlier by the mean of section 4.1
