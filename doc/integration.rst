@@ -150,9 +150,9 @@ fast        -0.222      0.356
 edge at the pin and the setup time before the next. The timing models have
 one clock pin, so the AXI4-Lite ports and ``irq`` are characterized against
 every ``clk`` edge, although the block's own constraints give them the
-15 ns control cycle. A top that times them from its divided clock against
-the models therefore reads setup over one 7.5 ns cycle, which is
-pessimistic, and hold as the block does.
+15 ns control cycle. A top that times them against the models therefore
+reads setup over one 7.5 ns cycle, unless it reads the constraints of
+section 5.3.
 
 5 Port timing
 =============
@@ -219,6 +219,44 @@ reach no register have no arcs in the models (``axil_araddr[1:0]``,
 The hold times are large because they include the block's insertion delay.
 A top whose tree meets the ``clk`` pin earlier by the mean of section 4.1
 sees them shrink by that mean.
+
+5.3 Control bus at the top
+--------------------------
+
+A top that reads the timing models times the AXI4-Lite ports, ``ctl_rst_n``
+and ``irq`` over one 7.5 ns ``clk`` cycle, because the models have one clock
+pin. ``constraints/gce_top_control.sdc`` gives these paths the 15 ns control
+cycle back. The SoC sets ``gce_inst`` in it to the path of its ``gce``
+instance and reads it after its functional constraints. Its exceptions are
+given in the following table, in cycles of ``clk`` at the instance.
+
+================================================  ======================  =====  ====
+Paths                                             Cycles counted at       Setup  Hold
+================================================  ======================  =====  ====
+to ``axil_*`` inputs and ``ctl_rst_n``            capture (``-end``)      2      1
+from ``clk`` through ``axil_*`` outputs, ``irq``  launch (``-start``)     2      1
+================================================  ======================  =====  ====
+
+The exceptions are valid because these ports reach only ``ctl_clk``
+registers inside the block, on their rising edges, and ``ctl_clk`` rises
+only on the ``clk`` edges that follow a cycle with ``ctl_phase`` high. A
+transfer launched on one of these edges is therefore captured on the next,
+two ``clk`` cycles later, and its hold check stays on the launch edge, as in
+the block's constraints. ``ctl_rst_n`` is sampled only by the first stage
+of its synchronizer, a ``ctl_clk`` register, so it takes the same
+exceptions. A top that drives it from an asynchronous source may set a
+false path to it instead, because the block synchronizes it (section 6).
+``ctl_phase`` and ``rst_n`` are sampled on every ``clk`` edge and stay
+single-cycle paths.
+
+The top must drive ``ctl_phase`` high in the ``clk`` cycle before each
+rising edge of its control clock, so that ``ctl_clk`` rises on the same
+``clk`` edges. Its control bus registers must launch and capture only on
+those edges, on the divided clock or on ``clk`` with the phase as enable.
+With the opposite phase the block captures one ``clk`` cycle after the top
+launches, and the exceptions would hide that. In scan shift every clock
+gate is open and the control registers take every ``clk`` edge, so the file
+must not be read with the shift mode constraints.
 
 6 Resets
 ========
