@@ -318,7 +318,7 @@ ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
               print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
 
-.PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad equivalence_eco eco_checks \
+.PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad grid_frozen grid_frozen_bad equivalence_eco eco_checks \
         scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco signoff_eco
 
 eco_src:
@@ -434,6 +434,26 @@ eco_cells_bad:
 	  grep "^FAIL" $(BUILD)/eco_cells_bad.log; echo "eco_cells rejected the bad change"; \
 	fi
 
+# The supply wiring of the ECO database against the base's, on every layer.
+# Sign-off's frozen check holds only the top layers, since Metal5 carries
+# signals too. The bad case moves one Metal5 strap of the ECO DEF by one
+# track and must fail.
+grid_frozen:
+	python3 scripts/grid_frozen.py --base $(ECO_BASE)/11_eco.def --eco $(ECO_LAYOUT)/11_eco.def
+
+grid_frozen_bad:
+	@awk '/^SPECIALNETS/ { inside = 1 } \
+	  inside && !moved && $$1 == "NEW" && $$2 == "Metal5" && $$6 == "STRIPE" && NF == 14 \
+	    { $$9 += 420; $$13 += 420; moved = 1; print "      " $$0; next } { print }' \
+	  $(ECO_LAYOUT)/11_eco.def > $(ECO_LAYOUT)/grid_frozen_bad.def
+	@if python3 scripts/grid_frozen.py --base $(ECO_BASE)/11_eco.def --eco $(ECO_LAYOUT)/grid_frozen_bad.def \
+	    > $(ECO_LAYOUT)/grid_frozen_bad.log 2>&1; then \
+	  cat $(ECO_LAYOUT)/grid_frozen_bad.log; echo "grid_frozen passed a moved strap"; exit 1; \
+	else \
+	  grep "gone, [1-9]\|^FAIL" $(ECO_LAYOUT)/grid_frozen_bad.log; echo "grid_frozen rejected the moved strap"; \
+	fi
+	@rm -f $(ECO_LAYOUT)/grid_frozen_bad.def
+
 # The routed netlist of the changed revision against its own RTL. Only a
 # proof passes.
 ECO_EQUIV := $(BUILD)/eco_equivalence
@@ -502,7 +522,7 @@ check_floorplan_eco:
 
 eco_checks:
 	@failed=0; \
-	for check in eco_cells eco_cells_bad equivalence_eco $(ECO_CHECKS); do \
+	for check in eco_cells eco_cells_bad grid_frozen grid_frozen_bad equivalence_eco $(ECO_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(ECO_LAYOUT)/$$check.log 2>&1; then result=pass; else result=fail; failed=1; fi; \
 	  echo "$$check $$result"; \
 	done; \
