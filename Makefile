@@ -318,7 +318,7 @@ ECO_SYNTH   := $(ECO_DIR)/synth
 ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
               print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
 
-.PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco eco_patch eco_layout eco_cells eco_cells_bad grid_frozen grid_frozen_bad equivalence_eco eco_checks \
+.PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco eco_search eco_layout eco_cells eco_cells_bad grid_frozen grid_frozen_bad equivalence_eco eco_checks \
         scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco signoff_eco
 
 eco_src:
@@ -359,11 +359,18 @@ sim_eco: eco_src
 
 # Synthesis of the patched copy, with the base's script so that register
 # names match the base netlist, and its equivalence reference
-synth_eco: eco_src
+$(STAMPS)/synth_eco.sha: FORCE
+	$(call content_stamp,$(RTL) $(ECO_PATCH) eco/revision.json $(FUNC_SDC) tools/synth.tcl,LANES=$(LANES) $(SYNTH_TOOL) $(value synthesize) $(value reference))
+
+$(ECO_SYNTH)/gce.v: $(STAMPS)/synth_eco.sha
+	@$(MAKE) --no-print-directory eco_src
 	@mkdir -p $(ECO_SYNTH)
+	@rm -f $@
 	$(call synthesize,$(ECO_SYNTH),$(LANES),$(FUNC_SDC),$(addprefix $(ECO_SRC)/,$(RTL)))
 	$(call reference,$(ECO_SYNTH),$(LANES),$(addprefix $(ECO_SRC)/,$(RTL)))
 	@grep -h "FLOW-040" $(ECO_SYNTH)/synth.log
+
+synth_eco: $(ECO_SYNTH)/gce.v
 
 # ----------------------------------------------------------------------------
 # Functional ECO of gce_eco on the routed base database
@@ -373,50 +380,88 @@ synth_eco: eco_src
 # ECO_BASE is the folder of that database (11_eco.odb, .def and .v, the SPEF
 # of each corner, scan_chains.txt), by default the one that this build
 # routes; give another folder to take the ECO onto a later base layout.
-ECO_BASE   ?= $(FLOW)
-ECO_LAYOUT := $(BUILD)/eco_layout
-ECO_ROUNDS := 30
+ECO_BASE    ?= $(FLOW)
+ECO_LAYOUT  := $(BUILD)/eco_layout
+ECO_SEARCH  := $(BUILD)/eco_search
+ECO_ROUNDS  := 30
+
+# The netlist patch that the layout stage applies is committed. It is
+# searched again only when the changed RTL or the base netlist changes
+# (make eco_search), and the file names the base netlist that it was found
+# on, so that the layout stage refuses it on any other base.
+ECO_NETLIST_PATCH := eco/gce_eco_netlist.txt
 
 # The equivalence checker lists the compare points that the change moves,
 # and the patch is found first on the base's synthesized netlist, then on
 # its routed one. Each round that the checker refutes leaves a trace, whose
-# states join the values of the next round. Traces of earlier runs are kept,
-# since any state is a fair value, and they save rounds.
-eco_patch: synth_eco $(SYNTH)/gce.v
-	@mkdir -p $(ECO_LAYOUT)/traces
-	@rm -f $(ECO_LAYOUT)/patch.txt
+# states join the values of the next round. The search starts from an empty
+# trace folder and names its traces by level and round, so that it repeats.
+eco_search: synth_eco $(SYNTH)/gce.v $(ECO_BASE)/11_eco.odb
+	@rm -rf $(ECO_SEARCH)
+	@mkdir -p $(ECO_SEARCH)/traces
 	@echo 'source flow/settings.tcl; dict for {plain scan} $$scan_twins { puts "$$plain $$scan" }' \
-	  | LAYOUT_HOOKS= tclsh > $(ECO_LAYOUT)/twins.txt
+	  | LAYOUT_HOOKS= tclsh > $(ECO_SEARCH)/twins.txt
 	@real=$$(realpath $(BUILD)); \
-	$(call eco_points,$$real/eco_layout/points,$$real/synth/gce.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/points.txt) \
-	  || { echo "eco_patch: no list of changed points"; exit 1; }; \
+	$(call eco_points,$$real/eco_search/points,$$real/synth/gce.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_search/points.txt) \
+	  || { echo "eco_search: no list of changed points"; exit 1; }; \
+	rounds=""; \
 	for level in synth routed; do \
 	  if [ $$level = synth ]; then base=$(SYNTH)/gce.v; else base=$(ECO_BASE)/11_eco.v; fi; \
 	  proved=0; \
-	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	    log=$(ECO_LAYOUT)/patch_$${level}_$$round.log; \
-	    python3 scripts/eco_patch.py --base $$base --changed $(ECO_SYNTH)/gce.v --points $(ECO_LAYOUT)/points.txt \
-	      --twins $(ECO_LAYOUT)/twins.txt --out $(ECO_LAYOUT)/patch_$$level.txt \
-	      --netlist $(ECO_LAYOUT)/patched_$$level.v --traces $$(ls $(ECO_LAYOUT)/traces/*.vcd 2>/dev/null) > $$log 2>&1 \
+	  for round in $$(seq -w 1 $(ECO_ROUNDS)); do \
+	    log=$(ECO_SEARCH)/patch_$${level}_$$round.log; \
+	    python3 scripts/eco_patch.py --base $$base --changed $(ECO_SYNTH)/gce.v --points $(ECO_SEARCH)/points.txt \
+	      --twins $(ECO_SEARCH)/twins.txt --out $(ECO_SEARCH)/patch_$$level.txt \
+	      --netlist $(ECO_SEARCH)/patched_$$level.v --traces $$(ls $(ECO_SEARCH)/traces/*.vcd 2>/dev/null) > $$log 2>&1 \
 	      || { tail -n 5 $$log; exit 1; }; \
-	    echo "eco_patch: $$level round $$round: $$(grep -h 'cells and' $$log | sed 's/^eco_patch: //')"; \
-	    $(call eco_check,$$real/eco_layout/check_$$level,$$real/eco_layout/patched_$$level.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_layout/traces/$${level}_$$(date +%s).vcd); \
+	    echo "eco_search: $$level round $$round: $$(grep -h 'cells and' $$log | sed 's/^eco_patch: //')"; \
+	    $(call eco_check,$$real/eco_search/check_$$level,$$real/eco_search/patched_$$level.v,$$real/eco/synth/gce.v,$$real/synth/ref.v.boxes,$$real/eco_search/traces/$${level}_$$round.vcd); \
 	    status=$$?; \
 	    if [ $$status = 0 ]; then proved=1; break; fi; \
-	    if [ $$status != 1 ]; then echo "eco_patch: the check gave no answer"; exit 1; fi; \
+	    if [ $$status != 1 ]; then echo "eco_search: the check gave no answer"; exit 1; fi; \
 	  done; \
-	  test $$proved = 1 || { echo "eco_patch: no proof at the $$level level in $(ECO_ROUNDS) rounds"; exit 1; }; \
-	done
-	@cp $(ECO_LAYOUT)/patch_routed.txt $(ECO_LAYOUT)/patch.txt
-	@grep -h "rewire\|cells and\|still differ" $$(ls -t $(ECO_LAYOUT)/patch_routed_*.log | head -n 1)
+	  test $$proved = 1 || { echo "eco_search: no proof at the $$level level in $(ECO_ROUNDS) rounds"; exit 1; }; \
+	  rounds="$$rounds $$level $$((10#$$round))"; \
+	done; \
+	{ echo "# $(notdir $(ECO_NETLIST_PATCH)): netlist patch of gce_eco on the routed base"; \
+	  echo "# Generated by make eco_search (scripts/eco_patch.py, proved by the equivalence checker); do not edit."; \
+	  echo "# base $$(sha256sum < $(ECO_BASE)/11_eco.v | cut -d' ' -f1) routed base netlist"; \
+	  echo "# changed $$(sha256sum < $(ECO_SYNTH)/gce.v | cut -d' ' -f1) synthesized changed netlist"; \
+	  echo "# rounds$$rounds"; \
+	  cat $(ECO_SEARCH)/patch_routed.txt; } > $(ECO_NETLIST_PATCH)
+	@grep -h "rewire\|cells and\|still differ" $$(ls $(ECO_SEARCH)/patch_routed_*.log | tail -n 1)
+	@echo "eco_search: $(ECO_NETLIST_PATCH) written; commit it with the base that it names"
 
-# The layout stage writes its database, DEF, netlist, SPEF by corner and
-# chain list under the base's names, so that the base's checks read it.
-eco_layout: eco_patch
-	@ECO_BASE_DIR=$(abspath $(ECO_BASE)) ECO_PATCH=$(abspath $(ECO_LAYOUT))/patch.txt ECO_OUT=$(abspath $(ECO_LAYOUT)) \
-	  $(call layout,flow/functional_eco.tcl,$(ECO_LAYOUT)/functional_eco.log) \
-	  || { tail -n 20 $(ECO_LAYOUT)/functional_eco.log; exit 1; }
-	@grep -h "^functional_eco:\|^worst\|^tns" $(ECO_LAYOUT)/functional_eco.log
+# The layout stage applies the committed patch in its first round, and
+# repairs timing on the routed, extracted wires in each round, until setup,
+# hold and the slew and load limits are met at the RC corners or the round
+# limit is reached; it then fails with the worst paths. It writes its
+# database, DEF, netlist, SPEF by corner and chain list under the base's
+# names, so that the base's checks read it.
+ECO_REPAIR_ROUNDS := 4
+
+eco_layout: $(ECO_BASE)/11_eco.odb
+	@test -f $(ECO_NETLIST_PATCH) || { echo "eco_layout: no $(ECO_NETLIST_PATCH); run make eco_search"; exit 1; }
+	@found=$$(sha256sum < $(ECO_BASE)/11_eco.v | cut -d' ' -f1); \
+	named=$$(awk '$$1 == "#" && $$2 == "base" { print $$3 }' $(ECO_NETLIST_PATCH)); \
+	test "$$found" = "$$named" \
+	  || { echo "eco_layout: $(ECO_NETLIST_PATCH) was found on base netlist $$named, but $(ECO_BASE)/11_eco.v is $$found; run make eco_search"; exit 1; }
+	@mkdir -p $(ECO_LAYOUT)
+	@rm -f $(ECO_LAYOUT)/11_eco.* $(ECO_LAYOUT)/11_eco_*.spef $(ECO_LAYOUT)/eco.status $(ECO_LAYOUT)/gce.gds
+	@met=0; \
+	for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	  ECO_BASE_DIR=$(abspath $(ECO_BASE)) ECO_PATCH=$(abspath $(ECO_NETLIST_PATCH)) ECO_OUT=$(abspath $(ECO_LAYOUT)) \
+	  ECO_ROUND=$$round $(call layout,flow/functional_eco.tcl,$(ECO_LAYOUT)/functional_eco_$$round.log) \
+	    || { tail -n 20 $(ECO_LAYOUT)/functional_eco_$$round.log; exit 1; }; \
+	  grep -h "^functional_eco:" $(ECO_LAYOUT)/functional_eco_$$round.log | grep -v "clock leaf\|in chain"; \
+	  if grep -q "^met" $(ECO_LAYOUT)/eco.status; then met=1; break; fi; \
+	done; \
+	if [ $$met = 0 ]; then \
+	  echo "eco_layout: timing not met in $(ECO_REPAIR_ROUNDS) rounds; worst paths:"; \
+	  grep -h "^Startpoint\|^Endpoint\|slack (" $(ECO_LAYOUT)/reports/setup.rpt | head -n 30; \
+	  grep -h "^Startpoint\|^Endpoint\|slack (" $(ECO_LAYOUT)/reports/hold.rpt | head -n 15; \
+	  exit 1; \
+	fi
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/11_eco.def $(ECO_LAYOUT)/gce.gds > $(ECO_LAYOUT)/merge_gds.log 2>&1 \
 	  || { tail -n 20 $(ECO_LAYOUT)/merge_gds.log; exit 1; }
 	@grep -h "^PASS" $(ECO_LAYOUT)/merge_gds.log
@@ -458,7 +503,7 @@ grid_frozen_bad:
 # proof passes.
 ECO_EQUIV := $(BUILD)/eco_equivalence
 
-equivalence_eco:
+equivalence_eco: synth_eco
 	@mkdir -p $(ECO_EQUIV)
 	@if ( $(call equivalence,$$(realpath $(BUILD))/eco_equivalence,$(ECO_LAYOUT)/11_eco.v,$(ECO_SYNTH)) ); then \
 	  echo "equivalence_eco: proved"; \
@@ -477,7 +522,7 @@ scan_shift_eco:
 	$(call simulate_netlist,scan_shift_tb,$(ECO_LAYOUT)/scan_shift/files.f,+stimulus=$(ECO_LAYOUT)/scan_shift/stimulus.hex,$(ECO_LAYOUT)/scan_shift/sim.log); \
 	python3 scripts/scan_shift.py judge --chains $(ECO_LAYOUT)/scan_chains.txt --out $(ECO_LAYOUT)/scan_shift --status $$?
 
-reset_x_eco:
+reset_x_eco: eco_src
 	@rm -rf $(ECO_LAYOUT)/reset_x
 	@mkdir -p $(ECO_LAYOUT)/reset_x
 	@{ echo "+define+FUNCTIONAL"; \
@@ -658,7 +703,7 @@ signoff_base: gds feed_points
 
 # The changed revision: its ECO on the base database, its own checks, then
 # the whole sign-off command on it.
-signoff_eco: eco_layout
+signoff_eco: synth_eco eco_layout
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) --no-print-directory eco_checks ECO_BASE=$(ECO_BASE) | tee $(BUILD)/signoff/eco_own_results
 	signoff run signoff/gce_eco.toml -j 3 -D base=$(ECO_BASE) --out $(BUILD)/signoff/eco_full > $(BUILD)/signoff/eco_full.log 2>&1; \
