@@ -458,8 +458,7 @@ eco_layout: $(ECO_BASE)/11_eco.odb
 	done; \
 	if [ $$met = 0 ]; then \
 	  echo "eco_layout: timing not met in $(ECO_REPAIR_ROUNDS) rounds; worst paths:"; \
-	  grep -h "^Startpoint\|^Endpoint\|slack (" $(ECO_LAYOUT)/reports/setup.rpt | head -n 30; \
-	  grep -h "^Startpoint\|^Endpoint\|slack (" $(ECO_LAYOUT)/reports/hold.rpt | head -n 15; \
+	  grep -h "VIOLATED" $(ECO_LAYOUT)/reports/setup_misses.rpt $(ECO_LAYOUT)/reports/hold_misses.rpt | sort -k5 -g | head -n 20; \
 	  exit 1; \
 	fi
 	$(PYTHON_EXE) flow/merge_gds.py $(ECO_LAYOUT)/11_eco.def $(ECO_LAYOUT)/gce.gds > $(ECO_LAYOUT)/merge_gds.log 2>&1 \

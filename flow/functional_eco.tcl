@@ -359,6 +359,10 @@ timing_summary $reports/summary.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/hold.rpt
+report_checks -path_delay max -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 3 > $reports/setup_misses.rpt
+report_checks -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 \
+  -format end -digits 3 > $reports/hold_misses.rpt
 report_design_area >> $reports/summary.rpt
 
 # Paths through the new cells
