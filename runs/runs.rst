@@ -47,6 +47,8 @@ R17b 925d5eb+    1      routed ECO     +0.109    0          +0.110   0         0
 R17c 925d5eb+    1      routed ECO     +0.106    0          +0.115   0         0      6.437 mm2 die, 72% util    layout r17       
 R17d 925d5eb+    1      global route   +0.335    0          +0.098   0         n/a    6.437 mm2 die, 69% util    layout r17       
 R17  10c2e24     1      routed ECO     +0.106    0          +0.115   0         0      6.437 mm2 die, 72% util    layout r17       
+E3   10c2e24     1      gce_eco ECO    +0.106    0          +0.114   n/a       0      6.437 mm2 die, 72% util    functional eco e1
+E4   e986998     1      gce_eco ECO    +0.106    0          +0.114   n/a       0      6.437 mm2 die, 72% util    functional eco e4
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -75,6 +77,9 @@ R17a to R17d ran the tree stage from R16's placement with the flow of
 925d5eb and the clock tree builder's skew bound of their record (+); R17b
 and R17c went on to the routed ECO stage in scratch folders, and R17 is
 the whole flow of 10c2e24, whose tree and global route repeat R17c.
+E3 and E4 are the ECO of ``gce_eco`` on R17: E3 with a patch searched in
+the build and one repair round, E4 with the committed patch and a second
+repair round on the extracted wires.
 
 2 CI trial
 ==========
