@@ -1,0 +1,50 @@
+.. ============================================================================
+.. drc_full_deck.rst: the kit's extra design rules on the layout
+.. ============================================================================
+
+==========================================
+Full DRC deck: the kit's extra design rules
+==========================================
+
+1 Method
+========
+
+Every sign-off run so far has left out the extra rules of the kit's DRC
+deck (``[decks] extra_rules = false``), and a release run leaves them out
+above 10,000 cells. They run once on each revision's GDS, from a scratch
+copy of the revision's sign-off configuration that differs only in
+``extra_rules = true``, with ``--only drc`` and an output folder of its
+own. The block is not a filled chip, so the density rules stay out, as
+sign-off's deck leaves them out.
+
+2 Run D1: gce on R17
+====================
+
+D1 ran on the GDS of R17 (``build/flow/gce.gds``, SHA-256
+``6e67ed7c...``, the GDS of sign-off run S13) at commit 060a462. It
+started at 01:38 and was stopped after 2 h 39 min, with two parts of the
+extra rules unfinished, so that sign-off run S14 could have the machine's
+memory (the four parts of the extra rules took up to 20 GB beside each
+other). Its parts are given in the following table.
+
+============================================  ======  ========  =======
+Part                                          Rules   Time (s)  Markers
+============================================  ======  ========  =======
+Main deck, front end (12 tables)              n/a     1,072     0
+Main deck, wells (``nwell``, ``nbulay``)      n/a     1,123     0
+Main deck, back end (``main``)                n/a     1,126     0
+Extra, latch-up ``LU.a``                      1       1,304     0
+Extra, latch-up ``LU.d``                      1       2,395     0
+Extra, latch-up ``LU.d1``                     1       2,438     0
+Extra, metal rules (``M1.c`` and on)          88      1,399     0
+Extra, front-end and well rules (``NW.a``     179     stopped   not run to an end
+and on)
+Extra, latch-up ``LU.c``, ``LU.c1``           2       stopped   not run to an end
+============================================  ======  ========  =======
+
+The parts that ended found no marker. The front-end and well part and the
+``LU.c`` part ran on one core each in flat mode for 2 h 29 min without an
+end, and the command gave no DRC verdict. The extra rules of ``gce`` are
+therefore open, as are those of ``gce_eco``, which have not run. Both are
+to run again on the release GDS of each revision, each alone on the
+machine, with no time limit of their own beyond the command's.
