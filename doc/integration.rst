@@ -381,7 +381,8 @@ they are. The two flip-flops join existing scan chains, so the chain count
 and the ports do not change. The views of ``gce_eco`` are written by the
 same target from the layout of that script, which also checks that its
 abstract keeps every pin of ``gce`` with the same shapes. On R17 the
-change is ECO run E3, whose own checks pass. The changed revision's last
-sign-off runs were made on R16 (S9, and S11 with setup +0.243 ns, hold
-+0.129 ns, 85.18 mW and IR drop 0.118% and 0.083%). It has not yet had one
-on R17, so the figures above hold for the base revision only.
+change is ECO run E4, made from a committed netlist patch, and its
+sign-off run S14 ended with SIGNOFF PASS: setup +0.225 ns, hold
++0.136 ns, 86.64 mW on the workload and IR drop 0.092% and 0.080%. Its
+clock latency and skew at sign-off lie within 2 ps of the base's. The
+figures above, which name R17 and S13, are those of the base revision.
