@@ -19,13 +19,15 @@ proc hook_cts_options {} {
 }
 
 # Routed repair: the clock tree is evened out on the extracted wires first,
-# then setup, hold and electrical limits are repaired in rounds that route
-# and extract again. Slew and load keep 20% in hand, since sign-off reads
-# the slow corner with maximum RC (run R09: nine pins up to 8% over).
+# then setup and electrical limits (and hold, where routed_hold_repair is
+# set) are repaired in rounds that route and extract again. Slew and load
+# keep 20% in hand, since sign-off reads the slow corner with maximum RC
+# (run R09: nine pins up to 8% over).
 proc hook_route_repair {} {
-  global routed_setup_margin routed_hold_margin rules signal_layer_bottom signal_layer_top
+  global routed_setup_margin routed_hold_repair rules signal_layer_bottom signal_layer_top
   repair_clock_tree -max_skew 0.35 -extract_args [list -ext_model_file $rules]
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  set hold [expr {$routed_hold_repair ? {} : {-skip_hold}}]
+  repair_routed_timing -setup_margin $routed_setup_margin {*}$hold \
     -design_args [list -slew_margin 20 -cap_margin 20] \
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top]
