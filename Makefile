@@ -178,6 +178,59 @@ clock_report: $(FLOW)/$(CLOCK_STAGE).odb
 	if [ $$failed -ne 0 ] && [ -n "$$row" ]; then echo "PENDING clock_report [accepted as pending: $$row]"; failed=0; fi; \
 	test $$failed -eq 0
 
+# ----------------------------------------------------------------------------
+# Hold buffer account and timing correlation (run records, not CI)
+# ----------------------------------------------------------------------------
+
+# Where the hold buffers of the routed layout sit, by class of path and by
+# the stage that added them. POWER_TABLE may name a table of instance power
+# on the workload (such as a sign-off run's power/instances.tsv).
+HOLD_ACCOUNT := $(FLOW)/hold_account
+HOLD_STAGES  := 7_cts 8_global_route 10_repair
+
+hold_account: $(FLOW)/$(FINAL).odb
+	@mkdir -p $(HOLD_ACCOUNT)
+	@lists=""; for stage in $(HOLD_STAGES); do \
+	  NAMES_STAGE=$$stage NAMES_FILE=$(abspath $(HOLD_ACCOUNT))/names_$$stage.txt \
+	    $(call layout,flow/hold_names.tcl,$(HOLD_ACCOUNT)/names_$$stage.log) || exit 1; \
+	  lists="$$lists $$stage $(abspath $(HOLD_ACCOUNT))/names_$$stage.txt"; \
+	done; \
+	ACCOUNT_STAGE_LISTS="$$lists" ACCOUNT_DIR=$(abspath $(HOLD_ACCOUNT)) \
+	  $(call layout,flow/hold_account.tcl,$(HOLD_ACCOUNT)/account.log) || { tail -n 20 $(HOLD_ACCOUNT)/account.log; exit 1; }
+	python3 flow/hold_account.py $(HOLD_ACCOUNT) $(if $(POWER_TABLE),--power $(POWER_TABLE)) > $(HOLD_ACCOUNT)/tables.rst
+	@echo "hold_account: $(HOLD_ACCOUNT)/tables.rst"
+
+# Every endpoint's slack in the flow against a sign-off run's (SIGNOFF_RUN,
+# a folder of a run with the slack group): with the Liberty that the flow
+# reads and the one that sign-off reads, on the flow's own extraction at
+# the RC corners, on its nominal one, and on sign-off's SPEF.
+CORRELATE := $(FLOW)/correlate
+
+correlate: $(FLOW)/$(FINAL).odb
+	@test -n "$(SIGNOFF_RUN)" || { echo "correlate: give SIGNOFF_RUN=FOLDER"; exit 1; }
+	@mkdir -p $(CORRELATE)
+	@for corner in slow fast; do \
+	  case $$corner in slow) so=slow_1p08V_125C;; fast) so=fast_1p32V_m40C;; esac; \
+	  for variant in kit:own platform:own platform:nominal kit:signoff platform:signoff; do \
+	    lib=$${variant%%:*}; spef=$${variant#*:}; \
+	    case $$spef in \
+	      own) file=$(abspath $(FLOW))/$(FINAL)_$$corner.spef;; \
+	      nominal) file=$(abspath $(FLOW))/$(FINAL).spef;; \
+	      signoff) file=$(abspath $(SIGNOFF_RUN))/parasitics/$$so.spef;; \
+	    esac; \
+	    name=$${corner}_$${lib}_$$spef; \
+	    CORR_STAGE=$(FINAL) CORR_CORNER=$$corner CORR_LIB=$$lib CORR_SPEF=$$file \
+	    CORR_OUT=$(abspath $(CORRELATE))/$$name.tsv \
+	      $(call layout,flow/correlate.tcl,$(CORRELATE)/$$name.log) || { tail -n 5 $(CORRELATE)/$$name.log; exit 1; }; \
+	  done; \
+	done
+	python3 flow/correlate.py $(SIGNOFF_RUN) \
+	  $(foreach c,slow fast,$(foreach v,kit_own platform_own platform_nominal kit_signoff platform_signoff,$(v)=$(CORRELATE)/$(c)_$(v).tsv)) \
+	  > $(CORRELATE)/tables.rst
+	@echo "correlate: $(CORRELATE)/tables.rst"
+
+.PHONY: hold_account correlate
+
 PYTHON_EXE ?= python3
 GDS_DEF    := $(FLOW)/$(FINAL).def
 GDS        := $(FLOW)/gce.gds

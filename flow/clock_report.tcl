@@ -41,7 +41,7 @@ if {![dict exists $corner_views $corner]} {
   error "CLOCK_CORNER is $corner, not one of [dict keys $corner_views]"
 }
 lassign [dict get $corner_views $corner] cell_view macro_view
-set liberty_files [list $kit_dir/sg13g2_stdcell/lib/$cell_view.lib]
+set liberty_files [list [cell_liberty $cell_view]]
 foreach macro $macro_masters {
   lappend liberty_files $kit_dir/sg13g2_sram/lib/$macro$macro_view.lib
 }

@@ -41,8 +41,15 @@ set rules $platform_dir/rcx_patterns.rules
 # Capacitance scale by corner, and the margins that the repair aims at on
 # top of them. Slew and capacitance keep 10% in hand.
 set eco_rc_scale     {slow 1.12 fast 0.88}
-set eco_setup_margin 0.10
-set eco_hold_margin  0.10
+#
+# The margins come from the correlation of R17's endpoints with sign-off
+# (runs/hold_account_r17.rst), timed here with the Liberty that sign-off
+# reads: on endpoints within 0.6 ns of a miss, this extraction at the RC
+# corners read setup up to 0.076 ns better than sign-off, and hold up to
+# 0.011 ns better. The margins are the layout's aims at sign-off (setup
+# +0.10 ns, hold +0.05 ns) with those differences on top.
+set eco_setup_margin 0.18
+set eco_hold_margin  0.065
 set eco_slew_margin  10
 
 # Buffers in front of an early macro clock pin: the cell, and at most how many

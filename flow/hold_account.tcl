@@ -46,7 +46,7 @@ foreach lef [lef_files] {
 define_corners slow fast typ
 foreach corner {slow fast typ} {
   lassign [dict get $account_views $corner] cells macros
-  read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/$cells.lib
+  read_liberty -corner $corner [cell_liberty $cells]
   foreach macro $macro_masters {
     read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/${macro}_$macros.lib
   }

@@ -16,14 +16,19 @@ set reports $build_dir/reports
 file mkdir $reports
 set rules $platform_dir/rcx_patterns.rules
 
-# Sign-off reads the slow corner with maximum and the fast one with minimum
-# RC, where this extraction has one nominal set. On run R09 it found 0.45 ns
-# less setup slack on the bank reads and 0.25 ns less hold slack at the bank
-# inputs than this stage, so the repair aims that much further.
+# This extraction has one nominal RC set, while sign-off reads the slow
+# corner with maximum and the fast one with minimum RC. On R17, nominal RC
+# read setup at the slow corner 0.07 ns better than sign-off on the median
+# endpoint, 0.24 ns on one in twenty and up to 0.55 ns, so setup is
+# repaired here with that much in hand. Hold, which nominal RC read up to
+# 0.15 ns better than sign-off at the fast corner, is not repaired here:
+# the routed ECO stage repairs it at the RC corners. With a hold margin of
+# 0.30 ns here, this stage added 24,945 hold buffers on R17, where 148 of
+# the 6,269 chains were needed at the RC corners (runs/hold_account_r17.rst).
 set routed_setup_margin 0.45
-set routed_hold_margin  0.30
+set routed_hold_repair  0
 
-# Scan shift paths are repaired for hold here too, so scan_en is left free.
+# Scan shift paths are timed here too, so scan_en is left free.
 unset_case_analysis [get_ports scan_en]
 
 proc routed_parasitics {name} {
@@ -51,7 +56,6 @@ if {![llength [info procs ::hook_route_repair]]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $routed_setup_margin
-  repair_timing -hold -hold_margin $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top

@@ -40,6 +40,20 @@ proc lef_files {} {
 }
 
 # Liberty views by corner: cells, then the SRAMs
+#
+# The standard cells are timed with the flow platform's Liberty (revision
+# 0.1.3), which sign-off reads, not the kit's (revision 0.1.4), whose tables
+# are slower. On R17, with the kit's views the flow read setup at the slow
+# corner 0.08 ns worse than sign-off on the median endpoint (up to 0.44 ns)
+# and hold at the fast corner 0.03 ns worse (up to 0.13 ns); with the
+# platform's views and sign-off's SPEF, the flow's slacks equal sign-off's
+# within 1 ps on nine endpoints in ten (runs/hold_account_r17.rst).
+proc cell_liberty {view} {
+  global platform_dir
+  set file $platform_dir/lib/$view.lib
+  if {![file exists $file]} { error "no Liberty $file" }
+  return $file
+}
 set corner_views {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -61,7 +75,7 @@ proc read_libraries {{corners slow}} {
       set options [list -corner $corner]
     }
     lassign [dict get $corner_views $corner] cells macros
-    read_liberty {*}$options $kit_dir/sg13g2_stdcell/lib/$cells.lib
+    read_liberty {*}$options [cell_liberty $cells]
     foreach macro $macro_masters {
       read_liberty {*}$options $kit_dir/sg13g2_sram/lib/${macro}_$macros.lib
     }
@@ -302,8 +316,15 @@ set cts_root_buffer   sg13g2_buf_16
 set cts_buffers       {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size  6
 set cts_cluster_span  150
-set hold_margin       0.10
 set setup_margin      0.05
+
+# Hold before routing is repaired only where the estimates miss it (mostly
+# the SRAM inputs, whose hold times are long): the routed ECO stage repairs
+# hold at sign-off's RC corners with its own margin. With 0.10 ns here, the
+# tree stage and the repair on global routes added 3,958 hold buffers on
+# R17, of which those on 113 of 2,612 chains were still needed at the end
+# (runs/hold_account_r17.rst).
+set hold_margin       0.0
 
 # Tool options beyond OpenROAD's own come from the layout hooks in tools/.
 proc hook {name args} {

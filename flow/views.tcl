@@ -44,7 +44,7 @@ set mode_sdc [expr {$view_set eq "shift" ? $shift_sdc : $func_sdc}]
 set spef_file [dict get $spef_files $corner]
 
 lassign [dict get $corner_views $corner] cell_view macro_view
-set inputs [list $database $spef_file $mode_sdc $kit_dir/sg13g2_stdcell/lib/$cell_view.lib]
+set inputs [list $database $spef_file $mode_sdc [cell_liberty $cell_view]]
 if {$view_set eq "block"} {
   lappend inputs {*}[dict values $spef_files]
 }
