@@ -104,6 +104,11 @@ proc timing_summary {file} {
 }
 
 corner_parasitics 11_eco_in
+
+# Nets with wiring faults in the routed input, named before the repair
+# removes the wires of the nets that it changes (which the check would then
+# list as open too).
+set fault_nets [hook wiring_fault_nets]
 timing_summary $reports/11_before_eco_$eco_round.rpt
 
 # ----------------------------------------------------------------------------
@@ -244,49 +249,94 @@ proc nearest_in_row {block box side} {
   }
   return [list $nearest $gap]
 }
+# The side (left or right) on which another instance of the net abuts an
+# instance in its row, or "" where none does.
+proc abutting_side {net inst} {
+  set box [$inst getBBox]
+  set side ""
+  foreach other [$net getITerms] {
+    set near [[$other getInst] getBBox]
+    if {[$other getInst] eq $inst || [$near yMin] != [$box yMin]} continue
+    if {[$near xMin] == [$box xMax]} { set side right }
+    if {[$near xMax] == [$box xMin]} { set side left }
+  }
+  return $side
+}
+
+# Signal nets on the pins of an instance
+proc inst_nets {inst} {
+  set names {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# On each faulty net, one instance that abuts another of the net moves: a
+# diode first, else a load (R18a: a ring of wire joined a NAND's output to
+# the input of the inverter that abuts it, and came back when the net was
+# routed again). Where none abuts, the driver moves (R18a: a ring at a
+# NAND's output pin, with no other cell of the net beside it).
 set freed {}
 set swapped 0
-foreach name [hook wiring_fault_nets] {
+# Moves an instance away from the side given, into the free sites on the
+# other side or past the instance there; returns the instances moved.
+proc move_away {block inst side} {
+  set box [$inst getBBox]
+  lassign [nearest_in_row $block $box [expr {$side eq "right" ? "left" : "right"}]] far gap
+  lassign [$inst getLocation] x y
+  if {$gap ne "" && $gap > 0} {
+    $inst setLocation [expr {$side eq "right" ? $x - $gap : $x + $gap}] $y
+    return [list $inst]
+  }
+  if {$far eq "NULL" || [$far isFixed] || [[$far getMaster] isBlock]} { return {} }
+  set far_box [$far getBBox]
+  lassign [$far getLocation] far_x far_y
+  if {$side eq "right"} {
+    $inst setLocation $far_x $y
+    $far setLocation [expr {$far_x + [$box dx]}] $far_y
+  } else {
+    $far setLocation $x $far_y
+    $inst setLocation [expr {$x + [$far_box dx]}] $y
+  }
+  return [list $inst $far]
+}
+
+foreach name $fault_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   dict set freed $name 1
+  set diodes {}
+  set loads {}
+  set driver ""
   foreach iterm [$net getITerms] {
-    set diode [$iterm getInst]
-    if {[[$diode getMaster] getName] ne $antenna_cell} continue
-    set box [$diode getBBox]
-    set gate_side ""
-    foreach other [$net getITerms] {
-      set near [[$other getInst] getBBox]
-      if {[$other getInst] eq $diode || [$near yMin] != [$box yMin]} continue
-      if {[$near xMin] == [$box xMax]} { set gate_side right }
-      if {[$near xMax] == [$box xMin]} { set gate_side left }
-    }
-    if {$gate_side eq ""} continue
-    lassign [nearest_in_row $block $box [expr {$gate_side eq "right" ? "left" : "right"}]] far gap
-    lassign [$diode getLocation] x y
-    if {$gap ne "" && $gap > 0} {
-      # Free sites on the other side: the diode moves into them.
-      $diode setLocation [expr {$gate_side eq "right" ? $x - $gap : $x + $gap}] $y
-      incr swapped
-      continue
-    }
-    if {$far eq "NULL" || [$far isFixed] || [[$far getMaster] isBlock]} continue
-    set far_box [$far getBBox]
-    lassign [$far getLocation] far_x far_y
-    if {$gate_side eq "right"} {
-      $diode setLocation $far_x $y
-      $far setLocation [expr {$far_x + [$box dx]}] $far_y
-    } else {
-      $far setLocation $x $far_y
-      $diode setLocation [expr {$x + [$far_box dx]}] $y
-    }
-    incr swapped
-    foreach pin [$far getITerms] {
-      set other [$pin getNet]
-      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} continue
-      dict set freed [$other getName] 1
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $antenna_cell} {
+      lappend diodes $inst
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $inst
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $inst
     }
   }
+  set moved {}
+  foreach mover [concat $diodes $loads] {
+    if {[$mover isFixed] || [[$mover getMaster] isBlock]} continue
+    set gate_side [abutting_side $net $mover]
+    if {$gate_side eq ""} continue
+    set moved [move_away $block $mover $gate_side]
+    if {[llength $moved]} break
+  }
+  if {![llength $moved] && $driver ne "" && ![$driver isFixed] && ![[$driver getMaster] isBlock]} {
+    set moved [move_away $block $driver left]
+    if {![llength $moved]} { set moved [move_away $block $driver right] }
+  }
+  foreach inst $moved {
+    foreach other [inst_nets $inst] { dict set freed $other 1 }
+  }
+  if {[llength $moved]} { incr swapped }
 }
 set faulty 0
 foreach name [dict keys $freed] {
@@ -296,7 +346,7 @@ foreach name [dict keys $freed] {
     incr faulty
   }
 }
-puts "eco: $faulty nets with wiring faults or on moved cells are routed again, $swapped antenna diodes moved"
+puts "eco: $faulty nets with wiring faults or on moved cells are routed again, $swapped cells moved"
 
 global_route -end_incremental
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
@@ -328,9 +378,13 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
 set limit_misses [regexp -all -line {\(VIOLATED\)} $limits]
-set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0}]
+# Wiring faults that the round's own routing left (R18a: two rings of wire
+# on Metal1) make it open, so that the next round routes those nets again.
+set wiring_faults [hook wiring_faults]
+if {$wiring_faults eq ""} { set wiring_faults 0 }
+set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0 && $wiring_faults == 0}]
 set status [open $eco_status w]
-puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d" \
-  [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses]
+puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d wiring faults %d" \
+  [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses $wiring_faults]
 close $status
 puts "eco: [string trim [exec cat $eco_status]]"

@@ -391,9 +391,13 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack  [sta::worst_slack_cmd min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -violators }
 set limit_misses [regexp -all -line {\(VIOLATED\)} $limits]
-set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0}]
+# Wiring faults that the round's own routing left (R18a: two rings of wire
+# on Metal1) make it open, so that the next round routes those nets again.
+set wiring_faults [hook wiring_faults]
+if {$wiring_faults eq ""} { set wiring_faults 0 }
+set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0 && $wiring_faults == 0}]
 set status [open $eco_status w]
-puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d" \
-  [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses]
+puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d wiring faults %d" \
+  [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses $wiring_faults]
 close $status
 puts "functional_eco: [string trim [exec cat $eco_status]]"

@@ -12,7 +12,7 @@ with the least slack without the buffers at the fast corner. Classes, in
 the order in which they are tried:
 
   scan shift     the endpoint is a scan data input (SCD)
-  macro input    the endpoint is an SRAM pin
+  macro input    the endpoint is an SRAM pin (an instance named u_macro)
   port           the path starts at an input port or ends at an output port
   ctl_clk        the path starts or ends on the control clock
   reset removal  the endpoint is an asynchronous reset pin (RESET_B)
@@ -31,6 +31,7 @@ A buffer that such a table lacks fails the run.
 
 import argparse
 import csv
+import re
 import statistics
 import sys
 
@@ -44,7 +45,7 @@ def classify(row):
     start = row["start"]
     if end.endswith("/SCD"):
         return "scan shift"
-    if row["sink_kind"] == "macro":
+    if row["sink_kind"] == "macro" or re.search(r"(^|\.)u_macro/", end):
         return "macro input"
     if row["sink_kind"] == "port" or "/" not in start:
         return "port"

@@ -138,7 +138,7 @@ dict for {name inst} $hold_insts {
 }
 
 proc sequential_master {name} {
-  regexp {^sg13g2_(s?df|dl|s?lgcp)} $name
+  regexp {^sg13g2_(s?df|dlh|dll|s?lgcp)} $name
 }
 
 set chain_of  [dict create]

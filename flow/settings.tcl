@@ -147,7 +147,13 @@ proc kit_via_resistances {} {
   }
 }
 
-set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
+# The latches (sg13g2_dlh*, sg13g2_dll*) are left out, but not the delay
+# cells (sg13g2_dlygate4sd*): one sg13g2_dlygate4sd3_1 delays 0.24 ns at
+# the fast corner in 16.3 um2, where a chain of sg13g2_buf_1 takes six
+# cells and 43.5 um2 for that. On R17, with every sg13g2_dl* left out, hold
+# repair put chains of up to 16 buffers in front of the SRAM inputs, whose
+# hold times are up to 0.40 ns at the fast corner.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_decap* sg13g2_fill*}
 
 # ----------------------------------------------------------------------------
 # Floorplan
