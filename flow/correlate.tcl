@@ -35,10 +35,11 @@ foreach macro $macro_masters {
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_rc
 if {![file exists $spef]} { error "correlate: no SPEF $spef" }
 read_spef $spef
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 
 set out [open $table w]
 puts $out "side\tendpoint\tslack_ns\tstart"

@@ -25,14 +25,10 @@ puts "eco: round $eco_round on $eco_input"
 
 read_stage $eco_input {slow fast}
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_thread_count $route_threads
-
-# Scan shift paths are repaired for hold here too, so scan_en is left free.
-unset_case_analysis [get_ports scan_en]
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -104,6 +100,13 @@ proc timing_summary {file} {
 }
 
 corner_parasitics 11_eco_in
+
+# The constraints follow the parasitics (read_rc in flow/settings.tcl).
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Scan shift paths are repaired for hold here too, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
 
 # Nets with wiring faults in the routed input, named before the repair
 # removes the wires of the nets that it changes (which the check would then

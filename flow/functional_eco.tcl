@@ -25,14 +25,10 @@ if {$eco_round == 1} {
   read_db $out_dir/11_eco.odb
 }
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_thread_count 4
-
-# Scan shift paths are timed for hold here too, as in the base.
-unset_case_analysis [get_ports scan_en]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -174,6 +170,13 @@ set spef_dir [expr {$eco_round == 1 ? $base_dir : $out_dir}]
 dict for {corner scale} $eco_rc_scale {
   read_spef -corner $corner $spef_dir/11_eco_$corner.spef
 }
+
+# The constraints follow the parasitics (read_rc in flow/settings.tcl).
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Scan shift paths are timed for hold here too, as in the base.
+unset_case_analysis [get_ports scan_en]
 timing_summary $reports/before_$eco_round.rpt
 
 set pins_before {}

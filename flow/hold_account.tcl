@@ -53,9 +53,7 @@ foreach corner {slow fast typ} {
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+read_rc
 
 # The slow and fast SPEF are those of the stage's RC corners; the typical
 # corner takes the nominal extraction.
@@ -65,6 +63,11 @@ foreach {corner file} [list slow ${stage}_slow fast ${stage}_fast typ $stage] {
   }
   read_spef -corner $corner $build_dir/$file.spef
 }
+
+# The constraints follow the parasitics (read_rc in flow/settings.tcl).
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
 
 if {$activity ne ""} {
   if {$activity_scope eq ""} { error "hold_account: ACCOUNT_ACTIVITY needs ACCOUNT_ACTIVITY_SCOPE" }

@@ -16,6 +16,13 @@ proc verdict {item ok text} {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# The SPEF of the RC corners comes before the constraints, as in sign-off
+# (read_rc in flow/settings.tcl).
+read_rc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/11_eco_$corner.spef
+}
+
 # An object that the SDC names but the netlist lacks is a warning of the
 # reader, so the reader's messages are counted.
 set ::clock_tree_built 1
@@ -25,8 +32,6 @@ sta::redirect_file_begin $log
 read_sdc $func_sdc
 sta::redirect_file_end
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-kit_via_resistances
 set source [open $log]
 set unmatched [regexp -all -line {(not found|matches nothing|no .* match)} [read $source]]
 close $source
@@ -110,9 +115,6 @@ verdict router_drc [expr {$markers == 0}] "$markers violations left by the route
 # Slack
 # ----------------------------------------------------------------------------
 
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/11_eco_$corner.spef
-}
 foreach {item kind} {setup max hold min} {
   # The timer's own unit is the second.
   set slack [expr {[sta::worst_slack_cmd $kind] * 1e9}]

@@ -6,8 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_stage 9_route {slow fast}
 set ::clock_tree_built 1
-read_timing
-set_propagated_clock [all_clocks]
+read_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 set_thread_count $route_threads
@@ -28,9 +27,6 @@ set rules $platform_dir/rcx_patterns.rules
 set routed_setup_margin 0.45
 set routed_hold_repair  0
 
-# Scan shift paths are timed here too, so scan_en is left free.
-unset_case_analysis [get_ports scan_en]
-
 proc routed_parasitics {name} {
   global build_dir rules
   extract_parasitics -ext_model_file $rules
@@ -41,6 +37,13 @@ proc routed_parasitics {name} {
 }
 
 routed_parasitics 9_route_repair_in
+
+# The constraints follow the parasitics (read_rc in flow/settings.tcl).
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Scan shift paths are timed here too, so scan_en is left free.
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -max -digits 3 > $reports/10_before_repair.rpt
 report_worst_slack -min -digits 3 >> $reports/10_before_repair.rpt
 report_tns -digits 3 >> $reports/10_before_repair.rpt

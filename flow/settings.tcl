@@ -89,8 +89,19 @@ proc read_stage {name {corners slow}} {
 }
 
 proc read_timing {} {
-  global func_sdc platform_dir
+  global func_sdc
   read_sdc $func_sdc
+  read_rc
+}
+
+# Wire and via RC for estimates and extraction, without the constraints.
+# A routed stage reads its SPEF before the constraints, as sign-off does:
+# the constraints measure the port budgets from the register nearest the
+# mean clock arrival, which they choose when they are read. Read before the
+# SPEF, they chose it from arrivals without wires, and on R18 the flow then
+# read the hold slack of 0.07 ns more on the ports' paths than sign-off.
+proc read_rc {} {
+  global platform_dir
   source $platform_dir/setRC.tcl
   kit_via_resistances
 }
@@ -329,8 +340,11 @@ set setup_margin      0.05
 # hold at sign-off's RC corners with its own margin. With 0.10 ns here, the
 # tree stage and the repair on global routes added 3,958 hold buffers on
 # R17, of which those on 113 of 2,612 chains were still needed at the end
-# (runs/hold_account_r17.rst).
-set hold_margin       0.0
+# (runs/hold_account_r17.rst). A margin of 0 still pads the ends that meet
+# hold narrowly (1,982 buffers on global routes in R18b); just below 0 the
+# repair pads none (168 in R18c, and 2,818 hold buffers in all against
+# 3,274).
+set hold_margin       -0.001
 
 # Tool options beyond OpenROAD's own come from the layout hooks in tools/.
 proc hook {name args} {
