@@ -6,16 +6,19 @@
 # skew, so the bound leaves that much room under the 0.35 ns that the
 # routed retune below holds: with 0.35 here (run R16) the routed skew came to
 # 0.446 ns, and the retune's rounds evened it by delaying the latest sinks by
-# 0.11 ns, to 2.551 ns of insertion at the slow corner. With 0.27 the tree
-# comes out as late (2.097 ns against 2.103 ns) with 0.19 ns of skew instead
-# of 0.30, and routes to 0.29 ns, which the retune leaves alone. With 0.22
-# the builder held back 0.23 ns for routing and built the tree 0.12 ns
-# later; with 0.30 it kept 0.30 ns of skew, as with 0.35; 0.25 routed 26 ps
-# later with more skew than 0.27. The builder's default slew aim at
-# the registers (92 ps) cost four levels and 0.6 ns of insertion delay;
-# 160 ps at the slow corner stays under the 150 ps limit at typical.
+# 0.11 ns, to 2.551 ns of insertion at the slow corner. With the kit's
+# Liberty (to R17), 0.27 gave a tree of 0.19 ns of skew that routed to
+# 0.29 ns; 0.22 built the tree 0.12 ns later, 0.30 kept 0.30 ns of skew and
+# 0.25 routed 26 ps later with more skew than 0.27. With the Liberty that
+# sign-off reads (from R18), 0.27 gave a tree of 0.32 ns of skew and 0.421 ns
+# at the slow corner after routing (R18d), 0.25 gave 0.29 ns and 0.420 ns
+# with 2.641 ns of insertion (R18f), and 0.22 gave 0.16 ns and 0.384 ns with
+# 2.467 ns of insertion (R18e), within the plan's 0.4 ns and 2.5 ns. The
+# builder's default slew aim at the registers (92 ps) cost four levels and
+# 0.6 ns of insertion delay; 160 ps at the slow corner stays under the
+# 150 ps limit at typical.
 proc hook_cts_options {} {
-  list -max_skew 0.27 -max_slew 0.16
+  list -max_skew 0.22 -max_slew 0.16
 }
 
 # Routed repair: the clock tree is evened out on the extracted wires first,
