@@ -195,9 +195,12 @@ if {$eco_round > 1} {
   close $file
 }
 set placed_before {}
+set box_before {}
 foreach inst [$block getInsts] {
   if {[dict exists $eco_names [$inst getName]]} continue
   dict set placed_before [$inst getName] [$inst getPlacementStatus]
+  set box [$inst getBBox]
+  dict set box_before [$inst getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # ----------------------------------------------------------------------------
@@ -304,9 +307,22 @@ foreach net [signal_nets] {
 }
 set_dont_touch [get_cells $fixed_insts]
 set_dont_touch [get_nets $fixed_nets]
+# The base's cells are locked in place too: dont_touch alone did not keep
+# repair_design from moving a buffer of the base by one site to make room
+# (E5, fanout51775).
+set repair_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend repair_locked $inst
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+foreach inst $repair_locked {
+  $inst setPlacementStatus PLACED
+}
 unset_dont_touch [get_cells $fixed_insts]
 unset_dont_touch [get_nets $fixed_nets]
 
@@ -320,12 +336,21 @@ foreach inst [$block getInsts] {
 
 # Fill: the cells of the last round where nothing new stands, the kit's
 # filler elsewhere
+# A cell of the base that the repair moved or widened counts as new here
+# (E5: a buffer of the base stood over a fill cell's old place).
 set occupied {}
+set shifted {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE" || [dict exists $placed_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "NONE"} continue
   set box [$inst getBBox]
+  set name [$inst getName]
+  if {[dict exists $placed_before $name]} {
+    if {[dict get $box_before $name] eq [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
+    lappend shifted $name
+  }
   dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
 }
+puts "functional_eco: [llength $shifted] cells of the base moved or resized: [lrange $shifted 0 19]"
 set restored 0
 foreach filler $fillers {
   lassign $filler name master_name x y orient

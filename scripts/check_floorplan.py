@@ -20,7 +20,9 @@ BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 BUFFER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SCAN_FLOPS = ("sg13g2_sdfrbpq_", "sg13g2_sdfrbp_")
 PLAIN_FLOPS = ("sg13g2_dfrbpq_", "sg13g2_dfrbp_")
-REPEATERS = ("sg13g2_buf_", "sg13g2_inv_")
+# Cells that a chain passes through: buffers, inverters and, from R18, the
+# delay cells that hold repair puts in front of the first flop of a chain.
+REPEATERS = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate4sd")
 
 UTILIZATION_RANGE = (55.0, 66.0)
 PENDING_PREFIX = "check_floorplan/"
