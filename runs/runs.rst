@@ -49,6 +49,13 @@ R17d 925d5eb+    1      global route   +0.335    0          +0.098   0         n
 R17  10c2e24     1      routed ECO     +0.106    0          +0.115   0         0      6.437 mm2 die, 72% util    layout r17       
 E3   10c2e24     1      gce_eco ECO    +0.106    0          +0.114   n/a       0      6.437 mm2 die, 72% util    functional eco e1
 E4   e986998     1      gce_eco ECO    +0.106    0          +0.114   n/a       0      6.437 mm2 die, 72% util    functional eco e4
+R18a 32dac44+    1      routed ECO     +0.208    0          +0.101   n/a       0      6.437 mm2 die, 68% util    layout r18
+R18b 4ee4e9f     1      routed ECO     +0.189    0          +0.096   n/a       0      6.437 mm2 die, 68% util    layout r18
+R18c 4ee4e9f+    1      routed ECO     +0.183    0          +0.099   n/a       0      6.437 mm2 die, 68% util    layout r18
+R18d 8c855e7     1      routed ECO     +0.183    0          +0.100   0         0      6.437 mm2 die, 68% util    layout r18
+R18e dd3a0a1     1      routed ECO     +0.207    0          +0.104   0         0      6.437 mm2 die, 68% util    layout r18
+R18f dd3a0a1+    1      routed ECO     +0.183    0          +0.099   n/a       0      6.437 mm2 die, 68% util    layout r18
+E5   3ce67ca     1      gce_eco ECO    +0.204    0          +0.104   n/a       0      6.437 mm2 die, 68% util    functional eco e5
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -80,6 +87,12 @@ the whole flow of 10c2e24, whose tree and global route repeat R17c.
 E3 and E4 are the ECO of ``gce_eco`` on R17: E3 with a patch searched in
 the build and one repair round, E4 with the committed patch and a second
 repair round on the extracted wires.
+R18a to R18f are whole builds that remove the causes of R17's hold
+buffers, each with the change of its record over the one before (+: with
+an edit of the record that was not committed as such); their slacks are
+the routed ECO stage's at the RC corners, R18a's to R18c with the
+constraints read before the SPEF, and from R18a on with the Liberty that
+sign-off reads. R18 is R18e. E5 is the ECO of ``gce_eco`` on R18.
 
 2 CI trial
 ==========

@@ -21,10 +21,25 @@ s), with an empty `signoff/pending` and every recorded figure equal to
 that of sign-off runs S13 and S14 (`runs/release_1_1.rst`, with the time
 of each step). Release 1.0 is commit c930de9, with SIGNOFF PASS of both
 revisions on layout R16 (release runs S10 and S11,
-`runs/release_1_0.rst`). This README was last brought up to date after
-S16; its figures are from the sources of commit bb1dadc (S15, S16, R17 and
-E4, which that commit repeats exactly, with S13 and S14 on the same
-layouts).
+`runs/release_1_0.rst`). The targets table below gives release 1.1: its
+figures are from the sources of commit bb1dadc (S15, S16, R17 and E4,
+which that commit repeats exactly, with S13 and S14 on the same layouts).
+
+**Main has moved on to layout R18, which is not signed off.** From commit
+dd3a0a1 on, `make` builds R18 (`runs/layout_r18.rst`), which removes the
+causes of R17's 29,220 hold buffers that the account in
+`runs/hold_account_r17.rst` found: the flow now times with the Liberty
+that sign-off reads, repairs hold at sign-off's RC corners in the routed
+ECO stage only, reads its SPEF before its constraints, and may use delay
+cells. R18 has 2,036 hold buffers, 3.213 mm2 of standard cells (68.1%
+utilization) and 83.80 mW on the workload, against R17's 3.443 mm2, 71.7%
+and 86.55 mW, with setup +0.192 ns and hold +0.109 ns at sign-off. Those
+figures are from a sign-off run of six groups on R18 (size, placement,
+power, electrical, slack, clocks; all pass); R18 has had no whole
+sign-off run and no release run, so the `signoff/` records and
+`runs/signoff.csv` still hold release 1.1's figures. The ECO of `gce_eco`
+on R18 is run E5 (`runs/functional_eco_e5.rst`). This part of the README
+gives the figures of commit dd3a0a1's layout and of the records named.
 
 The RTL of commit fabe782 is frozen: 32 subdivision context records with one
 shared store of 64 midpoints, at LANES = 1. The outline, derived from the
@@ -38,8 +53,8 @@ routed R17 database is run E4 (`runs/functional_eco_e4.rst`): a netlist
 patch committed in `eco/`, applied and repaired in rounds on the routed
 wires, which two clean clones repeated exactly.
 
-The targets and the measured results of both revisions are given in the
-following table.
+The targets and the measured results of both revisions in release 1.1
+(layouts R17 and E4) are given in the following table.
 
 | Target | Limit | `gce` | `gce_eco` | Run |
 |---|---|---|---|---|
@@ -91,29 +106,40 @@ clock-to-output times inside the models' tables (section 5.2) and give
 the SoC constraints that time the control bus over the 15 ns control
 cycle (section 5.3, `constraints/gce_top_control.sdc`).
 
-Open: the kit's extra design rules on the release GDS of each revision.
-Their run on R17's GDS (the release GDS of `gce`, the same file) was
-stopped after 2 h 39 min with two of six parts unfinished (the other parts
-found no marker), and they have not run on E4's (`runs/drc_full_deck.rst`).
-They need the machine's memory beside a whole sign-off run, so they did
-not run beside the release runs. The density rules stay out: the block is
-not a filled chip.
+Open: the kit's extra design rules on the release GDS of each revision
+(`runs/drc_full_deck.rst`). On `gce`'s release GDS (run D2, which began
+at 11:36 on 2026-12-25) the main deck and four of the six parts of the
+extra rules ended with no marker; the part of the front-end and well
+rules was killed after 69 minutes when the machine ran out of memory
+beside layout runs, and the latch-up part had not ended when this README
+was written. `gce_eco`'s (run D3) began at 13:29 and had not ended then.
+The density rules stay out: the block is not a filled chip.
 
-Noted, not changed: the flow times with the kit's standard-cell Liberty
-(revision 0.1.4), and sign-off with the flow platform's copy (revision
-0.1.3), whose cells are faster. Sign-off reads 0.12 ns more setup slack
-than the flow on R17. The Liberty gives 0.15 ns of it, and the extraction
-agrees within 0.04 ns (`runs/functional_eco_e4.rst`, section 6). The ECO
-stage's first round ends at -0.129 ns on the routed wires, and its second
-round meets the targets. A net on a cell that the repair
-only resizes keeps its wires until the wiring check names it. R17's
-routed repair added 9,138 more hold buffers than R16's, since it started
-with setup met and took its 0.30 ns hold aim on more ends
-(`runs/layout_r17.rst`, section 4). The survivors of the mutation draws
-(7, the store's accepted bit, the reorder window's `close_oldest_q`
-without reset, and in `gce_eco` a term of the grid write scheduler that a
-legal core reset masks) are argued in `runs/mutant_survivors.rst`, backed
-by scratch checks over the testbench runs, not by formal proofs.
+Open: the area and power job on R18. Done: the account of R17's hold
+buffers by class of path with the correlation of the flow's timing with
+sign-off's (`make hold_account`, `make correlate`,
+`runs/hold_account_r17.rst`), and layout R18 with the causes removed
+(`runs/layout_r18.rst`), which meets the job's own targets in the runs
+named there: hold buffers at most half of R17's, area, utilization and
+power below R17's, setup at least +0.10 ns and hold at least +0.05 ns at
+sign-off, clock insertion within 2.5 ns and skew within 0.4 ns at the slow
+corner, no gcell edge over its tracks and no router violation. Not done:
+the whole sign-off of both revisions on R18 and E5, their release runs
+(release 1.2), and the reordering of the scan chains by clock leaf after
+the tree, which the account does not show as a cause (section 5 of the
+R18 record).
+
+Noted, not changed: synthesis reads the kit's standard-cell Liberty
+(revision 0.1.4), the layout from R18 on the flow platform's copy
+(revision 0.1.3), which sign-off reads and whose cells are faster; up to
+R17 the layout read the kit's too, and sign-off then read up to 0.44 ns
+more setup slack than the flow (`runs/hold_account_r17.rst`, section 3).
+A net on a cell that the repair only resizes keeps its wires until the
+wiring check names it. The survivors of the mutation draws (7, the store's
+accepted bit, the reorder window's `close_oldest_q` without reset, and in
+`gce_eco` a term of the grid write scheduler that a legal core reset
+masks) are argued in `runs/mutant_survivors.rst`, backed by scratch checks
+over the testbench runs, not by formal proofs.
 
 The tools and which runs each step are in `tools/`.
 
@@ -148,6 +174,8 @@ sign-off.
     make eco_layout # the ECO of gce_eco: the committed netlist patch applied to the routed base in build/flow
     make eco_checks # its cell count, supply wiring, equivalence and own checks
     make eco_search # the netlist patch searched again, when the changed RTL or the base netlist changes
+    make hold_account  # the routed layout's hold buffers by class of path (POWER_TABLE=... for the workload's power)
+    make correlate SIGNOFF_RUN=build/signoff/NAME  # every endpoint's slack in the flow against that sign-off run's
 
 `build/` is a link to a folder under /var/cache, made by hand.
 
