@@ -48,3 +48,39 @@ end, and the command gave no DRC verdict. The extra rules of ``gce`` are
 therefore open, as are those of ``gce_eco``, which have not run. Both are
 to run again on the release GDS of each revision, each alone on the
 machine, with no time limit of their own beyond the command's.
+
+3 Runs D2 and D3: the release GDS of each revision
+==================================================
+
+D2 ran on ``gce``'s release GDS (``build/flow/gce.gds`` of a build of
+commit 3de82e1, SHA-256 ``6e67ed7c...``, the GDS of R17 that release run
+S15 judged and the GDS of D1) and D3 on ``gce_eco``'s (``build/eco_layout/
+gce.gds``, SHA-256 ``06762278...``, the GDS of E4 that release run S16
+judged), each from a scratch copy of the revision's configuration that
+differs only in ``extra_rules = true``, by ``signoff run COPY --only drc``
+with an output folder of its own. D2 began at 11:36 on 2026-12-25 and D3
+at 13:29. Each ran its parts four at a time, each part on one core in
+flat mode. The parts of D2 are given in the following table, with the
+markers found in their reports.
+
+============================================  ======  ========  ====================================
+Part                                          Rules   Time (s)  Markers
+============================================  ======  ========  ====================================
+Main deck, front end                          41      1,016     0
+Main deck, wells                              9       1,048     0
+Main deck, back end                           540     1,051     0
+Extra, latch-up ``LU.a``                      1       1,286     0
+Extra, latch-up ``LU.d``                      1       2,370     0
+Extra, latch-up ``LU.d1``                     1       2,300     0
+Extra, metal rules                            88      1,264     0
+Extra, front-end and well rules               179     killed    not run to an end
+Extra, latch-up ``LU.c``, ``LU.c1``           2       running   not ended when this was written
+============================================  ======  ========  ====================================
+
+The part of the front-end and well rules was killed by the kernel after
+69 minutes (at about 12:56), when the machine ran out of memory with two
+layout builds and a sign-off run of the timing groups beside D2; D2 can
+therefore give no DRC verdict, and that part is to run again. D3's first
+part (``LU.a``) ended with no marker after 1,164 s; its other parts had
+not ended when this was written. The density rules stay out of both runs:
+the block is not a filled chip, and sign-off's deck leaves them out.

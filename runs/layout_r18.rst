@@ -161,8 +161,8 @@ on some endpoints at the slow corner, within the ECO stage's setup margin.
 5 What stays open
 =================
 
-* R18 has had no whole sign-off run, and no release run; the job's
-  release 1.2 is open.
+* R18 has had no whole sign-off run, and no release run; release 1.2
+  is open.
 * The scan chains are stitched as before, by clock net before the tree,
   and not again after it by leaf. The account shows that their order was
   not the cause: the scan links' median skew was -0.008 ns on R17 and
@@ -170,7 +170,8 @@ on some endpoints at the slow corner, within the ECO stage's setup margin.
   The shift paths are timed in the functional constraints with
   ``scan_en`` free; the shift mode's clock differs in period, which hold
   does not read, and its hold uncertainty is the same (0.05 ns). The
-  reordering after the tree that the job names was not done.
+  reordering after the tree that the plan for release 1.2 names was
+  not done.
 * The SRAM inputs still need their buffers (98 chains): their hold times
   (up to 0.40 ns at the fast corner) are the cause, and the SRAM clock
   arrives 0.04 ns before the launching registers on the median chain, so

@@ -115,11 +115,11 @@ beside layout runs, and the latch-up part had not ended when this README
 was written. `gce_eco`'s (run D3) began at 13:29 and had not ended then.
 The density rules stay out: the block is not a filled chip.
 
-Open: the area and power job on R18. Done: the account of R17's hold
+Open: the area and power recovery of release 1.2, on R18. Done: the account of R17's hold
 buffers by class of path with the correlation of the flow's timing with
 sign-off's (`make hold_account`, `make correlate`,
 `runs/hold_account_r17.rst`), and layout R18 with the causes removed
-(`runs/layout_r18.rst`), which meets the job's own targets in the runs
+(`runs/layout_r18.rst`), which meets that work's own targets in the runs
 named there: hold buffers at most half of R17's, area, utilization and
 power below R17's, setup at least +0.10 ns and hold at least +0.05 ns at
 sign-off, clock insertion within 2.5 ns and skew within 0.4 ns at the slow
