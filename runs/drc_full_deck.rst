@@ -2,9 +2,9 @@
 .. drc_full_deck.rst: the kit's extra design rules on the layout
 .. ============================================================================
 
-==========================================
+===========================================
 Full DRC deck: the kit's extra design rules
-==========================================
+===========================================
 
 1 Method
 ========

@@ -2,9 +2,9 @@
 .. functional_eco_e4.rst: run E4, the ECO of gce_eco from a committed patch
 .. ============================================================================
 
-=======================================================
+========================================================
 Run E4: the ECO of gce_eco on R17 from a committed patch
-=======================================================
+========================================================
 
 1 Cause and method
 ==================

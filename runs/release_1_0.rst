@@ -71,7 +71,7 @@ showed no difference in 64 random runs of 20,000 cycles. The last lines of the l
    SIGNOFF PASS gce: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 3 gce_eco (S11)
-==============
+===============
 
 Every group passed, and rebuilt, levels and faults had nothing to judge.
 All 20 recorded figures lie within 2% of those of S9, and the main figures
