@@ -145,15 +145,15 @@ database of R17 was timed again in scratch sessions of the layout tool,
 with the functional constraints, at the slow corner, changing one input at
 a time. The slacks are given in the following table (ns).
 
-=============================  ========  ==========  ===============  ===============
+=============================  ========  ===========  ===============  ===============
 Endpoint (D pin)               Flow      Slow corner  Sign-off's SPEF  Sign-off's SPEF
-                                         alone                         and Liberty
-=============================  ========  ==========  ===============  ===============
-``g_ctx[14]...first_test_q``   +0.368    +0.368      +0.404           +0.569
-``free_count_q[5]``            +0.277    +0.277      +0.320           +0.520
-``store_free_q[57]``           +0.494    +0.494      +0.511           +0.720
-Worst of the design            +0.106    +0.106      +0.079           +0.229
-=============================  ========  ==========  ===============  ===============
+                                         alone                          and Liberty
+=============================  ========  ===========  ===============  ===============
+``g_ctx[14]...first_test_q``   +0.368    +0.368       +0.404           +0.569
+``free_count_q[5]``            +0.277    +0.277       +0.320           +0.520
+``store_free_q[57]``           +0.494    +0.494       +0.511           +0.720
+Worst of the design            +0.106    +0.106       +0.079           +0.229
+=============================  ========  ===========  ===============  ===============
 
 The flow column is the ECO stage's session, with both corners loaded and
 the nominal extraction's capacitance scaled by 1.12. Loading the slow
