@@ -25,7 +25,9 @@ figure names the run that gave it. R17 is the routed layout of the base
 revision and S13 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
 and scan chain list of R17, and the power and drop figures from the report
-of S13.
+of S13. These notes go with release 1.1 (commit bb1dadc), whose layouts are
+R17 and E4. The layout that later commits build, R18, has not been signed
+off, and its views have not been read into these notes.
 
 2 Views
 =======
