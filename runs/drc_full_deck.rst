@@ -74,13 +74,16 @@ Extra, latch-up ``LU.d``                      1       2,370     0
 Extra, latch-up ``LU.d1``                     1       2,300     0
 Extra, metal rules                            88      1,264     0
 Extra, front-end and well rules               179     killed    not run to an end
-Extra, latch-up ``LU.c``, ``LU.c1``           2       running   not ended when this was written
+Extra, latch-up ``LU.c``, ``LU.c1``           2       stopped   not run to an end
 ============================================  ======  ========  ====================================
 
 The part of the front-end and well rules was killed by the kernel after
 69 minutes (at about 12:56), when the machine ran out of memory with two
-layout builds and a sign-off run of the timing groups beside D2; D2 can
-therefore give no DRC verdict, and that part is to run again. D3's first
+layout builds and a sign-off run of the timing groups beside D2. D2 could
+then give no DRC verdict, so it was stopped at 14:13, after the latch-up
+part ``LU.c`` had run 2 h 26 min without an end (in D1, 2 h 29 min), to
+leave the memory to D3 and to the CI trial. Both unfinished parts are to
+run again on ``gce``'s release GDS. D3's first
 part (``LU.a``) ended with no marker after 1,164 s; its other parts had
 not ended when this was written. The density rules stay out of both runs:
 the block is not a filled chip, and sign-off's deck leaves them out.
