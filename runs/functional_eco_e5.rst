@@ -63,8 +63,26 @@ Check                       Result  Note
   such cells are now passed through, as buffers are. Its bad case still
   fails.
 
-4 Not run
+4 Sign-off groups on E5
+=======================
+
+A sign-off run of six groups on E5 (``signoff run signoff/gce_eco.toml
+--only slack,electrical,power,frozen,size,placement``, 610 s, with the
+base R18) passed all six:
+
+=========================  ===============================================
+Figure                     E5
+=========================  ===============================================
+Frozen base                8 of 8 unchanged beyond the except list: 108
+                           cells added, 1 removed, 0 moved, 0 resized
+Setup / hold slack         +0.185 / +0.109 ns
+Power on the workload      83.90 mW (typical corner)
+Standard-cell area         3.214 mm2, 68.1% utilization
+Slew, capacitance, fanout  19 of 19, no pin over its limit
+=========================  ===============================================
+
+5 Not run
 =========
 
-No sign-off group has run on E5: the changed revision's whole sign-off
-and its release run on R18 are open with release 1.2.
+The other groups of ``gce_eco``'s sign-off have not run on E5: its whole
+sign-off and its release run on R18 are open with release 1.2.

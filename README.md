@@ -38,7 +38,10 @@ figures are from a sign-off run of six groups on R18 (size, placement,
 power, electrical, slack, clocks; all pass); R18 has had no whole
 sign-off run and no release run, so the `signoff/` records and
 `runs/signoff.csv` still hold release 1.1's figures. The ECO of `gce_eco`
-on R18 is run E5 (`runs/functional_eco_e5.rst`). This part of the README
+on R18 is run E5 (`runs/functional_eco_e5.rst`): a patch searched anew
+on R18, 108 cells added and none of the base moved, setup +0.185 ns, hold
++0.109 ns and 83.90 mW in a sign-off run of six groups (frozen, size,
+placement, power, electrical, slack; all pass). This part of the README
 gives the figures of commit dd3a0a1's layout and of the records named.
 
 The RTL of commit fabe782 is frozen: 32 subdivision context records with one
