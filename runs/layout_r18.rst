@@ -89,8 +89,13 @@ every hold endpoint with the same SPEF.
 R18 is R18e, built by ``make`` at the commit that records it. The
 sign-off figures are from a run of the size, placement, power, electrical,
 slack and clocks groups on it (``signoff run signoff/gce.toml --only
-slack,electrical,power,size,clocks,placement``, all six pass, 1,027 s); R18
-has had no whole sign-off run. The following table gives it beside R17.
+slack,electrical,power,size,clocks,placement``, all six pass, 1,027 s). A
+second run of fifteen groups on the same build (``-j 2 --only
+structure,crossings,equiv,rtl,gatesim,corners,parasitics,sdc,constrained,exceptions,macros,grid,routing,antenna,ir``,
+5,191 s) passed all fifteen, and the CI trial of e8083f3 passed the lock,
+design, bench, coverage and mutation groups. The drc, lvs, goals and
+record groups have not run on R18, and R18 has had no whole sign-off run.
+The following table gives it beside R17.
 
 ==============================================  ================  ================
 Figure                                          R17 (S13)         R18

@@ -35,7 +35,11 @@ cells. R18 has 2,036 hold buffers, 3.213 mm2 of standard cells (68.1%
 utilization) and 83.80 mW on the workload, against R17's 3.443 mm2, 71.7%
 and 86.55 mW, with setup +0.192 ns and hold +0.109 ns at sign-off. Those
 figures are from a sign-off run of six groups on R18 (size, placement,
-power, electrical, slack, clocks; all pass); R18 has had no whole
+power, electrical, slack, clocks; all pass); a second run passed fifteen
+more (structure, crossings, equiv, rtl, gatesim, corners, parasitics, sdc,
+constrained, exceptions, macros, grid, routing, antenna, ir), and the CI
+trial the lock, design, bench, coverage and mutation groups. The drc, lvs,
+goals and record groups have not run on R18: it has had no whole
 sign-off run and no release run, so the `signoff/` records and
 `runs/signoff.csv` still hold release 1.1's figures. The ECO of `gce_eco`
 on R18 is run E5 (`runs/functional_eco_e5.rst`): a patch searched anew
