@@ -83,7 +83,37 @@ layout builds and a sign-off run of the timing groups beside D2. D2 could
 then give no DRC verdict, so it was stopped at 14:13, after the latch-up
 part ``LU.c`` had run 2 h 26 min without an end (in D1, 2 h 29 min), to
 leave the memory to D3 and to the CI trial. Both unfinished parts are to
-run again on ``gce``'s release GDS. D3's first
-part (``LU.a``) ended with no marker after 1,164 s; its other parts had
-not ended when this was written. The density rules stay out of both runs:
+run again on ``gce``'s release GDS. The parts of D3 are given in the
+following table.
+
+============================================  ======  ========  ====================================
+Part                                          Rules   Time (s)  Markers
+============================================  ======  ========  ====================================
+Main deck, front end                          41      959       0
+Main deck, wells                              9       1,005     0
+Main deck, back end                           540     1,051     0
+Extra, latch-up ``LU.a``                      1       1,164     0
+Extra, latch-up ``LU.d``                      1       2,167     0
+Extra, latch-up ``LU.d1``                     1       2,259     0
+Extra, metal rules                            88      1,255     0
+Extra, latch-up ``LU.c``, ``LU.c1``           2       9,808     0
+Extra, front-end and well rules               179     12,075    0
+============================================  ======  ========  ====================================
+
+D3 ended with a DRC verdict: the drc group passed, 3 of 3 items, no
+marker in the 862 rule categories of its reports (590 of the main deck, 272 of the extra rules), after
+12,555 s (3 h 29 min); the command noted that the SRAMs are the kit's black
+boxes, not checked inside, and that density was not checked. The output
+lines were:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 12555 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The latch-up part ``LU.c`` took 2 h 43 min and the front-end and well part
+3 h 21 min, longer than D1 and D2 had given them. ``gce``'s extra rules
+are therefore to run again alone on the machine, with about 3.5 hours for
+the run. The density rules stay out of both runs:
 the block is not a filled chip, and sign-off's deck leaves them out.

@@ -119,8 +119,9 @@ at 11:36 on 2026-12-25) the main deck and four of the six parts of the
 extra rules ended with no marker; the part of the front-end and well
 rules was killed after 69 minutes when the machine ran out of memory
 beside layout runs, and D2 was stopped after its latch-up part `LU.c` had
-run 2 h 26 min without an end. `gce_eco`'s (run D3) began at 13:29 and
-had not ended when this README was written.
+run 2 h 26 min without an end. `gce_eco`'s release GDS passed (run D3:
+the drc group with the extra rules, 3 of 3 items, no marker, 12,555 s; its
+front-end and well part alone took 3 h 21 min).
 The density rules stay out: the block is not a filled chip.
 
 Open: the area and power recovery of release 1.2, on R18. Done: the account of R17's hold
