@@ -168,15 +168,26 @@ event sets its IRQ_STATUS bit whatever IRQ_ENABLE holds. FRAME_COUNT and
 CORRECTION_COUNT are core registers, so ``rst_n`` clears them, and they
 wrap at 2^32. STATUS.COMMIT_PENDING is set from the response of a COMMIT
 write until the copy has been made. STATUS.GRID_BUSY is set while a grid
-word is held or on its way to its bank. STATUS.IDLE reads 1 while the core
-is in reset.
+word is held or on its way to its bank. While CORE_RESET is set,
+COMMIT_PENDING and GRID_BUSY may read 1 with nothing outstanding.
+STATUS.IDLE reads 1 when the vertex buffer, the contexts, the issue stages
+and the reorder window are empty, though the last point may still wait in
+the output register for ``pt_tready``, and while the core is in reset.
 
-GRID_INDEX increments only when a GRID_DATA word is accepted with OKAY. A
-GRID_DATA write with partial strobes merges the enabled bytes into the
-previous word. A COMMIT write commits whatever its strobes. Writes to
-read-only registers are answered OKAY and change nothing. A commit or grid
-word that is still on its way to the core when ``rst_n`` asserts is
-dropped.
+FRAME_DONE is set within three ``clk`` cycles of the transfer of a frame's last
+point, and FRAME_COUNT counts one cycle after that transfer. COMMIT_DONE
+is set within three cycles of the copy, the edge from which COMMIT_PENDING
+reads 0, and WINDOW_OPENED within three cycles of WINDOW_OPEN. DENOM_FAULT
+is set at the end of the keystone stages, before the faulting point leaves.
+CORRECTION_COUNT counts each correction as it issues.
+
+GRID_INDEX increments only when a GRID_DATA word is accepted with OKAY,
+and wraps from 4095 to 0. A GRID_DATA write with partial strobes merges the
+enabled bytes into the last GRID_DATA word answered OKAY (0 after a control
+reset). A COMMIT write commits whatever its strobes. Writes to read-only
+registers are answered OKAY and change nothing. A commit or grid word that
+is still on its way to the core when the core is blocked (specification,
+section 3.2, step 2) is dropped.
 
 3.3 Where requests meet
 -----------------------

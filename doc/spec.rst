@@ -118,6 +118,8 @@ Reset                  Effect
                        ``src_tready`` and ``pt_tvalid`` are low. The control domain
                        keeps running. Writes to CTRL, COMMIT and GRID_DATA get SLVERR
                        while the core is blocked. Other registers answer as usual.
+                       The load window closes, and opens again after the reset, with
+                       WINDOW_OPENED, while WINDOW_REQ stays set.
 ``ctl_rst_n`` alone    The staging set, CTRL, IRQ_ENABLE, IRQ_STATUS and GRID_INDEX
                        return to their reset values, ``irq`` is low and the AXI4-Lite
                        ports accept nothing. The core ignores control strobes, keeps
@@ -867,8 +869,9 @@ Word and a commit                        The order is free. The frame takes its 
                                          section 9.1 and each correction its words by
                                          section 11.2.
 Word and a core reset                    SLVERR from the block cycle on. A word still on its
-                                         way when ``rst_n`` asserts is dropped, even one
-                                         answered OKAY. The banks keep their contents.
+                                         way when the core is blocked (section 3.2, step 2)
+                                         is dropped, even one answered OKAY. The banks keep
+                                         their contents.
 Word and a control reset                 A word answered OKAY is written. A word whose
                                          response is lost in the reset may be written or not.
                                          GRID_INDEX returns to 0.
