@@ -271,8 +271,8 @@ in each domain is as follows.
 
 1. Two synchronizer stages sample the reset pin.
 2. One cycle later the domain is blocked. Its ports stop accepting
-   transfers, its macros are disabled and the other domain ignores its
-   strobes.
+   transfers, its macros are disabled and the other domain ignores the
+   strobes that it sends after the block edge.
 3. One cycle after that, every flip-flop of the domain is cleared.
 4. On release the clear ends first and the block one cycle later.
 
@@ -288,7 +288,8 @@ Reset          Minimum length
 A core reset alone keeps the control domain running, and writes to CTRL,
 COMMIT and GRID_DATA get SLVERR while the core is blocked
 (STATUS.CORE_RESET reads 1). A control reset alone keeps the core running
-with its committed coefficient sets. The grid banks keep their contents
+with its committed coefficient sets, and a commit or grid word answered
+OKAY before it still takes effect. The grid banks keep their contents
 through either reset. What each reset clears is given in the Narberth-GCE
 design specification, section 3.2. In scan mode (``scan_mode`` = 1) the
 reset pins reach the flip-flop clears directly and the synchronizers are

@@ -87,8 +87,8 @@ sequence in each domain is as follows.
 
 1. Two synchronizer stages sample the reset port.
 2. One cycle later the domain is blocked: its ports stop accepting
-   transfers, its macros are disabled, and the other domain ignores its
-   strobes.
+   transfers, its macros are disabled, and the other domain ignores the
+   strobes that it sends after the block edge.
 3. One cycle after that, every flip-flop of the domain is cleared.
 4. On release the clear ends first and the block one cycle later.
 
@@ -122,10 +122,13 @@ Reset                  Effect
                        WINDOW_OPENED, while WINDOW_REQ stays set.
 ``ctl_rst_n`` alone    The staging set, CTRL, IRQ_ENABLE, IRQ_STATUS and GRID_INDEX
                        return to their reset values, ``irq`` is low and the AXI4-Lite
-                       ports accept nothing. The core ignores control strobes, keeps
-                       both committed sets and finishes its frames. A window request
-                       is taken as withdrawn from the block cycle on, exactly as a
-                       CTRL write that clears it.
+                       ports accept nothing. The core ignores control strobes from
+                       the clear on, keeps both committed sets and finishes its
+                       frames. A commit or grid word answered OKAY before the block
+                       still takes effect, and a commit keeps the staging set that it
+                       was answered for, also while it waits for a free set. A window
+                       request is taken as withdrawn from the block cycle on, exactly
+                       as a CTRL write that clears it.
 both together          Both of the above.
 =====================  =================================================================
 

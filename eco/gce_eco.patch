@@ -1,8 +1,8 @@
 diff --git a/rtl/gce.sv b/rtl/gce.sv
-index 8bcdc41..c15bad0 100644
+index 9fec9a9..c89316c 100644
 --- a/rtl/gce.sv
 +++ b/rtl/gce.sv
-@@ -169,6 +169,8 @@ module gce
+@@ -172,6 +172,8 @@ module gce
    logic [11:0]        gw_index;
    logic [31:0]        gw_data;
    logic               gw_ready;
@@ -11,7 +11,7 @@ index 8bcdc41..c15bad0 100644
  
    // --------------------------------------------------------------------------
    // Source side
-@@ -211,6 +213,8 @@ module gce
+@@ -216,6 +218,8 @@ module gce
      .clk            (clk),
      .rst_n          (core_clear_n),
      .scan_en        (scan_en),
@@ -20,7 +20,7 @@ index 8bcdc41..c15bad0 100644
      .vert_valid     (vert_valid),
      .vert_data      (vert_data),
      .vert_ready     (vert_ready),
-@@ -248,6 +252,7 @@ module gce
+@@ -253,6 +257,7 @@ module gce
      .clk         (clk),
      .rst_n       (core_clear_n),
      .scan_en     (scan_en),
@@ -28,7 +28,7 @@ index 8bcdc41..c15bad0 100644
      .in_valid    (iss_valid),
      .in_x        (iss_x),
      .in_y        (iss_y),
-@@ -267,6 +272,7 @@ module gce
+@@ -272,6 +277,7 @@ module gce
      .clk       (clk),
      .rst_n     (core_clear_n),
      .scan_en   (scan_en),
@@ -36,7 +36,7 @@ index 8bcdc41..c15bad0 100644
      .in_valid  (key_valid),
      .in_u      (key_u),
      .in_v      (key_v),
-@@ -301,7 +307,9 @@ module gce
+@@ -306,7 +312,9 @@ module gce
      .gw_valid  (gw_valid),
      .gw_index  (gw_index),
      .gw_data   (gw_data),
@@ -201,10 +201,10 @@ index f9ed1aa..a969431 100644
        .gated_clk   (stage_clk[s])
      );
 diff --git a/rtl/gce_regs.sv b/rtl/gce_regs.sv
-index bc13a54..3e9e61c 100644
+index 2f358f7..6d9c617 100644
 --- a/rtl/gce_regs.sv
 +++ b/rtl/gce_regs.sv
-@@ -273,7 +273,7 @@ module gce_regs
+@@ -275,7 +275,7 @@ module gce_regs
        write_error = block;
        write_wait  = !block & commit_outstanding;
      end else if (is_grid_data) begin

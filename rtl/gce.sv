@@ -56,6 +56,7 @@ module gce
   logic core_clear_n;
   logic ctl_block;
   logic ctl_block_next;
+  logic ctl_clearing;
   logic core_block_next;
   logic ctl_clear_n;
 
@@ -72,6 +73,7 @@ module gce
     .scan_mode    (scan_mode),
     .block        (core_block),
     .block_next   (core_block_next),
+    .clearing     (),
     .clear_n      (core_clear_n)
   );
 
@@ -81,6 +83,7 @@ module gce
     .scan_mode    (scan_mode),
     .block        (ctl_block),
     .block_next   (ctl_block_next),
+    .clearing     (ctl_clearing),
     .clear_n      (ctl_clear_n)
   );
 
@@ -174,10 +177,12 @@ module gce
   // Source side
   // --------------------------------------------------------------------------
 
+  // The ready flop takes the block a cycle early, so that no beat is accepted
+  // at the clear's edge. The block output keeps the scan bypass.
   gce_src_in u_src_in (
     .clk        (clk),
     .rst_n      (core_clear_n),
-    .block      (core_block),
+    .block      (core_block | core_block_next),
     .src_tdata  (src_tdata),
     .src_tvalid (src_tvalid),
     .src_tlast  (src_tlast),
@@ -374,6 +379,7 @@ module gce
     .ctl_rst_n      (ctl_clear_n),
     .ctl_block      (ctl_block),
     .ctl_block_next (ctl_block_next),
+    .ctl_clearing   (ctl_clearing),
     .axil_awaddr    (axil_awaddr),
     .axil_awvalid   (axil_awvalid),
     .axil_awready   (axil_awready),

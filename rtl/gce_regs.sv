@@ -14,6 +14,7 @@ module gce_regs
   input  logic              ctl_rst_n,
   input  logic              ctl_block,
   input  logic              ctl_block_next,
+  input  logic              ctl_clearing,
 
   input  logic [11:0]       axil_awaddr,
   input  logic              axil_awvalid,
@@ -127,6 +128,7 @@ module gce_regs
 
   // Core state read by the control domain
   logic              commit_ack_q;
+  logic              commit_held_q;
   logic              grid_ack_q;
   logic              hold_valid_q;
   logic              window_open_q;
@@ -179,7 +181,7 @@ module gce_regs
   logic commit_outstanding;
   logic grid_busy;
 
-  assign commit_outstanding = commit_toggle_q != commit_ack_q;
+  assign commit_outstanding = (commit_toggle_q != commit_ack_q) | commit_held_q;
   assign grid_busy          = (grid_toggle_q != grid_ack_q) | hold_valid_q;
 
   // --------------------------------------------------------------------------
@@ -497,9 +499,11 @@ module gce_regs
   // Commit
   // --------------------------------------------------------------------------
 
-  logic              commit_seen;
+  logic              commit_take;
+  logic              commit_request;
   logic              commit_armed_q;
   logic              commit_pending_q;
+  logic [COEF_W-1:0] commit_set_q;
   logic              newest_q;
   logic              other_set;
   logic              copy_target;
@@ -509,7 +513,38 @@ module gce_regs
   logic [COEF_W-1:0] coef0_q;
   logic [COEF_W-1:0] coef1_q;
 
-  assign commit_seen = (commit_toggle_q != commit_ack_q) & !block & !ctl_block;
+  // Commit take
+  // A sent commit is taken with its staging set until the control clear
+  // begins, so a COMMIT answered OKAY just before a control reset, or one
+  // that waits for a free set, outlives the clear of the staging set.
+  assign commit_take    = (commit_toggle_q != commit_ack_q) & !block & !ctl_clearing;
+  assign commit_request = commit_take | (commit_held_q & !block);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_ack_q <= 1'b0;
+    end else if (ctl_block | commit_take) begin
+      commit_ack_q <= commit_toggle_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_held_q <= 1'b0;
+    end else if (commit_take) begin
+      commit_held_q <= 1'b1;
+    end else if (copy_now) begin
+      commit_held_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_set_q <= COEF_RESET;
+    end else if (commit_take) begin
+      commit_set_q <= stage_q;
+    end
+  end
 
   // Copy target
   // The set that is not newest is preferred. The copy waits until the request
@@ -518,17 +553,7 @@ module gce_regs
   assign other_set     = !newest_q;
   assign copy_target   = set_in_use[other_set] ? newest_q : other_set;
   assign copy_possible = !(set_in_use[0] & set_in_use[1]);
-  assign copy_now      = commit_seen & commit_armed_q & copy_possible;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      commit_ack_q <= 1'b0;
-    end else if (ctl_block) begin
-      commit_ack_q <= commit_toggle_q;
-    end else if (copy_now) begin
-      commit_ack_q <= commit_toggle_q;
-    end
-  end
+  assign copy_now      = commit_held_q & commit_armed_q & copy_possible & !block;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -536,8 +561,8 @@ module gce_regs
       commit_armed_q   <= 1'b0;
       commit_done_q    <= 1'b0;
     end else begin
-      commit_pending_q <= commit_seen & !copy_now;
-      commit_armed_q   <= commit_seen & commit_pending_q & !copy_now;
+      commit_pending_q <= commit_request & !copy_now;
+      commit_armed_q   <= commit_request & commit_pending_q & !copy_now;
       commit_done_q    <= copy_now;
     end
   end
@@ -554,7 +579,7 @@ module gce_regs
     if (!rst_n) begin
       coef0_q <= COEF_RESET;
     end else if (copy_now & !copy_target) begin
-      coef0_q <= stage_q;
+      coef0_q <= commit_set_q;
     end
   end
 
@@ -562,7 +587,7 @@ module gce_regs
     if (!rst_n) begin
       coef1_q <= COEF_RESET;
     end else if (copy_now & copy_target) begin
-      coef1_q <= stage_q;
+      coef1_q <= commit_set_q;
     end
   end
 
@@ -581,7 +606,8 @@ module gce_regs
   logic [31:0] hold_data_q;
 
   // The control side sends a word only once the holding register is empty.
-  assign grid_seen = (grid_toggle_q != grid_ack_q) & !block & !ctl_block;
+  // As with a commit, a word sent before the control clear is still taken.
+  assign grid_seen = (grid_toggle_q != grid_ack_q) & !block & !ctl_clearing;
   assign hold_load = grid_seen;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,7 @@ module gce_reset_sync (
   input  logic scan_mode,
   output logic block,
   output logic block_next,
+  output logic clearing,
   output logic clear_n
 );
 
@@ -28,6 +29,7 @@ module gce_reset_sync (
   // Block before clear, clear released before block
   // These flops have no reset of their own because they generate it.
   assign block_next = hold | clear_q;
+  assign clearing   = clear_q;
 
   always_ff @(posedge clk) begin
     block_q <= block_next;
