@@ -1958,9 +1958,9 @@ module gce_tb;
       fail("no case data for this run");
       finish_run();
     end
-
     start_up();
     case (test_name)
+      "reset_ctl_writes", "reset_core_beats", "lane_rate": test_reset_or_rate();
       "frames":       test_frames();
       "grid_edges":   test_plain(80, 10);
       "deep":         test_deep();
@@ -1979,5 +1979,317 @@ module gce_tb;
     if (!frames_idle()) fail("frames left at the end");
     finish_run();
   end
+
+  // ==========================================================================
+  // Reset races and lane rate
+  // ==========================================================================
+
+  // Lane count of the sim_lanes runs
+`ifdef GCE_TB_LANES
+  defparam dut.LANES = `GCE_TB_LANES;
+`endif
+
+  task automatic test_reset_or_rate();
+    case (test_name)
+      "reset_ctl_writes": test_reset_ctl_writes();
+      "reset_core_beats": test_reset_core_beats();
+      default:            test_lane_rate();
+    endcase
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Control reset beside a write
+  // --------------------------------------------------------------------------
+
+  localparam int RACE_NODE   = 25 * 64 + 37;
+  localparam int RACE_LEAD   = 6;
+  localparam int RACE_LENGTH = 8;
+
+  // The master is not reset with the control domain, so it keeps AW and W
+  // on offer through the reset and BREADY high. It withdraws a transfer not
+  // taken by the release, since GRID_INDEX and the staging set are back at
+  // their reset values then. The write is presented RACE_LEAD ticks after a
+  // control edge, and ctl_rst_n falls offset ticks from that moment.
+  task automatic race_write(input logic [11:0] addr, input logic [31:0] data,
+                            input int offset, output bit answered, output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    bit released;
+    wait (!write_busy && !read_busy);
+    answered = 1'b0;
+    resp = 2'bxx;
+    released = 1'b0;
+    drive_tick();
+    fork
+      begin
+        ticks(RACE_LEAD + offset);
+        ctl_rst_n = 1'b0;
+        ticks(2 * RACE_LENGTH);
+        ctl_rst_n = 1'b1;
+        released = 1'b1;
+      end
+      begin
+        ticks(RACE_LEAD);
+        axil_awaddr = addr;
+        axil_awvalid = 1'b1;
+        axil_wdata = data;
+        axil_wstrb = 4'hF;
+        axil_wvalid = 1'b1;
+        axil_bready = 1'b1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        for (int edge_count = 0; edge_count < RACE_LENGTH + 12; edge_count++) begin
+          sample_tick();
+          if (axil_awvalid && axil_awready) aw_done = 1'b1;
+          if (axil_wvalid && axil_wready) w_done = 1'b1;
+          if (axil_bvalid && aw_done && w_done && !answered) begin
+            answered = 1'b1;
+            resp = axil_bresp;
+          end
+          drive_tick();
+          if (aw_done || released) axil_awvalid = 1'b0;
+          if (w_done || released) axil_wvalid = 1'b0;
+        end
+      end
+    join
+    staged = STAGE_RESET;
+    check_reg(ID_ADDR, ID_VALUE);
+  endtask
+
+  function automatic string race_mark(input bit answered, input logic [1:0] resp, input bit taken);
+    return {!answered ? "-" : resp === OKAY ? "K" : "E", taken ? "n" : "o"};
+  endfunction
+
+  task automatic test_reset_ctl_writes();
+    logic [1:0] resp;
+    bit answered;
+    int lost;
+    string outcome;
+    longint begin_cycle;
+    int delays [7] = '{0, 6, 13, 20, 27, 34, 40};
+
+    write_reg(IRQ_ENABLE_ADDR, 32'h0);
+    load_grid(0);
+    stage_tracked = 1'b1;
+    staged = STAGE_RESET;
+    commit_and_wait(0);
+    ready_mode = READY_ON;
+    src_gap_percent = 0;
+
+    // grid word, the old word put back before each trial
+    lost = 0;
+    outcome = "";
+    for (int offset = -4; offset <= 4; offset++) begin
+      write_reg(CTRL_ADDR, 32'h1);
+      poll_reg(STATUS_ADDR, 32'h1, 32'h1, "window open");
+      write_reg(GRID_INDEX_ADDR, 32'(RACE_NODE));
+      write_reg(GRID_DATA_ADDR, grid_mem[RACE_NODE]);
+      write_reg(GRID_INDEX_ADDR, 32'(RACE_NODE));
+      race_write(GRID_DATA_ADDR, grid_mem[4096 + RACE_NODE], offset, answered, resp);
+      write_reg(CTRL_ADDR, 32'h0);
+      poll_reg(STATUS_ADDR, 32'h1, 32'h0, "window closed");
+      send_frame_alts(0, 1, 0, 2);
+      wait_frames();
+      if (answered && resp === OKAY && last_match != 1) begin
+        lost++;
+        $display("grid word with ctl_rst_n falling %0d cycles from the write: answered OKAY, old word read",
+                 offset);
+      end
+      if (answered && resp === SLVERR && last_match == 1)
+        fail($sformatf("grid word with ctl_rst_n falling %0d cycles from the write: SLVERR, but written", offset));
+      outcome = {outcome, race_mark(answered, resp, last_match == 1), " "};
+    end
+    $display("grid word beside a control reset, offsets -4 to 4: %s", outcome);
+    if (lost > 0) fail($sformatf("%0d grid words answered OKAY were not written", lost));
+
+    // commit, from the old set to the staged new one
+    lost = 0;
+    outcome = "";
+    for (int offset = -4; offset <= 4; offset++) begin
+      commit_and_wait(1);
+      stage_pose(2);
+      race_write(COMMIT_ADDR, rnd(), offset, answered, resp);
+      send_frame_alts(2, 3, 0, 2);
+      wait_frames();
+      if (answered && resp === OKAY && last_match != 3) begin
+        lost++;
+        $display("commit with ctl_rst_n falling %0d cycles from the write: answered OKAY, old set used",
+                 offset);
+      end
+      if (answered && resp === SLVERR && last_match == 3)
+        fail($sformatf("commit with ctl_rst_n falling %0d cycles from the write: SLVERR, but made", offset));
+      outcome = {outcome, race_mark(answered, resp, last_match == 3), " "};
+    end
+    $display("commit beside a control reset, offsets -4 to 4: %s", outcome);
+    if (lost > 0) fail($sformatf("%0d commits answered OKAY were not made", lost));
+
+    // A commit that waits while A and B hold both sets, cut by a control
+    // reset. Frame C is sent after the reset and must use the set.
+    lost = 0;
+    outcome = "";
+    foreach (delays[trial]) begin
+      int length;
+      bit done_seen;
+      logic [31:0] status;
+      length = 6 + trial % 4;
+      commit_and_wait(3);
+      send_frame(4);
+      wait_started(4);
+      commit_and_wait(4);
+      send_frame(5);
+      wait_started(5);
+      stage_pose(5);
+      begin_cycle = cycle;
+      write_reg(COMMIT_ADDR, rnd());
+      if (cycle - begin_cycle > 20)
+        fail($sformatf("COMMIT with both sets in use answered after %0d cycles", cycle - begin_cycle));
+      check_reg(STATUS_ADDR, 32'h2, 32'h2);
+      ticks(delays[trial]);
+      ctl_reset(length);
+      staged = STAGE_RESET;
+      send_frame_alts(6, 7, 8, 3);
+      wait_frames();
+      read_reg(IRQ_STATUS_ADDR, status);
+      done_seen = status[COMMIT_DONE];
+      if (last_match != 6 || !done_seen) begin
+        lost++;
+        $display("waiting commit, control reset of %0d cycles %0d cycles after it: frame C used set %s, COMMIT_DONE %0d",
+                 length, delays[trial], last_match == 6 ? "C" : last_match == 7 ? "B" : "A", done_seen);
+      end
+      outcome = {outcome, last_match == 6 ? "C" : last_match == 7 ? "B" : "A", done_seen ? "d" : "-", " "};
+    end
+    $display("waiting commit beside a control reset, by trial: %s", outcome);
+    if (lost > 0) fail($sformatf("%0d waiting commits lost in a control reset", lost));
+    check_counts();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset with a source beat on offer
+  // --------------------------------------------------------------------------
+
+  localparam int BEAT_RESETS = 48;
+
+  // E0 is the first edge that samples rst_n low and F0 the first that
+  // samples it high again. A beat may be taken up to E2, where the block
+  // starts, but not from E3 on, nor at F0 to F3, before the block has ended.
+  function automatic bit core_blocked_next();
+    return rst_low_edges >= 3 || (rst_n && rst_low_edges == 0 && rst_last_low >= 3 &&
+                                  rst_high_edges >= 1 && rst_high_edges <= 3);
+  endfunction
+
+  task automatic test_reset_core_beats();
+    int taken;
+    int failed;
+    string outcome;
+
+    write_reg(IRQ_ENABLE_ADDR, 32'h0);
+    load_grid(0);
+    ready_mode = READY_ON;
+    src_gap_percent = 0;
+
+    failed = 0;
+    outcome = "";
+    for (int reset = 0; reset < BEAT_RESETS; reset++) begin
+      send_frame(0);
+      while (src_index < f_src_first(0) + 3 + reset / 4 || !src_active) @(tick);
+      ticks(reset % 4);
+
+      // The source process drops its frame from E0 on, so a quarter period
+      // after each tick the beat is put back on offer here.
+      taken = 0;
+      fork
+        begin
+          rst_n = 1'b0;
+          ticks(6 + reset % 4);
+          rst_n = 1'b1;
+        end
+        begin
+          while (!rst_n || rst_high_edges < 4) begin
+            #(period_ns / 4.0);
+            if (!src_active) begin
+              src_tvalid = 1'b1;
+              src_tdata = src_mem[f_src_first(0) + 1][63:0];
+              src_tlast = 1'b0;
+            end
+            if (src_tvalid && src_tready && core_blocked_next()) begin
+              taken++;
+              $display("core reset %0d: beat taken at %s%0d", reset, rst_low_edges > 0 ? "E" : "F",
+                       rst_low_edges > 0 ? rst_low_edges : rst_high_edges);
+            end
+            @(tick);
+          end
+        end
+      join
+      if (taken > 0) failed++;
+      outcome = {outcome, taken > 0 ? "x" : "."};
+
+      // nothing of the cut frame is left
+      wait_core_ready();
+      check_reg(FRAME_COUNT_ADDR, 32'h0);
+      check_reg(CORR_COUNT_ADDR, 32'h0);
+      correction_sum = 0;
+      read_counts(frame_base, correction_base);
+      frames_done = 0;
+      send_frame(1 + reset % 3);
+      wait_frames();
+      check_counts();
+    end
+    $display("core resets with a beat on offer, x where one was taken while blocked: %s", outcome);
+    if (failed > 0) fail($sformatf("%0d of %0d core resets took a source beat while blocked", failed, BEAT_RESETS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sustained rate at the build's lane count
+  // --------------------------------------------------------------------------
+
+  localparam int RATE_WARM_UP = 3000;
+  localparam int RATE_SPAN    = 30000;
+
+  // Frames 2c and 2c + 1 on pose c form class c. Each class gets enough
+  // frames to keep a full-rate engine busy past the end of its span.
+  task automatic test_lane_rate();
+    logic [31:0] lanes;
+    logic [31:0] count0;
+    logic [31:0] count1;
+    longint cycle0;
+    longint cycle1;
+    longint needed;
+    longint queued;
+    int slow;
+    string classes [4] = '{"1 test", "2 to 6 tests", "7 to 15 tests", "16 to 30 tests"};
+
+    read_reg(LANES_ADDR, lanes);
+    if (!(lanes inside {32'd1, 32'd2, 32'd4})) fail($sformatf("LANES reads %0d, expected 1, 2 or 4", lanes));
+    write_reg(IRQ_ENABLE_ADDR, 32'h0);
+    load_grid(0);
+    stage_tracked = 1'b1;
+    staged = STAGE_RESET;
+    ready_mode = READY_ON;
+    src_gap_percent = 0;
+
+    slow = 0;
+    for (int c = 0; c < 4; c++) begin
+      commit_and_wait(c);
+      needed = longint'(RATE_WARM_UP + RATE_SPAN + 4000) * lanes / 4;
+      queued = 0;
+      for (int k = 0; queued < needed; k++) begin
+        send_frame(2 * c + k % 2);
+        queued += f_corr(2 * c + k % 2);
+      end
+      ticks(RATE_WARM_UP);
+      read_reg(CORR_COUNT_ADDR, count0);
+      cycle0 = cycle;
+      ticks(RATE_SPAN);
+      read_reg(CORR_COUNT_ADDR, count1);
+      cycle1 = cycle;
+      $display("class %0d (%s): %0d corrections per 1,000 cycles at %0d lanes, %0d required",
+               c + 1, classes[c], longint'(count1 - count0) * 1000 / (cycle1 - cycle0), lanes,
+               longint'(lanes) * 950 / 4);
+      if (longint'(count1 - count0) * 400 < 95 * longint'(lanes) * (cycle1 - cycle0)) slow++;
+      wait_frames();
+      check_counts();
+    end
+    if (slow > 0) fail($sformatf("%0d of 4 classes below 0.95 x LANES / 4 corrections per cycle", slow));
+  endtask
 
 endmodule
