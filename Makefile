@@ -23,7 +23,7 @@ export FLOW_BUILD    := $(abspath $(FLOW))
 export SYNTH_NETLIST := $(abspath $(SYNTH))/gce.v
 
 .PHONY: all synth synth_units floorplan scan_swap pdn place scan_stitch detail_place cts global_route detail_route route_repair eco picture \
-        equivalence early check_floorplan check_floorplan_bad sim signoff_ci ci ci_lane clean FORCE \
+        equivalence early check_floorplan check_floorplan_bad sim sim_lanes signoff_ci ci ci_lane clean FORCE \
         scan_shift scan_shift_bad reset_x clock_report gds feed_points signoff route_check views views_eco views_bad
 
 all: gds views picture check_floorplan route_check clock_report
@@ -328,7 +328,10 @@ views_bad:
 # assertions on (the two-cycle macro reads among them) and the entry store
 # checks of tb/gce_tb_store.sv bound into the subdivision unit. The sign-off
 # bench runs without either, so this is where they are checked.
-SIM_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# Sign-off takes at most twelve bench runs, all in design.json. The reset
+# race and lane rate runs come on top of them here.
+SIM_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))") \
+             reset_ctl_writes reset_core_beats lane_rate
 SIM_DIR   := $(BUILD)/sim
 SRAM_SIMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -347,6 +350,29 @@ sim:
 	    echo "sim: $$run pass"; \
 	  else \
 	    echo "sim: $$run FAIL (see $(SIM_DIR)/$$run.log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# The lane rate run at the other lane counts, with the settings of sim
+SIM_LANES_DIR := $(BUILD)/sim_lanes
+SIM_LANES     := 2 4
+
+sim_lanes:
+	@rm -rf $(SIM_LANES_DIR)
+	@mkdir -p $(SIM_LANES_DIR)
+	@failed=0; \
+	for lanes in $(SIM_LANES); do \
+	  { echo "+define+FUNCTIONAL"; echo "+define+GCE_TB_LANES=$$lanes"; \
+	    echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
+	    for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv tb/gce_tb_store.sv; do echo $$file; done; \
+	  } > $(SIM_LANES_DIR)/files_$$lanes.f; \
+	  log=$(SIM_LANES_DIR)/lane_rate_$$lanes.log; \
+	  $(call simulate,$(SIM_LANES_DIR)/files_$$lanes.f,1,+test=lane_rate +period_ns=7.5,$$log); \
+	  if [ $$? -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "ERROR" $$log; then \
+	    echo "sim_lanes: lane_rate at $$lanes lanes pass"; \
+	  else \
+	    grep "^class" $$log; echo "sim_lanes: lane_rate at $$lanes lanes FAIL (see $$log)"; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
@@ -775,7 +801,7 @@ CI_LOGS        := $(BUILD)/ci
 CI_SIGNOFF     := signoff_ci
 CI_LAYOUT      := detail_place early eco route_check check_floorplan scan_shift scan_shift_bad \
                   reset_x clock_report picture equivalence
-CI_INDEPENDENT := check_floorplan_bad sim
+CI_INDEPENDENT := check_floorplan_bad sim sim_lanes
 
 ci_lane:
 	@layout=pass; \
