@@ -65,6 +65,18 @@ names  = ["src_tdata[49]", "src_tdata[50]", "src_tdata[51]", "src_tdata[52]", "s
 reason = "bits 63 to 49 of a source beat are reserved and ignored"
 
 # ----------------------------------------------------------------------------
+# Testbench runs beyond the design's list
+# ----------------------------------------------------------------------------
+
+# The design's bench list is full at twelve runs. These three take the same
+# testbench and cases: writes against a control reset, source beats against
+# a core reset, and the sustained rate at the build's lane count.
+[[extra_bench]]
+top      = "gce_tb"
+files    = ["tb/gce_tb.sv"]
+plusargs = ["+test=reset_ctl_writes", "+test=reset_core_beats", "+test=lane_rate"]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
