@@ -1,8 +1,8 @@
 diff --git a/rtl/gce.sv b/rtl/gce.sv
-index 8bcdc41..c15bad0 100644
+index bab99bb..219e77e 100644
 --- a/rtl/gce.sv
 +++ b/rtl/gce.sv
-@@ -169,6 +169,8 @@ module gce
+@@ -172,6 +172,8 @@ module gce
    logic [11:0]        gw_index;
    logic [31:0]        gw_data;
    logic               gw_ready;
@@ -11,7 +11,7 @@ index 8bcdc41..c15bad0 100644
  
    // --------------------------------------------------------------------------
    // Source side
-@@ -211,6 +213,8 @@ module gce
+@@ -214,6 +216,8 @@ module gce
      .clk            (clk),
      .rst_n          (core_clear_n),
      .scan_en        (scan_en),
@@ -20,7 +20,7 @@ index 8bcdc41..c15bad0 100644
      .vert_valid     (vert_valid),
      .vert_data      (vert_data),
      .vert_ready     (vert_ready),
-@@ -248,6 +252,7 @@ module gce
+@@ -253,6 +257,7 @@ module gce
      .clk         (clk),
      .rst_n       (core_clear_n),
      .scan_en     (scan_en),
@@ -28,7 +28,7 @@ index 8bcdc41..c15bad0 100644
      .in_valid    (iss_valid),
      .in_x        (iss_x),
      .in_y        (iss_y),
-@@ -267,6 +272,7 @@ module gce
+@@ -274,6 +279,7 @@ module gce
      .clk       (clk),
      .rst_n     (core_clear_n),
      .scan_en   (scan_en),
@@ -36,7 +36,7 @@ index 8bcdc41..c15bad0 100644
      .in_valid  (key_valid),
      .in_u      (key_u),
      .in_v      (key_v),
-@@ -301,7 +307,9 @@ module gce
+@@ -309,7 +315,9 @@ module gce
      .gw_valid  (gw_valid),
      .gw_index  (gw_index),
      .gw_data   (gw_data),
@@ -46,12 +46,12 @@ index 8bcdc41..c15bad0 100644
 +    .stall     (stall)
    );
  
-   gce_chord u_chord (
+   gce_chord #(
 diff --git a/rtl/gce_bicubic.sv b/rtl/gce_bicubic.sv
-index 9c63bc4..0756f3a 100644
+index 65760fa..36a03aa 100644
 --- a/rtl/gce_bicubic.sv
 +++ b/rtl/gce_bicubic.sv
-@@ -27,7 +27,10 @@ module gce_bicubic
+@@ -28,7 +28,10 @@ module gce_bicubic
    input  logic              gw_valid,
    input  logic [11:0]       gw_index,
    input  logic [31:0]       gw_data,
@@ -63,7 +63,7 @@ index 9c63bc4..0756f3a 100644
  );
  
    localparam int PASSES  = 4 / LANES;
-@@ -56,8 +59,10 @@ module gce_bicubic
+@@ -57,8 +60,10 @@ module gce_bicubic
  
    assign pass_last = pass_select[PASSES-1];
  
@@ -76,7 +76,7 @@ index 9c63bc4..0756f3a 100644
    assign enable[ST_READ]    = valid[ST_WEIGHT];
    for (genvar s = ST_READ + 1; s <= ST_SUM; s++) begin : g_enable
      assign enable[s] = valid[s-1];
-@@ -70,8 +75,8 @@ module gce_bicubic
+@@ -71,8 +76,8 @@ module gce_bicubic
      if (!rst_n) begin
        valid <= '0;
      end else begin
@@ -87,7 +87,7 @@ index 9c63bc4..0756f3a 100644
        valid[ST_READ]    <= valid[ST_WEIGHT] || (valid[ST_READ] && !pass_last);
        for (int s = ST_READ + 1; s <= ST_SUM; s++) begin
          valid[s] <= valid[s-1];
-@@ -200,18 +205,43 @@ module gce_bicubic
+@@ -201,18 +206,43 @@ module gce_bicubic
    // --------------------------------------------------------------------------
  
    // Grid words are written only in cycles without a window read
@@ -134,10 +134,10 @@ index 9c63bc4..0756f3a 100644
    logic [15:0]      bank_write;
    logic [15:0][7:0] bank_address;
 diff --git a/rtl/gce_keystone.sv b/rtl/gce_keystone.sv
-index 7e0e8eb..3d7a7ac 100644
+index ca9d907..f1c1245 100644
 --- a/rtl/gce_keystone.sv
 +++ b/rtl/gce_keystone.sv
-@@ -9,6 +9,7 @@ module gce_keystone
+@@ -11,6 +11,7 @@ module gce_keystone
    input  logic              rst_n,
    input  logic              scan_en,
  
@@ -145,7 +145,7 @@ index 7e0e8eb..3d7a7ac 100644
    input  logic              in_valid,
    input  logic [23:0]       in_x,
    input  logic [23:0]       in_y,
-@@ -58,14 +59,14 @@ module gce_keystone
+@@ -60,14 +61,14 @@ module gce_keystone
      if (!rst_n) begin
        valid[STAGES:1] <= '0;
      end else begin
@@ -162,7 +162,7 @@ index 7e0e8eb..3d7a7ac 100644
        .test_enable (scan_en),
        .gated_clk   (stage_clk[s])
      );
-@@ -467,7 +468,7 @@ module gce_keystone
+@@ -469,7 +470,7 @@ module gce_keystone
      if (!rst_n) begin
        denom_fault <= 1'b0;
      end else begin
@@ -172,10 +172,10 @@ index 7e0e8eb..3d7a7ac 100644
    end
  
 diff --git a/rtl/gce_radial.sv b/rtl/gce_radial.sv
-index f9ed1aa..a969431 100644
+index 49848c7..5a0254e 100644
 --- a/rtl/gce_radial.sv
 +++ b/rtl/gce_radial.sv
-@@ -9,6 +9,7 @@ module gce_radial
+@@ -11,6 +11,7 @@ module gce_radial
    input  logic              rst_n,
    input  logic              scan_en,
  
@@ -183,7 +183,7 @@ index f9ed1aa..a969431 100644
    input  logic              in_valid,
    input  logic [17:0]       in_u,
    input  logic [17:0]       in_v,
-@@ -40,14 +41,14 @@ module gce_radial
+@@ -42,14 +43,14 @@ module gce_radial
      if (!rst_n) begin
        valid[STAGES:1] <= '0;
      end else begin
@@ -214,10 +214,10 @@ index bc13a54..3e9e61c 100644
      end else if (is_stage) begin
        write_wait  = commit_outstanding;
 diff --git a/rtl/gce_subdiv.sv b/rtl/gce_subdiv.sv
-index dbaf5c7..0266df0 100644
+index c69071e..8c38c99 100644
 --- a/rtl/gce_subdiv.sv
 +++ b/rtl/gce_subdiv.sv
-@@ -11,6 +11,8 @@ module gce_subdiv
+@@ -14,6 +14,8 @@ module gce_subdiv
    input  logic                clk,
    input  logic                rst_n,
    input  logic                scan_en,
@@ -226,7 +226,7 @@ index dbaf5c7..0266df0 100644
  
    // Vertices
    input  logic                vert_valid,
-@@ -762,7 +764,7 @@ module gce_subdiv
+@@ -775,7 +777,7 @@ module gce_subdiv
  
    // Every side effect of a pick hangs on the stage enable, so holding that
    // net for a cycle withdraws the pick as a whole.
@@ -235,7 +235,7 @@ index dbaf5c7..0266df0 100644
    assign ctx_pick     = {CTX_N{issue_enable}} & grant;
    assign reserve      = issue_enable & pick_test;
  
-@@ -948,7 +950,7 @@ module gce_subdiv
+@@ -961,7 +963,7 @@ module gce_subdiv
  
    gce_clock_gate u_s2_gate (
      .clk         (clk),
@@ -244,7 +244,7 @@ index dbaf5c7..0266df0 100644
      .test_enable (scan_en),
      .gated_clk   (s2_clk)
    );
-@@ -957,7 +959,7 @@ module gce_subdiv
+@@ -970,7 +972,7 @@ module gce_subdiv
      if (!rst_n) begin
        s2_valid <= 1'b0;
      end else begin
@@ -253,7 +253,7 @@ index dbaf5c7..0266df0 100644
      end
    end
  
-@@ -1034,7 +1036,7 @@ module gce_subdiv
+@@ -1047,7 +1049,7 @@ module gce_subdiv
  
    gce_clock_gate u_s3_gate (
      .clk         (clk),
@@ -262,7 +262,7 @@ index dbaf5c7..0266df0 100644
      .test_enable (scan_en),
      .gated_clk   (s3_clk)
    );
-@@ -1043,7 +1045,7 @@ module gce_subdiv
+@@ -1056,7 +1058,7 @@ module gce_subdiv
      if (!rst_n) begin
        iss_valid <= 1'b0;
      end else begin
@@ -271,7 +271,7 @@ index dbaf5c7..0266df0 100644
      end
    end
  
-@@ -1199,7 +1201,7 @@ module gce_subdiv
+@@ -1212,7 +1214,7 @@ module gce_subdiv
    assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
    assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
    assign drained       = !(|started_open) & !current_busy;
@@ -280,7 +280,7 @@ index dbaf5c7..0266df0 100644
    assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
  
    // ==========================================================================
-@@ -1228,4 +1230,8 @@ module gce_subdiv
+@@ -1241,4 +1243,8 @@ module gce_subdiv
      (link && !dec_right_vertex_q) |-> (left_next == dec_right_q) && !store_free_q[dec_left_q])
      else $error("gce_subdiv: predecessor does not lead to the tested entry");
  
@@ -792,7 +792,7 @@ index 0000000..6a5805f
 +
 +bind gce gce_tb_eco #(
 +  .LANES    (LANES),
-+  .CONTEXTS (gce_pkg::CTX_N)
++  .CONTEXTS (gce_pkg::context_count(LANES))
 +) u_eco_check (
 +  .clk           (clk),
 +  .core_clear_n  (core_clear_n),

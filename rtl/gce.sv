@@ -91,6 +91,9 @@ module gce
   // Nets between units
   // --------------------------------------------------------------------------
 
+  localparam int SIDE_W = side_width(LANES);
+  localparam int CTX_W  = $clog2(context_count(LANES));
+
   // Vertices
   logic               vtx_valid;
   logic [VTX_W-1:0]   vtx_data;
@@ -244,7 +247,9 @@ module gce
   // Correction datapath
   // --------------------------------------------------------------------------
 
-  gce_keystone u_keystone (
+  gce_keystone #(
+    .SIDE_W (SIDE_W)
+  ) u_keystone (
     .clk         (clk),
     .rst_n       (core_clear_n),
     .scan_en     (scan_en),
@@ -263,7 +268,9 @@ module gce
     .denom_fault (denom_fault)
   );
 
-  gce_radial u_radial (
+  gce_radial #(
+    .SIDE_W (SIDE_W)
+  ) u_radial (
     .clk       (clk),
     .rst_n     (core_clear_n),
     .scan_en   (scan_en),
@@ -282,7 +289,8 @@ module gce
   );
 
   gce_bicubic #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .SIDE_W (SIDE_W)
   ) u_bicubic (
     .clk       (clk),
     .rst_n     (core_clear_n),
@@ -304,7 +312,9 @@ module gce
     .gw_ready  (gw_ready)
   );
 
-  gce_chord u_chord (
+  gce_chord #(
+    .SIDE_W (SIDE_W)
+  ) u_chord (
     .clk       (clk),
     .rst_n     (core_clear_n),
     .scan_en   (scan_en),
@@ -326,7 +336,9 @@ module gce
   // Reorder and output
   // --------------------------------------------------------------------------
 
-  gce_rob u_rob_unit (
+  gce_rob #(
+    .LANES (LANES)
+  ) u_rob_unit (
     .clk         (clk),
     .rst_n       (core_clear_n),
     .block       (core_block),

@@ -5,7 +5,8 @@
 module gce_bicubic
   import gce_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES  = 4,
+  parameter int SIDE_W = side_width(LANES)
 ) (
   input  logic              clk,
   input  logic              rst_n,

@@ -4,7 +4,9 @@
 
 module gce_keystone
   import gce_pkg::*;
-(
+#(
+  parameter int SIDE_W = side_width(1)
+) (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,

@@ -37,28 +37,40 @@ package gce_pkg;
   localparam int NORM_W      = 18;
   localparam int CODE_W      = 16;
   localparam int POS_W       = 9;
-  localparam int ENTRY_W     = 6;
-  localparam int CTX_N       = 32;
-  localparam int CTX_W       = 5;
   localparam int VTX_W       = 50;
   localparam int POINT_W     = 36;
 
-  // Test tag: context, tested entry, its predecessor, the entry reserved
-  // for the midpoint and the half span exponent
-  localparam int TAG_CTX_LSB   = 0;
-  localparam int TAG_RIGHT_LSB = CTX_W;
-  localparam int TAG_LEFT_LSB  = TAG_RIGHT_LSB + ENTRY_W;
-  localparam int TAG_MID_LSB   = TAG_LEFT_LSB + ENTRY_W;
-  localparam int TAG_HALF_LSB  = TAG_MID_LSB + ENTRY_W;
-  localparam int TAG_W         = TAG_HALF_LSB + 3;
-
-  // Side band carried from issue to decision
+  // Side band carried from issue to decision, the test tag at the top
   localparam int SIDE_LY_LSB  = 0;
   localparam int SIDE_LX_LSB  = 16;
   localparam int SIDE_RY_LSB  = 32;
   localparam int SIDE_RX_LSB  = 48;
   localparam int SIDE_TEST    = 64;
   localparam int SIDE_TAG_LSB = 65;
-  localparam int SIDE_W       = SIDE_TAG_LSB + TAG_W;
+
+  // ==========================================================================
+  // Sizes by lane count
+  // ==========================================================================
+
+  // Segment contexts. At four lanes a one-test segment lives for two loops,
+  // which 32 contexts do not cover at one correction per cycle.
+  function automatic int context_count(int lanes);
+    return (lanes == 4) ? 64 : 32;
+  endfunction
+
+  // Entries of the shared midpoint store
+  function automatic int entry_count(int lanes);
+    return 64 * lanes;
+  endfunction
+
+  // Test tag: context, tested entry, its predecessor, the entry reserved
+  // for the midpoint and the half span exponent
+  function automatic int tag_width(int lanes);
+    return $clog2(context_count(lanes)) + 3 * $clog2(entry_count(lanes)) + 3;
+  endfunction
+
+  function automatic int side_width(int lanes);
+    return SIDE_TAG_LSB + tag_width(lanes);
+  endfunction
 
 endpackage

@@ -4,7 +4,11 @@
 
 module gce_rob
   import gce_pkg::*;
-(
+#(
+  parameter int LANES = 1,
+  parameter int CTX_N = context_count(LANES),
+  parameter int CTX_W = $clog2(CTX_N)
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                block,
@@ -33,6 +37,11 @@ module gce_rob
   localparam int COUNT_W  = 10;
   localparam int RESERVE  = 4;
   localparam int QUEUE_N  = 4;
+
+  // Above one lane a point is stored in any cycle without a macro read.
+  // Write cycles alone fall short of half a point per cycle once a close
+  // spends one of them on a link step.
+  localparam bit ANY_WRITE = LANES > 1;
 
   typedef struct packed {
     logic              filled;
@@ -117,7 +126,8 @@ module gce_rob
                           : (used_q < COUNT_W'(WORD_N - RESERVE));
 
   assign bypass    = point_pending & bypass_ok;
-  assign store     = point_pending & !bypass_ok & !read_phase_q & !block & room;
+  assign store     = point_pending & !bypass_ok & !block & room
+                   & (ANY_WRITE ? !read_now : !read_phase_q);
   assign point_now = bypass | store;
 
   // Joins of a close, one link write each
@@ -224,13 +234,13 @@ module gce_rob
   assign release_last = release_head_q == chain_tail_q;
 
   // One link read port: the release chain moves only in read cycles and
-  // free words are taken only in write cycles.
+  // free words are taken only in cycles without a read.
   logic [WORD_W-1:0]   read_addr;
   logic                write_pending_q;
   logic [WORD_W-1:0]   write_addr_q;
   logic [WORD_W-1:0]   write_data_q;
 
-  assign read_addr = read_phase_q ? release_head_q : chain_head_q;
+  assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
 
   // A link written in the previous cycle is still in the write register.
   assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
@@ -425,7 +435,9 @@ module gce_rob
         close_next_q   <= younger_ctx;
         trail_q        <= ext_read;
         step_trail_q   <= ext_read.filled;
-        step_final_q   <= !is_oldest | !is_newest;
+        // Above one lane an oldest segment skips the final join when the
+        // next segment has stored nothing yet.
+        step_final_q   <= !is_oldest | (!is_newest & (!ANY_WRITE | own_chain[younger_ctx].filled));
       end else if (do_trail) begin
         step_trail_q <= 1'b0;
       end else if (do_final) begin

@@ -6,7 +6,10 @@ module gce_subdiv
   import gce_pkg::*;
 #(
   parameter int LANES   = 4,
-  parameter int STORE_N = 64
+  parameter int STORE_N = entry_count(LANES),
+  parameter int CTX_N   = context_count(LANES),
+  parameter int CTX_W   = $clog2(CTX_N),
+  parameter int SIDE_W  = side_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -56,9 +59,16 @@ module gce_subdiv
   localparam int COUNT_W   = $clog2(STORE_N + 1);
   localparam int RESERVE   = 9;
   localparam int EPOS_W    = POS_W - 1;
+  localparam int ENTRY_W   = $clog2(STORE_N);
 
-  if (STORE_N > (1 << ENTRY_W) || STORE_N <= RESERVE) begin : g_store_size
-    $error("gce_subdiv: STORE_N must lie between RESERVE + 1 and 2**ENTRY_W");
+  localparam int TAG_CTX_LSB   = 0;
+  localparam int TAG_RIGHT_LSB = CTX_W;
+  localparam int TAG_LEFT_LSB  = TAG_RIGHT_LSB + ENTRY_W;
+  localparam int TAG_MID_LSB   = TAG_LEFT_LSB + ENTRY_W;
+  localparam int TAG_HALF_LSB  = TAG_MID_LSB + ENTRY_W;
+
+  if (STORE_N <= RESERVE || SIDE_W != SIDE_TAG_LSB + TAG_HALF_LSB + 3) begin : g_store_size
+    $error("gce_subdiv: STORE_N must exceed RESERVE, and SIDE_W must hold the tag");
   end
 
   // ==========================================================================
@@ -252,7 +262,9 @@ module gce_subdiv
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
     gce_subdiv_record #(
-      .FRAME_W (FRAME_W)
+      .FRAME_W (FRAME_W),
+      .CTX_W   (CTX_W),
+      .ENTRY_W (ENTRY_W)
     ) u_record (
       .clk                (clk),
       .rst_n              (rst_n),
@@ -340,7 +352,8 @@ module gce_subdiv
   logic                right_first;
 
   gce_subdiv_store #(
-    .STORE_N (STORE_N)
+    .STORE_N (STORE_N),
+    .ENTRY_W (ENTRY_W)
   ) u_store (
     .clk                (clk),
     .rst_n              (rst_n),

@@ -5,7 +5,9 @@
 module gce_subdiv_record
   import gce_pkg::*;
 #(
-  parameter int FRAME_W = 6
+  parameter int FRAME_W = 6,
+  parameter int CTX_W   = 5,
+  parameter int ENTRY_W = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

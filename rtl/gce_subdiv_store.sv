@@ -5,7 +5,8 @@
 module gce_subdiv_store
   import gce_pkg::*;
 #(
-  parameter int STORE_N = 64
+  parameter int STORE_N = 64,
+  parameter int ENTRY_W = $clog2(STORE_N)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
