@@ -214,7 +214,7 @@ index bc13a54..3e9e61c 100644
      end else if (is_stage) begin
        write_wait  = commit_outstanding;
 diff --git a/rtl/gce_subdiv.sv b/rtl/gce_subdiv.sv
-index c69071e..8c38c99 100644
+index e9f04ca..80a0219 100644
 --- a/rtl/gce_subdiv.sv
 +++ b/rtl/gce_subdiv.sv
 @@ -14,6 +14,8 @@ module gce_subdiv
@@ -226,7 +226,7 @@ index c69071e..8c38c99 100644
  
    // Vertices
    input  logic                vert_valid,
-@@ -775,7 +777,7 @@ module gce_subdiv
+@@ -784,7 +786,7 @@ module gce_subdiv
  
    // Every side effect of a pick hangs on the stage enable, so holding that
    // net for a cycle withdraws the pick as a whole.
@@ -235,7 +235,7 @@ index c69071e..8c38c99 100644
    assign ctx_pick     = {CTX_N{issue_enable}} & grant;
    assign reserve      = issue_enable & pick_test;
  
-@@ -961,7 +963,7 @@ module gce_subdiv
+@@ -970,7 +972,7 @@ module gce_subdiv
  
    gce_clock_gate u_s2_gate (
      .clk         (clk),
@@ -244,7 +244,7 @@ index c69071e..8c38c99 100644
      .test_enable (scan_en),
      .gated_clk   (s2_clk)
    );
-@@ -970,7 +972,7 @@ module gce_subdiv
+@@ -979,7 +981,7 @@ module gce_subdiv
      if (!rst_n) begin
        s2_valid <= 1'b0;
      end else begin
@@ -253,7 +253,7 @@ index c69071e..8c38c99 100644
      end
    end
  
-@@ -1047,7 +1049,7 @@ module gce_subdiv
+@@ -1056,7 +1058,7 @@ module gce_subdiv
  
    gce_clock_gate u_s3_gate (
      .clk         (clk),
@@ -262,7 +262,7 @@ index c69071e..8c38c99 100644
      .test_enable (scan_en),
      .gated_clk   (s3_clk)
    );
-@@ -1056,7 +1058,7 @@ module gce_subdiv
+@@ -1065,7 +1067,7 @@ module gce_subdiv
      if (!rst_n) begin
        iss_valid <= 1'b0;
      end else begin
@@ -271,7 +271,7 @@ index c69071e..8c38c99 100644
      end
    end
  
-@@ -1212,7 +1214,7 @@ module gce_subdiv
+@@ -1221,7 +1223,7 @@ module gce_subdiv
    assign set_in_use[0] = |(started_open & ~ctx_set) | (current_busy & !current_set_q);
    assign set_in_use[1] = |(started_open & ctx_set) | (current_busy & current_set_q);
    assign drained       = !(|started_open) & !current_busy;
@@ -280,7 +280,7 @@ index c69071e..8c38c99 100644
    assign idle          = !(|ctx_open) & !s1_valid & !s2_valid & !iss_valid;
  
    // ==========================================================================
-@@ -1241,4 +1243,8 @@ module gce_subdiv
+@@ -1250,4 +1252,8 @@ module gce_subdiv
      (link && !dec_right_vertex_q) |-> (left_next == dec_right_q) && !store_free_q[dec_left_q])
      else $error("gce_subdiv: predecessor does not lead to the tested entry");
  
@@ -680,7 +680,7 @@ index 1e4dc33..faa210b 100644
      ticks(20);
 diff --git a/tb/gce_tb_eco.sv b/tb/gce_tb_eco.sv
 new file mode 100644
-index 0000000..6a5805f
+index 0000000..026d53c
 --- /dev/null
 +++ b/tb/gce_tb_eco.sv
 @@ -0,0 +1,126 @@

@@ -60,7 +60,7 @@ package gce_pkg;
 
   // Entries of the shared midpoint store
   function automatic int entry_count(int lanes);
-    return 64 * lanes;
+    return (lanes == 1) ? 64 : 128;
   endfunction
 
   // Test tag: context, tested entry, its predecessor, the entry reserved

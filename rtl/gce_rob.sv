@@ -110,6 +110,7 @@ module gce_rob
   logic                do_final;
   logic                finish;
   logic                take;
+  logic                merge;
 
   // A close is captured in its first cycle in the buffer, before the
   // context can be opened again.
@@ -134,7 +135,7 @@ module gce_rob
   assign do_trail = buffer_valid_q & point_done_q & step_trail_q;
   assign do_final = buffer_valid_q & point_done_q & !step_trail_q & step_final_q;
 
-  assign finish = buffer_close_q ? (point_done_q & !(step_trail_q & step_final_q))
+  assign finish = buffer_close_q ? ((point_done_q & !(step_trail_q & step_final_q)) | merge)
                                  : point_now;
 
   // A younger segment's point is taken only if it can be stored behind the
@@ -242,8 +243,13 @@ module gce_rob
 
   assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
 
-  // A link written in the previous cycle is still in the write register.
+  // A link written in the previous cycle is still in a write register.
+  logic                second_pending_q;
+  logic [WORD_W-1:0]   second_addr_q;
+  logic [WORD_W-1:0]   second_data_q;
+
   assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
+                   : (second_pending_q && second_addr_q == read_addr) ? second_data_q
                                                                     : link_q[read_addr];
 
   always_comb begin
@@ -394,10 +400,13 @@ module gce_rob
   // link bit would double the size of the array.
   for (genvar w = 0; w < WORD_N; w++) begin : g_word
     logic word_clk;
+    logic second_hit;
+
+    assign second_hit = second_pending_q && second_addr_q == WORD_W'(w);
 
     gce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_pending_q && write_addr_q == WORD_W'(w)),
+      .enable      ((write_pending_q && write_addr_q == WORD_W'(w)) || second_hit),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -408,11 +417,61 @@ module gce_rob
       if (!rst_n) begin
         value_q <= '0;
       end else begin
-        value_q <= write_data_q;
+        value_q <= second_hit ? second_data_q : write_data_q;
       end
     end
 
     assign link_q[w] = value_q;
+  end
+
+  // ==========================================================================
+  // Close in one cycle
+  // ==========================================================================
+
+  // Above one lane a younger segment's close with nothing to trail stores
+  // its point and joins its chain to the older segment's extension in the
+  // same cycle, through a second link write. A close takes one cycle then,
+  // where the joins would otherwise spend a store slot.
+  logic [CTX_W-1:0]    prev_index;
+  logic [CTX_W-1:0]    ext_target;
+  chain_t              prev_read;
+  chain_t              merged;
+  chain_t              ext_joined;
+  logic                no_trail;
+
+  assign prev_index = captured_q ? close_prev_q : older_ctx;
+  assign prev_read  = ext_chain[prev_index];
+  assign no_trail   = captured_q ? !step_trail_q : !ext_read.filled;
+  assign merge      = ANY_WRITE & store & buffer_close_q & !is_oldest & no_trail;
+
+  always_comb begin
+    merged = joined;
+    if (prev_read.filled) begin
+      merged.head = prev_read.head;
+    end
+  end
+
+  assign ext_target = merge ? prev_index : close_prev_q;
+  assign ext_joined = merge ? merged : joined;
+
+  if (ANY_WRITE) begin : g_second_write
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_pending_q <= 1'b0;
+        second_addr_q    <= '0;
+        second_data_q    <= '0;
+      end else begin
+        second_pending_q <= merge & prev_read.filled;
+        if (merge && prev_read.filled) begin
+          second_addr_q <= prev_read.tail;
+          second_data_q <= joined.head;
+        end
+      end
+    end
+  end else begin : g_one_write
+    assign second_pending_q = 1'b0;
+    assign second_addr_q    = '0;
+    assign second_data_q    = '0;
   end
 
   // ==========================================================================
@@ -463,7 +522,7 @@ module gce_rob
   logic                ext_write;
 
   assign own_write = store & !is_oldest & !buffer_close_q;
-  assign ext_write = do_final & !close_oldest_q;
+  assign ext_write = (do_final & !close_oldest_q) | merge;
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
     logic   opened;
@@ -476,7 +535,7 @@ module gce_rob
 
     assign opened     = alloc_valid & (alloc_ctx == CTX_W'(c));
     assign own_enable = opened | (own_write & (buffer_ctx_q == CTX_W'(c)));
-    assign ext_enable = opened | (ext_write & (close_prev_q == CTX_W'(c)));
+    assign ext_enable = opened | (ext_write & (ext_target == CTX_W'(c)));
 
     gce_clock_gate u_own_gate (
       .clk         (clk),
@@ -507,8 +566,8 @@ module gce_rob
         ext_value_q <= '0;
       end else begin
         ext_value_q.filled <= !opened;
-        ext_value_q.head   <= joined.head;
-        ext_value_q.tail   <= joined.tail;
+        ext_value_q.head   <= ext_joined.head;
+        ext_value_q.tail   <= ext_joined.tail;
       end
     end
 

@@ -697,20 +697,29 @@ module gce_subdiv
   logic [ENTRY_W-1:0]  test_mark_index;
   logic [STORE_N-1:0]  test_set_mask;
   logic [STORE_N-1:0]  test_clear_mask;
+  logic [STORE_N-1:0]  free_first;
 
-  // First free entry
+  // First free entry. Above one lane a priority chain over the store misses
+  // the clock, so the lowest free bit is isolated by a decrement and encoded
+  // by an OR tree.
+  assign free_first = store_free_q & ~(store_free_q - STORE_N'(1));
+
   always_comb begin
     free_index = '0;
     for (int i = STORE_N - 1; i >= 0; i--) begin
-      if (store_free_q[i]) begin
-        free_index = ENTRY_W'(i);
+      if (LANES == 1) begin
+        if (store_free_q[i]) begin
+          free_index = ENTRY_W'(i);
+        end
+      end else begin
+        free_index = free_index | (free_first[i] ? ENTRY_W'(i) : '0);
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < STORE_N; i++) begin
-      reserve_mask[i]    = reserve & (free_index == ENTRY_W'(i));
+      reserve_mask[i]    = reserve & ((LANES == 1) ? (free_index == ENTRY_W'(i)) : free_first[i]);
       return_mask[i]     = (pass & (dec_mid_q == ENTRY_W'(i)))
                          | (pop_free & (emit_head_index == ENTRY_W'(i)));
       test_set_mask[i]   = test_mark & (test_mark_index == ENTRY_W'(i));
