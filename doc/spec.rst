@@ -312,11 +312,29 @@ the chord.
 6.4 Context records and entry store
 -----------------------------------
 
-The engine holds 32 segment contexts. Each vertex opens one, in path order,
-and a context is closed when its last point has been emitted to the reorder
-window. A closed context may be reused at once, in any order. A context is a
-small record. The pending midpoints of all contexts share one entry store of
-``STORE_N`` entries (a parameter of ``gce_subdiv``, 64 by default).
+The engine holds ``CTX_N`` segment contexts. Each vertex opens one, in path
+order, and a context is closed when its last point has been emitted to the
+reorder window. A closed context may be reused at once, in any order. A
+context is a small record. The pending midpoints of all contexts share one
+entry store of ``STORE_N`` entries. Both sizes follow the lane count, and
+with them the index widths c and e, the tag and the side band, as the
+following table gives.
+
+=========================  =========  =========  =========
+Quantity                   LANES = 1  LANES = 2  LANES = 4
+=========================  =========  =========  =========
+Contexts ``CTX_N``         32         32         64
+Context index c (bits)     5          5          6
+Store entries ``STORE_N``  64         128        128
+Store index e (bits)       6          7          7
+Test tag (bits)            26         29         30
+Side band (bits)           91         94         95
+=========================  =========  =========  =========
+
+A segment with one test holds its context for two loop lengths, so at four
+lanes 32 contexts would carry fewer than one correction per cycle. The
+store holds the midpoints of all tests in flight and the lists behind them,
+which grow with the lane count.
 
 Each context keeps an ordered list of pending right ends, leftmost first. The
 list starts with the end vertex S1 alone, and S1 always ends it. S1 stays in
@@ -332,20 +350,20 @@ Source start and difference    48 + 50    S0 and S1 - S0 of the segment
 Start point and position       32 + 8     corrected left end of the first sub-segment
 End vertex                     32 + 4     corrected S1, issued, corrected, accepted,
                                           in test
-First entry                    6 + 8 + 2  store index, position, accepted, in test
-Second entry                   6 + 8 + 2  store index, position, accepted, in test
+First entry                    e + 8 + 2  store index, position, accepted, in test
+Second entry                   e + 8 + 2  store index, position, accepted, in test
 List length L                  4          entries including S1
 Tests in flight F              4
 Frame and set                  6 + 2      frame number, started, coefficient set
 Flags                          4          first, last, draw, start point valid
-Previous context               5          context whose S1 gives the start point
+Previous context               c          context whose S1 gives the start point
 Open and issue state           5          open, ready, second-entry test, vertex
                                           pending, written in the last cycle
 =============================  =========  ============================================
 
 While S1 is the first or second entry (L = 1 or 2), its own fields stand
 for that entry. The entry fields of the record are copies, kept so that the
-ready test and the emission of all 32 contexts need no store read. A store
+ready test and the emission of all contexts need no store read. A store
 entry holds the fields in the following table. Its position is 8 bits wide,
 because a midpoint lies between 1 and 255.
 
@@ -355,7 +373,7 @@ Field          Bits  Content
 Position       8     right end of the entry's sub-segment
 Point          32    corrected midpoint (X in bits 15:0)
 Accepted       1     the entry's sub-segment is accepted
-Next           6     store index of the next entry (unused before S1)
+Next           e     store index of the next entry (unused before S1)
 =============  ====  =================================================
 
 A free map (``store_free_q``, 1 for an entry that is free and unreserved)
@@ -381,8 +399,8 @@ S1 has been corrected. A test of the first entry also needs the start point,
 which the previous context passes on when its S1 is corrected.
 
 The issue stage picks one ready context per cycle, oldest first, through a
-32 by 32 age matrix. A test reserves the first free entry for its midpoint
-when it issues, so every decision finds an entry. The test's tag travels
+``CTX_N`` by ``CTX_N`` age matrix. A test reserves the first free entry for
+its midpoint when it issues, so every decision finds an entry. The test's tag travels
 with the point in the side band and holds the fields in the following
 table. A test of S1 carries the reserved index as its tested entry, which no
 listed entry can equal.
@@ -390,17 +408,17 @@ listed entry can equal.
 =====================  ====  ================================================
 Field                  Bits  Content
 =====================  ====  ================================================
-Context                5     context of the test
-Tested entry           6     store index of the right end, or the reserved
+Context                c     context of the test
+Tested entry           e     store index of the right end, or the reserved
                              index for S1
-Predecessor            6     store index of the first entry, for a test of
+Predecessor            e     store index of the first entry, for a test of
                              the second entry
-Reserved entry         6     entry for the midpoint
+Reserved entry         e     entry for the midpoint
 Half span              3     log2((pR - pL) / 2)
 =====================  ====  ================================================
 
-The side band is thus 91 bits: the corrected left and right end points (64),
-the test flag and the 26-bit tag. The decision register reads the tested
+The side band thus holds the corrected left and right end points (64 bits),
+the test flag and the tag. The decision register reads the tested
 entry's position and forms the midpoint position pM = pR - 2^h from the half
 span h. A decision then updates the list as follows.
 
@@ -439,8 +457,9 @@ picked in the two cycles after the emission.
 The oldest open context is the oldest context, by the age matrix, that is
 not yet closed. It may sit behind closed segments whose points still wait in
 the reorder window. Any other context issues a test only while more than 9
-store entries are free and unreserved. A context holds at most 9 entries,
-listed or reserved, because a pick under L + F + 1 <= 10 leaves
+store entries are free and unreserved, at every lane count. A context
+holds at most 9 entries, listed or reserved, because a pick under
+L + F + 1 <= 10 leaves
 (L - 1) + (F + 1) <= 9. So the free count never falls below 9 less the
 entries that the oldest open context holds, and that context can always
 reserve the entries of its descent. When it closes it holds none, and the
@@ -519,6 +538,12 @@ holds the engine back. At four lanes this limits full throughput to
 segments of up to about 45 tests (run record R04), and at one lane to
 about 180.
 
+Below that bound the rate is set by the contexts, the entry store and the
+reorder window's write slots, which are sized by lane count (section 6.4
+and section 7). Segments of 1 to 30 tests are corrected at 0.95 ``LANES``/4
+corrections per cycle or more at every lane count, with the source offering
+a beat in every cycle and ``pt_tready`` high (run record R19).
+
 7 Reorder window
 ================
 
@@ -534,8 +559,16 @@ macro read, and a one-point segment takes one word.
   are free, so the oldest segment can always store a point.
 - When a context closes, its chain is joined after the chain of the
   nearest older open segment, or to the release chain if it was the oldest.
-- The macro alternates write and read cycles. Points that pass through it
-  are released at up to half a point per cycle.
+- No read of the macro follows a read, so points that pass through it are
+  released at up to half a point per cycle. At one lane reads and writes
+  alternate by cycle. Above one lane a point is written in any cycle
+  without a read.
+- Above one lane a younger segment's close that has no closed segments to
+  trail stores its point and joins its chain to the older segment in the
+  same cycle, through a second link write port. The close of the oldest
+  segment skips its join of the next segment while that segment has
+  stored nothing. Other closes take one cycle for each join after the
+  point.
 
 8 Pipeline
 ==========
@@ -635,7 +668,7 @@ Module             Function
 ``gce``            top level
 ``gce_src_in``     source register slice and beat decode
 ``gce_vbuf``       vertex FIFO in one 512x64 macro
-``gce_subdiv``     32 context records, entry store, age-matrix issue, midpoint,
+``gce_subdiv``     context records, entry store, age-matrix issue, midpoint,
                    decision, emission
 ``gce_keystone``   projective transform with reciprocal
 ``gce_radial``     radial pre-distortion
@@ -655,9 +688,8 @@ Macros, clock gates and synchronizers sit behind wrappers
 
 The 512x64 macro's read data comes 6.4 to 6.6 ns after the clock at the
 slow corner, which leaves no margin in one cycle. Its data is captured on
-the second edge after the read under a two-cycle path. Reads occur only in
-read cycles, which alternate with write cycles, so no read follows a read,
-and the macro holds its output through a write (``A_REN`` low). The
+the second edge after the read under a two-cycle path. No read follows a
+read, and the macro holds its output through a write (``A_REN`` low). The
 testbench asserts both conditions. The 256x32 banks read in one cycle into
 registers placed at their pins.
 
