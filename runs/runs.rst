@@ -56,6 +56,7 @@ R18d 8c855e7     1      routed ECO     +0.183    0          +0.100   0         0
 R18e dd3a0a1     1      routed ECO     +0.207    0          +0.104   0         0      6.437 mm2 die, 68% util    layout r18
 R18f dd3a0a1+    1      routed ECO     +0.183    0          +0.099   n/a       0      6.437 mm2 die, 68% util    layout r18
 E5   3ce67ca     1      gce_eco ECO    +0.204    0          +0.104   n/a       0      6.437 mm2 die, 68% util    functional eco e5
+R19  d920ec6     4/2/1  bench          n/a       n/a        n/a      n/a       n/a    n/a                        lanes throughput
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold

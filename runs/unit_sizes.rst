@@ -227,7 +227,29 @@ so one lane stays nearest the planned 100,000 cells. The layout's floorplan
 counts 2.818 mm2 of cells after scan insertion, under the budget of
 3.0 mm2.
 
-6 Not covered
+6 Size by lane count
+====================
+
+The RTL of commit d920ec6 sizes the contexts and the entry store by lane
+count (run record R19). Its flat builds are held against those of commit
+3551fba in the following table, in cells with the flip-flops in brackets,
+and with the slack of the synthesis estimate.
+
+=======  ===================  ===================  =========  =========
+LANES    3551fba              d920ec6              Slack      Slack
+                                                   3551fba    d920ec6
+=======  ===================  ===================  =========  =========
+1        144,695 (26,701)     144,695 (26,701)     +0.24 ns   +0.24 ns
+2        155,814 (27,209)     184,351 (30,666)     +0.05 ns   +0.03 ns
+4        177,138 (27,470)     261,610 (42,023)     -0.001 ns  +0.001 ns
+=======  ===================  ===================  =========  =========
+
+At one lane both netlists are the same byte for byte. The four-lane build
+grows by 84,472 cells with the 32 added context records, the age matrix
+over 64 contexts and the 64 added store entries. No unit build was made at
+two or four lanes, so the growth is not split by unit.
+
+7 Not covered
 =============
 
 The table is not a layout figure: clock gates, scan flip-flops and repair buffers come
