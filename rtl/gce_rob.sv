@@ -240,17 +240,16 @@ module gce_rob
   logic                write_pending_q;
   logic [WORD_W-1:0]   write_addr_q;
   logic [WORD_W-1:0]   write_data_q;
-
-  assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
-
-  // A link written in the previous cycle is still in a write register.
   logic                second_pending_q;
   logic [WORD_W-1:0]   second_addr_q;
   logic [WORD_W-1:0]   second_data_q;
 
+  assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
+
+  // A link written in the previous cycle is still in a write register.
   assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
                    : (second_pending_q && second_addr_q == read_addr) ? second_data_q
-                                                                    : link_q[read_addr];
+                   : link_q[read_addr];
 
   always_comb begin
     point_chain.filled = 1'b1;
