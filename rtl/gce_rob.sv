@@ -4,7 +4,11 @@
 
 module gce_rob
   import gce_pkg::*;
-(
+#(
+  parameter int LANES = 1,
+  parameter int CTX_N = context_count(LANES),
+  parameter int CTX_W = $clog2(CTX_N)
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                block,
@@ -33,6 +37,11 @@ module gce_rob
   localparam int COUNT_W  = 10;
   localparam int RESERVE  = 4;
   localparam int QUEUE_N  = 4;
+
+  // Above one lane a point is stored in any cycle without a macro read.
+  // Write cycles alone fall short of half a point per cycle once a close
+  // spends one of them on a link step.
+  localparam bit ANY_WRITE = LANES > 1;
 
   typedef struct packed {
     logic              filled;
@@ -101,6 +110,7 @@ module gce_rob
   logic                do_final;
   logic                finish;
   logic                take;
+  logic                merge;
 
   // A close is captured in its first cycle in the buffer, before the
   // context can be opened again.
@@ -117,14 +127,15 @@ module gce_rob
                           : (used_q < COUNT_W'(WORD_N - RESERVE));
 
   assign bypass    = point_pending & bypass_ok;
-  assign store     = point_pending & !bypass_ok & !read_phase_q & !block & room;
+  assign store     = point_pending & !bypass_ok & !block & room
+                   & (ANY_WRITE ? !read_now : !read_phase_q);
   assign point_now = bypass | store;
 
   // Joins of a close, one link write each
   assign do_trail = buffer_valid_q & point_done_q & step_trail_q;
   assign do_final = buffer_valid_q & point_done_q & !step_trail_q & step_final_q;
 
-  assign finish = buffer_close_q ? (point_done_q & !(step_trail_q & step_final_q))
+  assign finish = buffer_close_q ? ((point_done_q & !(step_trail_q & step_final_q)) | merge)
                                  : point_now;
 
   // A younger segment's point is taken only if it can be stored behind the
@@ -224,17 +235,21 @@ module gce_rob
   assign release_last = release_head_q == chain_tail_q;
 
   // One link read port: the release chain moves only in read cycles and
-  // free words are taken only in write cycles.
+  // free words are taken only in cycles without a read.
   logic [WORD_W-1:0]   read_addr;
   logic                write_pending_q;
   logic [WORD_W-1:0]   write_addr_q;
   logic [WORD_W-1:0]   write_data_q;
+  logic                second_pending_q;
+  logic [WORD_W-1:0]   second_addr_q;
+  logic [WORD_W-1:0]   second_data_q;
 
-  assign read_addr = read_phase_q ? release_head_q : chain_head_q;
+  assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
 
-  // A link written in the previous cycle is still in the write register.
+  // A link written in the previous cycle is still in a write register.
   assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
-                                                                    : link_q[read_addr];
+                   : (second_pending_q && second_addr_q == read_addr) ? second_data_q
+                   : link_q[read_addr];
 
   always_comb begin
     point_chain.filled = 1'b1;
@@ -384,10 +399,13 @@ module gce_rob
   // link bit would double the size of the array.
   for (genvar w = 0; w < WORD_N; w++) begin : g_word
     logic word_clk;
+    logic second_hit;
+
+    assign second_hit = second_pending_q && second_addr_q == WORD_W'(w);
 
     gce_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_pending_q && write_addr_q == WORD_W'(w)),
+      .enable      ((write_pending_q && write_addr_q == WORD_W'(w)) || second_hit),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -398,11 +416,61 @@ module gce_rob
       if (!rst_n) begin
         value_q <= '0;
       end else begin
-        value_q <= write_data_q;
+        value_q <= second_hit ? second_data_q : write_data_q;
       end
     end
 
     assign link_q[w] = value_q;
+  end
+
+  // ==========================================================================
+  // Close in one cycle
+  // ==========================================================================
+
+  // Above one lane a younger segment's close with nothing to trail stores
+  // its point and joins its chain to the older segment's extension in the
+  // same cycle, through a second link write. A close takes one cycle then,
+  // where the joins would otherwise spend a store slot.
+  logic [CTX_W-1:0]    prev_index;
+  logic [CTX_W-1:0]    ext_target;
+  chain_t              prev_read;
+  chain_t              merged;
+  chain_t              ext_joined;
+  logic                no_trail;
+
+  assign prev_index = captured_q ? close_prev_q : older_ctx;
+  assign prev_read  = ext_chain[prev_index];
+  assign no_trail   = captured_q ? !step_trail_q : !ext_read.filled;
+  assign merge      = ANY_WRITE & store & buffer_close_q & !is_oldest & no_trail;
+
+  always_comb begin
+    merged = joined;
+    if (prev_read.filled) begin
+      merged.head = prev_read.head;
+    end
+  end
+
+  assign ext_target = merge ? prev_index : close_prev_q;
+  assign ext_joined = merge ? merged : joined;
+
+  if (ANY_WRITE) begin : g_second_write
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        second_pending_q <= 1'b0;
+        second_addr_q    <= '0;
+        second_data_q    <= '0;
+      end else begin
+        second_pending_q <= merge & prev_read.filled;
+        if (merge && prev_read.filled) begin
+          second_addr_q <= prev_read.tail;
+          second_data_q <= joined.head;
+        end
+      end
+    end
+  end else begin : g_one_write
+    assign second_pending_q = 1'b0;
+    assign second_addr_q    = '0;
+    assign second_data_q    = '0;
   end
 
   // ==========================================================================
@@ -425,7 +493,9 @@ module gce_rob
         close_next_q   <= younger_ctx;
         trail_q        <= ext_read;
         step_trail_q   <= ext_read.filled;
-        step_final_q   <= !is_oldest | !is_newest;
+        // Above one lane an oldest segment skips the final join when the
+        // next segment has stored nothing yet.
+        step_final_q   <= !is_oldest | (!is_newest & (!ANY_WRITE | own_chain[younger_ctx].filled));
       end else if (do_trail) begin
         step_trail_q <= 1'b0;
       end else if (do_final) begin
@@ -451,7 +521,7 @@ module gce_rob
   logic                ext_write;
 
   assign own_write = store & !is_oldest & !buffer_close_q;
-  assign ext_write = do_final & !close_oldest_q;
+  assign ext_write = (do_final & !close_oldest_q) | merge;
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
     logic   opened;
@@ -464,7 +534,7 @@ module gce_rob
 
     assign opened     = alloc_valid & (alloc_ctx == CTX_W'(c));
     assign own_enable = opened | (own_write & (buffer_ctx_q == CTX_W'(c)));
-    assign ext_enable = opened | (ext_write & (close_prev_q == CTX_W'(c)));
+    assign ext_enable = opened | (ext_write & (ext_target == CTX_W'(c)));
 
     gce_clock_gate u_own_gate (
       .clk         (clk),
@@ -495,8 +565,8 @@ module gce_rob
         ext_value_q <= '0;
       end else begin
         ext_value_q.filled <= !opened;
-        ext_value_q.head   <= joined.head;
-        ext_value_q.tail   <= joined.tail;
+        ext_value_q.head   <= ext_joined.head;
+        ext_value_q.tail   <= ext_joined.tail;
       end
     end
 

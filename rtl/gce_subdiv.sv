@@ -6,7 +6,10 @@ module gce_subdiv
   import gce_pkg::*;
 #(
   parameter int LANES   = 4,
-  parameter int STORE_N = 64
+  parameter int STORE_N = entry_count(LANES),
+  parameter int CTX_N   = context_count(LANES),
+  parameter int CTX_W   = $clog2(CTX_N),
+  parameter int SIDE_W  = side_width(LANES)
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -56,9 +59,16 @@ module gce_subdiv
   localparam int COUNT_W   = $clog2(STORE_N + 1);
   localparam int RESERVE   = 9;
   localparam int EPOS_W    = POS_W - 1;
+  localparam int ENTRY_W   = $clog2(STORE_N);
 
-  if (STORE_N > (1 << ENTRY_W) || STORE_N <= RESERVE) begin : g_store_size
-    $error("gce_subdiv: STORE_N must lie between RESERVE + 1 and 2**ENTRY_W");
+  localparam int TAG_CTX_LSB   = 0;
+  localparam int TAG_RIGHT_LSB = CTX_W;
+  localparam int TAG_LEFT_LSB  = TAG_RIGHT_LSB + ENTRY_W;
+  localparam int TAG_MID_LSB   = TAG_LEFT_LSB + ENTRY_W;
+  localparam int TAG_HALF_LSB  = TAG_MID_LSB + ENTRY_W;
+
+  if (STORE_N <= RESERVE || SIDE_W != SIDE_TAG_LSB + TAG_HALF_LSB + 3) begin : g_store_size
+    $error("gce_subdiv: STORE_N must exceed RESERVE, and SIDE_W must hold the tag");
   end
 
   // ==========================================================================
@@ -252,7 +262,9 @@ module gce_subdiv
 
   for (genvar c = 0; c < CTX_N; c++) begin : g_ctx
     gce_subdiv_record #(
-      .FRAME_W (FRAME_W)
+      .FRAME_W (FRAME_W),
+      .CTX_W   (CTX_W),
+      .ENTRY_W (ENTRY_W)
     ) u_record (
       .clk                (clk),
       .rst_n              (rst_n),
@@ -340,7 +352,8 @@ module gce_subdiv
   logic                right_first;
 
   gce_subdiv_store #(
-    .STORE_N (STORE_N)
+    .STORE_N (STORE_N),
+    .ENTRY_W (ENTRY_W)
   ) u_store (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -684,20 +697,29 @@ module gce_subdiv
   logic [ENTRY_W-1:0]  test_mark_index;
   logic [STORE_N-1:0]  test_set_mask;
   logic [STORE_N-1:0]  test_clear_mask;
+  logic [STORE_N-1:0]  free_first;
 
-  // First free entry
+  // First free entry. Above one lane a priority chain over the store misses
+  // the clock, so the lowest free bit is isolated by a decrement and encoded
+  // by an OR tree.
+  assign free_first = store_free_q & ~(store_free_q - STORE_N'(1));
+
   always_comb begin
     free_index = '0;
     for (int i = STORE_N - 1; i >= 0; i--) begin
-      if (store_free_q[i]) begin
-        free_index = ENTRY_W'(i);
+      if (LANES == 1) begin
+        if (store_free_q[i]) begin
+          free_index = ENTRY_W'(i);
+        end
+      end else begin
+        free_index = free_index | (free_first[i] ? ENTRY_W'(i) : '0);
       end
     end
   end
 
   always_comb begin
     for (int i = 0; i < STORE_N; i++) begin
-      reserve_mask[i]    = reserve & (free_index == ENTRY_W'(i));
+      reserve_mask[i]    = reserve & ((LANES == 1) ? (free_index == ENTRY_W'(i)) : free_first[i]);
       return_mask[i]     = (pass & (dec_mid_q == ENTRY_W'(i)))
                          | (pop_free & (emit_head_index == ENTRY_W'(i)));
       test_set_mask[i]   = test_mark & (test_mark_index == ENTRY_W'(i));
