@@ -12,7 +12,8 @@ Reset race and lane rate runs on the RTL of 3551fba
 Three testbench runs were added and run on the RTL of commit 3551fba, in
 the four-state simulator and, at one lane, in the sign-off build of the
 testbench. Two of them fail at every lane count and in both revisions, and
-the third fails at four lanes. The twelve older runs still pass.
+the third fails at four lanes. The twelve older runs still pass. All
+three pass on the repaired RTL (section 3).
 
 The runs are listed in the following table. Cycles are those of the run at
 one lane in the four-state simulator, and the times are wall-clock seconds
@@ -168,10 +169,40 @@ All four classes miss the rate at four lanes, and every point matches the
 model. At one lane each class reaches 250 corrections per 1,000 cycles
 against 237 required, and at two lanes 500, 500, 500 and 484 against 475.
 
-3 Open
-======
+3 After the repair
+==================
 
-The two reset runs and ``lane_rate`` at four lanes stay failing until the
-RTL is repaired, and so do ``make sim``, ``make sim_eco``, ``make
-sim_lanes`` and the CI steps that run them. The runs are outside sign-off's
-bench until a place is found for them within its twelve runs.
+The RTL was repaired in commit f36ad69 (writes answered OKAY are taken by
+the core until the control clear begins, a commit with a copy of its
+staging set, and ``src_tready`` takes the block a cycle early) and in the
+lane-count sizing merged at commit 36e6070 (contexts, entry store and
+reorder writes by lane count, ``runs/lanes_throughput.rst``). At 36e6070
+every run passes: ``make sim`` 15 of 15, ``make sim_eco`` 19 of 19 and
+``make sim_lanes`` 2 of 2. The outcome lines of the two reset runs, the
+same in both revisions, are the following.
+
+.. code-block:: text
+
+   grid word beside a control reset, offsets -4 to 4: -o -o Kn Kn Kn Kn Kn Kn Kn
+   commit beside a control reset, offsets -4 to 4: -o -o Kn Kn Kn Kn Kn Kn Kn
+   waiting commit beside a control reset, by trial: Cd Cd Cd Cd Cd Cd Cd
+   core resets with a beat on offer, x where one was taken while blocked: ................................................
+
+Every write answered OKAY now takes effect, each waiting commit corrects
+frame C with set C and sets COMMIT_DONE (``Cd``), and no core reset takes
+a beat while blocked. ``lane_rate`` gives the rates of the following
+table, in corrections per 1,000 cycles.
+
+=====  ===========  ==========  ==========  ==========
+Class  Tests        1 lane      2 lanes     4 lanes
+=====  ===========  ==========  ==========  ==========
+1      1            250         500         992
+2      2 to 6       250         500         952
+3      7 to 15      250         500         963
+4      16 to 30     250         500         974
+=====  ===========  ==========  ==========  ==========
+
+Class 2 at four lanes passes with 2 corrections per 1,000 cycles in hand
+(950 required). The three runs also form an extra bench of both sign-off
+configurations, so they count in the coverage and mutation groups; the
+design's bench list stays at the twelve runs that sign-off takes.
