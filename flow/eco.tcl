@@ -48,6 +48,12 @@ set eco_setup_margin 0.18
 set eco_hold_margin  0.065
 set eco_slew_margin  10
 
+# A round is met at those aims, not at zero slack: rerouting the repaired
+# nets can take back part of the margin (R21a: bank address holds repaired
+# to 0.065 ns came out at 0.031 ns), and the next round repairs them again.
+set eco_setup_aim    0.10
+set eco_hold_aim     0.05
+
 # Buffers in front of an early macro clock pin: the cell, and at most how many
 set eco_clock_delay_cell    sg13g2_buf_2
 set eco_macro_clock_buffers 3
@@ -385,7 +391,7 @@ set limit_misses [regexp -all -line {\(VIOLATED\)} $limits]
 # on Metal1) make it open, so that the next round routes those nets again.
 set wiring_faults [hook wiring_faults]
 if {$wiring_faults eq ""} { set wiring_faults 0 }
-set met [expr {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $limit_misses == 0 && $wiring_faults == 0}]
+set met [expr {$setup_slack >= $eco_setup_aim * 1e-9 && $hold_slack >= $eco_hold_aim * 1e-9 && $limit_misses == 0 && $wiring_faults == 0}]
 set status [open $eco_status w]
 puts $status [format "%s round %d setup %.3f ns hold %.3f ns limits %d wiring faults %d" \
   [expr {$met ? "met" : "open"}] $eco_round [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}] $limit_misses $wiring_faults]
