@@ -113,16 +113,26 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_span {*}[hook cts_options]
 
-# The first levels carry the clock from the southwest corner across the die
-# and drive up to 0.4 pF each, so they take the largest buffer. Every sink
-# lies behind them, so the balance of the tree does not change.
+# The trunk carries the clock from the southwest corner towards the die
+# centre and drives up to 0.4 pF a level, so it takes the largest buffer.
+# It runs from the clock port to the first buffer that branches, so every
+# sink lies behind it and the balance of the tree does not change. The
+# trunk is found by the tree's shape: the builder's names (clkbuf_1_... to
+# clkbuf_4_...) also mark buffers of single branches, of which R21a sized
+# three, and its earliest registers lay behind one of them.
 set trunk_master [[ord::get_db] findMaster $cts_root_buffer]
 set trunk 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_[1-4]_[0-9_]+_clk$} [$inst getName]] && [[$inst getMaster] getName] ne $cts_root_buffer} {
+set net [$block findNet clk]
+while {$net ne "NULL"} {
+  set loads [lsearch -all -inline -exact -not [$net getITerms] [$net getFirstOutput]]
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+  if {[[$inst getMaster] getName] ne $cts_root_buffer} {
     $inst swapMaster $trunk_master
     incr trunk
   }
+  set net [[$inst findITerm X] getNet]
 }
 puts "cts: $trunk trunk buffers sized to $cts_root_buffer"
 
