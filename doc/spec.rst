@@ -792,15 +792,19 @@ clock gates and the control clock gate, on Metal4 and Metal5. Leaf clusters
 have at most six sinks within a span of 150 um, which keeps the library's
 fanout limit of eight after the ECO adds its two flip-flops near the
 channel entries. Scan chains join the flops of one clock net in a row, so
-that few shift paths run between branches of the tree. Insertion
-delay must stay within 3.0 ns and skew within 0.6 ns at the slow and fast
-corners, macro clock pins included. The first four levels from the corner
-use the largest buffer, and clock nets are routed on Metal4 and Metal5.
-After routing the tree is evened out again on the extracted wires. The
-SRAMs sit behind no clock gate and come out of the tree early, so the
-routed ECO stage puts a buffer in front of each macro clock pin that the
-clock reaches before the earliest register at the slow corner, and another
-while it is still early.
+that few shift paths run between branches of the tree. Insertion delay must
+stay within 3.0 ns and skew within 0.6 ns at the slow and fast corners,
+macro clock pins included. The trunk, from the corner to the first buffer
+that branches, uses the largest buffer, and clock nets are routed on Metal4
+and Metal5. The banks close Metal4 over the bank field, so a clock net
+whose sinks lie in more than one channel gets a buffer at the west end of
+each channel, which drives that channel's sinks (the bank clock pins and
+the read registers), and the tree is built on to these buffers. After
+routing the tree is evened out again on the extracted wires. The SRAMs sit
+behind no clock gate and come out of the tree early, so the routed ECO
+stage puts a buffer in front of each macro clock pin that the clock reaches
+before the earliest register at the slow corner, and another while it is
+still early.
 
 10.8 Power grid
 ---------------
