@@ -57,6 +57,9 @@ R18e dd3a0a1     1      routed ECO     +0.207    0          +0.104   0         0
 R18f dd3a0a1+    1      routed ECO     +0.183    0          +0.099   n/a       0      6.437 mm2 die, 68% util    layout r18
 E5   3ce67ca     1      gce_eco ECO    +0.204    0          +0.104   n/a       0      6.437 mm2 die, 68% util    functional eco e5
 R19  d920ec6     4/2/1  bench          n/a       n/a        n/a      n/a       n/a    n/a                        lanes throughput
+R21a 6ca2032+    1      routed ECO     +0.196    0          +0.031   0         0      6.437 mm2 die, 68% util    clock tree r21
+R21b 1f3111a+    1      routed ECO     +0.196    0          +0.085   0         0      6.437 mm2 die, 68% util    clock tree r21
+R21c bec2063     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    clock tree r21
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -94,6 +97,10 @@ an edit of the record that was not committed as such); their slacks are
 the routed ECO stage's at the RC corners, R18a's to R18c with the
 constraints read before the SPEF, and from R18a on with the Liberty that
 sign-off reads. R18 is R18e. E5 is the ECO of ``gce_eco`` on R18.
+R21a to R21c are whole builds from the tree stage on the placement of
+R20, the current RTL with R18's flow, each with the change of its record
+over the one before (+: the code of the commit, with other comments).
+R21 is R21c.
 
 2 CI trial
 ==========
