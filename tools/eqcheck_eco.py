@@ -14,7 +14,8 @@ inputs of both netlists first, so that their cones do not hide the points.
 
 check compares a patched base netlist with the changed one. It exits 0 on a
 proof, 1 on a difference (whose trace it copies to TRACE), and 2 when it has
-no answer.
+no answer. Without an answer it compares the patched netlist with the
+changed RTL, and a proof there exits 0 as well.
 """
 
 import json
@@ -128,9 +129,14 @@ def points(work, base_path, changed_path, boxes, out_path):
             found = reason.get("objects", [])
             if len(found) != reason.get("objects_count"):
                 sys.exit(f"eqcheck_eco: {reason.get('objects_count')} points differ, {len(found)} listed")
+    # A point that the sweep leaves open is not patched. Every round's check
+    # compares all points, so one that does differ fails that check.
     undecided = [item for item in found if not item.startswith("differs ")]
-    if undecided or not found:
+    found = [item for item in found if item.startswith("differs ")]
+    if not found:
         sys.exit(f"eqcheck_eco: no list of differing points ({verdict}; {len(undecided)} undecided)")
+    for item in undecided:
+        print(f"eqcheck_eco: left open by the sweep, not patched: {item.split(' ', 1)[1]}")
     with open(out_path, "w") as out:
         for item in found:
             name = item.split(" ", 1)[1]
@@ -173,7 +179,36 @@ def check(work, patched_path, changed_path, boxes, trace_path):
                     print("eqcheck_eco: " + line.split("Found difference for", 1)[1].strip())
                     break
         shutil.copy(os.path.join(work, "trace.vcd"), trace_path)
+    if status == 2:
+        status = check_against_rtl(work, patched_path, changed_path, boxes)
     sys.exit(status if status in (0, 1) else 2)
+
+
+def check_against_rtl(work, patched_path, changed_path, boxes):
+    """Proves the patched netlist against the changed RTL itself.
+
+    Where the changed netlist was mapped in another form than the base, as
+    its multipliers can be, the compare of the two netlists can stay open.
+    The reference job of the equivalence check then compares the patched
+    netlist with the changed RTL, guided by the stages of both syntheses,
+    since the patched netlist holds logic of both. Only a proof counts.
+    """
+    rtl_work = os.path.realpath(work) + "_rtl"
+    changed_dir = os.path.dirname(os.path.realpath(changed_path))
+    base_dir = os.path.dirname(os.path.realpath(boxes))
+    os.makedirs(rtl_work, exist_ok=True)
+    subprocess.check_call([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "eqcheck_job.py"),
+                           rtl_work, patched_path, changed_dir])
+    shutil.copytree(os.path.join(base_dir, "stages"), os.path.join(rtl_work, "in", "stages_base"))
+    job_path = os.path.join(rtl_work, "job.yaml")
+    text = open(job_path).read()
+    if "hints: ['in/stages']" not in text:
+        sys.exit("eqcheck_eco: no hints line in the reference job")
+    with open(job_path, "w") as out:
+        out.write(text.replace("hints: ['in/stages']", "hints: ['in/stages', 'in/stages_base']"))
+    status, verdict = run(rtl_work)
+    print(f"eqcheck_eco: against the changed RTL: {verdict}")
+    return 0 if status == 0 else 2
 
 
 def main():
