@@ -206,6 +206,44 @@ foreach name $macro_clock_pins {
 puts "eco: $delay_buffers buffers in front of macro clock pins"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The placed repair may rebuild a port buffer into the logic behind it (R21:
+# pt_tready came to drive an and3 and an inverter directly), and sign-off
+# wants a buffer, inverter or delay cell between each port and the logic.
+# A port whose net meets any other cell, antenna diodes aside, gets a buffer
+# again, at the port. scan_en and scan_mode are held by case analysis, and
+# sign-off leaves them out.
+set port_buffer_cell sg13g2_buf_1
+set port_passive {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate* sg13g2_antennanp}
+set port_buffers 0
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$bterm getName] in {scan_en scan_mode}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set passive 0
+    foreach pattern $port_passive {
+      if {[string match $pattern $master]} { set passive 1 }
+    }
+    if {!$passive} { set logic 1 }
+  }
+  if {!$logic} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer_net
+  puts "eco: port [$bterm getName] had no buffer of its own; one is put back"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers put back"
+
+# ----------------------------------------------------------------------------
 # Timing and limits
 # ----------------------------------------------------------------------------
 
