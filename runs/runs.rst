@@ -57,9 +57,11 @@ R18e dd3a0a1     1      routed ECO     +0.207    0          +0.104   0         0
 R18f dd3a0a1+    1      routed ECO     +0.183    0          +0.099   n/a       0      6.437 mm2 die, 68% util    layout r18
 E5   3ce67ca     1      gce_eco ECO    +0.204    0          +0.104   n/a       0      6.437 mm2 die, 68% util    functional eco e5
 R19  d920ec6     4/2/1  bench          n/a       n/a        n/a      n/a       n/a    n/a                        lanes throughput
+R20  36e6070     1      routed ECO     +0.188    0          +0.094   0         0      6.437 mm2 die, 69% util    clock tree r21
 R21a 6ca2032+    1      routed ECO     +0.196    0          +0.031   0         0      6.437 mm2 die, 68% util    clock tree r21
 R21b 1f3111a+    1      routed ECO     +0.196    0          +0.085   0         0      6.437 mm2 die, 68% util    clock tree r21
 R21c bec2063     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    clock tree r21
+R22  dca0995     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    layout r22
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -100,7 +102,8 @@ sign-off reads. R18 is R18e. E5 is the ECO of ``gce_eco`` on R18.
 R21a to R21c are whole builds from the tree stage on the placement of
 R20, the current RTL with R18's flow, each with the change of its record
 over the one before (+: the code of the commit, with other comments).
-R21 is R21c.
+R21 is R21c. R22 is R21 with a port buffer put back in the routed ECO
+stage.
 
 2 CI trial
 ==========
