@@ -198,14 +198,7 @@ def check_against_rtl(work, patched_path, changed_path, boxes):
     base_dir = os.path.dirname(os.path.realpath(boxes))
     os.makedirs(rtl_work, exist_ok=True)
     subprocess.check_call([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "eqcheck_job.py"),
-                           rtl_work, patched_path, changed_dir])
-    shutil.copytree(os.path.join(base_dir, "stages"), os.path.join(rtl_work, "in", "stages_base"))
-    job_path = os.path.join(rtl_work, "job.yaml")
-    text = open(job_path).read()
-    if "hints: ['in/stages']" not in text:
-        sys.exit("eqcheck_eco: no hints line in the reference job")
-    with open(job_path, "w") as out:
-        out.write(text.replace("hints: ['in/stages']", "hints: ['in/stages', 'in/stages_base']"))
+                           rtl_work, patched_path, changed_dir, base_dir])
     status, verdict = run(rtl_work)
     print(f"eqcheck_eco: against the changed RTL: {verdict}")
     return 0 if status == 0 else 2

@@ -4,12 +4,14 @@
 # ============================================================================
 """Write DIR/job.yaml and copy the inputs into DIR/in for eqcheck.
 
-usage: eqcheck_job.py DIR NETLIST REFERENCE_DIR
+usage: eqcheck_job.py DIR NETLIST REFERENCE_DIR [HINT_DIR]
 
 NETLIST is the synthesized, placed or routed netlist. REFERENCE_DIR is the
 synthesis folder with ref.v, ref.v.boxes, findings.txt and stages/. The
 netlist copy loses its scan outputs, as the reference does, and the scan
-enable is held low, so the check compares the functional mode.
+enable is held low, so the check compares the functional mode. HINT_DIR is
+another synthesis folder whose stages/ guide the search too, for a netlist
+that holds logic of both syntheses, such as an ECO's.
 """
 
 import os
@@ -25,7 +27,7 @@ LIBERTY = [
 ]
 
 THREADS = int(os.environ.get("EQCHECK_THREADS", "4"))
-BUDGET_S = 1200
+BUDGET_S = 2400
 
 # Findings of the reference that leave a value open in the RTL
 OPEN_VALUE_KINDS = ("x", "undriven", "full_case", "parallel_case")
@@ -47,9 +49,10 @@ def open_values(findings):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__.strip())
     work, netlist, reference_dir = (os.path.realpath(p) for p in sys.argv[1:4])
+    hint_dir = os.path.realpath(sys.argv[4]) if len(sys.argv) == 5 else None
     inputs = os.path.join(work, "in")
     shutil.rmtree(inputs, ignore_errors=True)
     os.makedirs(inputs)
@@ -58,6 +61,10 @@ def main():
     shutil.copy(os.path.join(reference_dir, "ref.v"), inputs)
     shutil.copy(os.path.join(reference_dir, "ref.v.boxes"), inputs)
     shutil.copytree(os.path.join(reference_dir, "stages"), os.path.join(inputs, "stages"))
+    hints = ["in/stages"]
+    if hint_dir:
+        shutil.copytree(os.path.join(hint_dir, "stages"), os.path.join(inputs, "stages_more"))
+        hints.append("in/stages_more")
     with open(netlist) as source, open(os.path.join(inputs, "net.v"), "w") as copy:
         copy.write(without_scan_out(source.read()))
 
@@ -90,7 +97,7 @@ def main():
         "reset: {rst_n: 0, ctl_rst_n: 0, ctl_phase: 1}",
         "reset_cycles: 8",
         "constants: {scan_en: 0}",
-        "hints: ['in/stages']",
+        "hints: [" + ", ".join(f"'{hint}'" for hint in hints) + "]",
         f"threads: {THREADS}",
         f"budget_wall_s: {BUDGET_S}",
         "report_json: 'report.json'",

@@ -31,10 +31,10 @@ LAYOUT_HOOKS_FILE := tools/layout_hooks.tcl
 export LAYOUT_HOOKS := $(abspath $(LAYOUT_HOOKS_FILE))
 layout = $(LAYOUT_TOOL) -exit -no_splash $(1) > $(2) 2>&1
 
-# Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR)
+# Equivalence check: $(call equivalence,DIR,NETLIST,REFERENCE_DIR[,HINT_DIR])
 EQUIV_INPUTS := tools/eqcheck_job.py tools/tools.mk
 EQUIV_LOG    := eqcheck.log
-equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) && \
+equivalence = python3 tools/eqcheck_job.py $(1) $(2) $(3) $(4) && \
               cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
 
 # Changed compare points of the functional ECO, and the check of a patched
