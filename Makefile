@@ -578,12 +578,13 @@ grid_frozen_bad:
 	@rm -f $(ECO_LAYOUT)/grid_frozen_bad.def
 
 # The routed netlist of the changed revision against its own RTL. Only a
-# proof passes.
+# proof passes. The netlist holds the base's synthesis beside the patch, so
+# the stages of both syntheses guide the search.
 ECO_EQUIV := $(BUILD)/eco_equivalence
 
 equivalence_eco: synth_eco
 	@mkdir -p $(ECO_EQUIV)
-	@if ( $(call equivalence,$$(realpath $(BUILD))/eco_equivalence,$(ECO_LAYOUT)/11_eco.v,$(ECO_SYNTH)) ); then \
+	@if ( $(call equivalence,$$(realpath $(BUILD))/eco_equivalence,$(ECO_LAYOUT)/11_eco.v,$(ECO_SYNTH),$(SYNTH)) ); then \
 	  echo "equivalence_eco: proved"; \
 	else \
 	  tail -n 4 $(ECO_EQUIV)/$(EQUIV_LOG); echo "equivalence_eco: FAIL, not proved"; exit 1; \
