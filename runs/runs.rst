@@ -62,6 +62,7 @@ R21a 6ca2032+    1      routed ECO     +0.196    0          +0.031   0         0
 R21b 1f3111a+    1      routed ECO     +0.196    0          +0.085   0         0      6.437 mm2 die, 68% util    clock tree r21
 R21c bec2063     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    clock tree r21
 R22  dca0995     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    layout r22
+E6   a87ce0a     1      gce_eco ECO    +0.174    0          +0.089   n/a       0      6.437 mm2 die, 68% util    functional eco e6
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -103,7 +104,7 @@ R21a to R21c are whole builds from the tree stage on the placement of
 R20, the current RTL with R18's flow, each with the change of its record
 over the one before (+: the code of the commit, with other comments).
 R21 is R21c. R22 is R21 with a port buffer put back in the routed ECO
-stage.
+stage, and E6 the ECO of ``gce_eco`` on R22.
 
 2 CI trial
 ==========
