@@ -27,12 +27,8 @@ differs only in its stall (its clock gate enables and valid bits). The
 compare of the two netlists therefore could not decide 22 points of that
 stage, in its sweep for changed points (18 of ``u_radial.scale`` and 4 of
 ``u_radial.term1``) and in the check of the last round of each level (the
-18 scale points, after 600 s):
-
-.. code-block:: text
-
-   eqcheck_eco: no list of differing points (INCONCLUSIVE (exit 2): points-left under
-     the pairs that names give, 777 compare points seem to differ and 22 are not decided)
+18 scale points, after 600 s). The sweep ended without an answer, with
+777 compare points found to differ and 22 undecided.
 
 A second sweep with 10 threads and 1,500 s left the same 22 points open,
 and the sweep refuses hints. The equivalence scripts (``tools/``, commit
