@@ -13,10 +13,15 @@ patience = 3
 [vars]
 base = "build/flow"
 
-# The synthesized netlist is that of the changed RTL, which the ECO netlist
-# is proved against.
+# The synthesized netlist of the changed revision, which the routed one is
+# compared with: the base's synthesized netlist with the ECO search's patch
+# at that level (make synth_eco_patched), proved equal to the changed RTL by
+# make equivalence_eco_synth. A new synthesis of the changed RTL builds the
+# radial stage's products in another form than the base's, which the routed
+# netlist keeps, and the compare left 37 of their registers undecided (run
+# S18, runs/signoff_s17.rst).
 [files]
-synth = "build/eco/synth/gce.v"
+synth = "build/eco/patched/gce.v"
 def   = "build/eco_layout/11_eco.def"
 gds   = "build/eco_layout/gce.gds"
 
