@@ -15,7 +15,8 @@ E6 is the ECO of ``gce_eco`` run by its script on the routed base R22
 both changed since E5, so ``make synth_eco eco_search`` searched the
 netlist patch anew, from an empty trace folder, and wrote
 ``eco/gce_eco_netlist.txt`` (commit a87ce0a). ``make eco_layout`` applied
-it to R22, and ``make eco_checks`` ran the ten own checks.
+it to R22, and ``make eco_checks`` ran the own checks (ten, and an
+eleventh since S18, section 4).
 
 2 The search
 ============
@@ -61,7 +62,7 @@ The patch of E5, which names R18's base, stays in
 The layout stage met its targets in its first round: setup +0.174 ns and
 hold +0.089 ns at the flow's RC corners, no slew or load over its limit
 and no wiring fault. The patch's two registers joined scan chains 10 and
-11. The ten checks of ``make eco_checks`` gave the results of the
+11. The checks of ``make eco_checks`` gave the results of the
 following table.
 
 ==========================  ======  =================================================
@@ -76,6 +77,9 @@ Check                       Result  Note
 ``equivalence_eco``         pass    the routed netlist proved equal to the changed
                                     RTL (about 1,120 s, with the stages of both
                                     syntheses as hints)
+``equivalence_eco_synth``   pass    the patched synthesized netlist proved equal to
+                                    the changed RTL (2,089 s; added after S18,
+                                    section 4)
 ``scan_shift_eco``          pass    16 chains
 ``reset_x_eco``             pass    no control output unknown after reset
 ``route_check_eco``         pass    setup +0.174 ns, hold +0.089 ns
@@ -104,4 +108,14 @@ the plan stays listed.
 4 Sign-off
 ==========
 
-The sign-off run of ``gce_eco`` on E6 is S18 (``runs/signoff_s17.rst``).
+The first whole sign-off run of ``gce_eco`` on E6, S18, ended its equiv
+group with 37 registers of the radial stage undecided: it compared the
+routed netlist with the new synthesis of the changed RTL, whose products
+there have another form than the base's, which the routed netlist keeps
+(section 2). The search's patch of the base's synthesized netlist (round
+3 of the synthesis level in section 2) is now committed as
+``eco/gce_eco_synth_patch.txt`` and applied by ``make synth_eco_patched``;
+that netlist is ``files.synth`` of ``gce_eco``, and ``make
+equivalence_eco_synth`` proves it equal to the changed RTL (2,089 s, run
+beside S18). It is the eleventh check of ``make eco_checks``. The sign-off
+runs S18 and S19 are given in ``runs/signoff_s17.rst``.
