@@ -25,8 +25,8 @@ figure names the run that gave it. R22 is the routed layout of the base
 revision and S17 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
 and scan chain list of R22, and the power and drop figures from the report
-of S17. The changed revision's layout is E6, which has no whole sign-off
-run yet (section 9). The last release, 1.1 (commit bb1dadc), has the
+of S17. The changed revision's layout is E6, and S19 the sign-off run on
+it, which ended with SIGNOFF PASS (section 9). The last release, 1.1 (commit bb1dadc), has the
 layouts R17 and E4, whose figures stand in the notes of that commit.
 
 2 Views
@@ -386,10 +386,9 @@ same target from the layout of that script, which also checks that its
 abstract keeps every pin of ``gce`` with the same shapes. On R22 the
 change is ECO run E6, made from a committed netlist patch. It adds 67
 cells and removes 1, moves none, and its routed netlist is proved equal
-to the changed RTL. It has had no whole sign-off run: its figures are
-those of the flow at the RC corners (setup +0.174 ns, hold +0.089 ns) and
-of sign-off runs of some groups (size, placement, frozen, structure, antenna, crossings, electrical,
-slack and power pass). Its two flip-flops sit on
-an early clock leaf, so its clock skew is 0.526 ns at the slow corner,
-within the 0.6 ns limit. The figures above, which name R22 and S17, are
+to the changed RTL. Sign-off run S19 gave SIGNOFF PASS on E6, with setup
+slack +0.209 ns, hold slack +0.100 ns and 85.32 mW on the workload. Its
+two flip-flops sit on an early clock leaf, so its clock skew is 0.526 ns
+at the slow corner by the clock report (0.499 ns in S19), within the
+0.6 ns limit. The figures above, which name R22 and S17, are
 those of the base revision.

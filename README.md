@@ -13,19 +13,16 @@ grid loads use AXI4-Lite at half the core clock.
 
 ## Status
 
-**Main builds layout R22 and its ECO E6. `gce` is signed off on R22;
-`gce_eco` is not yet signed off on E6, and main is not a release.** Sign-off
-run S17 gave **SIGNOFF PASS** for `gce` on R22 (29 groups, 9,107 s) with an
-empty `signoff/pending`. The whole run of `gce_eco` on E6 (S18) was started
-beside S17's last group and ended by the kernel for memory, and the machine
-had no 2 h 10 min left for it alone, so only some of its groups have run on
-E6 (`runs/signoff_s17.rst`). No release run in a clean clone has been made
-of main, so release 1.1 (commit bb1dadc, layouts R17 and E4, release runs
-S15 and S16, `runs/release_1_1.rst`) stays the last release, and release
-1.0 (commit c930de9, R16) the one before. The figures of this README are
-those of the sources of commit 1b6e79c: the layouts R22 and E6 that
-`make` builds from them, S17 and the runs of some groups on E6, and the
-records named.
+**Main builds layout R22 and its ECO E6, and both revisions are signed
+off on them; main is not a release.** Sign-off run S17 gave **SIGNOFF
+PASS** for `gce` on R22 (29 groups, 9,107 s) and S19 **SIGNOFF PASS** for
+`gce_eco` on E6 (30 groups, 7,550 s), both with an empty
+`signoff/pending` (`runs/signoff_s17.rst`). No release run in a clean
+clone has been made of main, so release 1.1 (commit bb1dadc, layouts R17
+and E4, release runs S15 and S16, `runs/release_1_1.rst`) stays the last
+release, and release 1.0 (commit c930de9, R16) the one before. The figures
+of this README are those of the sources of commit 66225db: the layouts R22
+and E6 that `make` builds from them, S17, S19 and the records named.
 
 Three faults of the RTL of release 1.1 are repaired, each with a testbench
 run that failed on the old RTL and passes now
@@ -56,6 +53,11 @@ The changed revision `gce_eco` (specification section 11) is a patch in
 `eco/`, and its scripted ECO on the routed R22 database is run E6
 (`runs/functional_eco_e6.rst`): a netlist patch searched on R22 and
 committed in `eco/`, applied and repaired in rounds on the routed wires.
+Sign-off compares E6's routed netlist with the base's synthesized netlist
+patched at that level by the same search (committed too), which is
+proved equal to the changed RTL; a new synthesis of the changed RTL
+builds the radial stage's products in another form, and S18, which
+compared with it, left 37 of those registers undecided.
 The netlist patch of E5, which applies only to layout R18, stays in
 `eco/previous/gce_eco_netlist_r18.txt`, outside the build and CI; it runs
 at commit 3551fba (`make eco_layout` there).
@@ -65,34 +67,34 @@ following table.
 
 | Target | Limit | `gce` (R22) | `gce_eco` (E6) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | not signed off on E6: no whole run (the one started was ended for memory beside S17); in runs of some groups, lock, design, size, structure, placement, frozen, antenna, crossings, electrical, slack and power pass on E6, and clocks, equiv, macros, corners and parasitics had not ended at this commit | S17; S18a, S18b (`--only`) |
-| ECO cells | at most 150 added or moved | n/a | 67 added, 0 moved, 1 removed; proved equal to the changed RTL | E6 `make eco_checks` |
-| Frozen base | macros, clock tree, pins, outline, TopMetal1 grid | n/a | 8 of 8 unchanged beyond the except list (1 placement, 2 clock sinks); VDD and VSS wiring equal to the base's on every layer | S18a; E6 `make eco_checks` (`grid_frozen`) |
-| Core clock, slow corner, routed | 7.5 ns, setup met | +0.217 ns | met (slack group, 36 of 36) (+0.174 ns at the flow's RC corners) | S17; S18a; E6 |
-| Hold | met at every corner | +0.100 ns | met (slack group) (+0.089 ns at the flow's RC corners) | S17; S18a; E6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | no pin over (19 of 19) | S17; S18a |
-| DRC, LVS | clean | pass, pass (721,108 instances) | not run on E6 | S17 (590 rules of the kit's deck; its extra rules and density not run, `runs/drc_full_deck.rst`) |
-| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.124% VDD, 0.121% VSS | not run on E6 | S17 (static) |
-| Routing check, antennas | clean | pass, pass | route check pass (no wiring fault); antennas pass | S17; E6 `make route_check_eco`; S18b |
-| RTL match, gate simulation | pass | pass, 24 of 24 | not run on E6 | S17 |
-| Equivalence of the routed netlist | proved | proved | proved | R22 `make equivalence`, E6 `make equivalence_eco` |
-| Power on the workload | reported | 85.24 mW | power group passes; its figure was not read out | S17; S18a (typical corner) |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250; at four lanes 952 to 992 per 1,000 cycles in all (950 needed) | 250 at one lane | S17; `make sim_lanes`; `make sim_eco` |
-| Coverage | 90% lines and branches | 99.888% lines, 99.831% branches | not run on E6 | S17 |
-| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | not run on E6 | S17; survivors in `runs/mutant_survivors.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups | SIGNOFF PASS, 30 groups | S17; S19 |
+| ECO cells | at most 150 added or moved | n/a | 67 added, 0 moved, 1 removed; proved equal to the changed RTL | S19; E6 `make eco_checks` |
+| Frozen base | macros, clock tree, pins, outline, TopMetal1 grid | n/a | 8 of 8 unchanged beyond the except list (1 placement, 2 clock sinks); VDD and VSS wiring equal to the base's on every layer | S19; E6 `make eco_checks` (`grid_frozen`) |
+| Core clock, slow corner, routed | 7.5 ns, setup met | +0.217 ns | +0.209 ns | S17; S19 |
+| Hold | met at every corner | +0.100 ns | +0.100 ns | S17; S19 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over (19 of 19) | no pin over (19 of 19) | S17; S19 |
+| DRC, LVS | clean | pass, pass (721,108 instances) | pass, pass (720,946 instances) | S17, S19 (the kit's main deck; its extra rules and density not run, `runs/drc_full_deck.rst`) |
+| IR drop, fed at the SoC's strap crossings | 3% per rail | 0.124% VDD, 0.121% VSS | 0.124% VDD, 0.121% VSS | S17, S19 (static) |
+| Routing check, antennas | clean | pass, pass | pass, pass | S17; S19; E6 `make route_check_eco` |
+| RTL match, gate simulation | pass | pass, 24 of 24 | pass, 24 of 24 | S17; S19 |
+| Equivalence of the routed netlist | proved | proved | proved, with the synthesized netlist that sign-off reads (equiv) and with the changed RTL; that netlist is proved equal to the changed RTL | S17, S19; R22 `make equivalence`, E6 `make equivalence_eco`, `make equivalence_eco_synth` |
+| Power on the workload | reported | 85.24 mW | 85.32 mW | S17; S19 (typical corner) |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250; at four lanes 952 to 992 per 1,000 cycles in all (950 needed) | 250 at one lane | S17; S19; `make sim_lanes`; `make sim_eco` |
+| Coverage | 90% lines and branches | 99.888% lines, 99.831% branches | 99.888% lines, 99.005% branches | S17; S19 |
+| Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | S17; S19; survivors in `runs/mutant_survivors.rst` |
 | Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,497 cells; 184,351 and 261,610 at 2 and 4 lanes on the RTL of d920ec6) | LANES = 1 | `runs/lanes_throughput.rst` |
-| Cells after synthesis | about 100,000 | 145,479 (27,002 flip-flops) | 146,118 | S17; `make synth_eco` |
+| Cells after synthesis | about 100,000 | 145,479 (27,002 flip-flops) | 145,537 in the patched synthesized netlist (27,004 flip-flops); 146,118 in a new synthesis of the changed RTL | S17; S19; `make synth_eco` |
 | Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.982 mm2 at placement | n/a | R22 `make check_floorplan` |
-| Die area | <= 7 mm2 and the outline of the freeze (6,437,042 um2), 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um), 68.3% used | the same outline | S17 |
+| Die area | <= 7 mm2 and the outline of the freeze (6,437,042 um2), 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um), 68.3% used | the same outline, 68.3% used | S17; S19 |
 | Global route before detailed routing | no overflow | 0 gcell edges over their tracks | routed incrementally, 0 router violations | R22, E6 |
 | Local density at channel entries | <= 60% | densest window 53.6% | n/a | R22 `make check_floorplan` |
 | Local density along the front stages | <= 60% | 0 of 561 windows over, densest 59.9% | n/a | R22 `make check_floorplan` |
 | Scan | 16 chains, lengths within one, shift through every chain | 16 chains of 1,687 and 1,688, all pass | new flops in chains 10 and 11, all pass | R22 `make scan_shift`, E6 `make scan_shift_eco` |
 | Reset | no control output unknown after reset | none on the RTL and the routed netlist | none | R22 `make reset_x`, E6 `make reset_x_eco` |
 | Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.475 / 1.197 ns | 2.478 / 1.197 ns | R22 `make clock_report`, E6 `make clock_report_eco` |
-| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.255 / 0.180 ns | 0.526 / 0.257 ns (over the plan at the slow corner: the ECO's two flip-flops sit on an early leaf, `runs/functional_eco_e6.rst`) | R22 `make clock_report`, E6 `make clock_report_eco` |
+| Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.255 / 0.180 ns | 0.526 / 0.257 ns (over the plan at the slow corner: the ECO's two flip-flops sit on an early leaf, `runs/functional_eco_e6.rst`); sign-off's figure 0.499 ns | R22 `make clock_report`, E6 `make clock_report_eco`; S19 |
 | Hand-off views | every view written and held to the layout | all pass | all pass, pins held to those of `gce` | R22 `make views`, E6 `make views_eco` |
-| CI | aims at 30 minutes, at most 180 | not yet run on this commit; the last trial, a clean clone of e8083f3 (R18), passed all 14 steps in 948 s | | `.ci/run` |
+| CI | aims at 30 minutes, at most 180 | not yet run on this commit; CI passed on a clean checkout of 6aae7cb (R22) in 1,337 s | | `.ci/run` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
@@ -103,38 +105,34 @@ with SIGNOFF PASS of both revisions in release runs on layouts rebuilt in
 a clean clone, the RTL repair of writes lost in a control reset and of
 the source beat taken in the core's block cycle and the lane-count sizing
 that gives LANES/4 points per cycle at every accepted lane count, with
-their tests, and SIGNOFF PASS of `gce` on R22 (S17). The interface and the
+their tests, and SIGNOFF PASS of `gce` on R22 (S17) and of `gce_eco` on
+E6 (S19). The interface and the
 specification now say what the RTL does where a reader had to guess
 (partial GRID_DATA strobes, GRID_INDEX wrap, STATUS.IDLE, the load window
 in a core reset, COMMIT_PENDING and GRID_BUSY in a core reset, event
 latencies, and the block cycle as the edge that drops a request).
-
-Open: the whole sign-off of `gce_eco` on E6 (S18), which the RTL repair
-needs before it is signed off in both revisions. E6 passes its ten own
-checks, and its groups run so far pass (table above). The run needs about
-2 h 10 min and up to 42 GB, alone on the machine.
 
 Open: the kit's extra design rules on the release GDS of release 1.1's
 `gce` (`runs/drc_full_deck.rst`). On that GDS (run D2) the main deck and
 four of the six parts of the extra rules ended with no marker; the part of
 the front-end and well rules was killed for memory beside layout runs, and
 the latch-up part `LU.c` was stopped after 2 h 26 min. It needs about
-3.5 h alone on the machine, which this work's sign-off runs did not leave.
+3.5 h alone on the machine, which the sign-off runs did not leave.
 `gce_eco`'s release GDS passed (run D3, 12,555 s). The extra rules have
 not run on R22 or E6. The density rules stay out: the block is not a
 filled chip.
 
-Open: release 1.2, the area and power recovery. R22 meets that work's own
-targets in S17 and its own reports: 2,229 hold buffers against R17's
+Open: release 1.2, the area and power recovery. R22 meets that work's
+own targets in S17 and its own reports: 2,229 hold buffers against R17's
 29,220, 3.230 mm2 of standard cells (R17: 3.443), 68.3% utilization
 (71.7%), 85.24 mW (86.55), setup +0.217 ns and hold +0.100 ns at sign-off,
 2.475 ns of clock insertion and 0.255 ns of skew at the slow corner, no
 gcell edge over its tracks and no router violation. E6 misses the skew aim
-of 0.4 ns at the slow corner (0.526 ns, `runs/functional_eco_e6.rst`).
-Not done: the whole sign-off of `gce_eco` on E6, the release runs in a
-clean clone, and
-the reordering of the scan chains by clock leaf after the tree, which the
-account of R17 does not show as a cause (section 5 of the R18 record).
+of 0.4 ns at the slow corner (0.526 ns by the own clock report, 0.499 ns
+by S19, `runs/functional_eco_e6.rst`). Not done: the release runs in a
+clean clone, and the reordering of the scan chains by clock leaf after
+the tree, which the account of R17 does not show as a cause (section 5 of
+the R18 record).
 
 Noted, not changed: synthesis reads the kit's standard-cell Liberty
 (revision 0.1.4), the layout the flow platform's copy (revision 0.1.3),
@@ -149,7 +147,12 @@ passes with 2 corrections per 1,000 cycles in hand, and four lanes take
 nor four lanes has been laid out. A net on a cell that the repair only
 resizes keeps its wires until the wiring check names it. The survivors of
 the mutation draws are argued in `runs/mutant_survivors.rst`, backed by
-scratch checks over the testbench runs, not by formal proofs.
+scratch checks over the testbench runs, not by formal proofs. No run
+reaches the source port's skid register refill (`rtl/gce_src_in.sv`,
+lines 52 and 53) now that the port refuses beats from the block cycle on,
+and in `gce_eco` the sign-off bench, at one lane, never takes the hold arm
+of the stall in five stage registers, which the changed revision's own
+runs at four lanes do take (`runs/signoff_s17.rst`).
 
 The tools and which runs each step are in `tools/`.
 
@@ -162,10 +165,10 @@ The tools and which runs each step are in `tools/`.
 | `constraints/` | SDC by mode (`func`, `shift`), and the control bus constraints for the SoC's top |
 | `flow/` | layout stage scripts (OpenROAD commands) |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their notes |
-| `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points, the views check, the ECO's patch search, cell count and supply wiring check, the timing models' port times |
+| `scripts/` | the floorplan and scan check, the scan shift run, the supply feed points, the views check, the ECO's patch search and the application of a committed patch to a netlist, cell count and supply wiring check, the timing models' port times |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
-| `eco/` | the changed revision `gce_eco`: its RTL patch, its list of runs, and the committed netlist patch that its ECO applies (generated by `make eco_search`) |
+| `eco/` | the changed revision `gce_eco`: its RTL patch, its list of runs, the committed netlist patch that its ECO applies to the routed base, and the one of the base's synthesized netlist that gives sign-off's synthesized netlist of `gce_eco` (both generated by `make eco_search`) |
 | `runs/` | run table and run records |
 
 ## Building and testing
@@ -183,6 +186,7 @@ sign-off.
     make views_eco  # those of gce_eco under build/views/gce_eco
     make eco_layout # the ECO of gce_eco: the committed netlist patch applied to the routed base in build/flow
     make eco_checks # its cell count, supply wiring, equivalence and own checks
+    make synth_eco_patched  # the base's synthesized netlist with the committed patch: sign-off's synthesized netlist of gce_eco
     make eco_search # the netlist patch searched again, when the changed RTL or the base netlist changes
     make hold_account  # the routed layout's hold buffers by class of path (POWER_TABLE=... for the workload's power)
     make correlate SIGNOFF_RUN=build/signoff/NAME  # every endpoint's slack in the flow against that sign-off run's
