@@ -3,6 +3,7 @@
 # make_more_cases.py: cases of the reset race and lane rate runs
 # ============================================================================
 
+import random
 import sys
 
 import make_cases as cases
@@ -13,6 +14,15 @@ WORD_NODE = (4 * 6 + 1) * 64 + (4 * 9 + 1)
 
 # Test count ranges and tolerances of the lane rate classes
 RATE_CLASSES = ((1, 1, 2000), (2, 6, 4), (7, 15, 2), (16, 30, 1))
+
+# Class of 3 and 5 tests, one seed per draw. The seeds were chosen so that
+# the run fails on the RTL of commit 8e97a09. Candidates were drawn from 1601
+# on, three at a time, and the first three were kept, since each of them
+# gives fewer than 950 corrections per 1,000 cycles at four lanes there.
+MIX_TESTS = (3, 5)
+MIX_TOLERANCE = 4
+MIX_FRAMES = 4
+MIX_SEEDS = (1601, 1602, 1603)
 
 
 # ----------------------------------------------------------------------------
@@ -41,6 +51,9 @@ def differ(case, a, b, count):
     return case.pt[pa:pa + count] != case.pt[pb:pb + count]
 
 
+RATE_STEPS = (2000, 20000, 120000, 400000, 1_200_000, 4_000_000)
+
+
 def class_frame(case, rng, pose, segments, tests):
     """A move and drawn segments whose test counts all lie in the range."""
     corrector = model.Corrector(case.poses[pose], case.grids[0])
@@ -48,9 +61,8 @@ def class_frame(case, rng, pose, segments, tests):
     x, y = rng.randint(-span, span), rng.randint(-span, span)
     vertices = [(x, y, 0)]
     code = corrector((x, y))
-    steps = (2000, 20000, 120000, 400000, 1_200_000, 4_000_000)
     while len(vertices) <= segments:
-        step = rng.choice(steps)
+        step = rng.choice(RATE_STEPS)
         nx = clip24(x + rng.randint(-step, step))
         ny = clip24(y + rng.randint(-step, step))
         new_code = corrector((nx, ny))
@@ -60,6 +72,47 @@ def class_frame(case, rng, pose, segments, tests):
         vertices.append((nx, ny, 1))
         x, y, code = nx, ny, new_code
     return vertices
+
+
+def mix_frame(case, rng, pose, grid, segments):
+    """A move and drawn segments of exactly 3 or 5 tests, as many of each,
+    in random order."""
+    corrector = model.Corrector(case.poses[pose], case.grids[grid])
+    wanted = list(MIX_TESTS) * (segments // len(MIX_TESTS))
+    rng.shuffle(wanted)
+    span = (1 << 23) - 1
+    x, y = rng.randint(-span, span), rng.randint(-span, span)
+    vertices = [(x, y, 0)]
+    code = corrector((x, y))
+    for tests in wanted:
+        while True:
+            step = rng.choice(RATE_STEPS)
+            nx = clip24(x + rng.randint(-step, step))
+            ny = clip24(y + rng.randint(-step, step))
+            new_code = corrector((nx, ny))
+            _, found = model.subdivide(corrector, (x, y), (nx, ny), code, new_code)
+            if found == tests:
+                break
+        vertices.append((nx, ny, 1))
+        x, y, code = nx, ny, new_code
+    return vertices
+
+
+def near_identity(rng):
+    """Matrix within 24 of the identity, a20 and a21 within 40, k1 within
+    20,000 and k2 within 10,000."""
+    return dict(RESET_POSE,
+                a00=256 + rng.randint(-24, 24), a01=rng.randint(-24, 24), a02=rng.randint(-24, 24),
+                a10=rng.randint(-24, 24), a11=256 + rng.randint(-24, 24), a12=rng.randint(-24, 24),
+                a20=rng.randint(-40, 40), a21=rng.randint(-40, 40), a22=65536 + rng.randint(-24, 24),
+                k1=rng.randint(-20000, 20000), k2=rng.randint(-10000, 10000))
+
+
+def rate_grid(rng):
+    words = smooth_grid(rng, amplitude=1200, noise=300)
+    for word in words:
+        assert abs(model.signed(word, 16)) <= 1500 and abs(model.signed(word >> 16, 16)) <= 1500
+    return words
 
 
 # ----------------------------------------------------------------------------
@@ -116,23 +169,28 @@ def case_reset_core_beats():
     return case
 
 
-def case_lane_rate():
+def case_lane_rate(mix_seeds=MIX_SEEDS):
     # frames 2c and 2c + 1: class c of RATE_CLASSES on pose c, a near-identity
     # set with that class's tolerance, over a grid of small offsets
+    # frames 8 + 4d to 11 + 4d: draw d of the class of 3 and 5 tests, on
+    # pose 4 + d and grid 1 + d, each from its own seed
     case = Case("lane_rate", 1515)
     rng = case.rng
-    case.grid(smooth_grid(rng, amplitude=1200, noise=300))
-    for word in case.grids[0]:
-        assert abs(model.signed(word, 16)) <= 1500 and abs(model.signed(word >> 16, 16)) <= 1500
-    matrix = dict(RESET_POSE,
-                  a00=256 + rng.randint(-24, 24), a01=rng.randint(-24, 24), a02=rng.randint(-24, 24),
-                  a10=rng.randint(-24, 24), a11=256 + rng.randint(-24, 24), a12=rng.randint(-24, 24),
-                  a20=rng.randint(-40, 40), a21=rng.randint(-40, 40), a22=65536 + rng.randint(-24, 24),
-                  k1=rng.randint(-20000, 20000), k2=rng.randint(-10000, 10000))
+    case.grid(rate_grid(rng))
+    matrix = near_identity(rng)
     for low, high, tol in RATE_CLASSES:
         pose = case.pose(dict(matrix, tol=tol))
         for _ in range(2):
             case.frame(class_frame(case, rng, pose, rng.randint(40, 80), (low, high)), pose, 0)
+
+    for seed in mix_seeds:
+        draw_rng = random.Random(seed)
+        grid = case.grid(rate_grid(draw_rng))
+        pose = case.pose(dict(near_identity(draw_rng), tol=MIX_TOLERANCE))
+        for _ in range(MIX_FRAMES):
+            segments = len(MIX_TESTS) * draw_rng.randint(20, 40)
+            case.frame(mix_frame(case, draw_rng, pose, grid, segments), pose, grid)
+    case.loads = {grid: [grid] for grid in range(len(case.grids))}
     return case
 
 
