@@ -2244,19 +2244,50 @@ module gce_tb;
 
   localparam int RATE_WARM_UP = 3000;
   localparam int RATE_SPAN    = 30000;
+  localparam int RATE_CLASSES = 4;
+  localparam int MIX_DRAWS    = 3;
+  localparam int MIX_FRAMES   = 4;
 
-  // Frames 2c and 2c + 1 on pose c form class c. Each class gets enough
-  // frames to keep a full-rate engine busy past the end of its span.
-  task automatic test_lane_rate();
-    logic [31:0] lanes;
+  // Sends frames first to first + count - 1 in turn until a full-rate engine
+  // has work past the end of the span, and measures the span.
+  task automatic rate_span(input string label, input int first, input int count,
+                           input logic [31:0] lanes, inout int slow);
     logic [31:0] count0;
     logic [31:0] count1;
     longint cycle0;
     longint cycle1;
     longint needed;
     longint queued;
+    longint tenths;
+
+    needed = longint'(RATE_WARM_UP + RATE_SPAN + 4000) * lanes / 4;
+    queued = 0;
+    for (int k = 0; queued < needed; k++) begin
+      send_frame(first + k % count);
+      queued += f_corr(first + k % count);
+    end
+
+    ticks(RATE_WARM_UP);
+    read_reg(CORR_COUNT_ADDR, count0);
+    cycle0 = cycle;
+    ticks(RATE_SPAN);
+    read_reg(CORR_COUNT_ADDR, count1);
+    cycle1 = cycle;
+
+    tenths = longint'(count1 - count0) * 10000 / (cycle1 - cycle0);
+    $display("%s: %0d.%0d corrections per 1,000 cycles at %0d lanes, %0d.%0d required",
+             label, tenths / 10, tenths % 10, lanes, lanes * 950 / 4, lanes * 9500 / 4 % 10);
+    if (longint'(count1 - count0) * 400 < 95 * longint'(lanes) * (cycle1 - cycle0)) slow++;
+    wait_frames();
+    check_counts();
+  endtask
+
+  // Frames 2c and 2c + 1 on pose c form class c. Draw d of the class of 3
+  // and 5 tests has frames 8 + 4d to 11 + 4d, pose 4 + d and grid 1 + d.
+  task automatic test_lane_rate();
+    logic [31:0] lanes;
     int slow;
-    string classes [4] = '{"1 test", "2 to 6 tests", "7 to 15 tests", "16 to 30 tests"};
+    string classes [RATE_CLASSES] = '{"1 test", "2 to 6 tests", "7 to 15 tests", "16 to 30 tests"};
 
     read_reg(LANES_ADDR, lanes);
     if (!(lanes inside {32'd1, 32'd2, 32'd4})) fail($sformatf("LANES reads %0d, expected 1, 2 or 4", lanes));
@@ -2266,30 +2297,23 @@ module gce_tb;
     staged = STAGE_RESET;
     ready_mode = READY_ON;
     src_gap_percent = 0;
-
     slow = 0;
-    for (int c = 0; c < 4; c++) begin
+
+    for (int c = 0; c < RATE_CLASSES; c++) begin
       commit_and_wait(c);
-      needed = longint'(RATE_WARM_UP + RATE_SPAN + 4000) * lanes / 4;
-      queued = 0;
-      for (int k = 0; queued < needed; k++) begin
-        send_frame(2 * c + k % 2);
-        queued += f_corr(2 * c + k % 2);
-      end
-      ticks(RATE_WARM_UP);
-      read_reg(CORR_COUNT_ADDR, count0);
-      cycle0 = cycle;
-      ticks(RATE_SPAN);
-      read_reg(CORR_COUNT_ADDR, count1);
-      cycle1 = cycle;
-      $display("class %0d (%s): %0d corrections per 1,000 cycles at %0d lanes, %0d required",
-               c + 1, classes[c], longint'(count1 - count0) * 1000 / (cycle1 - cycle0), lanes,
-               longint'(lanes) * 950 / 4);
-      if (longint'(count1 - count0) * 400 < 95 * longint'(lanes) * (cycle1 - cycle0)) slow++;
-      wait_frames();
-      check_counts();
+      rate_span($sformatf("class %0d (%s)", c + 1, classes[c]), 2 * c, 2, lanes, slow);
     end
-    if (slow > 0) fail($sformatf("%0d of 4 classes below 0.95 x LANES / 4 corrections per cycle", slow));
+
+    for (int d = 0; d < MIX_DRAWS; d++) begin
+      load_grid(1 + d);
+      commit_and_wait(RATE_CLASSES + d);
+      rate_span($sformatf("class %0d (3 and 5 tests), draw %0d", RATE_CLASSES + 1, d + 1),
+                2 * RATE_CLASSES + MIX_FRAMES * d, MIX_FRAMES, lanes, slow);
+    end
+
+    if (slow > 0)
+      fail($sformatf("%0d of %0d measurements below 0.95 x LANES / 4 corrections per cycle",
+                     slow, RATE_CLASSES + MIX_DRAWS));
   endtask
 
 endmodule
