@@ -206,3 +206,133 @@ Class 2 at four lanes passes with 2 corrections per 1,000 cycles in hand
 (950 required). The three runs also form an extra bench of both sign-off
 configurations, so they count in the coverage and mutation groups; the
 design's bench list stays at the twelve runs that sign-off takes.
+
+4 Class of 3 and 5 tests on the RTL of 8e97a09
+==============================================
+
+A fifth class was added to ``lane_rate``, with segments of exactly 3 or
+exactly 5 chord tests. It is measured in three draws, each with its own
+coefficient set, grid and frames. On the RTL of commit 8e97a09 every draw
+reaches 250 corrections per 1,000 cycles at one lane and 500 at two lanes,
+but all three fall short of 950 at four lanes, so ``make sim_lanes`` fails
+at four lanes. The four older classes keep their frames and give the same
+figures as in section 3.
+
+4.1 Workload
+------------
+
+Each draw takes a set near the identity within the bounds of section 2.3,
+with tolerance 4, and a grid of its own with offsets within 1,500 quarter
+codes. Each of its four frames is a move followed by drawn segments only.
+A segment is kept where the reference model needs exactly the count of 3
+or 5 tests that was drawn for it, and each frame holds as many segments
+of 3 tests as of 5, in random order. A segment of 3 tests gives 2 points
+and 4 corrections, and one of 5 tests gives 3 points and 6 corrections.
+The frames are listed in the following table.
+
+====  =====  =====  ========  =======  =======  ===========
+Draw  Seed   Frame  Segments  3 tests  5 tests  Corrections
+====  =====  =====  ========  =======  =======  ===========
+1     1601   8      72        36       36       361
+1     1601   9      44        22       22       221
+1     1601   10     70        35       35       351
+1     1601   11     76        38       38       381
+2     1602   12     66        33       33       331
+2     1602   13     60        30       30       301
+2     1602   14     80        40       40       401
+2     1602   15     58        29       29       291
+3     1603   16     76        38       38       381
+3     1603   17     60        30       30       301
+3     1603   18     66        33       33       331
+3     1603   19     42        21       21       211
+====  =====  =====  ========  =======  =======  ===========
+
+Before each draw its grid is loaded and its set committed. The four frames
+are then sent in turn, again and again, until the engine has work for
+37,000 cycles at full rate. The source offers a beat in every cycle in
+which the port can take one, and ``pt_tready`` is high throughout. After
+3,000 cycles of warm-up, CORRECTION_COUNT is read at the start and the end
+of 30,000 cycles. Each draw is judged on its own against 0.95 x
+``LANES``/4 x 1,000 corrections per 1,000 cycles, and every point is
+compared with the reference model.
+
+4.2 Seeds
+---------
+
+Candidate seeds were drawn from 1601 on, three at a time, and measured at
+four lanes on the RTL of 8e97a09. The first three were kept, since each of
+them falls short there. The twelve candidates that followed (1604 to 1615)
+gave 942.9 to 951.5 corrections per 1,000 cycles, and six of them fell
+short. The class therefore lies at the edge of the required rate on this
+RTL, and a draw misses it about as often as it meets it.
+
+4.3 Results
+-----------
+
+The run was made with ``make sim`` at one lane and ``make sim_lanes`` at
+two and four lanes (logs build/sim/lane_rate.log and
+build/sim_lanes/lane_rate_N.log). The rates are given in the following
+table, in corrections per 1,000 cycles.
+
+==================  ==========  ==========  ==========
+Class               1 lane      2 lanes     4 lanes
+==================  ==========  ==========  ==========
+1, 1 test           250.0       500.0       992.5
+2, 2 to 6 tests     250.0       500.0       952.0
+3, 7 to 15 tests    250.0       500.0       963.3
+4, 16 to 30 tests   250.0       500.0       974.9
+5, draw 1           250.0       500.0       948.1
+5, draw 2           250.0       500.0       944.4
+5, draw 3           250.0       500.0       949.5
+Required            237.5       475.0       950.0
+==================  ==========  ==========  ==========
+
+The run passes at one and two lanes and fails at four. The lines of the
+four-lane log are the following.
+
+.. code-block:: text
+
+   make sim_lanes    (build/sim_lanes/lane_rate_4.log)
+
+   class 1 (1 test): 992.5 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 2 (2 to 6 tests): 952.0 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 3 (7 to 15 tests): 963.3 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 4 (16 to 30 tests): 974.9 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 5 (3 and 5 tests), draw 1: 948.1 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 5 (3 and 5 tests), draw 2: 944.4 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   class 5 (3 and 5 tests), draw 3: 949.5 corrections per 1,000 cycles at 4 lanes, 950.0 required
+   ERROR lane_rate cycle 285616 (2142120000): 3 of 7 measurements below 0.95 x LANES / 4 corrections per cycle
+   lane_rate: 1 errors in 285636 cycles
+   BENCH FAIL
+
+Every point matched the reference model at each lane count, and the frame
+and correction counts were right after every class. The failure is the
+rate alone.
+
+4.4 Run time
+------------
+
+The three draws add about 120,000 cycles to the run at each lane count.
+The cycles and wall-clock times before and after the change are given in
+the following table. Times are the median of six runs in the four-state
+simulator, build included, on four cores of a shared machine. Single runs
+took up to 70% longer than the median.
+
+=====  ============  ============  ===========  ===========
+LANES  Cycles        Cycles        Time         Time
+       before        after         before       after
+=====  ============  ============  ===========  ===========
+1      161,746       281,918       3.1 s        4.3 s
+2      156,982       276,974       3.8 s        5.1 s
+4      160,068       285,636       5.2 s        10.2 s
+=====  ============  ============  ===========  ===========
+
+In the sign-off build of the testbench ``lane_rate`` passes at one lane with
+the same figures. It ran there in 6 to 8 s before and in 9 to 13 s after.
+
+4.5 Other runs
+--------------
+
+``make sim`` passes all 15 runs, and ``make sim_eco`` applies the patch of
+``gce_eco`` without offset or fuzz and passes all 19 runs. No sign-off
+group was run.
