@@ -38,10 +38,14 @@ module gce_rob
   localparam int RESERVE  = 4;
   localparam int QUEUE_N  = 4;
 
-  // Above one lane a point is stored in any cycle without a macro read.
-  // Write cycles alone fall short of half a point per cycle once a close
-  // spends one of them on a link step.
-  localparam bit ANY_WRITE = LANES > 1;
+  // Above one lane a stored point waits in a write queue for a cycle without
+  // a macro read, so that neither a read nor a close's link steps hold the
+  // emission back. A word is not read while its write is queued. Closes
+  // take fewer join cycles there too.
+  localparam bit WRITE_QUEUE = LANES > 1;
+  localparam bit FAST_CLOSE  = LANES > 1;
+  localparam int WRITE_N     = 4;
+  localparam int WRITE_W     = $clog2(WRITE_N);
 
   typedef struct packed {
     logic              filled;
@@ -111,6 +115,8 @@ module gce_rob
   logic                finish;
   logic                take;
   logic                merge;
+  logic                write_room;
+  logic                release_queued;
 
   // A close is captured in its first cycle in the buffer, before the
   // context can be opened again.
@@ -128,7 +134,7 @@ module gce_rob
 
   assign bypass    = point_pending & bypass_ok;
   assign store     = point_pending & !bypass_ok & !block & room
-                   & (ANY_WRITE ? !read_now : !read_phase_q);
+                   & (WRITE_QUEUE ? write_room : !read_phase_q);
   assign point_now = bypass | store;
 
   // Joins of a close, one link write each
@@ -225,7 +231,8 @@ module gce_rob
   chain_t              point_chain;
 
   assign queue_pending = queue_count_q + 3'(read_d1_q) + 3'(read_d2_q);
-  assign read_now      = read_phase_q & !block & release_filled_q & (queue_pending < 3'(QUEUE_N));
+  assign read_now      = (WRITE_QUEUE ? (!read_d1_q & !release_queued) : read_phase_q)
+                       & !block & release_filled_q & (queue_pending < 3'(QUEUE_N));
 
   // Words never used come from a counter, since the links clear to zero.
   assign chain_alloc  = store & (free_count_q != '0);
@@ -234,8 +241,9 @@ module gce_rob
   assign chain_left   = chain_filled & !(chain_alloc & (chain_head_q == chain_tail_q));
   assign release_last = release_head_q == chain_tail_q;
 
-  // One link read port: the release chain moves only in read cycles and
-  // free words are taken only in cycles without a read.
+  // At one lane one link read port serves both chain ends: the release
+  // chain moves only in read cycles and free words are taken only in cycles
+  // without a read.
   logic [WORD_W-1:0]   read_addr;
   logic                write_pending_q;
   logic [WORD_W-1:0]   write_addr_q;
@@ -244,12 +252,29 @@ module gce_rob
   logic [WORD_W-1:0]   second_addr_q;
   logic [WORD_W-1:0]   second_data_q;
 
-  assign read_addr = (ANY_WRITE ? read_now : read_phase_q) ? release_head_q : chain_head_q;
+  assign read_addr = read_phase_q ? release_head_q : chain_head_q;
 
   // A link written in the previous cycle is still in a write register.
   assign link_read = (write_pending_q && write_addr_q == read_addr) ? write_data_q
                    : (second_pending_q && second_addr_q == read_addr) ? second_data_q
                    : link_q[read_addr];
+
+  // Above one lane a free word may be taken in a read cycle, through a
+  // second link read port.
+  logic [WORD_W-1:0]   alloc_link;
+  logic [WORD_W-1:0]   release_link;
+
+  if (WRITE_QUEUE) begin : g_two_links
+    assign alloc_link   = (write_pending_q && write_addr_q == chain_head_q) ? write_data_q
+                        : (second_pending_q && second_addr_q == chain_head_q) ? second_data_q
+                        : link_q[chain_head_q];
+    assign release_link = (write_pending_q && write_addr_q == release_head_q) ? write_data_q
+                        : (second_pending_q && second_addr_q == release_head_q) ? second_data_q
+                        : link_q[release_head_q];
+  end else begin : g_one_link
+    assign alloc_link   = link_read;
+    assign release_link = link_read;
+  end
 
   always_comb begin
     point_chain.filled = 1'b1;
@@ -277,10 +302,10 @@ module gce_rob
       release_filled_q <= 1'b0;
     end else begin
       if (chain_alloc) begin
-        chain_head_q <= link_read;
+        chain_head_q <= alloc_link;
       end
       if (read_now && !release_last) begin
-        release_head_q <= link_read;
+        release_head_q <= release_link;
       end
       if (release_append && release_source.filled) begin
         chain_tail_q     <= release_source.tail;
@@ -306,14 +331,14 @@ module gce_rob
       if (store && !chain_alloc) begin
         fresh_q <= fresh_q + COUNT_W'(1);
       end
-      if (chain_alloc) begin
+      if (chain_alloc && !(WRITE_QUEUE && read_now)) begin
         free_count_q <= free_count_q - COUNT_W'(1);
-      end else if (read_now) begin
+      end else if (read_now && !(WRITE_QUEUE && chain_alloc)) begin
         free_count_q <= free_count_q + COUNT_W'(1);
       end
-      if (store) begin
+      if (store && !(WRITE_QUEUE && read_now)) begin
         used_q <= used_q + COUNT_W'(1);
-      end else if (read_now) begin
+      end else if (read_now && !(WRITE_QUEUE && store)) begin
         used_q <= used_q - COUNT_W'(1);
       end
     end
@@ -441,7 +466,7 @@ module gce_rob
   assign prev_index = captured_q ? close_prev_q : older_ctx;
   assign prev_read  = ext_chain[prev_index];
   assign no_trail   = captured_q ? !step_trail_q : !ext_read.filled;
-  assign merge      = ANY_WRITE & store & buffer_close_q & !is_oldest & no_trail;
+  assign merge      = FAST_CLOSE & store & buffer_close_q & !is_oldest & no_trail;
 
   always_comb begin
     merged = joined;
@@ -453,7 +478,7 @@ module gce_rob
   assign ext_target = merge ? prev_index : close_prev_q;
   assign ext_joined = merge ? merged : joined;
 
-  if (ANY_WRITE) begin : g_second_write
+  if (FAST_CLOSE) begin : g_second_write
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         second_pending_q <= 1'b0;
@@ -495,7 +520,7 @@ module gce_rob
         step_trail_q   <= ext_read.filled;
         // Above one lane an oldest segment skips the final join when the
         // next segment has stored nothing yet.
-        step_final_q   <= !is_oldest | (!is_newest & (!ANY_WRITE | own_chain[younger_ctx].filled));
+        step_final_q   <= !is_oldest | (!is_newest & (!FAST_CLOSE | own_chain[younger_ctx].filled));
       end else if (do_trail) begin
         step_trail_q <= 1'b0;
       end else if (do_final) begin
@@ -629,16 +654,81 @@ module gce_rob
   // ==========================================================================
 
   logic [63:0]         macro_rdata;
+  logic                macro_write;
+  logic [WORD_W-1:0]   macro_word;
+  logic [POINT_W-1:0]  macro_point;
+
+  if (WRITE_QUEUE) begin : g_write_queue
+    logic [WORD_W-1:0]  word_q [WRITE_N];
+    logic [POINT_W-1:0] point_q [WRITE_N];
+    logic [WRITE_N-1:0] valid_q;
+    logic [WRITE_W-1:0] head_q;
+    logic [WRITE_W-1:0] tail_q;
+    logic [WRITE_N-1:0] match;
+
+    assign macro_write = valid_q[head_q] & !read_now & !block;
+    assign macro_word  = word_q[head_q];
+    assign macro_point = point_q[head_q];
+    assign write_room  = !valid_q[tail_q];
+
+    for (genvar i = 0; i < WRITE_N; i++) begin : g_entry
+      logic entry_clk;
+
+      assign match[i] = valid_q[i] & (word_q[i] == release_head_q);
+
+      gce_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store && tail_q == WRITE_W'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_q[i]  <= '0;
+          point_q[i] <= '0;
+        end else begin
+          word_q[i]  <= word;
+          point_q[i] <= buffer_point_q;
+        end
+      end
+    end
+
+    assign release_queued = |match;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        head_q  <= '0;
+        tail_q  <= '0;
+      end else begin
+        if (macro_write) begin
+          valid_q[head_q] <= 1'b0;
+          head_q          <= head_q + WRITE_W'(1);
+        end
+        if (store) begin
+          valid_q[tail_q] <= 1'b1;
+          tail_q          <= tail_q + WRITE_W'(1);
+        end
+      end
+    end
+  end else begin : g_direct_write
+    assign macro_write    = store;
+    assign macro_word     = word;
+    assign macro_point    = buffer_point_q;
+    assign write_room     = 1'b1;
+    assign release_queued = 1'b0;
+  end
 
   gce_sram_512x64 u_rob (
     .clk     (clk),
     .scan_en (scan_en),
     .block   (block),
-    .enable  (store | read_now),
-    .write   (store),
+    .enable  (macro_write | read_now),
+    .write   (macro_write),
     .read    (read_now),
-    .addr    (store ? word : release_head_q),
-    .wdata   (64'(buffer_point_q)),
+    .addr    (macro_write ? macro_word : release_head_q),
+    .wdata   (64'(macro_point)),
     .rdata   (macro_rdata)
   );
 
