@@ -396,6 +396,8 @@ ECO_SYNTH   := $(ECO_DIR)/synth
 # lane counts (written RUN@LANES)
 ECO_RUNS := $(SIM_RUNS) $(shell python3 -c "import json; \
               print(' '.join(r['test'] + '@' + str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))")
+ECO_LANES := $(sort 1 $(shell python3 -c "import json; \
+               print(' '.join(str(r['lanes']) for r in json.load(open('eco/revision.json'))['runs']))"))
 
 .PHONY: signoff signoff_base signoff_eco eco_src sim_eco synth_eco synth_eco_patched equivalence_eco_synth eco_search eco_layout eco_cells eco_cells_bad grid_frozen grid_frozen_bad equivalence_eco eco_checks \
         scan_shift_eco reset_x_eco route_check_eco clock_report_eco check_floorplan_eco signoff_eco
@@ -417,7 +419,7 @@ eco_src:
 sim_eco: eco_src
 	@rm -rf $(ECO_SIM_DIR)
 	@mkdir -p $(ECO_SIM_DIR)
-	@for lanes in 1 4; do \
+	@for lanes in $(ECO_LANES); do \
 	  { echo "+define+FUNCTIONAL"; echo "+define+GCE_TB_LANES=$$lanes"; \
 	    echo tb/sg13g2_slgcp_1.sv; echo tb/sg13g2_mux2_1.sv; \
 	    for file in $(SRAM_SIMS) $(RTL) tb/gce_tb.sv tb/gce_tb_store.sv tb/gce_tb_eco.sv; do \

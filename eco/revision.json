@@ -6,6 +6,8 @@
     {"test": "eco_words", "lanes": 1},
     {"test": "eco_resets", "lanes": 1},
     {"test": "eco_words", "lanes": 4},
-    {"test": "eco_resets", "lanes": 4}
+    {"test": "eco_resets", "lanes": 4},
+    {"test": "lane_rate", "lanes": 2},
+    {"test": "lane_rate", "lanes": 4}
   ]
 }
