@@ -544,10 +544,27 @@ segments of up to about 45 tests (run record R04), and at one lane to
 about 180.
 
 Below that bound the rate is set by the contexts, the entry store and the
-reorder window's write slots, which are sized by lane count (section 6.4
-and section 7). Segments of 1 to 30 tests are corrected at 0.95 ``LANES``/4
-corrections per cycle or more at every lane count, with the source offering
-a beat in every cycle and ``pt_tready`` high (run record R19).
+reorder window, which are sized by lane count (section 6.4 and section 7).
+Segments of 1 to 30 tests are corrected at 0.95 ``LANES``/4 corrections per
+cycle or more at every lane count, with the source offering a beat in every
+cycle and ``pt_tready`` high. The rates of the testbench's lane rate run are
+given in the following table, in corrections per 1,000 cycles against a
+need of 237.5, 475 and 950 (run record R23). Each class is measured over
+30,000 cycles, and the class of 3 and 5 tests in three draws.
+
+=========================  =========  =========  =========
+Tests per segment          LANES = 1  LANES = 2  LANES = 4
+=========================  =========  =========  =========
+1                          250.0      500.0      992.5
+2 to 6                     250.0      500.0      999.7
+7 to 15                    250.0      500.0      1000.0
+16 to 30                   250.0      500.0      999.6
+3 and 5, lowest draw       250.0      500.0      1000.0
+=========================  =========  =========  =========
+
+At four lanes a one-test segment is held by the source port, which takes
+one beat in two cycles. The other classes reach the issue stage's rate of
+one correction per cycle.
 
 7 Reorder window
 ================
@@ -566,8 +583,13 @@ macro read, and a one-point segment takes one word.
   nearest older open segment, or to the release chain if it was the oldest.
 - No read of the macro follows a read, so points that pass through it are
   released at up to half a point per cycle. At one lane reads and writes
-  alternate by cycle. Above one lane a point is written in any cycle
-  without a read.
+  alternate by cycle.
+- Above one lane a stored point waits in a write queue of four points,
+  which writes the macro in any cycle without a read. A word is not read
+  while its point waits in the queue. The link array has a second read
+  port there, so a free word is taken in the same cycle as a release.
+  Neither a read nor a close's joins hold the emission back, and the macro
+  can be busy in every cycle.
 - Above one lane a younger segment's close that has no closed segments to
   trail stores its point and joins its chain to the older segment in the
   same cycle, through a second link write port. The close of the oldest
@@ -764,9 +786,9 @@ Die (core 10 um inside it)              3,107.52 x 2,071.44 um
 Die area                                6.437 mm2
 ======================================  ==========================
 
-The lane count was set again from the cell counts at synthesis: 145,515 at
-one lane, 156,106 at two and 176,674 at four, so one lane comes nearest the
-planned 100,000 cells. The cell area is under the budget of 3.0 mm2, and the
+The lane count is set by the cell counts at synthesis, which with the
+present RTL are 145,497 at one lane, 191,592 at two and 272,015 at four
+(run record R23), so one lane comes nearest the planned 100,000 cells. The cell area is under the budget of 3.0 mm2, and the
 die leaves 0.563 mm2 under the cap.
 
 10.6 Floorplan

@@ -63,6 +63,7 @@ R21b 1f3111a+    1      routed ECO     +0.196    0          +0.085   0         0
 R21c bec2063     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    clock tree r21
 R22  dca0995     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    layout r22
 E6   a87ce0a     1      gce_eco ECO    +0.174    0          +0.089   n/a       0      6.437 mm2 die, 68% util    functional eco e6
+R23  05027f7     4/2/1  bench          n/a       n/a        n/a      n/a       n/a    n/a                        reorder write queue
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold

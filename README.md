@@ -21,26 +21,19 @@ PASS** for `gce` on R22 (29 groups, 9,107 s) and S19 **SIGNOFF PASS** for
 clone has been made of main, so release 1.1 (commit bb1dadc, layouts R17
 and E4, release runs S15 and S16, `runs/release_1_1.rst`) stays the last
 release, and release 1.0 (commit c930de9, R16) the one before. The figures
-of this README are those of the sources of commit 66225db: the layouts R22
-and E6 that `make` builds from them, S17, S19 and the records named.
+of this README are those of the sources of commit 5e85954: the layouts
+R22 and E6 that `make` builds from them, S17, S19 and the records named.
+At LANES = 1, the delivered configuration, the synthesized netlists of
+both revisions are byte for byte those from which R22 and E6 were laid out
+and signed off, and each is proved equal to the present RTL
+(`runs/reorder_write_queue.rst`, section 5).
 
-Three faults of the RTL of release 1.1 are repaired, each with a testbench
-run that failed on the old RTL and passes now
-(`runs/reset_and_lane_tests.rst`):
+The engine corrects LANES/4 points per cycle at one, two and four lanes on
+segments of 1 to 30 tests, with the source offering a beat in every cycle
+and `pt_tready` high: 250, 500 and 992.5 to 1,000.0 corrections per 1,000
+cycles in the testbench's lane rate run (`runs/reorder_write_queue.rst`).
 
-* A GRID_DATA or COMMIT write answered OKAY just before a control reset,
-  and a commit waiting for a free set, were lost in the reset. The core
-  now takes a sent request until the control clear begins, a commit with
-  a copy of its staging set (`reset_ctl_writes`).
-* The source port accepted a beat at the clear's edge of a core reset. It
-  now refuses beats from the block cycle on (`reset_core_beats`).
-* Four lanes corrected 464 to 845 points per 1,000 cycles. Contexts,
-  entry store and reorder writes are now sized by lane count, and four
-  lanes correct 952 to 992 per 1,000 cycles (`lane_rate`,
-  `runs/lanes_throughput.rst`). At LANES = 1 the synthesized netlist is
-  the one of the RTL before, byte for byte.
-
-The RTL is that of commit 36e6070: 32 subdivision context records with a
+The RTL is that of commit 05027f7: 32 subdivision context records with a
 shared store of 64 midpoints at LANES = 1 (64 and 128 at four lanes). The
 outline, derived from the netlist of 9af0cfe at 62% starting utilization,
 is fixed at 3,107.52 x 2,071.44 um (6.437 mm2, within the 7 mm2 cap).
@@ -55,9 +48,9 @@ The changed revision `gce_eco` (specification section 11) is a patch in
 committed in `eco/`, applied and repaired in rounds on the routed wires.
 Sign-off compares E6's routed netlist with the base's synthesized netlist
 patched at that level by the same search (committed too), which is
-proved equal to the changed RTL; a new synthesis of the changed RTL
-builds the radial stage's products in another form, and S18, which
-compared with it, left 37 of those registers undecided.
+proved equal to the changed RTL. A new synthesis of the changed RTL
+builds the radial stage's products in another form than the routed
+netlist keeps.
 The netlist patch of E5, which applies only to layout R18, stays in
 `eco/previous/gce_eco_netlist_r18.txt`, outside the build and CI; it runs
 at commit 3551fba (`make eco_layout` there).
@@ -79,10 +72,10 @@ following table.
 | RTL match, gate simulation | pass | pass, 24 of 24 | pass, 24 of 24 | S17; S19 |
 | Equivalence of the routed netlist | proved | proved | proved, with the synthesized netlist that sign-off reads (equiv) and with the changed RTL; that netlist is proved equal to the changed RTL | S17, S19; R22 `make equivalence`, E6 `make equivalence_eco`, `make equivalence_eco_synth` |
 | Power on the workload | reported | 85.24 mW | 85.32 mW | S17; S19 (typical corner) |
-| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250; at four lanes 952 to 992 per 1,000 cycles in all (950 needed) | 250 at one lane | S17; S19; `make sim_lanes`; `make sim_eco` |
+| Throughput per lane | >= 237.5 corrections per 1000 cycles | 250 at one lane; every class of 1 to 30 tests 500.0 at two lanes (475 needed) and 992.5 to 1,000.0 at four (950 needed) | the same at one, two and four lanes | S17; S19; `make sim`, `make sim_lanes`, R23; `make sim_eco` |
 | Coverage | 90% lines and branches | 99.888% lines, 99.831% branches | 99.888% lines, 99.005% branches | S17; S19 |
 | Mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | S17; S19; survivors in `runs/mutant_survivors.rst` |
-| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,497 cells; 184,351 and 261,610 at 2 and 4 lanes on the RTL of d920ec6) | LANES = 1 | `runs/lanes_throughput.rst` |
+| Lane count | 1, 2 or 4, nearest 100,000 cells | LANES = 1 (145,497 cells; 191,592 and 272,015 at 2 and 4 lanes) | LANES = 1 | R23 (`runs/reorder_write_queue.rst`) |
 | Cells after synthesis | about 100,000 | 145,479 (27,002 flip-flops) | 145,537 in the patched synthesized netlist (27,004 flip-flops); 146,118 in a new synthesis of the changed RTL | S17; S19; `make synth_eco` |
 | Cell area after scan insertion | <= 3.0 mm2 (budget) | 2.982 mm2 at placement | n/a | R22 `make check_floorplan` |
 | Die area | <= 7 mm2 and the outline of the freeze (6,437,042 um2), 1.5:1, 62% start | 6.437 mm2 (3,107.52 x 2,071.44 um), 68.3% used | the same outline, 68.3% used | S17; S19 |
@@ -102,15 +95,14 @@ their tests (`doc/design_review.rst`), the size record by unit
 overflow, the local density reserve for the ECO, the changed revision
 `gce_eco`, hand-off views and integration notes, releases 1.0 and 1.1
 with SIGNOFF PASS of both revisions in release runs on layouts rebuilt in
-a clean clone, the RTL repair of writes lost in a control reset and of
-the source beat taken in the core's block cycle and the lane-count sizing
-that gives LANES/4 points per cycle at every accepted lane count, with
-their tests, and SIGNOFF PASS of `gce` on R22 (S17) and of `gce_eco` on
-E6 (S19). The interface and the
-specification now say what the RTL does where a reader had to guess
-(partial GRID_DATA strobes, GRID_INDEX wrap, STATUS.IDLE, the load window
+a clean clone, writes answered OKAY that take effect through a control
+reset, no source beat taken in the core's block cycle, LANES/4 points per
+cycle at every accepted lane count on segments of 1 to 30 tests, each with
+its tests, and SIGNOFF PASS of `gce` on R22 (S17) and of `gce_eco` on E6
+(S19). The interface and the specification say what the RTL does at
+partial GRID_DATA strobes, GRID_INDEX wrap, STATUS.IDLE, the load window
 in a core reset, COMMIT_PENDING and GRID_BUSY in a core reset, event
-latencies, and the block cycle as the edge that drops a request).
+latencies, and the block cycle as the edge that drops a request.
 
 Open: the kit's extra design rules on the release GDS of release 1.1's
 `gce` (`runs/drc_full_deck.rst`). On that GDS (run D2) the main deck and
@@ -141,10 +133,12 @@ which sign-off reads and whose cells are faster
 maps the radial stage's multipliers in another form than the base, so the
 ECO search leaves 22 of their compare points open at the netlist level and
 proves its last round of each level against the changed RTL
-(`runs/functional_eco_e6.rst`). At four lanes the class of 2 to 6 tests
-passes with 2 corrections per 1,000 cycles in hand, and four lanes take
-261,610 cells after synthesis (`runs/lanes_throughput.rst`); neither two
-nor four lanes has been laid out. A net on a cell that the repair only
+(`runs/functional_eco_e6.rst`). At four lanes the reorder macro is busy
+in every cycle of the lane rate spans, with one write and one read in
+every two cycles, so the port and the issue stage limit the rate
+together. Four lanes take 272,015 cells after synthesis and meet the
+clock by the synthesis estimate only (+0.05 ns), and neither two nor four
+lanes has been laid out (`runs/reorder_write_queue.rst`). A net on a cell that the repair only
 resizes keeps its wires until the wiring check names it. The survivors of
 the mutation draws are argued in `runs/mutant_survivors.rst`, backed by
 scratch checks over the testbench runs, not by formal proofs. No run
