@@ -138,7 +138,14 @@ for byte those of 8e97a09, and the equivalence checker proves each equal
 to the RTL of 05027f7 (with and without the changed revision's patch), so
 layouts R22 and E6 and their sign-off runs S17 and S19 stand. The
 patched synthesized netlist of ``gce_eco``, which is the base's with the
-committed patch, is the same file as before.
+committed patch, is the same file as before, and ``make equivalence_eco_synth`` proves it
+equal to the changed RTL of 05027f7 in about 2,050 s of its 2,400 s
+budget, run alone. A first run of that proof beside the CI trial below ran
+out of its budget with 229 compare points undecided, so its margin is thin
+on a loaded machine. In a clean clone of commit
+80bd020, ``.ci/run`` laid out a routed netlist and DEF byte for byte those
+of R22, and its sign-off mutation group drew the mutants of S17, with the
+same two survivors (29 of 30 and 19 of 20 caught).
 
 6 Not run
 =========
