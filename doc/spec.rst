@@ -770,9 +770,12 @@ record read followed by a store read; and the pass multiplexer in front of
 the lane multipliers. For that reason the store's point read moved to the
 midpoint stage and the second-entry refill to the cycle after an emission
 (section 6.4), and the row select stage of section 9.3 was added, with one
-cycle more in the loop at one and two lanes (section 8). The RTL is frozen
-with the RTL of commit fabe782 (144,695 cells and 26,701 flip-flops at
-synthesis), in the same outline.
+cycle more in the loop at one and two lanes (section 8). The RTL was then
+frozen with the RTL of commit fabe782 (144,695 cells and 26,701 flip-flops
+at synthesis), in the same outline. Each later change came with a testbench
+run that failed before it (commits f36ad69, 36e6070 and 05027f7). The
+synthesized netlist at one lane is byte for byte that of f36ad69, from
+which layout R22 was made.
 
 ======================================  ==========================
 Quantity                                Value
