@@ -672,9 +672,9 @@ module gce_rob
     assign write_room  = !valid_q[tail_q];
 
     for (genvar i = 0; i < WRITE_N; i++) begin : g_entry
-      logic entry_clk;
-
-      assign match[i] = valid_q[i] & (word_q[i] == release_head_q);
+      logic               entry_clk;
+      logic [WORD_W-1:0]  entry_word_q;
+      logic [POINT_W-1:0] entry_point_q;
 
       gce_clock_gate u_gate (
         .clk         (clk),
@@ -685,13 +685,17 @@ module gce_rob
 
       always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
-          word_q[i]  <= '0;
-          point_q[i] <= '0;
+          entry_word_q  <= '0;
+          entry_point_q <= '0;
         end else begin
-          word_q[i]  <= word;
-          point_q[i] <= buffer_point_q;
+          entry_word_q  <= word;
+          entry_point_q <= buffer_point_q;
         end
       end
+
+      assign word_q[i]  = entry_word_q;
+      assign point_q[i] = entry_point_q;
+      assign match[i]   = valid_q[i] & (entry_word_q == release_head_q);
     end
 
     assign release_queued = |match;
