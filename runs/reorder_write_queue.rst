@@ -89,7 +89,12 @@ Link array read ports        1                           2 (free word and releas
 ===========================  ==========================  ==========================
 
 The free and used word counts take a store and a release in one cycle above
-one lane. A queue of two points gave 995.2 to 1,000.0 on the committed run
+one lane. Commit 99b6d76 keeps each queue entry's registers in a generate
+block of its own, since the linter reported the queue arrays as driven from
+several blocks. At one lane its netlists and equivalence references are
+byte for byte those of 05027f7, two and four lanes keep their cell counts,
+and the runs of sections 1 and 4 and the 15 bench runs at two and at four
+lanes give the same results. A queue of two points gave 995.2 to 1,000.0 on the committed run
 and 988 to 1,000 on the workloads of section 4, a little less than four on
 segments of 16 to 30 tests, so four were kept.
 

@@ -21,7 +21,7 @@ PASS** for `gce` on R22 (29 groups, 9,107 s) and S19 **SIGNOFF PASS** for
 clone has been made of main, so release 1.1 (commit bb1dadc, layouts R17
 and E4, release runs S15 and S16, `runs/release_1_1.rst`) stays the last
 release, and release 1.0 (commit c930de9, R16) the one before. The figures
-of this README are those of the sources of commit 5e85954: the layouts
+of this README are those of the sources of commit 99b6d76: the layouts
 R22 and E6 that `make` builds from them, S17, S19 and the records named.
 At LANES = 1, the delivered configuration, the synthesized netlists of
 both revisions are byte for byte those from which R22 and E6 were laid out
@@ -33,7 +33,7 @@ segments of 1 to 30 tests, with the source offering a beat in every cycle
 and `pt_tready` high: 250, 500 and 992.5 to 1,000.0 corrections per 1,000
 cycles in the testbench's lane rate run (`runs/reorder_write_queue.rst`).
 
-The RTL is that of commit 05027f7: 32 subdivision context records with a
+The RTL is that of commit 99b6d76: 32 subdivision context records with a
 shared store of 64 midpoints at LANES = 1 (64 and 128 at four lanes). The
 outline, derived from the netlist of 9af0cfe at 62% starting utilization,
 is fixed at 3,107.52 x 2,071.44 um (6.437 mm2, within the 7 mm2 cap).
