@@ -87,7 +87,7 @@ following table.
 | Clock insertion, slow / fast | <= 3.0 ns (plan 2.5) | 2.475 / 1.197 ns | 2.478 / 1.197 ns | R22 `make clock_report`, E6 `make clock_report_eco` |
 | Clock skew, slow / fast | <= 0.6 ns (plan 0.4) | 0.255 / 0.180 ns | 0.526 / 0.257 ns (over the plan at the slow corner: the ECO's two flip-flops sit on an early leaf, `runs/functional_eco_e6.rst`); sign-off's figure 0.499 ns | R22 `make clock_report`, E6 `make clock_report_eco`; S19 |
 | Hand-off views | every view written and held to the layout | all pass | all pass, pins held to those of `gce` | R22 `make views`, E6 `make views_eco` |
-| CI | aims at 30 minutes, at most 180 | a clean clone of 80bd020, run by `.ci/run` with an empty home folder, passed all 15 steps in 1,340 s, with a routed netlist and DEF byte for byte those of R22 and the mutant draw and survivors of S17; CI passed on a clean checkout of 8e97a09 in 1,204 s | | `.ci/run` |
+| CI | aims at 30 minutes, at most 180 | a clean clone of f5f170f, run by `.ci/run` with an empty home folder, passed all 15 steps in 1,125 s, with a routed netlist and DEF byte for byte those of R22 and the mutant draw and survivors of S17; CI passed on a clean checkout of 8e97a09 in 1,204 s | | `.ci/run` |
 
 Closed: the shared entry store with its review findings R14 to R18 and
 their tests (`doc/design_review.rst`), the size record by unit
