@@ -331,7 +331,7 @@ views_bad:
 # Sign-off takes at most twelve bench runs, all in design.json. The reset
 # race and lane rate runs come on top of them here.
 SIM_RUNS  := $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))") \
-             reset_ctl_writes reset_core_beats lane_rate
+             reset_ctl_writes reset_core_beats reset_events lane_rate
 SIM_DIR   := $(BUILD)/sim
 SRAM_SIMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
                RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \

@@ -1960,7 +1960,7 @@ module gce_tb;
     end
     start_up();
     case (test_name)
-      "reset_ctl_writes", "reset_core_beats", "lane_rate": test_reset_or_rate();
+      "reset_ctl_writes", "reset_core_beats", "reset_events", "lane_rate": test_reset_or_rate();
       "frames":       test_frames();
       "grid_edges":   test_plain(80, 10);
       "deep":         test_deep();
@@ -1993,6 +1993,7 @@ module gce_tb;
     case (test_name)
       "reset_ctl_writes": test_reset_ctl_writes();
       "reset_core_beats": test_reset_core_beats();
+      "reset_events":     test_reset_events();
       default:            test_lane_rate();
     endcase
   endtask
@@ -2236,6 +2237,157 @@ module gce_tb;
     end
     $display("core resets with a beat on offer, x where one was taken while blocked: %s", outcome);
     if (failed > 0) fail($sformatf("%0d of %0d core resets took a source beat while blocked", failed, BEAT_RESETS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset beside the transfer of a frame's last point
+  // --------------------------------------------------------------------------
+
+  localparam int EVENT_LEAD  = 4;
+  localparam int EVENT_RESET = 6;
+  localparam int EVENT_WAIT  = 12;
+
+  // Edges at which pt_tready was high and at which the last point of a
+  // frame was taken, counted from reset_edge_base (E0 = 0)
+  longint reset_edge_base = 0;
+  int ready_edges = 0;
+  int ready_edge = 0;
+  int last_edges = 0;
+  int last_edge = 0;
+
+  // Sampled at the rising edge itself, ahead of the registers' update
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (pt_tready === 1'b1) begin
+        ready_edges++;
+        ready_edge = int'(cycle - reset_edge_base);
+      end
+      if (pt_tvalid === 1'b1 && pt_tready === 1'b1 && pt_tlast === 1'b1) begin
+        last_edges++;
+        last_edge = int'(cycle - reset_edge_base);
+      end
+    end
+  end
+
+  function automatic string edge_name(input int offset);
+    return offset == 0 ? "E" : offset < 0 ? $sformatf("E%0d", offset) : $sformatf("E+%0d", offset);
+  endfunction
+
+  // Phase 0 puts the control edges at E1 and E3, phase 1 at E0, E2 and E4.
+  // A last point taken at any edge must set FRAME_DONE. At E2 and E3 the
+  // port may refuse it with pt_tvalid low instead, and the frame is then
+  // lost with the reset.
+  task automatic test_reset_events();
+    logic [31:0] status;
+    bit irq_seen;
+    int missed;
+    int irq_low;
+    int refused;
+    int placed_wrong;
+    int cases;
+    string outcome;
+    string summary;
+
+    load_grid(0);
+    src_gap_percent = 0;
+    missed = 0;
+    irq_low = 0;
+    refused = 0;
+    placed_wrong = 0;
+    cases = 0;
+    summary = "";
+
+    for (int phase = 0; phase < 2; phase++) begin
+      summary = {summary, phase == 0 ? " at E+1,E+3" : ", at E,E+2,E+4"};
+      for (int offset = -3; offset <= 3; offset++) begin
+        cases++;
+
+        // frame with its last point held at the port
+        ready_mode = READY_OFF;
+        commit_and_wait(0);
+        write_reg(IRQ_ENABLE_ADDR, 32'h1);
+        send_frame(0);
+        for (int waited = 0; !(pt_tvalid === 1'b1 && pt_tlast === 1'b1); waited++) begin
+          if (waited > 20000) begin
+            fail("last point never held at the port");
+            break;
+          end
+          @(tick);
+        end
+        write_reg(IRQ_STATUS_ADDR, 32'hF);
+        check_reg(IRQ_STATUS_ADDR, 32'h0);
+
+        // rst_n falls EVENT_LEAD ticks after a tick of the chosen phase, and
+        // pt_tready is high for the one edge E0 + offset
+        if (phase == 0) drive_tick();
+        else sample_tick();
+        ready_edges = 0;
+        last_edges = 0;
+        reset_edge_base = cycle + longint'(EVENT_LEAD);
+        fork
+          begin
+            ticks(EVENT_LEAD);
+            rst_n = 1'b0;
+            ticks(EVENT_RESET);
+            rst_n = 1'b1;
+          end
+          begin
+            // The point process sets pt_tready from ready_mode at each tick,
+            // so the mode is changed a quarter period after a tick.
+            ticks(EVENT_LEAD + offset - 1);
+            #(period_ns / 4.0);
+            ready_mode = READY_ON;
+            @(tick);
+            #(period_ns / 4.0);
+            ready_mode = READY_OFF;
+          end
+        join
+
+        // FRAME_DONE and irq after the release
+        ticks(EVENT_WAIT);
+        irq_seen = irq;
+        read_reg(IRQ_STATUS_ADDR, status);
+
+        if (ready_edges != 1 || ready_edge != offset) begin
+          placed_wrong++;
+          outcome = $sformatf("pt_tready placed wrong (%0d edges, last %s)", ready_edges,
+                              edge_name(ready_edge));
+        end else if (last_edges == 0 && offset < 2) begin
+          placed_wrong++;
+          outcome = "no transfer, point not on offer before the block";
+        end else if (last_edges == 0) begin
+          refused++;
+          outcome = "no transfer (pt_tvalid low)";
+          if (status[FRAME_DONE]) fail($sformatf("FRAME_DONE without a transfer at %s", edge_name(offset)));
+        end else if (last_edges != 1 || last_edge != offset) begin
+          placed_wrong++;
+          outcome = $sformatf("transfer placed wrong (%0d, last %s)", last_edges, edge_name(last_edge));
+        end else begin
+          outcome = $sformatf("transfer at %s", edge_name(last_edge));
+          if (!status[FRAME_DONE]) missed++;
+          else if (irq_seen !== 1'b1) irq_low++;
+        end
+        $display("reset event: control edges at %s, d %0d: %s, FRAME_DONE %0d, irq %b",
+                 phase == 0 ? "E+1,E+3" : "E,E+2,E+4", offset, outcome, status[FRAME_DONE], irq_seen);
+        summary = {summary, " ", last_edges == 0 ? "-" : status[FRAME_DONE] && irq_seen === 1'b1 ? "d" : "x"};
+
+        // clean state for the next case
+        wait_core_ready();
+        write_reg(IRQ_STATUS_ADDR, 32'hF);
+        check_reg(FRAME_COUNT_ADDR, 32'h0);
+        correction_sum = 0;
+        read_counts(frame_base, correction_base);
+        frames_done = 0;
+      end
+    end
+
+    $display("reset events by d from -3 to 3 (d FRAME_DONE, x none, - no transfer), control edges%s", summary);
+    $display("reset events: %0d cases, %0d transfers without FRAME_DONE, %0d with irq low, %0d refused in the block, %0d placed wrong",
+             cases, missed, irq_low, refused, placed_wrong);
+    if (placed_wrong > 0) fail($sformatf("%0d of %0d cases not placed at their edge", placed_wrong, cases));
+    if (missed > 0) fail($sformatf("%0d of %0d transfers of a last point got no FRAME_DONE", missed, cases - refused));
+    if (irq_low > 0) fail($sformatf("irq low after %0d transfers with FRAME_DONE", irq_low));
   endtask
 
   // --------------------------------------------------------------------------

@@ -169,6 +169,22 @@ def case_reset_core_beats():
     return case
 
 
+def case_reset_events():
+    # frame 0: one jump, whose only point is held at the port while a core
+    # reset falls. Its set differs from the reset set, so a frame run
+    # without the commit gives another point.
+    case = Case("reset_events", 1616)
+    rng = case.rng
+    case.grid(smooth_grid(rng))
+    pose = case.pose(dict(RESET_POSE, a00=640, a11=600, a02=2500, k1=-6000))
+    vertices = jumps(rng, 1)
+    case.frame(vertices, pose, 0)
+    assert case.frames[0][3] == 1
+    reset_beats, _, _ = model.run_frame(vertices, RESET_POSE, case.grids[0])
+    assert (1 << 64) | reset_beats[0][0] != case.pt[0]
+    return case
+
+
 def case_lane_rate(mix_seeds=MIX_SEEDS):
     # frames 2c and 2c + 1: class c of RATE_CLASSES on pose c, a near-identity
     # set with that class's tolerance, over a grid of small offsets
@@ -207,7 +223,7 @@ def mark_generator(name):
 
 def main():
     cases.os.makedirs(cases.OUT, exist_ok=True)
-    builds = (case_reset_ctl_writes, case_reset_core_beats, case_lane_rate)
+    builds = (case_reset_ctl_writes, case_reset_core_beats, case_reset_events, case_lane_rate)
     wanted = sys.argv[1:]
     for build in builds:
         if not wanted or build.__name__[len("case_"):] in wanted:
