@@ -104,7 +104,8 @@ Bits     Field
 
 ``src_tready`` falls when the vertex buffer is full or the core is
 blocked by reset. ``pt_tvalid`` stays high until ``pt_tready`` takes the
-beat, and ``pt_tdata`` and ``pt_tlast`` do not change meanwhile. The engine
+beat, and ``pt_tdata`` and ``pt_tlast`` do not change meanwhile. Only a
+core reset withdraws the beat (specification, section 3.2). The engine
 keeps working while ``pt_tready`` is low until the reorder window and the
 contexts are full. No beat is lost or repeated under any pattern of
 ``pt_tready``.

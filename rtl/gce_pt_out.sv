@@ -6,6 +6,7 @@ module gce_pt_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        block,
+  input  logic        block_next,
 
   // Release from the reorder window
   input  logic        rel_valid,
@@ -22,21 +23,26 @@ module gce_pt_out (
   output logic        frame_done
 );
 
+  logic valid_q;
   logic load;
   logic transfer;
 
-  // The ready input drives the load enable directly.
-  assign load      = !pt_tvalid | pt_tready;
+  // The ready input drives the load enable directly. The block's early copy
+  // gates the valid output, so the point is withdrawn a cycle before the
+  // flop can clear; it comes from the synchronizer flops, never from the
+  // reset port's scan bypass.
+  assign pt_tvalid = valid_q & !block_next;
+  assign load      = !valid_q | pt_tready;
   assign rel_ready = load & !block;
   assign transfer  = pt_tvalid & pt_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pt_tvalid <= 1'b0;
+      valid_q <= 1'b0;
     end else if (block) begin
-      pt_tvalid <= 1'b0;
+      valid_q <= 1'b0;
     end else if (load) begin
-      pt_tvalid <= rel_valid;
+      valid_q <= rel_valid;
     end
   end
 

@@ -135,7 +135,7 @@ module gce_regs
   logic              idle_q;
   logic [31:0]       frame_count_q;
   logic [31:0]       correction_count_q;
-  logic [3:0]        event_stretch_q;
+  logic [3:0]        event_held;
 
   // ==========================================================================
   // Control domain
@@ -326,7 +326,7 @@ module gce_regs
   logic [3:0] irq_enable_next;
 
   assign irq_clear       = (write_effect & is_irq_status & write_strobe_q[0]) ? write_data_q[3:0] : 4'b0;
-  assign irq_status_next = (irq_status_q & ~irq_clear) | event_stretch_q;
+  assign irq_status_next = (irq_status_q & ~irq_clear) | event_held;
   assign irq_enable_next = (write_effect & is_irq_enable & write_strobe_q[0]) ? write_data_q[3:0] : irq_enable_q;
 
   always_ff @(posedge ctl_clk or negedge ctl_rst_n) begin
@@ -684,19 +684,21 @@ module gce_regs
   // Events, counters and idle
   // --------------------------------------------------------------------------
 
-  // Two-cycle stretch so that one control clock edge samples each event
+  // Two-cycle hold so that one control clock edge samples each event
+  // The control domain reads the pulse flops and their delayed copy with no
+  // register between, so an event raised before the block edge is sampled
+  // before the clear empties both.
   logic [3:0] event_pulse;
   logic [3:0] event_delay_q;
 
   assign event_pulse = {denom_fault, commit_done_q, window_opened_q, frame_done};
+  assign event_held  = event_pulse | event_delay_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_delay_q   <= '0;
-      event_stretch_q <= '0;
+      event_delay_q <= '0;
     end else begin
-      event_delay_q   <= event_pulse;
-      event_stretch_q <= event_pulse | event_delay_q;
+      event_delay_q <= event_pulse;
     end
   end
 
