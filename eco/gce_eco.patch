@@ -1,5 +1,5 @@
 diff --git a/rtl/gce.sv b/rtl/gce.sv
-index ce175c3..2133a70 100644
+index fbcdd0d..bf302c2 100644
 --- a/rtl/gce.sv
 +++ b/rtl/gce.sv
 @@ -175,6 +175,8 @@ module gce
@@ -201,7 +201,7 @@ index 49848c7..5a0254e 100644
        .gated_clk   (stage_clk[s])
      );
 diff --git a/rtl/gce_regs.sv b/rtl/gce_regs.sv
-index 2f358f7..6d9c617 100644
+index fe9b295..7fb91a2 100644
 --- a/rtl/gce_regs.sv
 +++ b/rtl/gce_regs.sv
 @@ -275,7 +275,7 @@ module gce_regs
@@ -290,7 +290,7 @@ index e9f04ca..80a0219 100644
 +
  endmodule
 diff --git a/tb/gce_tb.sv b/tb/gce_tb.sv
-index e1ebe57..7929391 100644
+index 6ea7a43..6efb6ce 100644
 --- a/tb/gce_tb.sv
 +++ b/tb/gce_tb.sv
 @@ -84,7 +84,14 @@ module gce_tb;
