@@ -270,11 +270,9 @@ release alike. The clock of the domain must run throughout. The sequence
 in each domain is as follows.
 
 1. Two synchronizer stages sample the reset pin.
-2. One cycle later the domain is blocked. Its ports stop accepting
-   transfers, its macros are disabled and the other domain ignores the
-   strobes that it sends after the block edge. The point port withdraws
-   its point one cycle earlier, so its last transfer is at the edge at
-   which the second stage samples the reset.
+2. One cycle later the domain is blocked. Its ports make no transfer
+   after the block edge, its macros are disabled and the other domain
+   ignores the strobes that it sends after the block edge.
 3. One cycle after that, every flip-flop of the domain is cleared.
 4. On release the clear ends first and the block one cycle later.
 

@@ -73,8 +73,8 @@ control domain to the core that mean an event (commit, grid word) are carried
 as toggles, and the core acts once per change. Core events for the
 interrupt status are held for two ``clk`` cycles and reach the control
 registers with no register between, so one control clock edge samples each
-of them, and an event raised before a core reset's block edge is sampled
-before the clear.
+of them. A core reset's clear does not cut the hold short for an event
+raised up to its block edge.
 
 Input and output budgets of ``ctl_phase`` are 3.75 ns. The scan ports have
 budgets of 10 ns at the 40 ns shift period.
@@ -88,11 +88,9 @@ and release, so no flip-flop or macro input changes between clock edges. The
 sequence in each domain is as follows.
 
 1. Two synchronizer stages sample the reset port.
-2. One cycle later the domain is blocked: its ports stop accepting
-   transfers, its macros are disabled, and the other domain ignores the
-   strobes that it sends after the block edge. The point port withdraws
-   its point one cycle earlier, so its last transfer is at the edge at
-   which the second stage samples the reset.
+2. One cycle later the domain is blocked: its ports make no transfer
+   after the block edge, its macros are disabled, and the other domain
+   ignores the strobes that it sends after the block edge.
 3. One cycle after that, every flip-flop of the domain is cleared.
 4. On release the clear ends first and the block one cycle later.
 

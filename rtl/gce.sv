@@ -362,13 +362,12 @@ module gce
     .empty       (rob_empty)
   );
 
-  // The slice withdraws its point from the cycle after the synchronizer's
-  // second stage, so no transfer meets the clear and loses its FRAME_DONE.
+  // The valid flop takes the block a cycle early, so that no point leaves
+  // in the block cycle or at the clear's edge.
   gce_pt_out u_pt_out (
     .clk        (clk),
     .rst_n      (core_clear_n),
     .block      (core_block | core_block_next),
-    .block_next (core_block_next),
     .rel_valid  (rel_valid),
     .rel_data   (rel_data),
     .rel_last   (rel_last),

@@ -6,7 +6,6 @@ module gce_pt_out (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        block,
-  input  logic        block_next,
 
   // Release from the reorder window
   input  logic        rel_valid,
@@ -23,26 +22,21 @@ module gce_pt_out (
   output logic        frame_done
 );
 
-  logic valid_q;
   logic load;
   logic transfer;
 
-  // The ready input drives the load enable directly. The block's early copy
-  // gates the valid output, so the point is withdrawn a cycle before the
-  // flop can clear; it comes from the synchronizer flops, never from the
-  // reset port's scan bypass.
-  assign pt_tvalid = valid_q & !block_next;
-  assign load      = !valid_q | pt_tready;
+  // The ready input drives the load enable directly.
+  assign load      = !pt_tvalid | pt_tready;
   assign rel_ready = load & !block;
   assign transfer  = pt_tvalid & pt_tready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_q <= 1'b0;
+      pt_tvalid <= 1'b0;
     end else if (block) begin
-      valid_q <= 1'b0;
+      pt_tvalid <= 1'b0;
     end else if (load) begin
-      valid_q <= rel_valid;
+      pt_tvalid <= rel_valid;
     end
   end
 

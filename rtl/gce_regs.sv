@@ -686,20 +686,17 @@ module gce_regs
 
   // Two-cycle hold so that one control clock edge samples each event
   // The control domain reads the pulse flops and their delayed copy with no
-  // register between, so an event raised before the block edge is sampled
-  // before the clear empties both.
+  // register between. The copy has no reset, so that an event raised up to
+  // the block edge outlives the core's clear by one cycle; it samples the
+  // cleared pulse flops on the next edge.
   logic [3:0] event_pulse;
   logic [3:0] event_delay_q;
 
   assign event_pulse = {denom_fault, commit_done_q, window_opened_q, frame_done};
   assign event_held  = event_pulse | event_delay_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_delay_q <= '0;
-    end else begin
-      event_delay_q <= event_pulse;
-    end
+  always_ff @(posedge clk) begin
+    event_delay_q <= event_pulse;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
