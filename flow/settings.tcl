@@ -288,13 +288,15 @@ set entry_max_density  80
 # target to what is left over. Blocking two windows around each front stage
 # window (1,615 windows at 85) raised it to 0.71 everywhere, and 248 front
 # windows came out over the limit. One window around them at 70 leaves 43
-# over, which padding of up to 12 sites clears (run R16).
+# over, which padding clears (run R16). A front register among context
+# record flops kept one window at 64.8% with its cells padded by 12 sites,
+# the earlier cap, and 20 sites cleared it (run R24).
 set front_max_density  70
 set front_reach        1
 set local_window       40.0
 set local_max_density  0.60
-set density_passes     30
-set density_max_sites  12
+set density_passes     40
+set density_max_sites  20
 
 # Front stage registers by name pattern (regular expressions)
 set front_stage_cells  {^u_subdiv[.](iss|s1)_ ^u_keystone[.] ^u_radial[.] ^u_bicubic[.][a-z_]+_a([^a-z_0-9]|$)}
