@@ -36,14 +36,14 @@ extra_rules = false
 
 # Macro placement, the clock tree and the power grid's TopMetal1 straps stay
 # as the base routed them. The placement exception is the gate that the
-# change leaves without a load on R22 (fill cells are not counted).
+# change leaves without a load on R24 (fill cells are not counted).
 # The two new flops join an existing ungated clock leaf.
 [frozen]
 start  = "$base/11_eco.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["_149197_", "u_bicubic.stall_q$_DFF_PN0_", "u_bicubic.write_pending_q$_DFF_PN0_"]
-reason = "the change leaves gate _149197_ of the base without a load, so it is swept, and the two flops of the grid write scheduler are new clock sinks"
+except = ["_121712_", "u_bicubic.stall_q$_DFF_PN0_", "u_bicubic.write_pending_q$_DFF_PN0_"]
+reason = "the change leaves gate _121712_ of the base without a load, so it is swept, and the two flops of the grid write scheduler are new clock sinks"
 
 # ----------------------------------------------------------------------------
 # Targets of the ECO
