@@ -750,34 +750,11 @@ functional ones.
 10.5 RTL freeze and outline
 ---------------------------
 
-The RTL was first frozen with the RTL of commit 7836e5a. Its outline came to
-8.055 mm2 against the 7 mm2 cap, as the goals check of sign-off run S5
-reported, and that report is the reason for the one change after that
-freeze: the subdivision contexts became small records with one shared entry
-store (section 6.4), and widths beyond the number formats were removed in
-the keystone, radial, bicubic and chord units (sections 5.1 and 6.2).
-
 The outline was derived from the netlist of the RTL of commit 9af0cfe at
-one lane and is fixed, as the following table gives. The global route of
-its first placement then showed the read registers of neighbouring bank
-channels joined through the channel entries, so the bicubic read registers
-were made to hold their rows for all passes of a point (commit 100fe71,
-145,007 cells). A later RTL change needs a reason from a report, a review
-or a failing test.
-
-The first routed layout of that RTL (run R14c) missed setup by up to
-1.15 ns in three places: the emission of a context's first entry, which
-fetched the new second entry by two chained store reads; the issue stage's
-record read followed by a store read; and the pass multiplexer in front of
-the lane multipliers. For that reason the store's point read moved to the
-midpoint stage and the second-entry refill to the cycle after an emission
-(section 6.4), and the row select stage of section 9.3 was added, with one
-cycle more in the loop at one and two lanes (section 8). The RTL was then
-frozen with the RTL of commit fabe782 (144,695 cells and 26,701 flip-flops
-at synthesis), in the same outline. Each later change came with a testbench
-run that failed before it (commits f36ad69, 36e6070 and 05027f7). The
-synthesized netlist at one lane is byte for byte that of f36ad69, from
-which layout R22 was made.
+one lane and is fixed, as the following table gives. The RTL was frozen in
+that outline at commit fabe782. A later change needs a reason from a
+report, a review or a failing test. The changes made since, with their
+runs, are listed in run record R24, section 5.
 
 ======================================  ==========================
 Quantity                                Value
@@ -792,9 +769,10 @@ Die area                                6.437 mm2
 ======================================  ==========================
 
 The lane count is set by the cell counts at synthesis, which with the
-present RTL are 145,497 at one lane, 191,592 at two and 272,015 at four
-(run record R23), so one lane comes nearest the planned 100,000 cells. The cell area is under the budget of 3.0 mm2, and the
-die leaves 0.563 mm2 under the cap.
+present RTL are 145,581 at one lane, 190,780 at two and 272,562 at four
+(run record R24), so one lane comes nearest the planned 100,000 cells. The
+cell area is under the budget of 3.0 mm2, and the die leaves 0.563 mm2
+under the cap.
 
 10.6 Floorplan
 --------------

@@ -64,6 +64,10 @@ R21c bec2063     1      routed ECO     +0.201    0          +0.089   0         0
 R22  dca0995     1      routed ECO     +0.201    0          +0.089   0         0      6.437 mm2 die, 68% util    layout r22
 E6   a87ce0a     1      gce_eco ECO    +0.174    0          +0.089   n/a       0      6.437 mm2 die, 68% util    functional eco e6
 R23  05027f7     4/2/1  bench          n/a       n/a        n/a      n/a       n/a    n/a                        reorder write queue
+R24a a61d915     1      routed ECO     +0.194    0          +0.059   0         0      6.437 mm2 die, 68% util    layout r24
+R24b 0ae3b5a     1      routed ECO     +0.223    0          +0.070   0         0      6.437 mm2 die, 68% util    layout r24
+R24  2d467ac     1      routed ECO     +0.205    0          +0.063   0         0      6.437 mm2 die, 68% util    layout r24
+E7   7c51ecf     1      gce_eco ECO    +0.192    0          +0.063   n/a       0      6.437 mm2 die, 68% util    functional eco e7
 ==== ==========  =====  =============  ========  =========  =======  ========  =====  =========================  =========================
 
 Figures marked e are the synthesis tool's own estimate of the layout. Hold
@@ -105,7 +109,10 @@ R21a to R21c are whole builds from the tree stage on the placement of
 R20, the current RTL with R18's flow, each with the change of its record
 over the one before (+: the code of the commit, with other comments).
 R21 is R21c. R22 is R21 with a port buffer put back in the routed ECO
-stage, and E6 the ECO of ``gce_eco`` on R22.
+stage, and E6 the ECO of ``gce_eco`` on R22. R24a and R24b are whole
+builds of two forms of the RTL change of their record, and R24 is R24b's
+netlist with a higher padding cap in the detailed placement stage. E7 is
+the ECO of ``gce_eco`` on R24.
 
 2 CI trial
 ==========
