@@ -10,7 +10,7 @@ Narberth-GCE integration notes
 =======
 
 ``gce`` is delivered as one hard block of 3,107.52 x 2,071.44 um
-(6.437 mm2, R22) in IHP SG13G2, with 18 SRAM macros inside it, clocked at
+(6.437 mm2, R24) in IHP SG13G2, with 18 SRAM macros inside it, clocked at
 133 MHz. It uses the signal layers Metal1 to Metal5 and TopMetal1 for its
 supply straps, and leaves TopMetal2 and TopVia2 to the SoC. The core lies
 10.08 um inside the die in x and 11.34 um in y. Both revisions, the base
@@ -21,12 +21,12 @@ floorplan.
 Function, ports and registers are specified in Narberth-GCE ports and
 registers, and timing, resets and modes in the Narberth-GCE design
 specification. This document gives what the SoC needs around them. Each
-figure names the run that gave it. R22 is the routed layout of the base
-revision and S17 the sign-off run on it, which ended with SIGNOFF PASS. The
+figure names the run that gave it. R24 is the routed layout of the base
+revision and S20 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
-and scan chain list of R22, and the power and drop figures from the report
-of S17. The changed revision's layout is E6, and S19 the sign-off run on
-it, which ended with SIGNOFF PASS (section 9). The last release, 1.1 (commit bb1dadc), has the
+and scan chain list of R24, and the power and drop figures from the report
+of S20. The changed revision's layout is E7, and S21 the sign-off run on
+it, which had not ended when these notes were written (section 9). The last release, 1.1 (commit bb1dadc), has the
 layouts R17 and E4, whose figures stand in the notes of that commit.
 
 2 Views
@@ -73,7 +73,7 @@ fast models, so no view rests on a typical-only model.
 Every signal pin is a rectangle 0.20 um wide and 0.72 um deep that touches
 the die edge, at a pitch of at least 0.84 um. The pin groups are given in the
 following table, with their positions along the edge from the southwest
-corner of the die (R22).
+corner of the die (R24).
 
 =========================================  ======  =========  ==================
 Pins                                       Edge    Layer      Position (um)
@@ -84,7 +84,7 @@ Pins                                       Edge    Layer      Position (um)
 ``rst_n``, ``ctl_rst_n``, ``ctl_phase``,   west    Metal3     y 231 to 234
 ``irq``
 ``axil_*``                                 west    Metal3     y 12 to 320
-``pt_tdata``, ``pt_tvalid``,               east    Metal3     y 226 to 373
+``pt_tdata``, ``pt_tvalid``,               east    Metal3     y 219 to 368
 ``pt_tlast``, ``pt_tready``
 ``scan_in``, ``scan_out``, ``scan_en``,    south   Metal2     x 321 to 1,553
 ``scan_mode``
@@ -104,18 +104,18 @@ of the abstract against these edges.
 ---------------
 
 The clock enters at ``clk`` on the west edge, 176 um above the southwest
-corner. The tree inside the block reaches 27,002 flip-flops and the 18 SRAM
+corner. The tree inside the block reaches 26,998 flip-flops and the 18 SRAM
 clock pins, and the control clock ``ctl_clk`` branches off it through one
 clock gate. Its insertion delay from the ``clk`` pin, at each corner, is
-given in the following table (R22, ``make clock_report`` with the typical
+given in the following table (R24, ``make clock_report`` with the typical
 corner added).
 
 ==========  ============  =============  =========  ===================
 Corner      Mean (ns)     Latest (ns)    Skew (ns)  Port registers (ns)
 ==========  ============  =============  =========  ===================
-slow        2.370         2.475          0.255      2.257
-typical     1.566         1.668          0.208      1.491
-fast        1.092         1.197          0.180      1.040
+slow        2.278         2.411          0.269      2.170
+typical     1.500         1.592          0.192      1.429
+fast        1.044         1.125          0.160      0.995
 ==========  ============  =============  =========  ===================
 
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew at the slow and
@@ -137,15 +137,15 @@ the two domains is timed in one 7.5 ns cycle.
 
 ``ctl_phase`` is a ``clk`` input with a budget of 3.75 ns. At the block's
 ``clk`` pin its window is given in the following table, from the timing
-models at 0.1 ns transitions on both pins (R22, ``make views``). A positive
+models at 0.1 ns transitions on both pins (R24, ``make views``). A positive
 setup time is before the edge and a positive hold time after it.
 
 ==========  ==========  =========
 Corner      Setup (ns)  Hold (ns)
 ==========  ==========  =========
-slow        -0.529      0.774
-typical     -0.428      0.587
-fast        -0.350      0.459
+slow        -0.353      0.648
+typical     -0.339      0.531
+fast        -0.316      0.436
 ==========  ==========  =========
 
 ``ctl_phase`` must change only between the hold time after one ``clk``
@@ -191,26 +191,25 @@ the following table, at the ``clk`` pin and with 0.1 ns transitions on the
 clock and data pins. Clock-to-output is given as its early and late values
 at a load of the output pin's capacitance in the model plus the 20 fF of
 section 5.1. That capacitance is the block's wire to the pin and the first
-load index of the pin's tables. It reaches 0.180 pF at the slow corner
-(``axil_*`` outputs and ``irq``), so a load of 20 fF alone would lie below
-the tables. Every figure is read inside the tables by bilinear
+load index of the pin's tables. It reaches 0.130 pF at the slow corner
+(``irq``), so a load of 20 fF alone would lie below the tables. Every figure is read inside the tables by bilinear
 interpolation, with ``scripts/port_times.py --views build/views/gce`` on the
-models of R22 (``make views``).
+models of R24 (``make views``).
 
 =============================  ===============  ===============  ===============
 Ports                          slow (ns)        typical (ns)     fast (ns)
 =============================  ===============  ===============  ===============
-``src_*`` inputs, setup/hold   0.271 / 1.611    0.040 / 1.101    -0.062 / 0.802
-``pt_tready``, setup/hold      1.280 / 0.794    0.627 / 0.665    0.265 / 0.550
-``axil_*`` inputs, setup/hold  -0.216 / 1.768   -0.265 / 1.194   -0.249 / 0.836
-``rst_n``, setup/hold          -1.017 / 1.430   -0.731 / 0.983   -0.540 / 0.722
-``ctl_rst_n``, setup/hold      -1.247 / 1.628   -0.856 / 1.100   -0.621 / 0.783
-``scan_in``, setup/hold        -0.376 / 1.739   -0.376 / 1.186   -0.352 / 0.848
-``src_tready``                 3.068 to 3.139   1.982 to 2.033   1.368 to 1.393
-``pt_*`` outputs               2.856 to 3.418   1.886 to 2.219   1.320 to 1.520
-``axil_*`` outputs             2.775 to 3.476   1.823 to 2.231   1.260 to 1.497
-``irq``                        2.973 to 3.014   1.932 to 1.962   1.325 to 1.339
-``scan_out``                   2.902 to 3.932   1.916 to 2.515   1.339 to 1.692
+``src_*`` inputs, setup/hold   0.639 / 1.651    0.286 / 1.127    0.114 / 0.820
+``pt_tready``, setup/hold      1.204 / 1.147    0.579 / 0.856    0.244 / 0.663
+``axil_*`` inputs, setup/hold  -0.190 / 1.609   -0.225 / 1.094   -0.223 / 0.790
+``rst_n``, setup/hold          -0.890 / 1.297   -0.655 / 0.905   -0.497 / 0.676
+``ctl_rst_n``, setup/hold      -1.056 / 1.450   -0.752 / 0.995   -0.560 / 0.728
+``scan_in``, setup/hold        -0.065 / 1.650   -0.191 / 1.120   -0.241 / 0.796
+``src_tready``                 2.842 to 2.857   1.871 to 1.880   1.308 to 1.313
+``pt_*`` outputs               2.670 to 3.201   1.770 to 2.081   1.241 to 1.429
+``axil_*`` outputs             2.662 to 3.214   1.754 to 2.070   1.224 to 1.403
+``irq``                        2.901 to 2.942   1.885 to 1.913   1.299 to 1.312
+``scan_out``                   2.798 to 4.411   1.842 to 2.797   1.284 to 1.859
 =============================  ===============  ===============  ===============
 
 The 0.1 ns transitions lie inside the index ranges of the setup and hold
@@ -299,8 +298,8 @@ bypassed.
 ======
 
 Every flip-flop is a scan flip-flop. The 16 chains run from ``scan_in[i]``
-to ``scan_out[i]`` and hold 1,688 flip-flops each in chains 0 to 9 and
-1,687 in chains 10 to 15 (R22). Each chain is stitched by location and
+to ``scan_out[i]`` and hold 1,688 flip-flops each in chains 0 to 5 and
+1,687 in chains 6 to 15 (R24). Each chain is stitched by location and
 enters through a buffer at its pin. The test modes are given in the
 following table.
 
@@ -315,7 +314,7 @@ While ``scan_en`` is high every clock gate is open, so the control domain
 shifts on ``clk`` and the chains need no lockup latch, and every SRAM is
 disabled. ``scan_out`` comes straight from the last flip-flop of its
 chain. The SRAMs are not on the chains, and the wrappers tie their
-built-in test inputs off. R22's ``make scan_shift`` passes a
+built-in test inputs off. R24's ``make scan_shift`` passes a
 pattern through all 16 chains of the routed netlist, and a copy with
 broken chains fails in exactly those chains.
 
@@ -329,7 +328,7 @@ The block has one supply, ``VDD`` and ``VSS``, at 1.20 V nominal. Its
 supply pins are its vertical TopMetal1 straps, 2.2 um wide, from
 y = 11.12 um to y = 2,060.32 um. The straps of one net are 75.6 um apart,
 and the two nets alternate 37.8 um apart. The first and last straps are
-given in the following table (R22).
+given in the following table (R24).
 
 =====  ======  ==================  =================
 Net    Straps  First strap x (um)  Last strap x (um)
@@ -341,7 +340,7 @@ VSS    41      23.68               3,047.68
 The block assumes that the SoC crosses these straps with horizontal
 TopMetal2 straps, one VDD and one VSS strap every 250 um, and joins each
 to the TopMetal1 straps of its net with TopVia2 where they cross. The IR
-drop of the block was judged in S17 with the grid fed only at those
+drop of the block was judged in S20 with the grid fed only at those
 crossings, 328 a net in eight rows from y = 136 um, at the SoC's strap
 pitch. A SoC grid with fewer or narrower straps over the block must be
 checked again.
@@ -349,17 +348,17 @@ checked again.
 8.2 Current and IR drop
 -----------------------
 
-The power on the testbench's sustained workload is 85.24 mW at the typical
-corner (S17). The limit of the static IR drop is 3% of the supply on each
+The power on the testbench's sustained workload is 85.33 mW at the typical
+corner (S20). The limit of the static IR drop is 3% of the supply on each
 rail (36 mV at 1.20 V), from the TopVia2 crossings to any cell or macro,
-and S17 passed it on both rails. The current at the nominal 1.20 V and the
-static drop of each rail are given in the following table (S17).
+and S20 passed it on both rails. The current at the nominal 1.20 V and the
+static drop of each rail are given in the following table (S20).
 
 =====  ============  ==========  =========
 Rail   Current (mA)  Drop (%)    Drop (mV)
 =====  ============  ==========  =========
-VDD    71.0          0.124       1.48
-VSS    71.0          0.121       1.45
+VDD    71.1          0.104       1.25
+VSS    71.1          0.076       0.91
 =====  ============  ==========  =========
 
 The SoC's own drop, from its supply to the crossings, adds to the block's.
@@ -383,12 +382,12 @@ routed base layout that leaves the macros, clock tree and power grid as
 they are. The two flip-flops join existing scan chains, so the chain count
 and the ports do not change. The views of ``gce_eco`` are written by the
 same target from the layout of that script, which also checks that its
-abstract keeps every pin of ``gce`` with the same shapes. On R22 the
-change is ECO run E6, made from a committed netlist patch. It adds 67
+abstract keeps every pin of ``gce`` with the same shapes. On R24 the
+change is ECO run E7, made from a committed netlist patch. It adds 85
 cells and removes 1, moves none, and its routed netlist is proved equal
-to the changed RTL. Sign-off run S19 gave SIGNOFF PASS on E6, with setup
-slack +0.209 ns, hold slack +0.100 ns and 85.32 mW on the workload. Its
-two flip-flops sit on an early clock leaf, so its clock skew is 0.526 ns
-at the slow corner by the clock report (0.499 ns in S19), within the
-0.6 ns limit. The figures above, which name R22 and S17, are
-those of the base revision.
+to the changed RTL. Its two flip-flops sit in scan chains 6 and 7, so
+those chains and chains 0 to 5 hold 1,688 flip-flops, and chains 8 to 15
+hold 1,687. Sign-off run S21 on E7 had not ended when these notes were written. Its clock
+insertion is 2.412 ns and its skew 0.270 ns at the slow corner by the
+clock report. The figures above, which name R24 and S20, are those of the
+base revision.

@@ -2,20 +2,20 @@ name,figure,value
 gce,bench_corrected_points_per_kcycle,250
 gce,bench_cycles,31680
 gce,bench_lanes,1
-gce,cell_area_um2,3.23004e+06
+gce,cell_area_um2,3.23831e+06
 gce,core_area_um2,6.32526e+06
 gce,die_area_um2,6.43704e+06
 gce,excepted_endpoints,588
 gce,exceptions,10
-gce,hold_slack_ns,0.100365
+gce,hold_slack_ns,0.058486
 gce,multicycles,3
 gce,period_ns,7.5
-gce,power_mw,85.2399
-gce,setup_slack_ns,0.217034
-gce,synth_cells,145479
+gce,power_mw,85.3257
+gce,setup_slack_ns,0.190311
+gce,synth_cells,145563
 gce,throughput_per_lane,250
-gce,timed_endpoints,137794
-gce,wire_length_um,1.15285e+07
+gce,timed_endpoints,137770
+gce,wire_length_um,1.1184e+07
 gce_eco,bench_corrected_points_per_kcycle,250
 gce_eco,bench_cycles,31680
 gce_eco,bench_lanes,1
