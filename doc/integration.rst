@@ -26,7 +26,8 @@ revision and S20 the sign-off run on it, which ended with SIGNOFF PASS. The
 layout figures were read from the views, clock reports, floorplan record
 and scan chain list of R24, and the power and drop figures from the report
 of S20. The changed revision's layout is E7, and S21 the sign-off run on
-it, which had not ended when these notes were written (section 9). The last release, 1.1 (commit bb1dadc), has the
+it, which was stopped unfinished, so the changed revision is not yet
+signed off on E7 (section 9). The last release, 1.1 (commit bb1dadc), has the
 layouts R17 and E4, whose figures stand in the notes of that commit.
 
 2 Views
@@ -387,7 +388,7 @@ change is ECO run E7, made from a committed netlist patch. It adds 85
 cells and removes 1, moves none, and its routed netlist is proved equal
 to the changed RTL. Its two flip-flops sit in scan chains 6 and 7, so
 those chains and chains 0 to 5 hold 1,688 flip-flops, and chains 8 to 15
-hold 1,687. Sign-off run S21 on E7 had not ended when these notes were written. Its clock
+hold 1,687. Sign-off run S21 on E7 was stopped unfinished, with no verdict. Its clock
 insertion is 2.412 ns and its skew 0.270 ns at the slow corner by the
 clock report. The figures above, which name R24 and S20, are those of the
 base revision.

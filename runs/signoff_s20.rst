@@ -120,7 +120,40 @@ kernel ended its RTL reader and then its main process for memory, at
 02:19; S20 went on and passed. S21 was started again at 02:41, alone on
 the machine.
 
-S21 had not ended when this record was written.
+At 04:39 UTC, after 7,100 s, the groups of the following table had
+passed, and ir, mutants and rtl were running; gatesim, exceptions,
+constrained, clocks, sdc and routing had not started. The run was then
+stopped unfinished, since the session's time for runs was over, so it
+gave no verdict and wrote no figures, and ``gce_eco`` is not signed off
+on E7.
+
+============  ======  ========  ===================================================
+Group         Result  Time (s)  Note
+============  ======  ========  ===================================================
+lock          pass    0         2 of 2
+design        pass    3         14 of 14
+size          pass    46        2 of 2
+structure     pass    135       7 of 7
+frozen        pass    872       8 of 8
+equiv         pass    1,168     6 of 6
+drc           pass    4,277     3 of 3
+lvs           pass    4,339     11 of 11
+crossings     pass    4,579     3 of 3
+coverage      pass    4,941     3 of 3
+grid          pass    5,143     7 of 7
+bench         pass    5,178     15 of 15
+placement     pass    5,197     3 of 3
+power         pass    5,907     3 of 3
+parasitics    pass    6,377     3 of 3
+electrical    pass    6,377     19 of 19
+corners       pass    6,392     12 of 12
+slack         pass    6,393     36 of 36
+macros        pass    6,418     11 of 11
+antenna       pass    6,659     1 of 1
+============  ======  ========  ===================================================
+
+A whole run of S21 alone on the machine is expected to take about 2.5 h
+(S19 took 7,550 s on E6).
 
 4 CI trial
 ==========

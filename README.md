@@ -14,11 +14,12 @@ grid loads use AXI4-Lite at half the core clock.
 ## Status
 
 **Main builds layout R24 and its ECO E7; `gce` is signed off on R24, and
-the sign-off run of `gce_eco` on E7 has not ended; main is not a
-release.** Sign-off run S20 gave **SIGNOFF PASS** for `gce` on R24 (29
-groups, 11,711 s) with an empty `signoff/pending`
-(`runs/signoff_s20.rst`); S21, the run of `gce_eco` on E7, was running
-when this was written, so its cells below say so. No release run in a clean
+`gce_eco` is not yet signed off on E7; main is not a release.** Sign-off
+run S20 gave **SIGNOFF PASS** for `gce` on R24 (29 groups, 11,711 s) with
+an empty `signoff/pending` (`runs/signoff_s20.rst`). S21, the run of
+`gce_eco` on E7, was stopped unfinished after 7,100 s with 20 groups
+passed, so it gave no verdict, and its cells below say "S21 not
+ended". No release run in a clean
 clone has been made of main, so release 1.1 (commit bb1dadc, layouts R17
 and E4, release runs S15 and S16, `runs/release_1_1.rst`) stays the last
 release, and release 1.0 (commit c930de9, R16) the one before. The figures
@@ -111,9 +112,15 @@ in a core reset, COMMIT_PENDING and GRID_BUSY in a core reset, event
 latencies, the events held through a core reset, and the block cycle as
 the edge that drops a request and ends the point port's transfers.
 
-Open: SIGNOFF PASS of `gce_eco` on E7. Its run S21 started at 02:41 UTC
-on commit 7c51ecf and had not ended when this was written; E7's own
-checks all pass (`runs/functional_eco_e7.rst`).
+Open: SIGNOFF PASS of `gce_eco` on E7. Its run S21 (commit 7c51ecf) was
+stopped unfinished after 7,100 s, with lock, design, size, structure,
+frozen, equiv, drc, lvs, crossings, coverage, grid, bench, placement,
+power, parasitics, electrical, corners, slack, macros and antenna passed,
+and ir, mutants, rtl, gatesim, exceptions, constrained, clocks, sdc and
+routing not ended (`runs/signoff_s20.rst`, section 3). E7's own checks
+all pass (`runs/functional_eco_e7.rst`). A whole run alone on the
+machine takes about 2.5 h: `signoff run signoff/gce_eco.toml -j 3
+--record` after `make`, `make synth_eco synth_eco_patched eco_layout`.
 
 Open: the kit's extra design rules on the release GDS of release 1.1's
 `gce` (`runs/drc_full_deck.rst`). On that GDS (run D2) the main deck and
